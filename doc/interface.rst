@@ -1,0 +1,454 @@
+Interface
+=========
+
+This manual gives what is seen at the pins and registers of ``mru_top`` and of
+its partition ``mru_port``. Timing in core cycles counts rising edges of
+``clk_core``. A slot is one cell clock, the four core cycles c0 to c3 that
+start at a rising edge of ``clk_cell``.
+
+Cell format
+-----------
+
+A cell is 256 bits. Bit 0 is the first bit of the link layer's bit order, and
+beat b of a cell is bits ``64*b+63`` to ``64*b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - at ingress
+     - at egress
+   * - 9:0
+     - group
+     - selects the group-table entry
+     - unchanged
+   * - 10
+     - class
+     - must equal the class of ``rx_valid``, or the cell is dropped
+     - unchanged
+   * - 13:11
+     - output link
+     - ignored
+     - the link that carries the copy
+   * - 16:14
+     - input link
+     - ignored
+     - the link on which the cell arrived
+   * - 223:17
+     - payload
+     - carried
+     - unchanged
+   * - 255:224
+     - CRC-32
+     - checked
+     - regenerated
+
+The CRC-32 is the IEEE 802.3 code (polynomial 0x04C11DB7, bit-reflected, start
+value 0xFFFFFFFF, final inversion) over the 28 bytes of bits 223:0, byte k
+being bits ``8*k+7`` to ``8*k``. It equals zlib's ``crc32`` of those bytes.
+
+Top level
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - edge
+     - description
+   * - ``clk_core``
+     - in
+     - north
+     - 800 MHz core clock from the fabric-core PLL
+   * - ``core_rst_n``
+     - in
+     - west
+     - core reset, asynchronous assertion, active low
+   * - ``cfg_rst_n``
+     - in
+     - west
+     - AXI4-Lite ARESETn, asynchronous, active low
+   * - ``cell_rst_n``
+     - in
+     - west
+     - link reset, asynchronous, active low, shared with the link layer
+   * - ``div_rst_n``
+     - in
+     - west
+     - divider reset, synchronous to ``clk_core``, active low
+   * - ``cell_phase[3:0]``
+     - out
+     - south
+     - bit p is high in the core cycle before each ``clk_cell`` rising edge of partition p
+   * - ``cfg_phase``
+     - out
+     - west
+     - high in the core cycle before each ``clk_cfg`` rising edge
+
+Both phase outputs come from ``clk_core`` registers. A neighbour that samples
+``cell_phase[p]`` high at a ``clk_core`` edge knows that this edge is a
+``clk_cell`` edge of partition p, and likewise for ``cfg_phase``. They stay low
+while the dividers are held in reset and in both scan modes.
+
+Links
+~~~~~
+
+Each link n (0 to 7) has the following ports, on the south edge above
+partition n/2, in the order below and in the link layer's bit order. All are
+on ``clk_cell``: driven just after a ``clk_cell`` edge and sampled at the
+next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``linkN_rx_data[255:0]``
+     - in
+     - cell from the link layer
+   * - ``linkN_rx_valid[1:0]``
+     - in
+     - one-hot class of the cell in ``rx_data``; both low means no cell
+   * - ``linkN_rx_credit[1:0]``
+     - out
+     - one rx credit of class c returned while bit c is high, one per cell clock
+   * - ``linkN_tx_data[255:0]``
+     - out
+     - copy to the link layer
+   * - ``linkN_tx_valid``
+     - out
+     - ``tx_data`` holds a copy in this cell clock
+   * - ``linkN_tx_credit``
+     - in
+     - one tx credit given to the MRU in each cell clock in which it is high
+
+Flow control. The link layer holds 16 rx credits per class after a cell
+reset and spends one for each cell it sends in that class. The MRU returns a
+credit when the cell's slot in the cell bank is freed, or when the cell is
+dropped. A cell with both ``rx_valid`` bits high is dropped and counted as a
+class error, and no credit is returned for it because none was spent.
+
+The MRU starts with no tx credit after a cell reset. Each cell clock with
+``tx_credit`` high adds one, up to 15 outstanding; the link layer must not
+give more. A copy is sent only against a credit.
+
+Order. Copies of cells from one input and one class leave each output in the
+order in which the cells arrived. Copies of a multicast cell can leave
+different outputs in different cell clocks.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave has a 12-bit address and 32-bit data, on ``clk_cfg``, on the west
+edge: ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``,
+``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``.
+
+The slave handles one write and one read at a time. A write and a read that
+are both waiting are served write first. Address and data of a write may come
+in either order. ``prot`` is ignored. A ready output is low while
+``cfg_rst_n`` or the core reset is in force, so that no transfer is accepted
+while the logic behind the port is in reset.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``scan_clk``
+     - in
+     - 100 MHz shift clock, used while ``scan_mode`` is high
+   * - ``scan_mode``
+     - in
+     - selects ``scan_clk`` for every flop, holds the dividers in reset and the reset synchronizers inactive
+   * - ``scan_en``
+     - in
+     - shift enable
+   * - ``scan_in[21:0]``
+     - in
+     - chain inputs: 0 to 15 the partitions' (4p to 4p+3 for partition p), 16 to 21 the top's
+   * - ``scan_out[21:0]``
+     - out
+     - chain outputs, in the same order
+
+``scan_mode`` changes only while both clocks are stopped.
+
+Registers
+---------
+
+Addresses are byte addresses. An access to an address not listed gets
+SLVERR, a read of it returns 0 and a write does nothing. Writes to a read-only
+register are ignored with OKAY. Byte strobes are honoured on every register
+and on the group table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D525501
+     - identification
+   * - 0x004
+     - ``SLOT``
+     - RO
+     - 0
+     - [11:0] the current slot number, which counts cell clocks modulo 4,096
+   * - 0x010
+     - ``AGE_SHIFT``
+     - RW
+     - 0x00000404
+     - [3:0] age shift of class 0, [11:8] of class 1; a value above 8 is stored as 8
+   * - 0x014
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - [2:0] input, [8:3] bit position (0 to 45), [9] also invert the next bit up (position + 1, modulo 46), [31] armed; see below
+   * - 0x018
+     - ``GT_SELECT``
+     - RW
+     - 0x0000000F
+     - [3:0] partitions whose group table a write updates, [5:4] partition whose table a read returns
+   * - 0x020 + 4n
+     - ``LINK_ERRORS[n]``
+     - RO, write clears
+     - 0
+     - link n: [15:0] CRC errors, [23:16] class errors, [31:24] cells dropped because the class queue was full; each field saturates
+   * - 0x040
+     - ``ECC_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] descriptors corrected, [31:16] descriptors found uncorrectable; each field saturates
+   * - 0x800 to 0xBFC
+     - ``GROUP_TABLE[w]``
+     - RW
+     - none
+     - word w = address[9:2] holds groups 4w to 4w+3, byte k the fanout of group 4w+k, bit j for output link j
+
+The counters and ``SLOT`` are cleared by the core reset. ``AGE_SHIFT``,
+``ECC_INJECT`` and ``GT_SELECT`` are cleared by ``cfg_rst_n``. The group
+table is a memory and keeps its contents through every reset.
+
+Descriptor error injection. While ``ECC_INJECT`` is armed, the next
+descriptor written for the selected input is stored with the selected bit (and
+with [9] also the next) inverted, and the armed bit then clears. A single
+inverted bit is corrected when the descriptor is read and counted in
+``ECC_COUNT[15:0]``; the cell leaves as usual. Two inverted bits are counted
+in ``ECC_COUNT[31:16]``, and the cell is dropped: its slot is freed and its
+class credit is returned, and it sends no copy.
+
+Group-table access. Each partition's table is a single-port memory that is
+read for link 0 in c0, for link 1 in c1, and for configuration in c2
+(a read, and for a write the old word) and c3 (the write, merged under the
+byte strobes). A lookup and a configuration access therefore never meet. A
+cell looked up in the slot of a write, or earlier, uses the old fanout; a cell
+looked up in a later slot uses the new. The write response is sent after the
+memory write, so every cell that reaches a ``rx_valid`` port after the
+response has been accepted uses the new fanout. A cell in flight during the
+write can use either. A read returns the table of the partition that
+``GT_SELECT[5:4]`` names.
+
+Cells
+-----
+
+The table gives the outcome of each kind of arriving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - counted in
+     - credit
+   * - good CRC, class agrees, fanout not 0, queue not full
+     - stored, one copy to each output in the fanout
+     - none
+     - when the last copy is read out of the cell bank
+   * - CRC error
+     - dropped
+     - ``LINK_ERRORS[n][15:0]``
+     - at once
+   * - header class differs from ``rx_valid``, or both valid bits set
+     - dropped
+     - ``LINK_ERRORS[n][23:16]``
+     - at once, in the class of ``rx_valid`` (none if both bits were set)
+   * - fanout 0
+     - dropped
+     - none
+     - at once
+   * - class queue full (the link layer sent without a credit)
+     - dropped, no stored cell is touched
+     - ``LINK_ERRORS[n][31:24]``
+     - none
+   * - descriptor uncorrectable when read
+     - dropped before any copy
+     - ``ECC_COUNT[31:16]``
+     - at once
+
+A CRC error takes precedence over a class error. A multicast cell is
+stored once and copied to each output in its fanout. Two or more outputs may
+take copies of the same cell in the same slot.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - 8 core cycles
+     - ingress and egress pipelines, cell-bank queues, scheduler, crossbar, counters, ``SLOT``, the core side of the AXI bridge
+     - credit state on ``clk_cell``, dividers, AXI registers, group tables
+   * - ``cfg_rst_n``
+     - 4 ``clk_cfg`` cycles
+     - AXI slave and the registers on ``clk_cfg``
+     - all else
+   * - ``cell_rst_n``
+     - 4 ``clk_cell`` cycles
+     - rx and tx registers, rx and tx credit state, and the whole data path as for a core reset
+     - dividers, AXI registers, counters, group tables
+   * - ``div_rst_n``
+     - 8 core cycles
+     - divider counters, which stop ``clk_cell`` and ``clk_cfg``, and the data path as for a core reset
+     - credit state on ``clk_cell``, AXI registers, counters, group tables
+
+After a core reset or a divider reset alone, each link gets back every rx
+credit that it has spent and not had returned, because the cells that held
+them are gone. The credits return one per class per cell clock, from the
+first cell clock after the reset. A cell that arrives while the reset is in
+force is not accepted, and its credit is returned in the same way.
+
+After a cell reset the link layer starts again with 16 credits per class. It
+must send its first cell no earlier than the fourth cell clock after
+``cell_rst_n`` rises; the MRU accepts cells from the third.
+
+While the dividers are in reset, ``clk_cell`` and ``clk_cfg`` have no edges
+and the phase outputs stay low. The neighbours must follow the phase outputs,
+and the AXI interconnect and the link layer therefore make no transfer in
+that time. The first ``clk_cell`` and ``clk_cfg`` edges after ``div_rst_n``
+rises come on the same core edge in all five dividers, which
+``cell_phase`` and ``cfg_phase`` mark.
+
+Partition ``mru_port``
+----------------------
+
+The partition serves links 2p and 2p+1 as its local links 0 and 1. Its south
+edge carries ``link0_*`` and ``link1_*`` as at the top, and ``cell_phase``.
+Every north pin is on ``clk_core`` and is registered inside the partition;
+the top registers its side too. L is the local link, 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk_core``
+     - in
+     - core clock (``scan_clk`` in the scan modes)
+   * - ``core_rst``
+     - in
+     - registered core reset, active high
+   * - ``div_rst``
+     - in
+     - divider reset from the top's pipeline, active high
+   * - ``cell_rst_n``
+     - in
+     - the raw ``cell_rst_n``, synchronized here on ``clk_cell``
+   * - ``cell_flush``
+     - out
+     - high while this partition's cell reset is in force
+   * - ``ingL_valid``
+     - out
+     - a beat of an arriving cell is on ``ingL_beat``
+   * - ``ingL_first``
+     - out
+     - the beat is beat 0; beats 1 to 3 follow in the next three cycles
+   * - ``ingL_class``
+     - out
+     - class of the cell, with every beat
+   * - ``ingL_beat[63:0]``
+     - out
+     - the beat
+   * - ``ingL_keep``
+     - out
+     - with beat 3: 1 commits the cell, 0 drops it
+   * - ``ingL_fanout[7:0]``
+     - out
+     - with beat 3: the cell's fanout
+   * - ``ingL_group[9:0]``
+     - out
+     - with beat 3: the cell's group
+   * - ``ingL_free[1:0]``
+     - in
+     - one rx credit of class c to return to link L for each cycle with bit c high
+   * - ``egrL_valid``
+     - in
+     - a beat of a copy for output L is on ``egrL_beat``
+   * - ``egrL_first``
+     - in
+     - the beat is beat 0; beats 1 to 3 follow in the next three cycles
+   * - ``egrL_source[2:0]``
+     - in
+     - with every beat: the input link of the copy
+   * - ``egrL_beat[63:0]``
+     - in
+     - the beat
+   * - ``egrL_credit``
+     - out
+     - one staging credit returned to the scheduler for output L
+   * - ``cfg_request``
+     - in
+     - one-cycle pulse: a group-table access
+   * - ``cfg_write``
+     - in
+     - with ``cfg_request``: 1 for a write
+   * - ``cfg_address[7:0]``
+     - in
+     - with ``cfg_request``: the word
+   * - ``cfg_wdata[31:0]``
+     - in
+     - with ``cfg_request``: write data
+   * - ``cfg_wstrb[3:0]``
+     - in
+     - with ``cfg_request``: byte strobes
+   * - ``cfg_done``
+     - out
+     - one-cycle pulse when the access has finished
+   * - ``cfg_rdata[31:0]``
+     - out
+     - with ``cfg_done``: the word as it was before the access
+   * - ``evt_crc[1:0]``
+     - out
+     - one-cycle pulse per CRC error of local link L
+   * - ``evt_class[1:0]``
+     - out
+     - one-cycle pulse per class error of local link L
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - as at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - the partition's four chains
