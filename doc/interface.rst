@@ -377,6 +377,9 @@ the top registers its side too. L is the local link, 0 or 1.
    * - ``cell_rst_n``
      - in
      - the raw ``cell_rst_n``, synchronized here on ``clk_cell``
+   * - ``port_index[1:0]``
+     - in
+     - the partition's number p, tied at the top; static
    * - ``cell_flush``
      - out
      - high while this partition's cell reset is in force

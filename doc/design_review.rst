@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below gives
+the failing case, its severity, the fix now in the specification and the
+test or run that covers it. Rows R1 to R9 come from that review. Rows C1 to
+C6 come from a second reading of the plan against the requirements, and rows
+D1 to D4 from the implementation of the specification. The result of each
+covering test is in the runs table (runs/runs.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A staging credit spent at grant is freed only after landing, departure and a registered return, so it is reused four slots later and an output carries at most EGRESS_DEPTH / 4 copies per cell clock (750 per mille at depth 3).
+     - serious
+     - Egress returns a staging credit as soon as the copy is certain to leave within two ``clk_cell`` edges, which brings the loop L to 3 slots (Egress in the specification); ``EGRESS_DEPTH`` is at least L.
+     - bench run ``test=workload`` (``link_rate_permille``); staging-overflow assertion in the egress, exercised by ``test=backpressure``; model scenario ``loop``
+   * - R2
+     - Output 0 grants head P of input 0, input 0 accepts class 1, and in the second iteration output 0 grants P again, so R of input 1 waits and output 0 idles.
+     - serious
+     - In the second iteration an unmatched output grants only heads of unmatched inputs and, for a matched input, the head of its chosen class.
+     - bench run ``test=r2``; model scenario ``r2``
+   * - R3
+     - With full queues and no class credit at the link, a core reset alone empties the queues without a drop, so no credit ever returns.
+     - serious
+     - Each partition keeps the outstanding rx credits per class on ``clk_cell``, outside the core reset, and returns all of them after the reset.
+     - bench run ``test=reset_core``; model scenario ``resets``
+   * - R4
+     - With the divider-reset pipeline on the scan chains, chain data left after shift can release one divider two core cycles late.
+     - serious
+     - Divider counters, the slot-phase counter and the divider-reset pipeline stay off the chains, with ``scan_mode`` forced into the pipeline's first stage.
+     - netlist divider-phase simulation after shift with random chain contents (not built yet); scan swap exclusion list in the flow
+   * - R5
+     - The stock tree builder balances gated branches coarsely, which can break the 100 ps crossing-arrival limit; in shift, OpenSTA passes no clock through a gate whose test enable is 1, so the flow repairs no hold on hops into gated branches.
+     - serious
+     - Crossing arrivals are measured after every tree build and gated branches are balanced by hand where they miss; the flow SDC leaves ``scan_en`` and ``scan_mode`` free; chains are stitched by clock branch with lockup latches.
+     - crossing-arrival and skew script after the clock tree (not built yet); sign-off timing in shift mode (not run yet)
+   * - R6
+     - With an age shift of 9 and an output withheld for 4,200 slots, a head's 12-bit age wraps to weight 0 and younger cells overtake it.
+     - moderate
+     - The age shift is at most 8 (``AGE_SHIFT`` stores larger values as 8), and a walker marks entries older than 2,048 slots as aged, with weight 7.
+     - bench run ``test=age_wrap``; bench run ``test=axi`` (saturation); model scenario ``r6``
+   * - R7
+     - Setting the depth from the synthesized count overshoots 121,000 instances, because placement, tree and hold buffers add 5 to 10%.
+     - moderate
+     - The depth is set from the first synthesis scaled by the growth seen at the first placement, and never below L.
+     - cell-count record of the first synthesis and placement in runs/
+   * - R8
+     - Because ``clk_cfg`` arrives by 420 ps and a crossing allows 100 ps, the AXI bridge's ``clk_core`` flops must arrive by 520 ps, and a long trunk leaves little for each partition's tree.
+     - moderate
+     - Every ``clk_core`` flop targets 420 to 520 ps; a partition's own insertion is held to 220 ps at SS.
+     - insertion and crossing-arrival script at SS and FF (not built yet)
+   * - R9
+     - The keep-out leaves partition 3 only 44 to 52 um of strip for four SRAMs, two channels, the ``clk_core`` pin and the clock mux.
+     - moderate
+     - Partition 3's SRAM group is drawn on its own with channels of about 8 um, and a cell-free column beside the keep-out holds the pin and the mux.
+     - floorplan check in CI; committed floorplan picture
+   * - C1
+     - The class comes only from the header and is used before the CRC verdict, so a flipped class bit writes over a live cell of the other class and returns a credit of the wrong class.
+     - serious
+     - The class is carried outside the cell as ``rx_valid[1:0]``, one bit per class, and sets the slot, queue and credit; a cell whose header class disagrees is dropped as a class error. A cell arriving into a full queue writes nothing.
+     - bench run ``test=errors`` (class mismatch, both valid bits)
+   * - C2
+     - A cell reset alone restarts the link layer at 16 credits while the queues on ``clk_core`` keep their cells, so the link can overwrite stored cells and later receives credits it is not owed.
+     - serious
+     - A cell reset also holds the whole data path of both levels in reset (``cell_flush``), and the link layer sends its first cell no earlier than the fourth cell clock after ``cell_rst_n`` rises, after the flush has ended.
+     - bench run ``test=reset_cell``
+   * - C3
+     - The neighbours cannot know the phase of the divided clocks, so a link layer whose cell edge is three core cycles off tears every cell while timing, which assumes aligned edges, signs off clean.
+     - serious
+     - ``cell_phase[3:0]`` and ``cfg_phase``, registered on ``clk_core``, mark the core edge of each divided edge; the bench's link and AXI models follow them.
+     - bench run ``test=phase``; every bench run follows the phase outputs
+   * - C4
+     - A cell of a group with no member on these links is committed with residue 0, never requests, and blocks its class queue for good.
+     - serious
+     - A cell with fanout 0 is dropped at commit without an error count, and its class credit is returned.
+     - bench run ``test=errors``
+   * - C5
+     - A core reset alone cancels a staged copy together with its reserved tx credit, so each such reset loses a credit and the output eventually stops.
+     - serious
+     - The tx credit count is kept on ``clk_cell`` outside the core reset and falls only when a copy enters the tx register; a core reset cancels reservations without consuming credits.
+     - bench run ``test=reset_core``
+   * - C6
+     - With a minimum input delay of 0.0 ns from the clock at the pin, each of the 2,048 link data inputs would need 0.4 to 0.5 ns of hold delay.
+     - none as stated
+     - The port budgets count from the mean clock arrival at the port registers (the specification's port-budget rule), not from the pin, so the clock insertion does not enter the hold requirement. The remaining need is the spread of register arrivals around the mean.
+     - hold slack and hold-buffer count at the link inputs at FF after the clock tree (not run yet)
+   * - D1
+     - The egress writes the global output link number into the header, but the four partitions are one master with no parameter, so none knows its own number.
+     - serious
+     - The partition has a static input ``port_index[1:0]``, tied to its number at the top.
+     - bench run ``test=workload`` (header check on every copy)
+   * - D2
+     - A divider reset alone stops ``clk_cell``, so copies whose staging credits were returned on the promise of leaving within two cell edges stay in staging while new copies land.
+     - serious
+     - A divider reset also holds the data path of both levels in reset, as a core reset does, with the same credit return.
+     - bench run ``test=reset_cfg_div``
+   * - D3
+     - The link layer and the MRU synchronize ``cell_rst_n`` separately, so a link that leaves reset one cell clock earlier can send into a partition still in reset and lose the credit.
+     - moderate
+     - The MRU accepts cells from the third cell clock after ``cell_rst_n`` rises, and the link layer must wait until the fourth (integration rule in the interface manual).
+     - bench run ``test=reset_cell`` and ``test=reset_min``
+   * - D4
+     - The group-table SRAM has no byte mask, so a write with partial strobes would clear the other groups of the word.
+     - moderate
+     - A configuration write reads the word in c2 and writes it back merged under the strobes in c3.
+     - bench run ``test=axi``
