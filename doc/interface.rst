@@ -46,7 +46,8 @@ beat b of a cell is bits ``64*b+63`` to ``64*b``.
 
 The CRC-32 is the IEEE 802.3 code (polynomial 0x04C11DB7, bit-reflected, start
 value 0xFFFFFFFF, final inversion) over the 28 bytes of bits 223:0, byte k
-being bits ``8*k+7`` to ``8*k``. It equals zlib's ``crc32`` of those bytes.
+being bits ``8*k+7`` to ``8*k``. It equals zlib's ``crc32`` of those bytes, and is stored with its least
+significant bit in bit 224.
 
 Top level
 ---------
@@ -243,7 +244,8 @@ and on the group table.
      - none
      - word w = address[9:2] holds groups 4w to 4w+3, byte k the fanout of group 4w+k, bit j for output link j
 
-The counters and ``SLOT`` are cleared by the core reset. ``AGE_SHIFT``,
+The counters are cleared by the core reset, and ``SLOT`` by every reset of
+the data path (core, divider or cell). ``AGE_SHIFT``,
 ``ECC_INJECT`` and ``GT_SELECT`` are cleared by ``cfg_rst_n``. The group
 table is a memory and keeps its contents through every reset.
 
@@ -281,7 +283,7 @@ The table gives the outcome of each kind of arriving cell.
    * - good CRC, class agrees, fanout not 0, queue not full
      - stored, one copy to each output in the fanout
      - none
-     - when the last copy is read out of the cell bank
+     - when the cell is dequeued, at the end of the slot of its last copy's grant
    * - CRC error
      - dropped
      - ``LINK_ERRORS[n][15:0]``
