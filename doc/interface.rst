@@ -343,8 +343,9 @@ first cell clock after the reset. A cell that arrives while the reset is in
 force is not accepted, and its credit is returned in the same way.
 
 After a cell reset the link layer starts again with 16 credits per class. It
-must send its first cell no earlier than the fourth cell clock after
-``cell_rst_n`` rises; the MRU accepts cells from the third.
+must send its first cell, and give its first tx credit, no earlier than the
+fourth cell clock after ``cell_rst_n`` rises; the MRU accepts both from the
+third.
 
 While the dividers are in reset, ``clk_cell`` and ``clk_cfg`` have no edges
 and the phase outputs stay low. The neighbours must follow the phase outputs,
