@@ -386,6 +386,9 @@ the top registers its side too. L is the local link, 0 or 1.
    * - ``cell_flush``
      - out
      - high while this partition's cell reset is in force
+   * - ``datapath_flush``
+     - in
+     - high while any partition's ``cell_flush`` is high; holds the data path in reset
    * - ``ingL_valid``
      - out
      - a beat of an arriving cell is on ``ingL_beat``

@@ -6,6 +6,7 @@ module mru_port
   input  logic div_rst,
   input  logic cell_rst_n,
   output logic cell_flush,
+  input  logic datapath_flush,
   output logic cell_phase,
   input  logic [1:0] port_index,
 
@@ -76,6 +77,7 @@ module mru_port
   logic cell_rst;
   logic core_rst_q;
   logic div_rst_q;
+  logic datapath_flush_q;
   logic [1:0] port_index_q;
   logic rst;
 
@@ -109,13 +111,16 @@ module mru_port
   end
 
   // resets
-  // cell_flush is the first core flop on the cell reset, so the data path reset is one stage behind it
+  // cell_flush is the first core flop on the cell reset, so the data path reset is one stage behind it.
+  // datapath_flush brings back every partition's flush, so that all four partitions and the top leave a
+  // cell reset together even when their synchronizers release one cell clock apart
   always_ff @(posedge clk_core) begin
     core_rst_q <= core_rst;
     div_rst_q <= div_rst;
+    datapath_flush_q <= datapath_flush;
     port_index_q <= port_index;
     cell_flush <= cell_rst;
-    rst <= core_rst_q || div_rst_q || cell_flush;
+    rst <= core_rst_q || div_rst_q || cell_flush || datapath_flush_q;
   end
 
   // ingress
