@@ -1,0 +1,34 @@
+include = "signoff/mru_port.limits.toml"
+design = "designs/mru_port.json"
+
+[files]
+synth = "build/mru_port/orfs/results/asap7/mru_port/base/1_2_yosys.v"
+odb = "build/mru_port/5_3_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mru_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mru_port.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["cell_rst_n"]
+modes = ["func"]
+reason = "the link reset is asynchronous and enters a two-flop synchronizer on clk_cell"
+
+[[crossing]]
+scheme = "static"
+from = ["port_index"]
+reason = "strap tied to the partition's number at the top"
