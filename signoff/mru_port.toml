@@ -32,3 +32,27 @@ reason = "the link reset is asynchronous and enters a two-flop synchronizer on c
 scheme = "static"
 from = ["port_index"]
 reason = "strap tied to the partition's number at the top"
+
+[[timing.port]]
+name = ["link*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.8125]
+output_ns = [0.0, 0.8125]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0

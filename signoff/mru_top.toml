@@ -36,3 +36,23 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "cell_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into a two-flop synchronizer"
+
+[[macro]]
+name = "mru_port"
+
+[[timing.port]]
+name = ["cell_phase*", "cfg_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
