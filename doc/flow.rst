@@ -1,0 +1,326 @@
+Implementation flow
+===================
+
+Each level is synthesized by OpenROAD-flow-scripts (ORFS) and then taken
+through the project's own OpenROAD stages. Every stage is one Tcl script that
+reads the previous stage's database from ``build/`` and writes its own, so a
+run restarts from the stage whose inputs changed. The partition ``mru_port``
+runs to a legal, timing-repaired placement with its chains stitched. The top
+reuses the synthesis settings and the shared procedures in ``flow/common``.
+
+Stages of the partition
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes
+     - work
+   * - ``synth``
+     - ORFS ``synth`` with ``flow/synth/mru_port.mk``
+     - ``orfs/results/asap7/mru_port/base/1_synth.odb``
+     - SystemVerilog read by slang, mapped at the slow corner
+   * - ``floorplan``
+     - ``flow/mru_port/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - outline, rows, tracks, group table, halo, taps, pins
+   * - ``pdn``
+     - ``flow/mru_port/pdn.tcl``
+     - ``3_pdn.odb``
+     - supply nets, standard cell grid, memory grid
+   * - ``scan``
+     - ``flow/mru_port/scan_swap.tcl``
+     - ``4_scan.odb``
+     - flops swapped to scan flops, scan inputs tied low
+   * - ``global-place``
+     - ``flow/mru_port/global_place.tcl``
+     - ``5_1_global_place.odb``
+     - tie cells, timing-driven global placement
+   * - ``scan-stitch``
+     - ``flow/mru_port/scan_stitch.tcl``
+     - ``5_2_scan_stitch.odb``
+     - chains stitched by placement, scan enable tree
+   * - ``place``
+     - ``flow/mru_port/detail_place.tcl``
+     - ``5_3_place.odb``, ``5_3_place.png``
+     - electrical repair, setup repair, legal placement, timing report
+
+The fragment ``flow/mru_port/flow.mk`` holds the targets, named
+``mru_port-synth`` to ``mru_port-place`` and ``mru_port-ci-place``. Run on
+its own (``make -f flow/mru_port/flow.mk place``) it also defines the short
+names ``synth``, ``floorplan``, ``pdn``, ``scan``, ``place`` and ``ci-place``.
+The build folder is ``build/mru_port`` (``PORT_BUILD``) and the constraints
+are ``constraints/mru_port.flow.sdc`` (``PORT_SDC``). Every tool runs with 8
+threads, also in CI.
+
+A stage reruns only when the content of one of its inputs has changed. The
+runner, called as ``run_stage.sh STAMP OUTPUT LOG INPUT... -- COMMAND...``,
+hashes the command, the content of every input file and the settings named
+in ``STAGE_SETTINGS``, and keeps the hash in ``build/mru_port/stamps``. Each stage counts the previous stage's stamp as
+an input, so a change reruns every stage after it, and file dates play no
+part. A stage that fails or writes no database leaves no stamp.
+
+The CI target ``ci-place`` runs the flow through global placement. The
+stages stop with an error on each of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - found by
+     - stages
+   * - any warning while the SDC is read, such as a name that matches nothing
+     - ``read_constraints_strictly``
+     - floorplan, global placement, placement
+   * - an unconstrained endpoint, an unclocked register, a loop, a clock on two paths or a broken generated clock
+     - ``check_setup`` in ``check_constraints_complete``
+     - global placement
+   * - a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another
+     - ``check_macros_legal``
+     - floorplan, global placement, placement
+   * - a supply pin off its supply net, or a supply grid in pieces
+     - ``check_supplies_connected``, with ``check_power_grid`` once the cells stand on the rails
+     - power grid, scan, global placement, stitching, placement
+   * - an illegal standard cell placement
+     - ``check_placement``
+     - placement
+
+Ports without an input or output delay are listed by ``check_setup`` but do
+not stop the run, because an asynchronous input is bounded by
+``set_max_delay`` alone.
+
+Synthesis settings
+------------------
+
+``flow/synth/common.mk`` holds the settings of both levels and
+``flow/synth/libraries.mk`` the cell choices that the OpenROAD stages share.
+``flow/synth/mru_port.mk`` and ``flow/synth/mru_top.mk`` are the ORFS design
+configurations. The top reads ``mru_port`` for its ports only
+(``SYNTH_BLACKBOXES``) until the partition's abstract joins its LEF and
+Liberty lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - ``CORNER``
+     - ``WC``
+     - the platform maps at the fast corner by default
+   * - ``ASAP7_USE_VT``
+     - ``LVT RVT SLVT``
+     - flops, taps and clock buffers in LVT; RVT where timing allows
+   * - ``DONT_USE_CELLS``
+     - platform list, ``DFFHQx4*``, ``*_ASAP7_75t_SL``
+     - DFFHQx4 has no scan twin; SLVT is left to setup repair
+   * - ``ADDER_MAP_FILE``
+     - empty
+     - the stock full-adder map gives slow arithmetic at 1.25 ns
+   * - ``SYNTH_ARGS``
+     - ``-noabc``
+     - only the flow's own ABC run maps the logic
+   * - ``ABC_CLOCK_PERIOD_IN_PS``
+     - 1250
+     - the core clock
+
+The platform overwrites ``DONT_USE_CELLS``, so the fragment passes it on
+make's command line. SLVT cells are loaded at every stage but barred from
+mapping, buffering and electrical repair. Only the setup repair of the
+placement stage may use them, so that they stand on the paths that need them
+and their share stays well below the specification's 28%. Flop names keep
+the RTL's hierarchy as ``u_egress0.staging[1][5]$_DFFE_PP_``.
+
+Partition floorplan
+-------------------
+
+The outline is drawn from the synthesized netlist. Four partitions and three
+6 um channels fill the top's 322 um, so the die is 74.304 um wide (172 times
+the 0.432 um common step of the sites and the M5 tracks) and its height
+follows from the area. The floorplan stage adds the standard cell area, the
+growth of every DFFHQN flop to its SDFH twin and the group table, divides by
+the target utilization of 0.65 and rounds the core height up to whole rows.
+The core stands 0.864 um in from the die's sides and 1.08 um from its south
+and north edges.
+
+The group table (``fakeram7_256x32``, 8.36 x 42 um) carries every signal pin
+on its west edge in M4. It stands on the east edge of the core, vertically
+centred, in orientation R0, so that its pins face the logic. Its rows are cut
+with a halo of 2.16 um east and west and 1.08 um north and south. Tap cells
+stand every 25 um in each row and as end caps.
+
+Pins are on M5 at the die edge, 0.192 um long, each on its own track, and no
+pin stands under an M5 supply strap. The south edge carries, west to east,
+``link0_rx_data[0]`` to ``[255]``, ``link0_rx_valid``, ``link0_rx_credit``,
+``link0_tx_data``, ``link0_tx_valid``, ``link0_tx_credit``, the same for
+``link1`` and then ``cell_phase``, every bus from bit 0 up, spread evenly over
+the free tracks. The north edge carries ``clk_core`` on the free track
+nearest the middle. West of it stand ``ing0_*``, ``egr0_*``, ``evt_*``,
+``port_index``, the resets and the flush signals, and east of it ``scan_*``,
+``cfg_*``, ``ing1_*`` and ``egr1_*``. Signal routing uses M2 to M6 and clock
+routing M4 to M6.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width / spacing / pitch (um)
+   * - M1, M2
+     - rails along every row
+     - 0.018 / - / 0.54
+   * - M5
+     - vertical straps
+     - 0.12 / 0.072 / 5.4
+   * - M6
+     - horizontal straps, the supply pins that the top joins from M7
+     - 0.288 / 0.096 / 5.4
+   * - M5 over the group table
+     - straps of the memory grid across its M4 supply bars
+     - 0.12 / 0.072 / 2.16
+
+The rails join M5 through stacked vias, M5 joins M6, and the memory grid
+joins the table's M4 bars to M5 and M5 to M6. Every supply pin is connected
+by ``global_connect`` and each net passes ``check_power_grid``.
+
+Scan
+----
+
+After the power grid, ``scan_swap.tcl`` replaces every DFFHQNx\ *n* by
+SDFHx\ *n* of the same flavour under the same name. Both cells give QN as the
+inverse of the stored bit, so no functional output changes, and a chain
+inverts its data at every flop. SE joins ``scan_en`` at once. SI is tied low
+until the chains are stitched.
+
+Registers of the modules ``mru_reset_sync`` and ``mru_clock_divider`` stay
+off the chains. Their instances are found from the synthesis netlist, where
+slang names every module body after its instance path. So does every
+register in the fan-in of a divider's gate enable, which holds the divider
+counter, its phase register and any stage of the divider-reset pipeline,
+because chain data left there would start a divided clock out of phase. The
+stage stops if a plain flop outside these remains.
+
+After global placement, ``scan_stitch.tcl`` groups the scan flops by clock
+branch (the ``clk_core`` port, or the divider gate that gives ``clk_cell``)
+and gives each branch one chain at least. The split is the one whose chains
+differ least in length. Each branch is ordered north to south in 5 um bands,
+east and west in turn, cut into its chains and linked QN to SI from
+``scan_in[k]``. A buffer drives ``scan_out[k]``. A chain that must change
+clock branch gets a DLLx1 lockup latch on the launching clock, and with four
+chains and two branches none does. The same stage builds the scan enable
+tree from the placement, at most 16 loads a buffer, because electrical
+repair strings 3,000 loads into one long chain of buffers.
+
+Shared procedures
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - procedures
+   * - ``stage.tcl``
+     - ``stage_begin``, ``stage_end``, ``open_stage``, ``save_stage``, ``stage_database``, ``stage_report``, ``read_libraries``, ``read_constraints_strictly``, ``set_wire_parasitics``, ``write_stage_summary``
+   * - ``checks.tcl``
+     - ``check_macros_legal``, ``check_supplies_connected``, ``check_constraints_complete``, ``check_placement_legal``
+   * - ``pins.tcl``
+     - ``ordered_ports``, ``free_vertical_tracks``, ``place_ports_along_edge``, ``require_every_port_placed``
+   * - ``scan.tcl``
+     - ``scan_excluded_registers``, ``swap_to_scan_flops``, ``clock_branch``, ``chains_per_branch``, ``serpentine_order``, ``stitch_scan_chains``, ``build_fanout_tree``
+   * - ``reports.tcl``
+     - ``report_setup_timing``, ``write_layout_image``
+   * - ``run_stage.sh``, ``layout_image.py``
+     - the stage runner, and the klayout drawing of the layout picture
+
+A stage script sets ``BUILD_DIR``, ``SDC_FILE``, ``SYNTH_RESULTS``,
+``ASAP7_USE_VT``, ``DONT_USE_CELLS`` and ``SETUP_REPAIR_CELLS`` through the
+environment, as the fragment does.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the level's flow
+settings to the floorplan and scan targets. Its expectations for each level
+stand as data at the top of the script. It runs in OpenROAD:
+
+.. code-block:: sh
+
+   CHECK_LEVEL=mru_port CHECK_DB=build/mru_port/5_3_place.odb \
+   CHECK_SETTINGS=flow/mru_port/settings.tcl \
+   CHECK_RTLIL=build/mru_port/orfs/results/asap7/mru_port/base/1_1_yosys_canonicalize.rtlil \
+   openroad -no_init -exit scripts/check_floorplan.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - outline, settings
+     - the die width and the target utilization lie in the level's ranges
+   * - utilization
+     - every instance is placed, and cells, taps and macros fill the core within the level's range
+   * - keepouts
+     - the partition has no blockage; at the top, each planned keep-out blocks placement and every routing layer and holds no cell
+   * - pin_sides, pin_order
+     - every port stands on its planned edge, and the link pins run west to east in bit order
+   * - macro_orientation
+     - the strip beyond each macro's pin edge lies in the core and under no other macro
+   * - routing_layers
+     - the settings, the database's routing limit, pins, supply wires and signal wires stay at or below the level's top layer
+   * - scan_flops, scan_chains
+     - every register outside the unscanned modules is a scan flop; once stitched, the chains run from each ``scan_in`` to its ``scan_out`` and hold every scan flop exactly once, within the level's lengths
+
+Any failure, a missing input or an unknown level ends the script with an
+error. The CI target runs it on the global placement, before the chains are
+stitched, and the target ``check-floorplan`` on the final placement.
+
+Results of the partition
+------------------------
+
+The figures below come from one run of ``make -f flow/mru_port/flow.mk
+ci-place check-floorplan`` on the RTL and constraints of the checkout, with
+8 threads. Timing is at SS with 5% derates, ideal clocks and placement
+parasitics. Paths through the group table rest on its typical-only view and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells at the first synthesis of the full RTL (yosys ``stat``, group table included)
+     - 17,267
+   * - cells at synthesis of this run, of which flops
+     - 17,057, 3,225
+   * - standard cell area at synthesis, growth of the scan swap
+     - 2,584 um2, 235 um2
+   * - outline, core
+     - 74.304 x 69.390 um, 72.576 x 67.230 um
+   * - placed standard cells, taps, macros
+     - 16,707, 751, 1
+   * - utilization at placement (cells, taps and macro over the core)
+     - 66.2%
+   * - SLVT share of the placed cells
+     - 0.6%
+   * - scan flops, chains, lockup latches
+     - 3,220 in chains of 713, 713, 712 and 1,082, none
+   * - worst setup slack, ``clk_core``, all paths and without the scan controls
+     - +103.7 ps, +103.7 ps
+   * - worst setup slack, ``clk_cell``, all paths and without the scan controls
+     - +5.7 ps (from ``scan_mode``), +165.6 ps
+   * - total negative slack
+     - 0
+   * - run time: synthesis, floorplan, power grid, scan, global placement, stitching, placement
+     - 94, 15, 38, 13, 89, 17 and 145 s
+
+The synthesis buffers (1,281) are removed before global placement, which
+keeps the placed count below the synthesized one although electrical repair
+and the scan enable tree add 927 buffers. The worst functional paths
+run from the ``cfg_request`` pin to the group table's write registers. The
+picture ``runs/mru_port_place.png`` is drawn by ``flow/common/layout_image.py``
+from the boxes that the placement stage writes.

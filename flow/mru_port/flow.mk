@@ -1,0 +1,106 @@
+PORT_FLOW_MK := $(lastword $(MAKEFILE_LIST))
+PORT_FLOW := $(abspath $(dir $(PORT_FLOW_MK)))
+MRU_ROOT := $(abspath $(PORT_FLOW)/../..)
+include $(MRU_ROOT)/flow/synth/libraries.mk
+
+PORT_BUILD ?= $(MRU_ROOT)/build/mru_port
+PORT_SDC ?= $(MRU_ROOT)/constraints/mru_port.flow.sdc
+# the flow SDC sources its shared parts from its own folder
+PORT_SDC_FILES = $(sort $(wildcard $(dir $(PORT_SDC))mru_port.*.sdc))
+PORT_VARIANT ?= base
+PORT_ORFS := $(PORT_BUILD)/orfs
+PORT_SYNTH_RESULTS := $(PORT_ORFS)/results/asap7/mru_port/$(PORT_VARIANT)
+PORT_RTL := $(MRU_ROOT)/rtl/mru_pkg.sv $(sort $(wildcard $(MRU_ROOT)/rtl/common/*.sv)) \
+            $(sort $(wildcard $(MRU_ROOT)/rtl/port/*.sv))
+
+# eight threads for every tool, also on the CI machine, where other jobs run beside this one
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+RUN_STAGE := $(MRU_ROOT)/flow/common/run_stage.sh
+COMMON := $(MRU_ROOT)/flow/common
+STAGE_TCL := $(COMMON)/stage.tcl $(COMMON)/pins.tcl $(COMMON)/checks.tcl $(PORT_FLOW)/settings.tcl
+
+export BUILD_DIR = $(PORT_BUILD)
+export SDC_FILE = $(PORT_SDC)
+export SYNTH_RESULTS = $(PORT_SYNTH_RESULTS)
+export ASAP7_USE_VT = $(MRU_USE_VT)
+export DONT_USE_CELLS = $(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
+export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CELLS)
+export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS
+export FLOW_HOME
+
+ORFS_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(MRU_ROOT)/flow/synth/mru_port.mk WORK_HOME=$(PORT_ORFS) FLOW_VARIANT=$(PORT_VARIANT) \
+  NUM_CORES=$(NUM_CORES) SDC_FILE=$(PORT_SDC) \
+  "DONT_USE_CELLS=$(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)"
+OPENROAD_STAGE = nice openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: mru_port-synth mru_port-floorplan mru_port-pdn mru_port-scan mru_port-place mru_port-ci-place
+
+mru_port-synth:
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/1_synth $(PORT_SYNTH_RESULTS)/1_synth.odb $(PORT_BUILD)/logs/1_synth.log \
+	  $(PORT_RTL) $(MRU_ROOT)/flow/synth/common.mk $(MRU_ROOT)/flow/synth/libraries.mk \
+	  $(MRU_ROOT)/flow/synth/mru_port.mk $(PORT_SDC_FILES) -- \
+	  sh -c '$(ORFS_MAKE) clean_synth && $(ORFS_MAKE) synth'
+	grep "cells$$\|Chip area" $(PORT_ORFS)/reports/asap7/mru_port/$(PORT_VARIANT)/synth_stat.txt
+
+mru_port-floorplan: mru_port-synth
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/2_floorplan $(PORT_BUILD)/2_floorplan.odb $(PORT_BUILD)/logs/2_floorplan.log \
+	  $(PORT_BUILD)/stamps/1_synth $(PORT_FLOW)/floorplan.tcl $(STAGE_TCL) $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(PORT_FLOW)/floorplan.tcl
+
+mru_port-pdn: mru_port-floorplan
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/3_pdn $(PORT_BUILD)/3_pdn.odb $(PORT_BUILD)/logs/3_pdn.log \
+	  $(PORT_BUILD)/stamps/2_floorplan $(PORT_FLOW)/pdn.tcl $(STAGE_TCL) -- \
+	  $(OPENROAD_STAGE) $(PORT_FLOW)/pdn.tcl
+
+mru_port-scan: mru_port-pdn
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/4_scan $(PORT_BUILD)/4_scan.odb $(PORT_BUILD)/logs/4_scan.log \
+	  $(PORT_BUILD)/stamps/3_pdn $(PORT_FLOW)/scan_swap.tcl $(STAGE_TCL) $(COMMON)/scan.tcl -- \
+	  $(OPENROAD_STAGE) $(PORT_FLOW)/scan_swap.tcl
+
+mru_port-global-place: mru_port-scan
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/5_1_global_place $(PORT_BUILD)/5_1_global_place.odb \
+	  $(PORT_BUILD)/logs/5_1_global_place.log \
+	  $(PORT_BUILD)/stamps/4_scan $(PORT_FLOW)/global_place.tcl $(STAGE_TCL) $(COMMON)/reports.tcl $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(PORT_FLOW)/global_place.tcl
+
+mru_port-scan-stitch: mru_port-global-place
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/5_2_scan_stitch $(PORT_BUILD)/5_2_scan_stitch.odb \
+	  $(PORT_BUILD)/logs/5_2_scan_stitch.log \
+	  $(PORT_BUILD)/stamps/5_1_global_place $(PORT_FLOW)/scan_stitch.tcl $(STAGE_TCL) $(COMMON)/scan.tcl -- \
+	  $(OPENROAD_STAGE) $(PORT_FLOW)/scan_stitch.tcl
+
+mru_port-place: mru_port-scan-stitch
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/5_3_place $(PORT_BUILD)/5_3_place.odb $(PORT_BUILD)/logs/5_3_place.log \
+	  $(PORT_BUILD)/stamps/5_2_scan_stitch $(PORT_FLOW)/detail_place.tcl $(STAGE_TCL) $(COMMON)/reports.tcl \
+	  $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(PORT_FLOW)/detail_place.tcl
+
+# floorplan and scan targets of a placed database
+CHECK_FLOORPLAN = CHECK_LEVEL=mru_port CHECK_SETTINGS=$(PORT_FLOW)/settings.tcl \
+  CHECK_RTLIL=$(PORT_SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil \
+  $(OPENROAD_STAGE) $(MRU_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: mru_port-check-floorplan
+mru_port-check-floorplan: mru_port-place
+	CHECK_DB=$(PORT_BUILD)/5_3_place.odb $(CHECK_FLOORPLAN) > $(PORT_BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep "FAIL\|Error" $(PORT_BUILD)/logs/check_floorplan.log; exit 1; }
+	grep "check_floorplan" $(PORT_BUILD)/logs/check_floorplan.log
+
+# the stages stop on unmatched constraints, illegal macros, unconnected supplies and an incomplete check_setup
+mru_port-ci-place: mru_port-global-place
+	CHECK_DB=$(PORT_BUILD)/5_1_global_place.odb $(CHECK_FLOORPLAN) > $(PORT_BUILD)/logs/check_floorplan_ci.log 2>&1 \
+	  || { grep "FAIL\|Error" $(PORT_BUILD)/logs/check_floorplan_ci.log; exit 1; }
+	grep "check_floorplan" $(PORT_BUILD)/logs/check_floorplan_ci.log
+
+ifeq ($(firstword $(MAKEFILE_LIST)),$(PORT_FLOW_MK))
+.PHONY: synth floorplan pdn scan place ci-place check-floorplan
+synth: mru_port-synth
+floorplan: mru_port-floorplan
+pdn: mru_port-pdn
+scan: mru_port-scan
+place: mru_port-place
+ci-place: mru_port-ci-place
+check-floorplan: mru_port-check-floorplan
+endif

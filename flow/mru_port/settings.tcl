@@ -1,0 +1,46 @@
+# level
+set design_name mru_port
+set macro_lefs [list $kit_dir/lef/fakeram7_256x32.lef]
+set macro_liberty [list $kit_dir/lib/NLDM/fakeram7_256x32.lib]
+
+# outline
+# four partitions and three 6 um channels fill the top's 322 um, so the width is fixed and the height follows the area
+set die_width 74.304
+set core_margin_x 0.864
+set core_margin_y 1.08
+set target_utilization 0.65
+set macro_halo {2.16 1.08}
+
+# routing layers
+set min_routing_layer M2
+set min_clock_routing_layer M4
+set max_routing_layer M6
+
+# pins
+set pin_layer M5
+set pin_length 0.192
+set south_ports {
+  link0_rx_data link0_rx_valid link0_rx_credit link0_tx_data link0_tx_valid link0_tx_credit
+  link1_rx_data link1_rx_valid link1_rx_credit link1_tx_data link1_tx_valid link1_tx_credit
+  cell_phase
+}
+set north_west_ports {
+  ing0_* egr0_* evt_* port_index core_rst div_rst cell_rst_n cell_flush datapath_flush
+}
+set clock_port clk_core
+set north_east_ports {
+  scan_* cfg_* ing1_* egr1_*
+}
+
+# power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+
+# scan
+set scan_chain_count 4
+set scan_excluded_modules {mru_reset_sync mru_clock_divider}
+set lockup_latch_master DLLx1
