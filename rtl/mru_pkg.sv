@@ -1,7 +1,7 @@
 package mru_pkg;
 
   // sizing
-  localparam int EGRESS_DEPTH = 3;
+  localparam int EGRESS_DEPTH = 4;
 
   // structure
   localparam int LINKS = 8;
