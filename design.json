@@ -92,7 +92,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "mru_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -156,9 +156,12 @@ edge: ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``, ``s_axi_awvalid``,
 
 The slave handles one write and one read at a time. A write and a read that
 are both waiting are served write first. Address and data of a write may come
-in either order. ``prot`` is ignored. A ready output is low while
-``cfg_rst_n`` or the core reset is in force, so that no transfer is accepted
-while the logic behind the port is in reset.
+in either order. ``prot`` is ignored. The ready outputs are registers on
+``clk_cfg``. From the first ``clk_cfg`` edge after ``cfg_rst_n`` or
+``core_rst_n`` falls they are low until the reset has ended, so that no
+transfer is accepted while the logic behind the port is in reset. A transfer
+taken at that first edge, which the slave cannot yet refuse, is held and
+completed after the reset.
 
 Scan
 ~~~~
@@ -338,9 +341,13 @@ Resets
 
 After a core reset or a divider reset alone, each link gets back every rx
 credit that it has spent and not had returned, because the cells that held
-them are gone. The credits return one per class per cell clock, from the
-first cell clock after the reset. A cell that arrives while the reset is in
-force is not accepted, and its credit is returned in the same way.
+them are gone. The credits return one per class per cell clock once the
+reset has ended. A cell that arrives while the reset is in force is not
+accepted, and its credit is returned in the same way. After a core reset
+the MRU accepts cells captured from the third ``clk_cell`` edge after
+``core_rst_n`` rises, because the reset passes the synchronizer and two
+registered stages before it leaves the partition's data path. After a
+divider reset it accepts a cell captured at the first ``clk_cell`` edge.
 
 After a cell reset the link layer starts again with 16 credits per class. It
 must send its first cell, and give its first tx credit, no earlier than the

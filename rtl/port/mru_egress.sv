@@ -164,8 +164,17 @@ module mru_egress
     end
   end
 
+  // the checks start once the reset has acted, because a random start state proves nothing
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && !rst) begin
       assert (!(land_first && (occupancy == FULL) && !depart)) else $error("staging overflow");
       assert (!(land_first && filling)) else $error("beat 0 before the previous copy is complete");
     end

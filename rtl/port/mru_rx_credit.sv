@@ -99,8 +99,17 @@ module mru_rx_credit (
     end
   end
 
+  // the checks start once the reset has acted, because a random start state proves nothing
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_cell) begin
-    if (!cell_rst) begin
+    if (cell_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_cell) begin
+    if (checks_armed && !cell_rst) begin
       assert ((owed[0] <= outstanding[0]) && (owed[1] <= outstanding[1])) else $error("rx credit owed beyond outstanding");
     end
   end

@@ -133,6 +133,15 @@ module mru_scheduler (
     end
   end
 
+  // the checks start once the reset has acted, because a random start state proves nothing
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // staging credits
   always_comb begin
     for (int j = 0; j < LINKS; j++) begin
@@ -146,8 +155,8 @@ module mru_scheduler (
       credit_count <= {LINKS{FULL_COUNT}};
     end else begin
       for (int j = 0; j < LINKS; j++) begin
-        assert (!(spend[j] && !egress_credit[j] && credit_count[j] == '0));
-        assert (!(egress_credit[j] && !spend[j] && credit_count[j] == FULL_COUNT));
+        assert (!checks_armed || !(spend[j] && !egress_credit[j] && credit_count[j] == '0));
+        assert (!checks_armed || !(egress_credit[j] && !spend[j] && credit_count[j] == FULL_COUNT));
         credit_count[j] <= credit_next[j];
       end
     end
