@@ -22,7 +22,7 @@ covering test is in the runs table (runs/runs.rst).
      - A staging credit spent at grant is freed only after landing, departure and a registered return, so it is reused four slots later and an output carries at most EGRESS_DEPTH / 4 copies per cell clock (750 per mille at depth 3).
      - serious
      - Egress returns a staging credit as soon as the copy is certain to leave within two ``clk_cell`` edges, which brings the loop L to 3 slots (Egress in the specification); ``EGRESS_DEPTH`` is at least L.
-     - bench run ``test=workload`` (``link_rate_permille``); staging-overflow assertion in the egress, exercised by ``test=backpressure``; model scenario ``loop``
+     - bench run ``test=workload`` (``link_rate_permille``); staging-overflow assertion in the egress, exercised by ``test=backpressure``; model scenario ``credit-loop``
    * - R2
      - Output 0 grants head P of input 0, input 0 accepts class 1, and in the second iteration output 0 grants P again, so R of input 1 waits and output 0 idles.
      - serious
@@ -71,7 +71,7 @@ covering test is in the runs table (runs/runs.rst).
    * - C2
      - A cell reset alone restarts the link layer at 16 credits while the queues on ``clk_core`` keep their cells, so the link can overwrite stored cells and later receives credits it is not owed.
      - serious
-     - A cell reset also holds the whole data path of both levels in reset (``cell_flush``), and the link layer sends its first cell no earlier than the fourth cell clock after ``cell_rst_n`` rises, after the flush has ended.
+     - A cell reset also holds the whole data path of both levels in reset (``cell_flush``), and the link layer sends its first cell no earlier than the fifth cell clock after ``cell_rst_n`` rises, after the flush has ended.
      - bench run ``test=reset_cell``
    * - C3
      - The neighbours cannot know the phase of the divided clocks, so a link layer whose cell edge is three core cycles off tears every cell while timing, which assumes aligned edges, signs off clean.
@@ -106,7 +106,7 @@ covering test is in the runs table (runs/runs.rst).
    * - D3
      - The link layer and the MRU synchronize ``cell_rst_n`` separately, so a link that leaves reset one cell clock earlier can send into a partition still in reset and lose the credit.
      - moderate
-     - The MRU accepts cells from the third cell clock after ``cell_rst_n`` rises, and the link layer must wait until the fourth (integration rule in the interface manual).
+     - The MRU accepts cells sent from the fourth cell clock after ``cell_rst_n`` rises, and the link layer must wait until the fifth (integration rule in the interface manual), which leaves one cell clock for the synchronizers to differ.
      - bench run ``test=reset_cell`` and ``test=reset_min``
    * - D4
      - The group-table SRAM has no byte mask, so a write with partial strobes would clear the other groups of the word.

@@ -161,7 +161,8 @@ in either order. ``prot`` is ignored. The ready outputs are registers on
 ``core_rst_n`` falls they are low until the reset has ended, so that no
 transfer is accepted while the logic behind the port is in reset. A transfer
 taken at that first edge, which the slave cannot yet refuse, is held and
-completed after the reset.
+completed after a core reset; after ``cfg_rst_n`` it is abandoned, as the
+master is reset by the same ARESETn.
 
 Scan
 ~~~~
@@ -247,8 +248,7 @@ and on the group table.
      - none
      - word w = address[9:2] holds groups 4w to 4w+3, byte k the fanout of group 4w+k, bit j for output link j
 
-The counters are cleared by the core reset, and ``SLOT`` by every reset of
-the data path (core, divider or cell). ``AGE_SHIFT``,
+The counters and ``SLOT`` are cleared by the core reset. ``AGE_SHIFT``,
 ``ECC_INJECT`` and ``GT_SELECT`` are cleared by ``cfg_rst_n``. The group
 table is a memory and keeps its contents through every reset.
 
@@ -344,15 +344,18 @@ credit that it has spent and not had returned, because the cells that held
 them are gone. The credits return one per class per cell clock once the
 reset has ended. A cell that arrives while the reset is in force is not
 accepted, and its credit is returned in the same way. After a core reset
-the MRU accepts cells captured from the third ``clk_cell`` edge after
+the MRU accepts cells captured from the fourth ``clk_cell`` edge after
 ``core_rst_n`` rises, because the reset passes the synchronizer and two
 registered stages before it leaves the partition's data path. After a
-divider reset it accepts a cell captured at the first ``clk_cell`` edge.
+divider reset it accepts the cell sent in the cell clock that starts at the
+first ``clk_cell`` edge.
 
-After a cell reset the link layer starts again with 16 credits per class. It
-must send its first cell, and give its first tx credit, no earlier than the
-fourth cell clock after ``cell_rst_n`` rises; the MRU accepts both from the
-third.
+After a cell reset the link layer starts again with 16 credits per class.
+The MRU accepts cells sent from the fourth cell clock after ``cell_rst_n``
+rises, and tx credits from the third. Because the link layer synchronizes
+the reset on its own, it must send its first cell no earlier than the fifth
+cell clock and give its first tx credit no earlier than the fourth, which
+leaves one cell clock for the two synchronizers to differ.
 
 While the dividers are in reset, ``clk_cell`` and ``clk_cfg`` have no edges
 and the phase outputs stay low. The neighbours must follow the phase outputs,

@@ -17,7 +17,7 @@ sdc = ["constraints/mru_port.shift.sdc"]
 name = "fakeram7_256x32"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"

@@ -26,7 +26,7 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 name = "fakeram7_256x32"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties the top's scan_out bits low"

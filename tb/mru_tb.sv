@@ -1429,7 +1429,7 @@ module mru_tb;
       note(1, "core_rst_n high");
       core_request = 1'b1;
       core_rise_cycle = cycle;
-      datapath_reset_end(2);
+      datapath_reset_end(3);
       slot_reference = cell_count + 1;
       slot_known = 1;
     endfunction
@@ -2075,8 +2075,8 @@ module mru_tb;
       core_low();
       wait_cycles(12);
       core_high();
-      // cells are accepted from the third clk_cell edge after core_rst_n rises
-      wait_cells(1);
+      // cells are accepted from the fourth clk_cell edge after core_rst_n rises
+      wait_cells(2);
       first = send_first(7, 1, 3);
       wait_read(r);
       read_check(r, "SLOT after the core reset");
@@ -2084,7 +2084,7 @@ module mru_tb;
         fail("the AXI read was accepted while core_rst_n was low, after the first clk_cfg edge");
       check_slot();
       wait_cells(2);
-      if (!first.captured || first.capture_cell != slot_reference + 2)
+      if (!first.captured || first.capture_cell != slot_reference + 3)
         fail("bench: the first cell after the core reset was not sent in the first cell clock that accepts it");
       wait_cells(40);
       if (!credits_home())
