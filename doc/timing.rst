@@ -44,33 +44,24 @@ Clocks
    * - clock
      - level and mode
      - defined on
-     - period
-     - setup / hold uncertainty
    * - ``clk_core``
      - both levels, func and flow
      - port ``clk_core``
-     - 1250
-     - 40 / 10
    * - ``clk_cell``
      - partition, func and flow
      - ``u_cell_divider/u_clock_gate/u_icg/GCLK``, ``-edges {1 2 9}`` of ``clk_core``
-     - 5000
-     - 150 / 10
    * - ``clk_cfg``
      - top, func and flow
      - ``u_cfg_divider/u_clock_gate/u_icg/GCLK``, ``-edges {1 2 5}`` of ``clk_core``
-     - 2500
-     - 75 / 10
    * - ``scan_clk``
      - partition, shift
      - port ``clk_core``
-     - 10000
-     - 40 / 10
    * - ``scan_clk``
      - top, shift
      - port ``scan_clk``
-     - 10000
-     - 40 / 10
+
+The files set the periods and uncertainties of the specification's clock table
+(Clocks and modes), in ps.
 
 The gate output is found by name in both spellings that synthesis can give
 it (``/`` in a hierarchical netlist, ``.`` in a flattened one), and reading
@@ -110,97 +101,9 @@ estimates.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the registers of its
-clock. Minimum delays are 0.
-
-Partition. The south links are budgeted 2000 ps outside on ``clk_cell``,
-which leaves 5000 - 2000 - 150 = 2850 ps inside. The partition uses at most
-35% of the core period between a north pin and its first or last register,
-which is 437.5 ps, so every north pin and ``cell_phase`` gets 812.5 ps
-outside and 1250 - 812.5 - 40 = 397.5 ps inside. In shift mode the same rule
-at 10 ns gives 6500 ps outside for every port.
-
-Top. A link port is constrained on ``clk_core`` in the cell-clock phase,
-with a multicycle of 4 for setup and 3 for hold, so that its setup check
-falls on the next ``clk_cell`` edge and its hold check on the launching edge.
-The difference between the setup uncertainties of ``clk_cell`` and
-``clk_core``, 150 - 40 = 110 ps, is added to the link delays, giving 2110 ps.
-The inside then stays 5000 - 2110 - 40 = 2850 ps, as in the partition.
-
-``cell_phase[3:0]`` comes straight from the partitions' ``cell_phase`` pins,
-whose registers take up to 397.5 ps inside the partition. The top gives the
-phase outputs 625 ps outside, so its own route and port buffer have
-1250 - 625 - 40 - 397.5 = 187.5 ps, which is ample for a port placed on the
-south edge over its partition. ``cfg_phase`` takes the same budget from a top
-register beside the ``clk_cfg`` divider at the west end.
-
-In shift mode the tester's side takes 40% of the 10 ns shift cycle at the top,
-4000 ps each way, which leaves 5960 ps inside. That holds the partition's
-3460 ps and up to 2500 ps of route at the top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - ports
-     - mode
-     - clock
-     - input / output delay
-   * - partition
-     - ``link0_*``, ``link1_*``
-     - func, flow
-     - ``clk_cell``
-     - 2000 / 2000
-   * - partition
-     - north pins, ``cell_phase``
-     - func, flow
-     - ``clk_core``
-     - 812.5 / 812.5
-   * - partition
-     - ``scan_mode``, ``scan_en``
-     - flow
-     - ``clk_core``
-     - 812.5
-   * - partition
-     - every port
-     - shift
-     - ``scan_clk``
-     - 6500 / 6500
-   * - top
-     - ``link*``
-     - func, flow
-     - ``clk_core``, multicycle 4 / 3
-     - 2110 / 2110
-   * - top
-     - ``s_axi_*``
-     - func, flow
-     - ``clk_cfg``
-     - 1300 / 1300
-   * - top
-     - ``div_rst_n``
-     - func, flow
-     - ``clk_core``
-     - 625
-   * - top
-     - ``cell_phase[3:0]``, ``cfg_phase``
-     - func, flow
-     - ``clk_core``
-     - 625
-   * - top
-     - ``scan_in``, ``scan_out``
-     - func, flow
-     - ``clk_core``
-     - 625 / 625
-   * - top
-     - ``scan_mode``, ``scan_en``
-     - flow
-     - ``clk_core``
-     - 625
-   * - top
-     - every port
-     - shift
-     - ``scan_clk``
-     - 4000 / 4000
+The port budgets are derived, and the delays listed by level, port and mode,
+in the specification (Sizes and margins, Port budgets). The ports files set
+the functional budgets, and the shift files set their own.
 
 Hold at the link inputs
 -----------------------
@@ -350,7 +253,7 @@ Sign-off configuration
 ----------------------
 
 The partition's ports have no budgets in the locked limits, so the
-partition's sign-off configuration must give them, in this order.
+partition's sign-off configuration gives them, in this order.
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +284,12 @@ partition's sign-off configuration must give them, in this order.
      -
      - ``BUFx2_ASAP7_75t_R``, 10.0
 
-The top's configuration must add ``cell_phase*`` and ``cfg_phase`` in func
-with output_ns [0.0, 0.625], ``scan_in*`` and ``scan_out*`` in func with
+The top's configuration adds ``cell_phase*`` and ``cfg_phase`` in func with
+output_ns [0.0, 0.625], ``scan_in*`` and ``scan_out*`` in func with
 [0.0, 0.625] each way, and ``*`` in shift with [0.0, 4.0] each way. It also
-needs a macro entry for ``mru_port`` with the partition's views, since
-without a LEF master for the partitions the top's netlist cannot be read.
+has a macro entry for ``mru_port``, which must name the partition's views,
+since without a LEF master for the partitions the top's netlist cannot be
+read.
 
 Checks run
 ----------
@@ -412,8 +316,9 @@ Checks run
      - a netlist without a divider
      - stops with an error, as it should
 
-The trial configurations stand in for the levels' own sign-off
-configurations, which did not exist yet. The top has been checked only on a
+The trial configurations stood in for the levels' own sign-off
+configurations, which were written later with the same port entries and were
+not run here. The top has been checked only on a
 stand-in netlist. Slack has not been judged at any level, since no clock
 tree has been built. The testbench's check behind the link multicycle was
 read but not run here.
