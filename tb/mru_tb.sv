@@ -1635,6 +1635,36 @@ module mru_tb;
         @(ticked);
     endtask
 
+    // returns once the link layer has decided what it drives in cell clock number
+    task wait_until_cell(longint number);
+      while (cell_count < number)
+        @(ticked);
+    endtask
+
+    // withhold tx credit from the outputs and spend what they hold
+    task hold_tx(logic [7:0] outputs, string what);
+      cell_record c;
+      bit spending;
+      for (int j = 0; j < LINKS; j++)
+        if (outputs[j]) begin
+          tx_mode[j] = TX_WITHHOLD;
+          tx_budget[j] = -1;
+        end
+      wait_cells(2);
+      forever begin
+        spending = 0;
+        for (int j = 0; j < LINKS; j++)
+          if (outputs[j] && tx_given[j] > 0) begin
+            spending = 1;
+            for (int k = tx_given[j]; k > 0; k--)
+              c = send((j + 1) % LINKS, 0, unicast_group(j));
+          end
+        wait_quiet(400, what);
+        if (!spending)
+          break;
+      end
+    endtask
+
     function bit links_idle();
       for (int l = 0; l < LINKS; l++)
         if (plan[l].size() > 0 || port_cell[l] != null || (pending[l] && pending_cell[l] != null))
@@ -1874,6 +1904,87 @@ module mru_tb;
       wait_quiet(400, "after the queue-full case");
     endtask
 
+    // an uncorrectable descriptor in each class waits in the next register behind a head that cannot leave
+    // it is dropped only when it would become the head, so its credit stays out while the head waits
+    task ecc_behind_head(int input_link, int output_link);
+      cell_record held [2];
+      cell_record dead [2];
+      cell_record later [2];
+      cell_record c;
+      logic [31:0] value;
+      hold_tx(8'(1 << output_link), "before an uncorrectable descriptor behind a head");
+      for (int k = 0; k < EGRESS_DEPTH; k++)
+        c = send(input_link, 0, unicast_group(output_link));
+      wait_captured(c);
+      wait_cells(4);
+      held[0] = send(input_link, 0, unicast_group(output_link));
+      held[1] = send(input_link, 1, unicast_group(output_link));
+      wait_captured(held[1]);
+      wait_cells(3);
+      for (int cls = 0; cls < 2; cls++) begin
+        value = 32'h8000_0200 | (32'(random_below(46)) << 3) | 32'(input_link);
+        write_expect(12'h014, value);
+        read_expect(12'h014, "ECC_INJECT armed behind a waiting head");
+        dead[cls] = send(input_link, cls, 1 + random_below(255), GOOD, 0, 0, 2);
+        wait_captured(dead[cls]);
+        wait_cells(3);
+        reg_ecc_inject[31] = 1'b0;
+        read_expect(12'h014, "ECC_INJECT used behind a waiting head");
+      end
+      later[0] = send(input_link, 0, unicast_group((output_link + 1) % LINKS));
+      later[1] = send(input_link, 1, unicast_group((output_link + 2) % LINKS));
+      wait_captured(later[1]);
+      wait_cells(12);
+      for (int cls = 0; cls < 2; cls++)
+        if (rx_credits[input_link][cls] != RX_CREDITS - 3)
+          fail($sformatf("input %0d class %0d: %0d rx credits out while the head waits, expected 3 (head, uncorrectable descriptor, next cell)",
+                         input_link, cls, RX_CREDITS - rx_credits[input_link][cls]));
+      if (later[0].seen != 0 || later[1].seen != 0)
+        fail($sformatf("input %0d: a cell behind a waiting head and an uncorrectable descriptor was sent", input_link));
+      read_expect(12'h040, "ECC_COUNT behind a waiting head");
+      tx_mode[output_link] = TX_ALWAYS;
+      wait_quiet(400, $sformatf("uncorrectable descriptors behind a head on input %0d", input_link));
+      if (held[0].seen != 8'(1 << output_link) || held[1].seen != 8'(1 << output_link))
+        fail($sformatf("input %0d: a head ahead of an uncorrectable descriptor was not delivered", input_link));
+    endtask
+
+    // every class queue of every link full at once, then one cell without a credit into each
+    task queue_full_all();
+      cell_record c;
+      int settled;
+      int guard;
+      bit full;
+      hold_tx(8'hFF, "before filling every queue");
+      settled = 0;
+      guard = 0;
+      while (settled < 30) begin
+        for (int l = 0; l < LINKS; l++)
+          if (plan[l].size() == 0) begin
+            if (rx_credits[l][0] > 0)
+              c = send(l, 0, unicast_group((l + 1) % LINKS));
+            else if (rx_credits[l][1] > 0)
+              c = send(l, 1, unicast_group((l + 5) % LINKS));
+          end
+        wait_cells(1);
+        full = 1;
+        for (int l = 0; l < LINKS; l++)
+          if (rx_credits[l][0] != 0 || rx_credits[l][1] != 0 || plan[l].size() != 0)
+            full = 0;
+        settled = full ? settled + 1 : 0;
+        guard++;
+        if (guard > 600)
+          fail($sformatf("bench: the class queues did not fill:%s", credit_report()));
+      end
+      for (int l = 0; l < LINKS; l++) begin
+        c = send(l, 0, unicast_group((l + 1) % LINKS), NO_CREDIT);
+        c = send(l, 1, unicast_group((l + 5) % LINKS), NO_CREDIT);
+      end
+      wait_cells(14);
+      check_counters();
+      set_tx(TX_ALWAYS);
+      wait_quiet(400, "after a cell into every full queue");
+    endtask
+
     task test_errors();
       cell_record c;
       cycle_limit = 30000;
@@ -1906,8 +2017,13 @@ module mru_tb;
       ecc_case(5, 45, 1);
       ecc_case(7, 30, 1);
       check_counters();
+      for (int l = 0; l < LINKS; l++)
+        ecc_behind_head(l, (l + 3) % LINKS);
+      check_counters();
 
       queue_full_case(2, 1, 7);
+      check_counters();
+      queue_full_all();
       check_counters();
       finish_run();
     endtask
@@ -1963,6 +2079,179 @@ module mru_tb;
       tx_mode[b] = TX_WITHHOLD;
     endtask
 
+    // every output j holds a head that must win and one that must lose, from different inputs
+    // level w gives them weights w and w-1 under AGE_SHIFT 3, each age in the middle of its step, and the pointer sits
+    // just past the winner; level 0 gives both weight 0, the winner younger, and the pointer just past the loser
+    // each input holds one winner and one loser, in different classes, and output j opens 2j slots after output 0, so
+    // every contest has its two slots to itself and a wrong grant is accepted at once
+    task weight_round(int round, int level [8]);
+      int win_input [8];
+      int win_class [8];
+      int lose_input [8];
+      int lose_class [8];
+      int lose_class_of [8];
+      int win_age [8];
+      int lose_age [8];
+      int win_output;
+      int lose_output;
+      int offset;
+      int oldest;
+      longint base;
+      longint opening;
+      cell_record winners [8];
+      cell_record losers [8];
+      cell_record c;
+      string pair;
+      offset = (2 * round + 3) % 8;
+      for (int j = 0; j < LINKS; j++) begin
+        lose_input[j] = (j + round) % 8;
+        lose_class[j] = (j + (round / 8) % 2) % 2;
+        lose_class_of[lose_input[j]] = lose_class[j];
+      end
+      oldest = 0;
+      for (int j = 0; j < LINKS; j++) begin
+        win_input[j] = (j + round + offset) % 8;
+        win_class[j] = 1 - lose_class_of[win_input[j]];
+        win_age[j] = level[j] == 0 ? 2 : 8 * level[j] + 4;
+        lose_age[j] = level[j] == 0 ? 5 : 8 * level[j] - 5;
+        if (win_age[j] > oldest)
+          oldest = win_age[j];
+        if (lose_age[j] > oldest)
+          oldest = lose_age[j];
+      end
+      hold_tx(8'hFF, "before a weight round");
+
+      // staging fillers from the queue that the pointer is to pass over, since its last accept sets the pointer
+      base = cell_count + 2;
+      for (int j = 0; j < LINKS; j++)
+        for (int k = 0; k < EGRESS_DEPTH; k++)
+          if (level[j] == 0)
+            c = send(lose_input[j], lose_class[j], unicast_group(j), GOOD, base + k);
+          else
+            c = send(win_input[j], win_class[j], unicast_group(j), GOOD, base + k);
+
+      // heads sent so that the ages fall due at opening + 2j + 2, the first slot with a staging credit at output j
+      // a winner's send slot and a loser's differ in parity, so a link never has two cells due at once
+      opening = base + 2 * EGRESS_DEPTH + 2 + oldest;
+      for (int i = 0; i < LINKS; i++) begin
+        for (int j = 0; j < LINKS; j++) begin
+          if (win_input[j] == i)
+            win_output = j;
+          if (lose_input[j] == i)
+            lose_output = j;
+        end
+        if (2 * win_output - win_age[win_output] < 2 * lose_output - lose_age[lose_output]) begin
+          winners[win_output] = send(i, win_class[win_output], unicast_group(win_output), GOOD,
+                                     opening + 2 * win_output - win_age[win_output]);
+          losers[lose_output] = send(i, lose_class[lose_output], unicast_group(lose_output), GOOD,
+                                     opening + 2 * lose_output - lose_age[lose_output]);
+        end else begin
+          losers[lose_output] = send(i, lose_class[lose_output], unicast_group(lose_output), GOOD,
+                                     opening + 2 * lose_output - lose_age[lose_output]);
+          winners[win_output] = send(i, win_class[win_output], unicast_group(win_output), GOOD,
+                                     opening + 2 * win_output - win_age[win_output]);
+        end
+      end
+      for (int j = 0; j < LINKS; j++) begin
+        wait_until_cell(opening + 2 * j - 1);
+        tx_budget[j] = EGRESS_DEPTH + 2;
+        tx_mode[j] = TX_ALWAYS;
+      end
+      wait_quiet(300, $sformatf("weight round %0d", round));
+
+      for (int j = 0; j < LINKS; j++) begin
+        if (winners[j].capture_cell != opening + 2 * j - win_age[j] + 1 || losers[j].capture_cell != opening + 2 * j - lose_age[j] + 1)
+          fail($sformatf("bench: weight round %0d, a head for output %0d was not sent in its cell clock", round, j));
+        if (tx_given[j] != 0)
+          fail($sformatf("bench: weight round %0d left output %0d with %0d tx credits", round, j, tx_given[j]));
+        pair = $sformatf("input %0d class %0d (age %0d) and input %0d class %0d (age %0d), AGE_SHIFT 3",
+                         win_input[j], win_class[j], win_age[j], lose_input[j], lose_class[j], lose_age[j]);
+        if (level[j] == 0 && winners[j].copy_cycle[j] > losers[j].copy_cycle[j])
+          fail($sformatf("output %0d: equal weights 0 of %s, and the older head left first although the pointer favours the younger",
+                         j, pair));
+        if (level[j] != 0 && winners[j].copy_cycle[j] > losers[j].copy_cycle[j])
+          fail($sformatf("output %0d: the head of weight %0d left after the one of weight %0d (%s); the higher weight must win over the pointer",
+                         j, level[j], level[j] - 1, pair));
+        tx_mode[j] = TX_WITHHOLD;
+        tx_budget[j] = -1;
+      end
+    endtask
+
+    task weight_sweep();
+      int level [8];
+      program_groups('{1, 2, 4, 8, 16, 32, 64, 128});
+      write_expect(12'h010, 32'h0000_0303);
+      read_expect(12'h010, "AGE_SHIFT for the weight rounds");
+
+      // weights 1 over 0 at every output, every candidate in both places
+      for (int j = 0; j < LINKS; j++)
+        level[j] = 1;
+      for (int round = 0; round < 16; round++)
+        weight_round(round, level);
+
+      // every output through the other weight levels, and equal weights
+      for (int round = 0; round < 8; round++) begin
+        for (int j = 0; j < LINKS; j++)
+          level[j] = (j + round) % 8;
+        weight_round(round + 5, level);
+      end
+    endtask
+
+    // input 4g+q holds a class 0 head for output 2q and a class 1 head for output 2q+1, granted in the same slot
+    // a lone accept of class setter first sets the class bit to name the other class
+    task class_round(int group, int setter, logic [31:0] shifts, int winner, string what);
+      cell_record heads [4][2];
+      cell_record c;
+      longint base;
+      longint opening;
+      int input_link;
+      int partner;
+      hold_tx(8'hFF, "before a class round");
+      write_expect(12'h010, shifts);
+      base = cell_count + 2;
+      for (int q = 0; q < 4; q++) begin
+        input_link = q + 4 * group;
+        partner = q + 4 * (1 - group);
+        for (int k = 0; k < EGRESS_DEPTH; k++)
+          c = send(partner, 0, unicast_group(2 * q), GOOD, base + k);
+        for (int k = 0; k < EGRESS_DEPTH - 1; k++)
+          c = send(partner, 1, unicast_group(2 * q + 1), GOOD, base + EGRESS_DEPTH + k);
+        c = send(input_link, setter, unicast_group(2 * q + 1), GOOD, base + 2 * EGRESS_DEPTH + 2);
+        heads[q][0] = send(input_link, 0, unicast_group(2 * q), GOOD, base + 2 * EGRESS_DEPTH + 6);
+        heads[q][1] = send(input_link, 1, unicast_group(2 * q + 1), GOOD, base + 2 * EGRESS_DEPTH + 7);
+      end
+      opening = base + 2 * EGRESS_DEPTH + 14;
+      wait_until_cell(opening - 1);
+      for (int j = 0; j < LINKS; j++) begin
+        tx_budget[j] = EGRESS_DEPTH + 1;
+        tx_mode[j] = TX_ALWAYS;
+      end
+      wait_quiet(300, $sformatf("class round, %s", what));
+      for (int q = 0; q < 4; q++) begin
+        input_link = q + 4 * group;
+        if (heads[q][winner].copy_cycle[2 * q + winner] >= heads[q][1 - winner].copy_cycle[2 * q + 1 - winner])
+          fail($sformatf("input %0d, both classes granted in one slot, %s: class %0d must be accepted first, but its copy left at core cycle %0d and class %0d's at %0d",
+                         input_link, what, winner, heads[q][winner].copy_cycle[2 * q + winner], 1 - winner,
+                         heads[q][1 - winner].copy_cycle[2 * q + 1 - winner]));
+      end
+      for (int j = 0; j < LINKS; j++) begin
+        if (tx_given[j] != 0)
+          fail($sformatf("bench: class round left output %0d with %0d tx credits", j, tx_given[j]));
+        tx_mode[j] = TX_WITHHOLD;
+        tx_budget[j] = -1;
+      end
+    endtask
+
+    task class_sweep();
+      program_groups('{1, 2, 4, 8, 16, 32, 64, 128});
+      for (int group = 0; group < 2; group++) begin
+        class_round(group, 1, 32'h0000_0808, 0, "equal weights, class bit naming class 0");
+        class_round(group, 0, 32'h0000_0808, 1, "equal weights, class bit naming class 1");
+        class_round(group, 0, 32'h0000_0800, 0, "class 0 heavier, class bit naming class 1");
+        class_round(group, 1, 32'h0000_0008, 1, "class 1 heavier, class bit naming class 0");
+      end
+    endtask
+
     task test_r2();
       cycle_limit = 20000;
       set_tx(TX_ALWAYS);
@@ -1975,6 +2264,8 @@ module mru_tb;
       write_expect(12'h010, 32'h0000_0008);
       r2_case(0, 1, 0, 1, 4, 5);
       r2_case(4, 5, 6, 7, 2, 3);
+      weight_sweep();
+      class_sweep();
       finish_run();
     endtask
 
@@ -2553,6 +2844,36 @@ module mru_tb;
       end
       read_expect(12'h010, "AGE_SHIFT after unmapped writes");
       read_expect(12'h018, "GT_SELECT after unmapped writes");
+
+      // a held SLVERR response keeps its value while an access of the other channel runs through the bridge
+      for (int k = 0; k < 4; k++) begin
+        rready_hold = 1;
+        r = post_read(unmapped[2 * k]);
+        while (!r_waiting)
+          @(ticked);
+        if (k % 2 == 0)
+          write_expect(12'h994, random32());
+        else
+          write_expect(12'(12'h020 + 4 * k), 32'h0000_0000);
+        wait_cycles(6);
+        rready_hold = 0;
+        wait_read(r);
+        read_check(r, "unmapped address, read response held across a write");
+        bready_hold = 1;
+        w = post_write(unmapped[2 * k + 1], 32'hFFFF_FFFF);
+        while (!b_waiting)
+          @(ticked);
+        if (k % 2 == 0)
+          read_expect(12'h994, "group table word read while an SLVERR write response waits");
+        else
+          read_expect(12'h040, "ECC_COUNT read while an SLVERR write response waits");
+        wait_cycles(6);
+        bready_hold = 0;
+        wait_write(w);
+        if (w.response !== expected_response(unmapped[2 * k + 1]))
+          fail($sformatf("write to %h, response held across a read, answered %b, expected %b",
+                         unmapped[2 * k + 1], w.response, expected_response(unmapped[2 * k + 1])));
+      end
 
       // address and data in either order
       write_expect(12'h010, 32'h0000_0506, 4'hF, ADDRESS_FIRST, 3);

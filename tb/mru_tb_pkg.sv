@@ -6,6 +6,7 @@ package mru_tb_pkg;
   localparam int PARTITIONS = 4;
   localparam int RX_CREDITS = 16;
   localparam int TX_CREDIT_LIMIT = 15;
+  localparam int EGRESS_DEPTH = 4;
   localparam logic [31:0] ID_VALUE = 32'h4D52_5501;
 
   localparam logic [1:0] OKAY = 2'b00;
