@@ -1,0 +1,92 @@
+TOP_FLOW_MK := $(lastword $(MAKEFILE_LIST))
+TOP_FLOW := $(abspath $(dir $(TOP_FLOW_MK)))
+MRU_ROOT := $(abspath $(TOP_FLOW)/../..)
+include $(MRU_ROOT)/flow/synth/libraries.mk
+
+TOP_BUILD ?= $(MRU_ROOT)/build/mru_top
+TOP_SDC ?= $(MRU_ROOT)/constraints/mru_top.flow.sdc
+TOP_SDC_FILES = $(sort $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))mru_top.*.sdc))
+TOP_VARIANT ?= base
+TOP_ORFS := $(TOP_BUILD)/orfs
+TOP_SYNTH_RESULTS := $(TOP_ORFS)/results/asap7/mru_top/$(TOP_VARIANT)
+TOP_SYNTH_STAT := $(TOP_ORFS)/reports/asap7/mru_top/$(TOP_VARIANT)/synth_stat.txt
+TOP_RTL := $(MRU_ROOT)/rtl/mru_pkg.sv $(sort $(wildcard $(MRU_ROOT)/rtl/common/*.sv)) \
+           $(sort $(wildcard $(MRU_ROOT)/rtl/port/*.sv)) $(sort $(wildcard $(MRU_ROOT)/rtl/top/*.sv))
+
+# the partition's views: its abstract and timing model once it is placed, and its synthesis statistics
+PORT_BUILD ?= $(MRU_ROOT)/build/mru_port
+PORT_LEF ?= $(PORT_BUILD)/mru_port.lef
+PORT_LIB ?=
+PORT_SYNTH_STAT ?= $(PORT_BUILD)/orfs/reports/asap7/mru_port/base/synth_stat.txt
+
+# four threads for every tool
+TOP_CORES := 4
+FLOW_HOME ?= /opt/orfs/flow
+RUN_STAGE := $(MRU_ROOT)/flow/common/run_stage.sh
+TOP_COMMON_TCL := $(wildcard $(MRU_ROOT)/flow/common/*.tcl) $(MRU_ROOT)/flow/common/layout_image.py \
+                  $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/black_boxes.tcl
+TOP_VIEWS := $(PORT_LEF) $(PORT_LIB) $(PORT_SYNTH_STAT)
+
+# the settings reach the stages as target variables, so that this fragment and the partition's can share a make
+mru_top-%: export BUILD_DIR = $(TOP_BUILD)
+mru_top-%: export SDC_FILE = $(TOP_SDC)
+mru_top-%: export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
+mru_top-%: export SYNTH_NETLIST = $(TOP_SYNTH_RESULTS)/1_2_yosys.v
+mru_top-%: export PORT_LEF := $(PORT_LEF)
+mru_top-%: export PORT_LIB := $(PORT_LIB)
+mru_top-%: export PORT_SYNTH_STAT := $(PORT_SYNTH_STAT)
+mru_top-%: export ASAP7_USE_VT = $(MRU_USE_VT)
+mru_top-%: export DONT_USE_CELLS = $(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
+mru_top-%: export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CELLS)
+mru_top-%: export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS PORT_LEF PORT_LIB
+mru_top-%: export FLOW_HOME := $(FLOW_HOME)
+
+TOP_ORFS_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(MRU_ROOT)/flow/synth/mru_top.mk WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) \
+  NUM_CORES=$(TOP_CORES) SDC_FILE=$(TOP_SDC) "DONT_USE_CELLS=$(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)"
+TOP_OPENROAD = nice openroad -no_init -no_splash -threads $(TOP_CORES) -exit
+
+.PHONY: mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-place
+
+# the partitions stay black boxes, so synthesis stops at the netlist, before ORFS links a database
+mru_top-synth:
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/1_synth $(TOP_SYNTH_RESULTS)/1_2_yosys.v $(TOP_BUILD)/logs/1_synth.log \
+	  $(TOP_RTL) $(MRU_ROOT)/flow/synth/common.mk $(MRU_ROOT)/flow/synth/libraries.mk \
+	  $(MRU_ROOT)/flow/synth/mru_top.mk $(TOP_SDC_FILES) -- \
+	  sh -c '$(TOP_ORFS_MAKE) clean_synth && $(TOP_ORFS_MAKE) $(TOP_SYNTH_RESULTS)/1_2_yosys.v'
+	grep -A1 "Chip area\|Number of cells" $(TOP_SYNTH_STAT) | head -4
+
+mru_top-floorplan: mru_top-synth
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/2_floorplan $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/logs/2_floorplan.log \
+	  $(TOP_BUILD)/stamps/1_synth $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON_TCL) $(TOP_SDC_FILES) $(TOP_VIEWS) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
+
+mru_top-pdn: mru_top-floorplan
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/3_pdn $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/logs/3_pdn.log \
+	  $(TOP_BUILD)/stamps/2_floorplan $(TOP_FLOW)/pdn.tcl $(TOP_COMMON_TCL) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl
+
+mru_top-scan: mru_top-pdn
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/4_scan $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/logs/4_scan.log \
+	  $(TOP_BUILD)/stamps/3_pdn $(TOP_FLOW)/scan_swap.tcl $(TOP_COMMON_TCL) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/scan_swap.tcl
+
+mru_top-global-place: mru_top-scan
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/5_1_global_place $(TOP_BUILD)/5_1_global_place.odb \
+	  $(TOP_BUILD)/logs/5_1_global_place.log \
+	  $(TOP_BUILD)/stamps/4_scan $(TOP_FLOW)/global_place.tcl $(TOP_COMMON_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/global_place.tcl
+
+mru_top-place: mru_top-global-place
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/5_3_place $(TOP_BUILD)/5_3_place.odb $(TOP_BUILD)/logs/5_3_place.log \
+	  $(TOP_BUILD)/stamps/5_1_global_place $(TOP_FLOW)/detail_place.tcl $(TOP_COMMON_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl
+
+ifeq ($(firstword $(MAKEFILE_LIST)),$(TOP_FLOW_MK))
+.PHONY: synth floorplan pdn scan place
+synth: mru_top-synth
+floorplan: mru_top-floorplan
+pdn: mru_top-pdn
+scan: mru_top-scan
+place: mru_top-place
+endif

@@ -1,0 +1,75 @@
+# level
+set design_name mru_top
+set port_master_name mru_port
+set bank_master_name fakeregfile_128x64
+set store_master_name fakeregfile_32x46
+set group_table_master_name fakeram7_256x32
+set macro_lefs [list $kit_dir/lef/$bank_master_name.lef $kit_dir/lef/$store_master_name.lef \
+  $kit_dir/lef/$group_table_master_name.lef [require_env PORT_LEF]]
+set macro_liberty [list $kit_dir/lib/NLDM/$bank_master_name.lib $kit_dir/lib/NLDM/$store_master_name.lib]
+if {[info exists ::env(PORT_LIB)] && $::env(PORT_LIB) ne ""} {
+  lappend macro_liberty $::env(PORT_LIB)
+}
+
+# outline
+# utilization counts the standard cells of both levels after the scan swap and all 20 memories
+set target_utilization 0.52
+set aspect_ratio 2.4
+set core_margin 1.08
+set placement_grid_x 0.432
+set row_height 0.27
+
+# partitions in a row on the south edge, above a band of rows for the link port buffers
+set port_channel 6.0
+set port_channel_limit 12.0
+set buffer_band 4.32
+
+# memories on the north edge, a group of four above each partition
+# each input's cell bank and descriptor store face each other across its logic channel
+set logic_channel {10.0 10.0 10.0 8.0}
+set memory_y_step 0.048
+
+# regions, by the instance names of the top's modules
+set scheduler_cells {u_scheduler.*}
+set configuration_cells {u_axi.* u_cfg_divider.* u_cfg_reset_sync.*}
+
+# PLL keep-out in the northeast corner of the core, and the clock column west of it
+set keepout_size 30.0
+set clock_column 3.0
+set clock_port clk_core
+
+# rows and taps
+set macro_halo {1.08 0.54}
+set tap_distance 25
+
+# placement
+# the movable cells fill about 61% of the free rows, and 4,000 port buffers come after global placement
+set place_density 0.70
+
+# routing layers
+set min_routing_layer M2
+set min_clock_routing_layer M4
+set max_routing_layer M7
+
+# pins
+# link pins take the layer and track of the partition pin that they feed
+set west_pin_layer M4
+set north_pin_layer M5
+set west_ports {
+  s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* cfg_phase cfg_rst_n core_rst_n div_rst_n cell_rst_n
+  scan_clk scan_mode scan_en scan_in scan_out
+}
+
+# power grid
+set supply_pin_layer M7
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 2.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set macro_grid_halo {0.5 0.5 0.5 0.5}
+set m7_cut_pitch 0.078
+
+# scan
+set scan_excluded_modules {mru_reset_sync mru_clock_divider mru_slot_phase mru_div_reset_pipeline}
