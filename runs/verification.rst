@@ -1,0 +1,149 @@
+Verification runs
+=================
+
+Bench
+-----
+
+The top-level bench was written from the specification and the interface
+manual without reading the RTL's internals. Its twelve runs, from
+``signoff run signoff/mru_top.toml --only bench`` at commit 7438d6d, all pass
+(16 of 16 items, 52 s with the Verilator build, 1.6 s of simulation)::
+
+    PASS  bench        16 of 16 items passed, 52 s
+    figures: bench_link_rate_permille=1000 bench_latency_cell_clocks=7 bench_cycles=9493
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - workload
+     - 2,000 cell clocks of conflict-free line-rate traffic; ``link_rate_permille`` 1000, ``latency_cell_clocks`` 7
+   * - multicast
+     - random fanouts, hot outputs, random tx credit, age-shift changes
+   * - errors
+     - CRC and class errors, both valid bits, fanout 0, single and double descriptor errors, an uncorrectable descriptor behind a waiting head, every class queue full at once
+   * - backpressure
+     - withheld tx credit on some and then all outputs (staging-overflow assertion in the egress)
+   * - r2
+     - review R2's pattern, weight contests at every output, the accept's class choice at every input
+   * - age_wrap
+     - review R6: an output withheld for 4,200 slots at age shift 8
+   * - reset_core
+     - review R3 with full queues, tx credits kept through a core reset, a cell and a read right after the reset
+   * - reset_cell
+     - cell reset with nearly full queues, first cell at the earliest cell clock allowed
+   * - reset_cfg_div
+     - configuration reset during AXI traffic, divider reset during cell traffic
+   * - reset_min
+     - every reset at its minimum length, alone and together, from a random start, in each core cycle of a slot and each AXI phase
+   * - axi
+     - registers, strobes, error responses, both write orders, held responses, group-table collisions
+   * - phase
+     - divider phase after six divider resets, one uncontended cell per link
+
+Every run also checks that link outputs change only after ``clk_cell`` edges
+and AXI outputs only after ``clk_cfg`` edges, which is the assertion behind
+the top's multicycle constraints on the link pins.
+
+Faults the bench found
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - fix
+   * - three runs failed at 1 ns from a random start
+     - RTL assertions judged state before reset had acted
+     - the assertions are armed by the first reset (commit c30cb73)
+   * - an AXI transfer accepted one or two core cycles after ``core_rst_n`` fell
+     - the ready outputs are ``clk_cfg`` registers, and no register can react before the first edge
+     - the interface manual now states that a transfer taken at that first edge completes after the reset; later edges accept nothing (commit c30cb73)
+   * - a cell sent in the first cell clock after ``core_rst_n`` rose was refused
+     - the reset passes a synchronizer and two registered stages
+     - the interface manual states acceptance from the fourth ``clk_cell`` edge, and the bench sends exactly then (commit 375b1b5)
+
+Mutants
+-------
+
+``signoff run signoff/mru_top.toml --only mutants`` (8 minutes at six
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - whole draw
+     - control logic
+   * - 375b1b5
+     - 22 of 30 (needs 26)
+     - passed
+   * - 7438d6d
+     - 29 of 30
+     - 17 of 20 (needs 14)
+
+The eight survivors of the first run each got a directed check (weights at
+every output, class choice, full queues on every input, an uncorrectable
+descriptor behind a waiting head); two more showed only in scan mode and are
+set aside now that the configuration holds ``scan_mode`` at 0 for functional
+comparisons. Four survivors remain, none reachable through the ports:
+
+- ``mru_secded_decode`` syndrome range: only three or more inverted bits reach
+  it, and ``ECC_INJECT`` inverts one or two.
+- ``mru_group_table`` write-data capture one cycle late: the bridge holds the
+  data until its next access, which comes later than the memory write.
+- ``mru_input`` walker mark on an uncorrectable entry: the entry is dropped
+  before it can become a head, and the next write clears the mark.
+- ``mru_egress`` idle beat counter: beat 0 of every copy resets it.
+
+Checks seen to fail on a bad input
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - message
+   * - floorplan check (scripts/check_floorplan.tcl)
+     - a copy of the placed partition with two link pins swapped
+     - ``FAIL pin_order: link0_rx_data[4] (1.068) not east of link0_rx_data[3] (1.548)``
+   * - floorplan check
+     - a settings copy routing to M7
+     - ``FAIL routing_layers: settings route up to M7``
+   * - flow stage checks
+     - a constraint naming a port that does not exist
+     - ``port 'no_such_port' not found``
+   * - flow stage checks
+     - the group-table macro moved out of the core
+     - the stage stops on the illegal macro
+   * - flow stage checks
+     - a tap's VDD disconnected
+     - ``PHY_EDGE_ROW_0_Right_0/VDD is unconnected``
+   * - flow stage checks, real
+     - the partition SDC before ``port_index`` and ``datapath_flush`` had budgets
+     - global placement stopped on unconstrained endpoints
+   * - reference-model tests
+     - model copies without the R2 rule, without the walker, and with the credit returned only for the first copy in staging
+     - one, one and three failing tests
+   * - bench
+     - bench copies that do not rewrite the output-link field, use a wrong group-table lane, or allow one credit too few
+     - the workload run fails with a matching message
+
+The broken copies were made in build/ and are not committed.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit 37174fe, with an empty HOME, passed
+in 10 minutes of wall time (41 minutes of CPU): model tests 29 passed; bench
+16 of 16 items; mutants 96.7% of the whole draw and 85% of control logic;
+the partition through placement with its floorplan check (10 passed, 0
+failed) on the global-placement and the placed database; ``--early`` PARTIAL
+with lock, placement, exceptions, constrained and sdc passing on the placed
+partition (9,047 timed endpoints) and exceptions, constrained and sdc
+passing on the top's synthesized netlist. The early run on the top notes that
+the partition has no Liberty yet, so paths into and out of it were not
+judged there.
