@@ -8,7 +8,12 @@ SIGNOFF_CORES := 4
 SIGNOFF = nice signoff run -j $(SIGNOFF_CORES)
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-function ci-flow model-test bench mutants early-port early-top
+.PHONY: ci ci-function ci-flow model-test bench mutants early-port early-top top-place
+
+# the top reads the placed partition's views; a separate make keeps each level's stage settings apart
+top-place:
+	$(MAKE) mru_port-views
+	$(MAKE) mru_top-place
 
 # the test command: function checks and the placement flow run side by side
 ci:

@@ -77,6 +77,19 @@ mru_port-place: mru_port-scan-stitch
 	  $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
 	  $(OPENROAD_STAGE) $(PORT_FLOW)/detail_place.tcl
 
+# abstract and timing views of the placed partition, one corner a session, from an SDC without driving cells
+PORT_VIEW_SDC := $(MRU_ROOT)/constraints/mru_port.views.sdc
+
+.PHONY: mru_port-views
+mru_port-views: $(PORT_BUILD)/mru_port_SS.lib $(PORT_BUILD)/mru_port_TT.lib $(PORT_BUILD)/mru_port_FF.lib
+
+$(PORT_BUILD)/mru_port_SS.lib $(PORT_BUILD)/mru_port_TT.lib $(PORT_BUILD)/mru_port_FF.lib: \
+  $(PORT_BUILD)/mru_port_%.lib: mru_port-place
+	VIEW_CORNER=$* VIEW_SDC=$(PORT_VIEW_SDC) $(RUN_STAGE) $(PORT_BUILD)/stamps/6_views_$* $@ $(PORT_BUILD)/logs/6_views_$*.log \
+	  $(PORT_BUILD)/stamps/5_3_place $(PORT_FLOW)/views.tcl $(COMMON_TCL) $(PORT_VIEW_SDC) \
+	  $(MRU_ROOT)/constraints/mru_port.environment.sdc -- \
+	  $(OPENROAD_STAGE) $(PORT_FLOW)/views.tcl
+
 # floorplan and scan targets of a placed database
 CHECK_FLOORPLAN = CHECK_LEVEL=mru_port CHECK_SETTINGS=$(PORT_FLOW)/settings.tcl \
   CHECK_RTLIL=$(PORT_SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil \

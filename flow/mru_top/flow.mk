@@ -16,7 +16,7 @@ TOP_RTL := $(MRU_ROOT)/rtl/mru_pkg.sv $(sort $(wildcard $(MRU_ROOT)/rtl/common/*
 # the partition's views: its abstract and timing model once it is placed, and its synthesis statistics
 PORT_BUILD ?= $(MRU_ROOT)/build/mru_port
 PORT_LEF ?= $(PORT_BUILD)/mru_port.lef
-PORT_LIB ?=
+PORT_LIB ?= $(PORT_BUILD)/mru_port_SS.lib
 PORT_SYNTH_STAT ?= $(PORT_BUILD)/orfs/reports/asap7/mru_port/base/synth_stat.txt
 
 # four threads for every tool
@@ -27,26 +27,29 @@ TOP_COMMON_TCL := $(wildcard $(MRU_ROOT)/flow/common/*.tcl) $(MRU_ROOT)/flow/com
                   $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/black_boxes.tcl
 TOP_VIEWS := $(PORT_LEF) $(PORT_LIB) $(PORT_SYNTH_STAT)
 
-# the settings reach the stages as target variables, so that this fragment and the partition's can share a make
-mru_top-%: export BUILD_DIR = $(TOP_BUILD)
-mru_top-%: export SDC_FILE = $(TOP_SDC)
-mru_top-%: export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
-mru_top-%: export SYNTH_NETLIST = $(TOP_SYNTH_RESULTS)/1_2_yosys.v
-mru_top-%: export PORT_LEF := $(PORT_LEF)
-mru_top-%: export PORT_LIB := $(PORT_LIB)
-mru_top-%: export PORT_SYNTH_STAT := $(PORT_SYNTH_STAT)
-mru_top-%: export ASAP7_USE_VT = $(MRU_USE_VT)
-mru_top-%: export DONT_USE_CELLS = $(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
-mru_top-%: export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CELLS)
-mru_top-%: export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS PORT_LEF PORT_LIB
-mru_top-%: export FLOW_HOME := $(FLOW_HOME)
+# The settings reach the stages as private target variables, so that this fragment and the partition's share
+# one make: the partition's targets, built as prerequisites here, keep their own. A pattern rule's private
+# exports do not reach the recipes, so the targets are listed.
+TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-place
+$(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
+$(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
+$(TOP_STAGES): private export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
+$(TOP_STAGES): private export SYNTH_NETLIST = $(TOP_SYNTH_RESULTS)/1_2_yosys.v
+$(TOP_STAGES): private export PORT_LEF := $(PORT_LEF)
+$(TOP_STAGES): private export PORT_LIB := $(PORT_LIB)
+$(TOP_STAGES): private export PORT_SYNTH_STAT := $(PORT_SYNTH_STAT)
+$(TOP_STAGES): private export ASAP7_USE_VT = $(MRU_USE_VT)
+$(TOP_STAGES): private export DONT_USE_CELLS = $(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
+$(TOP_STAGES): private export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CELLS)
+$(TOP_STAGES): private export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS PORT_LEF PORT_LIB
+$(TOP_STAGES): private export FLOW_HOME := $(FLOW_HOME)
 
 TOP_ORFS_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(MRU_ROOT)/flow/synth/mru_top.mk WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) \
   NUM_CORES=$(TOP_CORES) SDC_FILE=$(TOP_SDC) "DONT_USE_CELLS=$(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)"
 TOP_OPENROAD = nice openroad -no_init -no_splash -threads $(TOP_CORES) -exit
 
-.PHONY: mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-place
+.PHONY: $(TOP_STAGES)
 
 # the partitions stay black boxes, so synthesis stops at the netlist, before ORFS links a database
 mru_top-synth:
@@ -83,10 +86,21 @@ mru_top-place: mru_top-global-place
 	  $(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl
 
 ifeq ($(firstword $(MAKEFILE_LIST)),$(TOP_FLOW_MK))
-.PHONY: synth floorplan pdn scan place
+# run alone, the partition's views are taken as they stand; a missing one stops the floorplan stage
+.PHONY: mru_port-views synth floorplan pdn scan place
+mru_port-views:
 synth: mru_top-synth
 floorplan: mru_top-floorplan
 pdn: mru_top-pdn
 scan: mru_top-scan
 place: mru_top-place
 endif
+
+# floorplan targets of the placed top: outline, keep-out, pin sides, macros, layers, scan flops
+.PHONY: mru_top-check-floorplan
+mru_top-check-floorplan: mru_top-place
+	CHECK_DB=$(TOP_BUILD)/5_3_place.odb CHECK_LEVEL=mru_top CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl \
+	  CHECK_RTLIL=$(TOP_SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  $(TOP_OPENROAD) $(MRU_ROOT)/scripts/check_floorplan.tcl > $(TOP_BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep "FAIL\|Error" $(TOP_BUILD)/logs/check_floorplan.log; exit 1; }
+	grep "check_floorplan" $(TOP_BUILD)/logs/check_floorplan.log

@@ -99,16 +99,23 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 lassign [lmap v $macro_halo {dbu $v}] halo_x halo_y
 
+# Regions are filled here, after the scan swap has replaced every flop, with a block's registers, found by
+# name, and the logic that feeds them, found by tracing, since only registers keep their module's name.
+
 # scheduler region between the memory groups over partitions 1 and 2, from the strip's foot to the north edge
-# It is filled here, after the scan swap has replaced every flop, with the scheduler's registers, found by name,
-# and the logic that feeds them, found by tracing, since only registers keep their module's name.
 fence scheduler $scheduler_cells [expr {[input_memory_box 3 east] + $halo_x}] [expr {$strip_y0 + $halo_y}] \
   [expr {[input_memory_box 4 west] - $halo_x}] [$core yMax]
+
+# configuration region at the west end of the strip, west of the first memory group: the AXI slave, the
+# clk_cfg divider and the clk_cfg reset synchronizer
+fence configuration $configuration_cells [$core xMin] [expr {$strip_y0 + $halo_y}] \
+  [expr {[input_memory_box 0 west] - $halo_x}] [$core yMax]
 
 # the placer's own repair would string the scan enable's 5,000 loads into a chain of buffers, so the enable
 # is left to it untouched and gets a tree built from the placement instead
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 $scan_enable_net setDoNotTouch 1
+
 # The placer counts every placement blockage against each region's free area, which put the scheduler
 # region at 204% (GPL-0301), so the blockages are lifted while it runs. The keep-out has no rows, and the
 # sites beside the clock mux are blocked again before any legalization.
@@ -122,24 +129,10 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 foreach box $keepouts {
   odb::dbBlockage_create $block {*}$box
 }
+
 $scan_enable_net setDoNotTouch 0
 set buffers [build_fanout_tree $scan_enable_net 16 [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour] scan_enable]
 utl::info FLW 503 "scan enable tree of $buffers buffers"
-
-# The AXI slave and the clk_cfg domain reach the west end by their pins; a second region there made the
-# placer diverge (GPL-0307), so their placement is checked instead. Registers that meet the bridge lean east,
-# so 90% must stand west of the first memory group and all of them west of its middle.
-set west_limit [expr {[input_memory_box 0 west] - $halo_x}]
-set east_limit [expr {([input_memory_box 0 west] + [input_memory_box 1 east]) / 2}]
-set members [instances_matching $configuration_cells]
-set strays [lmap inst $members {expr {[[$inst getBBox] xMax] > $west_limit ? $inst : [continue]}}]
-set east_most [tcl::mathfunc::max $west_limit {*}[lmap inst $strays {[$inst getBBox] xMax}]]
-if {[llength $strays] > 0.1 * [llength $members] || $east_most > $east_limit} {
-  error [format "%d of %d configuration cells lie east of x %.3f, as far as %.3f" [llength $strays] \
-    [llength $members] [microns $west_limit] [microns $east_most]]
-}
-utl::info FLW 502 [format "%d of %d configuration cells lie west of x %.3f, the rest within %.3f" \
-  [expr {[llength $members] - [llength $strays]}] [llength $members] [microns $west_limit] [microns $east_most]]
 
 global_connect
 check_supplies_connected 0
