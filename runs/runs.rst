@@ -43,10 +43,10 @@ typical-only views with a 10% derate and is an estimate.
      - not run
      - 19,368
      - 3,269
-   * - top-place
+   * - top-place-standin
      - cde17d6
      - mru_top
-     - placement
+     - placement, on a stand-in partition outline (71.3 x 72.4 um, no Liberty)
      - 0 / 0
      - +3
      - not run
@@ -54,12 +54,24 @@ typical-only views with a 10% derate and is an estimate.
      - not run
      - 45,526
      - 5,690
+   * - top-place
+     - 2e593e3
+     - mru_top
+     - placement, on the placed depth-4 partition's LEF and SS Liberty
+     - 0 / 0
+     - +4.5
+     - not run
+     - not run
+     - not run
+     - 44,953
+     - 5,639
 
 Records
 -------
 
 - sizing.rst: the first synthesis and placement, and the choice of
-  ``EGRESS_DEPTH`` (runs port-d3, port-d4, top-place).
+  ``EGRESS_DEPTH`` (runs port-d3, port-d4, top-place-standin, top-place).
+- top_place.rst: the top's placement on the partition's views.
 - verification.rst: the bench and mutant runs, the faults the bench found,
   and the checks seen to fail on bad inputs.
 

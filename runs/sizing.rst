@@ -36,6 +36,12 @@ Counts
      - 34,409
      - 45,526
      - 4,185
+     - top-place-standin
+   * - mru_top, on the placed partition's views
+     - 4
+     - 34,409
+     - 44,953
+     - 4,215
      - top-place
 
 Synthesis report of port-d4 (ORFS ``synth_stat.txt``)::
@@ -70,6 +76,9 @@ Choice
    * - 4
      - 4 x 19,368 + 45,526 = 122,998
      - +1,998
+
+The choice was made on run top-place-standin. The top placed again on the
+real partition views (run top-place) gives 4 x 19,368 + 44,953 = 122,425.
 
 ``EGRESS_DEPTH`` is 4. The top's placed count was taken with depth-4
 partitions; its own logic hardly depends on the depth (the scheduler's credit

@@ -2,12 +2,14 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source $flow_common_dir/pins.tcl
 source $flow_common_dir/checks.tcl
 source $flow_common_dir/reports.tcl
+source $flow_common_dir/scan.tcl
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] black_boxes.tcl]
 
 stage_begin 2_floorplan
+
 # the libraries follow the link, since set_dont_use needs a network
-read_lefs $macro_lefs
+read_lefs [concat $macro_lefs [list [require_env PORT_LEF]]]
 read_verilog [require_env SYNTH_NETLIST]
 suppress_message ORD 2011
 link_design $design_name
@@ -73,7 +75,7 @@ proc instances_of {master_name} {
 # area of both levels
 set port_master [$db findMaster $port_master_name]
 set group_table_area [master_area [$db findMaster $group_table_master_name]]
-set ports [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+set ports [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [instances_of $port_master_name]]
 set top_cells 0.0
 set top_growth 0.0
@@ -143,11 +145,11 @@ for {set p 1} {$p < $port_count} {incr p} {
 utl::info FLW 203 [format "partitions %.3f x %.3f um at y %.3f, channels %.2f um, ends %.2f um, strip %.2f um" \
   $port_width $port_height $port_y $port_channel $end_margin [expr {$core_y1 - $strip_y0}]]
 
-# PLL keep-out: no cells, and no routing on any layer from the core corner to the die edges
+# PLL keep-out: no cells and no routing on any layer, from the core corner out to the die edges
 set keepout_x0 [expr {$core_x1 - $keepout_size}]
 set keepout_y0 [expr {$core_y1 - $keepout_size}]
-odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [dbu $core_x1] [dbu $core_y1]
 set die [$block getDieArea]
+odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [$die xMax] [$die yMax]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     odb::dbObstruction_create $block $layer [dbu $keepout_x0] [dbu $keepout_y0] [$die xMax] [$die yMax]
@@ -249,7 +251,7 @@ proc row_at {x y} {
 proc clock_mux_cells {clock_port} {
   set named {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {u_clock_mux[./]*} [string map {\\ ""} [$inst getName]]]} {
+    if {[string match {u_clock_mux[./]*} [unescaped [$inst getName]]]} {
       lappend named $inst
     }
   }

@@ -43,7 +43,7 @@ proc instances_matching {patterns} {
 # combinational cells that feed the registers' data pins, back to the nearest register, macro or port
 proc logic_feeding {registers} {
   set found [dict create]
-  set queue [lmap inst $registers {$inst findITerm D}]
+  set queue [lmap inst $registers {expr {[$inst findITerm D] eq "NULL" ? [continue] : [$inst findITerm D]}}]
   while {[llength $queue] > 0} {
     set queue [lassign $queue iterm]
     set driver [net_driver [$iterm getNet]]
@@ -99,17 +99,11 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 lassign [lmap v $macro_halo {dbu $v}] halo_x halo_y
 
-# Regions are filled here, after the scan swap has replaced every flop, with a block's registers, found by
-# name, and the logic that feeds them, found by tracing, since only registers keep their module's name.
-
 # scheduler region between the memory groups over partitions 1 and 2, from the strip's foot to the north edge
+# It is filled here, after the scan swap has replaced every flop, with the scheduler's registers, found by name,
+# and the logic that feeds them, found by tracing, since only registers keep their module's name.
 fence scheduler $scheduler_cells [expr {[input_memory_box 3 east] + $halo_x}] [expr {$strip_y0 + $halo_y}] \
   [expr {[input_memory_box 4 west] - $halo_x}] [$core yMax]
-
-# configuration region at the west end of the strip, west of the first memory group: the AXI slave, the
-# clk_cfg divider and the clk_cfg reset synchronizer
-fence configuration $configuration_cells [$core xMin] [expr {$strip_y0 + $halo_y}] \
-  [expr {[input_memory_box 0 west] - $halo_x}] [$core yMax]
 
 # the placer's own repair would string the scan enable's 5,000 loads into a chain of buffers, so the enable
 # is left to it untouched and gets a tree built from the placement instead
@@ -133,6 +127,22 @@ foreach box $keepouts {
 $scan_enable_net setDoNotTouch 0
 set buffers [build_fanout_tree $scan_enable_net 16 [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour] scan_enable]
 utl::info FLW 503 "scan enable tree of $buffers buffers"
+
+# The AXI slave and the clk_cfg domain reach the west end by their pins and are checked there: a region for
+# them left detailed placement unable to place input 0's registers beside it (DPL-0036). Registers that meet
+# the bridge lean east, so their centre must stand west of the first memory group and every one of them west
+# of that group's middle.
+set west_limit [expr {[input_memory_box 0 west] - $halo_x}]
+set east_limit [expr {([input_memory_box 0 west] + [input_memory_box 1 east]) / 2}]
+set members [instances_matching $configuration_cells]
+set centre [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [$inst getLocation] 0}]] / [llength $members]}]
+set east_most [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
+if {$centre > $west_limit || $east_most > $east_limit} {
+  error [format "configuration cells centred at x %.3f and reaching %.3f, against %.3f and %.3f" \
+    [microns $centre] [microns $east_most] [microns $west_limit] [microns $east_limit]]
+}
+utl::info FLW 502 [format "%d configuration cells centred at x %.3f and reaching %.3f" [llength $members] \
+  [microns $centre] [microns $east_most]]
 
 global_connect
 check_supplies_connected 0

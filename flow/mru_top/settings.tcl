@@ -5,7 +5,7 @@ set bank_master_name fakeregfile_128x64
 set store_master_name fakeregfile_32x46
 set group_table_master_name fakeram7_256x32
 set macro_lefs [list $kit_dir/lef/$bank_master_name.lef $kit_dir/lef/$store_master_name.lef \
-  $kit_dir/lef/$group_table_master_name.lef [require_env PORT_LEF]]
+  $kit_dir/lef/$group_table_master_name.lef]
 set macro_liberty [list $kit_dir/lib/NLDM/$bank_master_name.lib $kit_dir/lib/NLDM/$store_master_name.lib]
 if {[info exists ::env(PORT_LIB)] && $::env(PORT_LIB) ne ""} {
   lappend macro_liberty $::env(PORT_LIB)

@@ -48,11 +48,11 @@ estimate. Commits and runs are listed in [runs/runs.rst](runs/runs.rst).
 | link rate, copies per output per cell clock | at least 1000 per mille | 1000 | 7438d6d, bench `test=workload` |
 | latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 7438d6d, bench `test=workload` |
 | mutants caught, whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 7438d6d, mutants |
-| placed instances, all levels | about 121,000 | 122,998 (no taps) | 079ae8e and cde17d6, port-d4 and top-place |
+| placed instances, all levels | about 121,000 | 122,425 (no taps) | 079ae8e and 2e593e3, port-d4 and top-place |
 | setup at SS, clk_core, partition (placement) | WNS at least -62 ps at this stage | 0 (worst slack +127 ps) | 079ae8e, port-d4 |
-| setup at SS, clk_core, top (placement) | WNS at least -62 ps at this stage | 0 (worst slack +3 ps) | cde17d6, top-place |
+| setup at SS, clk_core, top (placement) | WNS at least -62 ps at this stage | 0 (worst slack +4.5 ps) | 2e593e3, top-place |
 | partition utilization | about 65% (plan) | 66.3% | 079ae8e, port-d4 |
-| SLVT share | at most 28% of instances | 0.4% (partition), 0.0% (top) | port-d4, top-place |
+| SLVT share | at most 28% of instances | 0.4% (partition), 0.1% (top) | port-d4, top-place |
 | scan chains, partition | about 1,000 flops a chain | 4 chains: 888, 888, 886, 1,082 | 079ae8e, port-d4 |
 | setup and hold, both modes, all corners, routed | no violation | not run | |
 | clock insertion (core 600, cell 700, cfg 420 ps) and skew (100, 80 ps) | as stated | not run | |
@@ -72,9 +72,11 @@ and then mutants on `mru_top`, the partition's flow through placement with
 its floorplan and scan check, and `signoff run --early` on the placed
 partition and on the top's synthesized netlist.
 
-Other targets: `make mru_port-place`, `make mru_top-place` (needs the placed
-partition), `make mru_port-check-floorplan`, `python3 model/mru_model.py
---scenario line-rate`.
+Other targets: `make mru_port-place`, `make top-place` (the partition's views,
+then the top through placement), `make mru_port-check-floorplan`,
+`python3 model/mru_model.py --scenario line-rate`. The top's placement is not
+in CI yet: a repeat of its global placement on the same inputs has stopped
+once at its scan-enable tree (runs/top_place.rst).
 
 ## Tools
 
