@@ -62,7 +62,7 @@ covering test is in the runs table (runs/runs.rst).
      - The keep-out leaves partition 3 only 44 to 52 um of strip for four SRAMs, two channels, the ``clk_core`` pin and the clock mux.
      - moderate
      - Partition 3's SRAM group is drawn on its own with channels of about 8 um, and a cell-free column beside the keep-out holds the pin and the mux.
-     - floorplan check in CI; committed floorplan picture
+     - the top's floorplan script and its checks of the keep-out and the configuration cells' position; committed floorplan picture (runs/mru_top_place.png); the floorplan check script holds the keep-out for the top but has not been run on it yet
    * - C1
      - The class comes only from the header and is used before the CRC verdict, so a flipped class bit writes over a live cell of the other class and returns a credit of the wrong class.
      - serious

@@ -54,8 +54,12 @@ The scheduler's one-cycle grant is the critical path at the top, as the
 plan expected: a head register of an input at one end of the strip feeds the
 grant registers in the middle.
 
-Not yet settled: a second run of the top's global placement on the same
-inputs stopped at its scan-enable tree (``invalid command name "NULL"``,
-the ``scan_en`` port without a net after tie repair and buffer removal),
-which is being investigated; the top's placement is therefore not in CI, and
-the top's floorplan check has not been run on it yet.
+A second run of the top's global placement once stopped at its scan-enable
+tree (``invalid command name "NULL"``) while another run was writing the same
+build folder. Global placement run again on its own at commit 4340ab4
+rebuilt the same database (``5_1_global_place.odb rebuilt in 182 s``), and
+the placement stage that follows found its input unchanged. The top's
+placement is not in CI. The floorplan check script has expectations for the
+top but has not been run on it: it counts the partitions at their full
+outline in utilization and expects stitched chains, and the top's chains are
+not stitched yet.

@@ -75,8 +75,7 @@ partition and on the top's synthesized netlist.
 Other targets: `make mru_port-place`, `make top-place` (the partition's views,
 then the top through placement), `make mru_port-check-floorplan`,
 `python3 model/mru_model.py --scenario line-rate`. The top's placement is not
-in CI yet: a repeat of its global placement on the same inputs has stopped
-once at its scan-enable tree (runs/top_place.rst).
+in CI yet, and its floorplan check has not been run (runs/top_place.rst).
 
 ## Tools
 
