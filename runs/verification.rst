@@ -147,3 +147,7 @@ partition (9,047 timed endpoints) and exceptions, constrained and sdc
 passing on the top's synthesized netlist. The early run on the top notes that
 the partition has no Liberty yet, so paths into and out of it were not
 judged there.
+
+The same script on a fresh clone of commit 6d052d4 passed again in 12
+minutes (``ci: 7 passed, 0 failed``), with mutants still passing both
+draws.
