@@ -8,7 +8,7 @@ SIGNOFF_CORES := 4
 SIGNOFF = nice signoff run -j $(SIGNOFF_CORES)
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-function ci-flow model-test bench mutants early-port early-top top-place
+.PHONY: ci ci-function ci-flow model-test bench coverage mutants early-port early-top top-place signoff signoff-port signoff-top
 
 # the top reads the placed partition's views; a separate make keeps each level's stage settings apart
 top-place:
@@ -18,9 +18,9 @@ top-place:
 # the test command: function checks and the placement flow run side by side
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
-ci-function: model-test mutants
+ci-function: model-test coverage mutants
 
 ci-flow: mru_port-check-floorplan early-port early-top
 
@@ -32,7 +32,10 @@ bench:
 	$(SIGNOFF) signoff/mru_port.toml --only lock,design --out $(SIGNOFF_OUT)/mru_port.function
 	$(SIGNOFF) signoff/mru_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mru_top.bench
 
-mutants: bench
+coverage: bench
+	$(SIGNOFF) signoff/mru_top.toml --only coverage --out $(SIGNOFF_OUT)/mru_top.coverage
+
+mutants: coverage
 	$(SIGNOFF) signoff/mru_top.toml --only mutants --out $(SIGNOFF_OUT)/mru_top.mutants
 
 early-port: mru_port-ci-place
@@ -40,3 +43,21 @@ early-port: mru_port-ci-place
 
 early-top: mru_top-synth
 	$(SIGNOFF) signoff/mru_top.toml --early $(TOP_SYNTH_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/mru_top.early
+
+# every level from its RTL to GDS, then sign-off of the partition and of the top in both modes and every corner;
+# the top's run goes on after a failing partition run, so that every miss of both is known
+SIGNOFF_FULL = nice signoff run -j 8
+
+signoff-port:
+	$(MAKE) mru_port-views
+	$(SIGNOFF_FULL) signoff/mru_port.toml --out $(SIGNOFF_OUT)/mru_port > build/signoff_mru_port.log 2>&1; \
+	  status=$$?; tail -n 3 build/signoff_mru_port.log; exit $$status
+
+signoff-top:
+	$(MAKE) mru_top-gds
+	$(SIGNOFF_FULL) signoff/mru_top.toml --out $(SIGNOFF_OUT)/mru_top > build/signoff_mru_top.log 2>&1; \
+	  status=$$?; tail -n 3 build/signoff_mru_top.log; exit $$status
+
+signoff:
+	$(MAKE) signoff-port; port=$$?; $(MAKE) signoff-top; top=$$?; \
+	  echo "signoff: mru_port exit $$port, mru_top exit $$top"; test $$port -eq 0 -a $$top -eq 0

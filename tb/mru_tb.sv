@@ -1069,6 +1069,17 @@ module mru_tb;
       return {16'(saturate(count_uncorrectable, 65535)), 16'(saturate(count_corrected, 65535))};
     endfunction
 
+    // a saturated count keeps its saturated value in the bytes that a clear leaves
+    function int clear_bytes(int value, int limit, logic [1:0] strobe);
+      int result;
+      result = saturate(value, limit);
+      if (strobe[0])
+        result = result & ~32'h0000_00FF;
+      if (strobe[1])
+        result = result & ~32'h0000_FF00;
+      return result;
+    endfunction
+
     function logic [3:0] clamp_shift(logic [3:0] value);
       return value > 8 ? 4'd8 : value;
     endfunction
@@ -1086,16 +1097,16 @@ module mru_tb;
         end
         12'h014: reg_ecc_inject = ((reg_ecc_inject & ~mask) | (w.data & mask)) & 32'h8000_03FF;
         12'h018: if (w.strobe[0]) reg_gt_select = {26'd0, w.data[5:0]};
-        12'h040: if (w.strobe != 0) begin
-          count_corrected = 0;
-          count_uncorrectable = 0;
+        12'h040: begin
+          count_corrected = clear_bytes(count_corrected, 65535, w.strobe[1:0]);
+          count_uncorrectable = clear_bytes(count_uncorrectable, 65535, w.strobe[3:2]);
         end
         default:
-          if (w.address >= 12'h020 && w.address <= 12'h03C && w.strobe != 0) begin
+          if (w.address >= 12'h020 && w.address <= 12'h03C) begin
             n = int'((w.address - 12'h020) >> 2);
-            count_crc[n] = 0;
-            count_class[n] = 0;
-            count_full[n] = 0;
+            count_crc[n] = clear_bytes(count_crc[n], 65535, w.strobe[1:0]);
+            count_class[n] = clear_bytes(count_class[n], 255, {1'b0, w.strobe[2]});
+            count_full[n] = clear_bytes(count_full[n], 255, {1'b0, w.strobe[3]});
           end
       endcase
     endfunction
@@ -2025,6 +2036,17 @@ module mru_tb;
       check_counters();
       queue_full_all();
       check_counters();
+
+      // counter clears under byte strobes
+      write_expect(12'h028, 32'h0000_0000, 4'b1000);
+      read_expect(12'h028, "LINK_ERRORS[2] after clearing byte 3");
+      write_expect(12'h040, 32'h0000_0000, 4'b1100);
+      read_expect(12'h040, "ECC_COUNT after clearing bytes 2 and 3");
+      write_expect(12'h040, 32'h0000_0000, 4'b0010);
+      read_expect(12'h040, "ECC_COUNT after clearing byte 1");
+      write_expect(12'h040, 32'h0000_0000, 4'b0001);
+      read_expect(12'h040, "ECC_COUNT after clearing byte 0");
+      check_counters();
       finish_run();
     endtask
 
@@ -2428,6 +2450,7 @@ module mru_tb;
         tx_budget[2] = -1;
         wait_quiet(400, "after a tx credit case");
       end
+      table_access_sweep(0);
       finish_run();
     endtask
 
@@ -2487,6 +2510,7 @@ module mru_tb;
       cell_reset(4);
       wait_cells(80);
       generator = GEN_OFF;
+      table_access_sweep(1);
       finish_run();
     endtask
 
@@ -2590,6 +2614,7 @@ module mru_tb;
       if (first.seen == 0)
         fail("the cell sent in the first cell clock after div_rst_n was not delivered");
       check_counters();
+      table_access_sweep(2);
       finish_run();
     endtask
 
@@ -2664,6 +2689,56 @@ module mru_tb;
             @(ticked);
         end
       endcase
+    endtask
+
+    task reset_pulse(int kind);
+      case (kind)
+        0: core_reset(8);
+        1: cell_reset(4);
+        default: begin
+          div_reset(8);
+          wait_restart();
+        end
+      endcase
+    endtask
+
+    // a group-table write and then a read, each met by a reset that starts a set number of core cycles after
+    // its last AXI handshake, so that every step of the bridge and the table access meets it once
+    task table_access_sweep(int kind);
+      write_request w;
+      read_request r;
+      string name;
+      int word;
+      name = kind == 0 ? "core_rst_n" : (kind == 1 ? "cell_rst_n" : "div_rst_n");
+      generator = GEN_OFF;
+      set_tx(TX_ALWAYS);
+      wait_quiet(400, $sformatf("before group-table accesses meeting %s", name));
+      for (int offset = 0; offset < 16; offset++) begin
+        word = 40 + offset % 8;
+        write_expect(12'h018, 32'h0000_000F | (32'(offset % 4) << 4));
+        w = post_write(12'(12'h800 + 4 * word), random32(), offset < 8 ? 4'hF : 4'(1 + random_below(15)));
+        while (write_now != w || !aw_done || !w_done)
+          @(ticked);
+        wait_cycles(offset);
+        reset_pulse(kind);
+        wait_write(w);
+        if (w.aborted || w.response !== OKAY)
+          fail($sformatf("group-table write met by %s %0d core cycles after its handshake answered %b", name, offset, w.response));
+        read_expect(12'(12'h800 + 4 * word), $sformatf("group table after a write met by %s %0d core cycles after its handshake", name, offset));
+        r = post_read(12'(12'h800 + 4 * word));
+        while (read_now != r || !ar_done)
+          @(ticked);
+        wait_cycles(offset);
+        reset_pulse(kind);
+        wait_read(r);
+        read_check(r, $sformatf("group-table read met by %s %0d core cycles after its handshake", name, offset));
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        write_expect(12'h018, 32'h0000_000F | (32'(p) << 4));
+        for (int k = 0; k < 8; k++)
+          read_expect(12'(12'h800 + 4 * (40 + k)), $sformatf("group table of partition %0d after accesses met by %s", p, name));
+      end
+      write_expect(12'h018, 32'h0000_000F);
     endtask
 
     task test_reset_min();
@@ -2989,6 +3064,28 @@ module mru_tb;
       read_expect(12'h040, "ECC_COUNT");
       write_expect(12'h040, 32'hFFFF_FFFF);
       read_expect(12'h040, "ECC_COUNT after a write");
+      check_counters();
+
+      // class errors past the saturation of their field, and clears under byte strobes
+      for (int k = 0; k < 300; k++) begin
+        c = send(6, k % 2, 1, k % 5 == 0 ? CLASS_ERROR : BOTH_VALID);
+        c = send(3, k % 2, 2, CRC_ERROR);
+      end
+      wait_quiet(600, "saturating error counts");
+      check_counters();
+      if (count_class[6] < 256)
+        fail("bench: the class error count of link 6 did not pass 255");
+      write_expect(12'h038, 32'hFFFF_FFFF, 4'b0011);
+      read_expect(12'h038, "LINK_ERRORS[6] after clearing bytes 0 and 1");
+      c = send(6, 0, 1, BOTH_VALID);
+      wait_quiet(100, "one more class error");
+      read_expect(12'h038, "LINK_ERRORS[6] saturated class field after one more error");
+      write_expect(12'h038, 32'h0000_0000, 4'b0100);
+      read_expect(12'h038, "LINK_ERRORS[6] after clearing byte 2");
+      write_expect(12'h02C, 32'h0000_0000, 4'b0001);
+      read_expect(12'h02C, "LINK_ERRORS[3] after clearing byte 0");
+      write_expect(12'h02C, 32'h0000_0000, 4'b1110);
+      read_expect(12'h02C, "LINK_ERRORS[3] after clearing bytes 1 to 3");
       check_counters();
 
       collision_case();
