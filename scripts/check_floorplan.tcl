@@ -1,8 +1,9 @@
 # expectations per level
-# utilization: cells, taps and macros over the core; width: die width range in um
+# utilization: cells, taps and macros over the core, where a hardened block's outline counts neither as used nor
+# as core (the levels' sum is the utilization script's); width: die width range in um
 # keepouts: corner, width and height in um of each placement and routing blockage over every layer
 # south, north, west: port patterns on that edge; ordered: patterns whose bits run west to east in this order
-# chains: scan chains; chain_length: least and most flops a chain
+# chains: scan chains of the level, from scan port first_chain on; chain_length: least and most flops a chain (the top's clk_cfg branch has one short chain)
 # unscanned_modules: modules whose registers stay off the chains; divider_gates: their gate enables' register cone too
 set expectations {
   mru_port {
@@ -20,22 +21,24 @@ set expectations {
       link1_rx_data link1_rx_valid link1_rx_credit link1_tx_data link1_tx_valid link1_tx_credit
     }
     chains 4
+    first_chain 0
     chain_length {600 1200}
     unscanned_modules {mru_reset_sync mru_clock_divider}
   }
   mru_top {
-    utilization {0.45 0.60}
+    utilization {0.35 0.60}
     target_utilization {0.50 0.55}
     width {300.0 340.0}
     keepouts {{northeast 30.0 30.0}}
     top_layer M7
-    south {link*}
+    south {link* cell_phase*}
     north {clk_core}
     west {s_axi_* div_rst_n core_rst_n cfg_rst_n cell_rst_n scan_* cfg_phase}
     east {}
     ordered {}
     chains 6
-    chain_length {800 1200}
+    first_chain 16
+    chain_length {150 1200}
     unscanned_modules {mru_reset_sync mru_clock_divider mru_div_reset_pipeline mru_slot_phase}
   }
 }
@@ -104,18 +107,24 @@ if {$target < $low || $target > $high} {
 
 # utilization
 set area 0.0
+set blocks 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]]} {
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   if {![$inst isPlaced]} {
     incr unplaced
   }
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock] && ![string match fake* [$master getName]]} {
+    set blocks [expr {$blocks + $size}]
+  } else {
+    set area [expr {$area + $size}]
+  }
 }
-set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]] - $blocks)}]
 lassign [dict get $expect utilization] low high
 if {$unplaced > 0} {
   fail utilization "$unplaced instances are not placed"
@@ -470,7 +479,8 @@ proc scan_hops {net} {
 # chains, traced from each scan_in port through SI and QN to its scan_out port
 set stitched 0
 set chain_count [dict get $expect chains]
-for {set i 0} {$i < $chain_count} {incr i} {
+set first_chain [dict get $expect first_chain]
+for {set i $first_chain} {$i < $first_chain + $chain_count} {incr i} {
   set input [$block findBTerm "scan_in\[$i\]"]
   if {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [lindex [scan_hops [$input getNet]] 0]] > 0} {
     set stitched 1
@@ -483,7 +493,7 @@ if {!$stitched} {
   set lengths {}
   set chain_faults {}
   lassign [dict get $expect chain_length] shortest longest
-  for {set i 0} {$i < $chain_count} {incr i} {
+  for {set i $first_chain} {$i < $first_chain + $chain_count} {incr i} {
     set input [$block findBTerm "scan_in\[$i\]"]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       lappend chain_faults "scan_in\[$i\] drives nothing"

@@ -3,7 +3,8 @@ design = "designs/mru_port.json"
 
 [files]
 synth = "build/mru_port/orfs/results/asap7/mru_port/base/1_2_yosys.v"
-odb = "build/mru_port/5_3_place.odb"
+odb = "build/mru_port/8_final.odb"
+gds = "build/mru_port/final.gds"
 
 [[mode]]
 name = "func"

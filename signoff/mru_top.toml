@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/mru_top/orfs/results/asap7/mru_top/base/1_2_yosys.v"
-odb = "build/mru_top/place.odb"
+odb = "build/mru_top/8_final.odb"
+gds = "build/mru_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -39,6 +40,9 @@ reason = "asynchronous resets, each into a two-flop synchronizer"
 
 [[macro]]
 name = "mru_port"
+lef = "build/mru_port/mru_port.lef"
+gds = "build/mru_port/final.gds"
+lib = { SS = "build/mru_port/mru_port_SS.lib", TT = "build/mru_port/mru_port_TT.lib", FF = "build/mru_port/mru_port_FF.lib" }
 
 [[timing.port]]
 name = ["cell_phase*", "cfg_phase"]

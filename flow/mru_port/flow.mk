@@ -77,16 +77,59 @@ mru_port-place: mru_port-scan-stitch
 	  $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
 	  $(OPENROAD_STAGE) $(PORT_FLOW)/detail_place.tcl
 
-# abstract and timing views of the placed partition, one corner a session, from an SDC without driving cells
+# stages after placement: common scripts, run with this level's settings
+LEVEL_TCL := $(STAGE_TCL) $(COMMON)/level.tcl $(COMMON)/clock_tree.tcl $(COMMON)/scan.tcl $(COMMON)/reports.tcl
+PORT_STAGE = LEVEL_FLOW=$(PORT_FLOW) $(RUN_STAGE)
+
+.PHONY: mru_port-cts-tree mru_port-cts mru_port-cts-hold mru_port-global-route mru_port-route mru_port-final mru_port-gds
+mru_port-cts-tree: mru_port-place
+	$(PORT_STAGE) $(PORT_BUILD)/stamps/6_1_cts $(PORT_BUILD)/6_1_cts.odb $(PORT_BUILD)/logs/6_1_cts.log \
+	  $(PORT_BUILD)/stamps/5_3_place $(COMMON)/cts_tree.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(COMMON)/cts_tree.tcl
+
+mru_port-cts: mru_port-cts-tree
+	$(PORT_STAGE) $(PORT_BUILD)/stamps/6_2_cts $(PORT_BUILD)/6_2_cts.odb $(PORT_BUILD)/logs/6_2_cts.log \
+	  $(PORT_BUILD)/stamps/6_1_cts $(COMMON)/cts_repair.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(COMMON)/cts_repair.tcl
+
+mru_port-cts-hold: mru_port-cts
+	$(PORT_STAGE) $(PORT_BUILD)/stamps/6_3_cts $(PORT_BUILD)/6_3_cts.odb $(PORT_BUILD)/logs/6_3_cts.log \
+	  $(PORT_BUILD)/stamps/6_2_cts $(COMMON)/cts_hold.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(COMMON)/cts_hold.tcl
+
+mru_port-global-route: mru_port-cts-hold
+	$(PORT_STAGE) $(PORT_BUILD)/stamps/7_1_grt $(PORT_BUILD)/7_1_grt.odb $(PORT_BUILD)/logs/7_1_grt.log \
+	  $(PORT_BUILD)/stamps/6_3_cts $(COMMON)/global_route.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(COMMON)/global_route.tcl
+
+mru_port-route: mru_port-global-route
+	$(PORT_STAGE) $(PORT_BUILD)/stamps/7_2_route $(PORT_BUILD)/7_2_route.odb $(PORT_BUILD)/logs/7_2_route.log \
+	  $(PORT_BUILD)/stamps/7_1_grt $(COMMON)/detail_route.tcl $(LEVEL_TCL) -- \
+	  $(OPENROAD_STAGE) $(COMMON)/detail_route.tcl
+
+mru_port-final: mru_port-route
+	$(PORT_STAGE) $(PORT_BUILD)/stamps/8_final $(PORT_BUILD)/8_final.odb $(PORT_BUILD)/logs/8_final.log \
+	  $(PORT_BUILD)/stamps/7_2_route $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(COMMON)/final.tcl
+
+# the flow's own merge streams the DEF beside the kit's cells; the kit's memories have no GDS
+PORT_GDS_MAKE = $(ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*'
+mru_port-gds: mru_port-final
+	$(RUN_STAGE) $(PORT_BUILD)/stamps/8_gds $(PORT_BUILD)/final.gds $(PORT_BUILD)/logs/8_gds.log \
+	  $(PORT_BUILD)/stamps/8_final -- \
+	  sh -c 'cp $(PORT_BUILD)/final.def $(PORT_SYNTH_RESULTS)/6_final.def && $(PORT_GDS_MAKE) do-gds \
+	    && cp $(PORT_SYNTH_RESULTS)/6_final.gds $(PORT_BUILD)/final.gds'
+
+# abstract and timing views of the routed partition, one corner a session, from an SDC without driving cells
 PORT_VIEW_SDC := $(MRU_ROOT)/constraints/mru_port.views.sdc
 
 .PHONY: mru_port-views
 mru_port-views: $(PORT_BUILD)/mru_port_SS.lib $(PORT_BUILD)/mru_port_TT.lib $(PORT_BUILD)/mru_port_FF.lib
 
 $(PORT_BUILD)/mru_port_SS.lib $(PORT_BUILD)/mru_port_TT.lib $(PORT_BUILD)/mru_port_FF.lib: \
-  $(PORT_BUILD)/mru_port_%.lib: mru_port-place
-	VIEW_CORNER=$* VIEW_SDC=$(PORT_VIEW_SDC) $(RUN_STAGE) $(PORT_BUILD)/stamps/6_views_$* $@ $(PORT_BUILD)/logs/6_views_$*.log \
-	  $(PORT_BUILD)/stamps/5_3_place $(PORT_FLOW)/views.tcl $(COMMON_TCL) $(PORT_VIEW_SDC) \
+  $(PORT_BUILD)/mru_port_%.lib: mru_port-gds
+	VIEW_CORNER=$* VIEW_SDC=$(PORT_VIEW_SDC) $(RUN_STAGE) $(PORT_BUILD)/stamps/9_views_$* $@ $(PORT_BUILD)/logs/9_views_$*.log \
+	  $(PORT_BUILD)/stamps/8_final $(PORT_FLOW)/views.tcl $(STAGE_TCL) $(PORT_VIEW_SDC) \
 	  $(MRU_ROOT)/constraints/mru_port.environment.sdc -- \
 	  $(OPENROAD_STAGE) $(PORT_FLOW)/views.tcl
 

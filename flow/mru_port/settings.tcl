@@ -44,3 +44,9 @@ set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set scan_chain_count 4
 set scan_excluded_modules {mru_reset_sync mru_clock_divider}
 set lockup_latch_master DLLx1
+
+# timing repair
+# the partition keeps hold margin for flat timing, where a block's hold reads a few picoseconds worse than alone
+set timing_corners {SS FF}
+set setup_margin 10
+set hold_margin 15

@@ -3,15 +3,15 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # one corner a session: with several loaded, the fast view takes the slow clock-to-output and hides hold at the top
 set corner [require_env VIEW_CORNER]
-stage_begin 6_views_$corner
-read_db [stage_database 5_3_place]
+stage_begin 9_views_$corner
+read_db [stage_database 8_final]
 source $kit_dir/liberty_suppressions.tcl
 foreach file [concat [kit_liberty_files $corner] $macro_liberty] {
   read_liberty $file
 }
 read_constraints_strictly [require_env VIEW_SDC]
-set_wire_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name mru_port_$corner $build_dir/mru_port_$corner.lib
 utl::info FLW 930 "wrote $build_dir/mru_port_$corner.lib"

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] black_boxes.tcl]
 
 stage_begin 5_3_place
-open_stage [stage_database 5_1_global_place] $macro_liberty
+open_stage [stage_database 5_2_scan_stitch] $macro_liberty
 read_constraints_beside_black_boxes [require_env SDC_FILE] $port_master_name
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

@@ -23,14 +23,17 @@ PORT_SYNTH_STAT ?= $(PORT_BUILD)/orfs/reports/asap7/mru_port/base/synth_stat.txt
 TOP_CORES := 4
 FLOW_HOME ?= /opt/orfs/flow
 RUN_STAGE := $(MRU_ROOT)/flow/common/run_stage.sh
-TOP_COMMON_TCL := $(wildcard $(MRU_ROOT)/flow/common/*.tcl) $(MRU_ROOT)/flow/common/layout_image.py \
+TOP_COMMON_TCL := $(addprefix $(MRU_ROOT)/flow/common/,stage.tcl pins.tcl checks.tcl reports.tcl scan.tcl layout_image.py) \
                   $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/black_boxes.tcl
 TOP_VIEWS := $(PORT_LEF) $(PORT_LIB) $(PORT_SYNTH_STAT)
+PORT_CORNER_LIBS := $(PORT_LIB) $(subst _SS.lib,_TT.lib,$(PORT_LIB)) $(subst _SS.lib,_FF.lib,$(PORT_LIB))
+PORT_GDS ?= $(PORT_BUILD)/final.gds
 
 # The settings reach the stages as private target variables, so that this fragment and the partition's share
 # one make: the partition's targets, built as prerequisites here, keep their own. A pattern rule's private
 # exports do not reach the recipes, so the targets are listed.
-TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-place
+TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-scan-stitch \
+  mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-global-route mru_top-route mru_top-final mru_top-gds
 $(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
 $(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
 $(TOP_STAGES): private export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
@@ -43,11 +46,14 @@ $(TOP_STAGES): private export DONT_USE_CELLS = $(MRU_DONT_USE_CELLS) $(MRU_SETUP
 $(TOP_STAGES): private export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CELLS)
 $(TOP_STAGES): private export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS PORT_LEF PORT_LIB
 $(TOP_STAGES): private export FLOW_HOME := $(FLOW_HOME)
+$(TOP_STAGES): private export LEVEL_FLOW := $(TOP_FLOW)
 
 TOP_ORFS_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(MRU_ROOT)/flow/synth/mru_top.mk WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) \
   NUM_CORES=$(TOP_CORES) SDC_FILE=$(TOP_SDC) "DONT_USE_CELLS=$(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)"
 TOP_OPENROAD = nice openroad -no_init -no_splash -threads $(TOP_CORES) -exit
+# the clock tree and routing run once the partition is done, on eight threads
+TOP_ROUTE_OPENROAD = nice openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: $(TOP_STAGES)
 
@@ -80,10 +86,57 @@ mru_top-global-place: mru_top-scan
 	  $(TOP_BUILD)/stamps/4_scan $(TOP_FLOW)/global_place.tcl $(TOP_COMMON_TCL) $(TOP_SDC_FILES) -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/global_place.tcl
 
-mru_top-place: mru_top-global-place
+mru_top-scan-stitch: mru_top-global-place
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/5_2_scan_stitch $(TOP_BUILD)/5_2_scan_stitch.odb \
+	  $(TOP_BUILD)/logs/5_2_scan_stitch.log \
+	  $(TOP_BUILD)/stamps/5_1_global_place $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON_TCL) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/scan_stitch.tcl
+
+mru_top-place: mru_top-scan-stitch
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/5_3_place $(TOP_BUILD)/5_3_place.odb $(TOP_BUILD)/logs/5_3_place.log \
-	  $(TOP_BUILD)/stamps/5_1_global_place $(TOP_FLOW)/detail_place.tcl $(TOP_COMMON_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_BUILD)/stamps/5_2_scan_stitch $(TOP_FLOW)/detail_place.tcl $(TOP_COMMON_TCL) $(TOP_SDC_FILES) -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl
+
+# stages after placement: the common scripts with this level's settings
+TOP_LEVEL_TCL := $(TOP_COMMON_TCL) $(addprefix $(MRU_ROOT)/flow/common/,level.tcl clock_tree.tcl) $(PORT_CORNER_LIBS)
+TOP_GDS_MAKE = $(TOP_ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(PORT_GDS) \
+  "ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef $(PORT_LEF)"
+
+mru_top-cts-tree: mru_top-place
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/6_1_cts $(TOP_BUILD)/6_1_cts.odb $(TOP_BUILD)/logs/6_1_cts.log \
+	  $(TOP_BUILD)/stamps/5_3_place $(MRU_ROOT)/flow/common/cts_tree.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/cts_tree.tcl
+
+mru_top-cts: mru_top-cts-tree
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/6_2_cts $(TOP_BUILD)/6_2_cts.odb $(TOP_BUILD)/logs/6_2_cts.log \
+	  $(TOP_BUILD)/stamps/6_1_cts $(MRU_ROOT)/flow/common/cts_repair.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/cts_repair.tcl
+
+mru_top-cts-hold: mru_top-cts
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/6_3_cts $(TOP_BUILD)/6_3_cts.odb $(TOP_BUILD)/logs/6_3_cts.log \
+	  $(TOP_BUILD)/stamps/6_2_cts $(MRU_ROOT)/flow/common/cts_hold.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/cts_hold.tcl
+
+mru_top-global-route: mru_top-cts-hold
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_1_grt $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/logs/7_1_grt.log \
+	  $(TOP_BUILD)/stamps/6_3_cts $(MRU_ROOT)/flow/common/global_route.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/global_route.tcl
+
+mru_top-route: mru_top-global-route
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_2_route $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/logs/7_2_route.log \
+	  $(TOP_BUILD)/stamps/7_1_grt $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
+	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
+
+mru_top-final: mru_top-route
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \
+	  $(TOP_BUILD)/stamps/7_2_route $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
+
+mru_top-gds: mru_top-final
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/logs/8_gds.log \
+	  $(TOP_BUILD)/stamps/8_final $(PORT_GDS) -- \
+	  sh -c 'cp $(TOP_BUILD)/final.def $(TOP_SYNTH_RESULTS)/6_final.def && $(TOP_GDS_MAKE) do-gds \
+	    && cp $(TOP_SYNTH_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds'
 
 ifeq ($(firstword $(MAKEFILE_LIST)),$(TOP_FLOW_MK))
 # run alone, the partition's views are taken as they stand; a missing one stops the floorplan stage

@@ -72,4 +72,19 @@ set macro_grid_halo {0.5 0.5 0.5 0.5}
 set m7_cut_pitch 0.078
 
 # scan
+# the four partitions' 16 chains take scan ports 0 to 15
+set scan_chain_count 6
+set first_scan_port 16
+set lockup_latch_master DLLx1
 set scan_excluded_modules {mru_reset_sync mru_clock_divider mru_slot_phase mru_div_reset_pipeline}
+
+# timing repair
+set setup_margin 10
+set hold_margin 10
+
+# the memories have a typical view alone, and the partition a view per corner
+proc macro_liberty_of_corner {corner} {
+  set files [list $::kit_dir/lib/NLDM/$::bank_master_name.lib $::kit_dir/lib/NLDM/$::store_master_name.lib]
+  lappend files [string map [list _SS.lib _$corner.lib] [require_env PORT_LIB]]
+  return $files
+}

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] level.tcl]
+
+stage_begin 7_1_grt
+open_timed_stage [stage_database 6_3_cts] SS
+
+# capacity held back on every layer: with the platform's 0.25 the partition kept two overflowing edges on M3
+# and M5 while M6 stood 16% used, and the router proposed 0.18
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.18
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [stage_report congestion.rpt] -verbose
+
+# repair on global-route parasitics at the slow corner, then reroute what moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report congestion_repair_design.rpt]
+
+estimate_parasitics -global_routing
+unset_dont_use [require_env SETUP_REPAIR_CELLS]
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
+repair_hold $hold_margin
+set_dont_use [require_env SETUP_REPAIR_CELLS]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report congestion_repair_timing.rpt]
+
+check_placement_legal
+global_connect
+check_supplies_connected 0
+estimate_parasitics -global_routing
+
+save_stage 7_1_grt
+report_corner_timing SS
+write_stage_summary
+stage_end

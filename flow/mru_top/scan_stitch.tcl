@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] .. common stage.tcl]
+source $flow_common_dir/pins.tcl
+source $flow_common_dir/checks.tcl
+source $flow_common_dir/scan.tcl
+source [file join [file dirname [info script]] settings.tcl]
+
+stage_begin 5_2_scan_stitch
+open_stage [stage_database 5_1_global_place] $macro_liberty
+
+# the partitions' chains take the first scan ports and the top's own chains the rest
+stitch_by_clock_branch $scan_chain_count $first_scan_port $lockup_latch_master
+
+global_connect
+check_supplies_connected 0
+
+save_stage 5_2_scan_stitch
+write_stage_summary
+stage_end
