@@ -2,13 +2,16 @@ MRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include flow/mru_port/flow.mk
 include flow/mru_top/flow.mk
+include scripts/timing/timing.mk
+include scripts/sim/sim.mk
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES := 4
 SIGNOFF = nice signoff run -j $(SIGNOFF_CORES)
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-function ci-flow model-test bench coverage mutants early-port early-top top-place signoff signoff-port signoff-top
+.PHONY: ci ci-function ci-flow model-test bench coverage mutants early-port early-top top-place signoff signoff-port signoff-top \
+  project-checks ci-netsim
 
 # the top reads the placed partition's views; a separate make keeps each level's stage settings apart
 top-place:
@@ -18,11 +21,16 @@ top-place:
 # the test command: function checks and the placement flow run side by side
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function: model-test coverage mutants
 
-ci-flow: mru_port-check-floorplan early-port early-top
+ci-flow: mru_port-check-floorplan early-port early-top ci-netsim
+
+# the scan flush of the placed partition and the four-state run of the RTL
+ci-netsim: mru_port-place
+	$(MAKE) netsim-flush-port NETSIM_PORT_ODB=$(PORT_BUILD)/5_3_place.odb
+	$(MAKE) netsim-four-state
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -58,6 +66,17 @@ signoff-top:
 	$(SIGNOFF_FULL) signoff/mru_top.toml --out $(SIGNOFF_OUT)/mru_top > build/signoff_mru_top.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff_mru_top.log; exit $$status
 
+# the project's own checks on the final databases, each in turn, every one run whatever the others give
+PROJECT_CHECKS := timing timing-negative netsim-flush-port netsim-flush-top netsim-divider netsim-four-state \
+  netsim-four-state-netlist netsim-negative
+project-checks:
+	@mkdir -p build/checks; status=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check (build/checks/$$check.log)"; status=1; fi; \
+	done; exit $$status
+
 signoff:
-	$(MAKE) signoff-port; port=$$?; $(MAKE) signoff-top; top=$$?; \
-	  echo "signoff: mru_port exit $$port, mru_top exit $$top"; test $$port -eq 0 -a $$top -eq 0
+	$(MAKE) signoff-port; port=$$?; $(MAKE) signoff-top; top=$$?; $(MAKE) project-checks; checks=$$?; \
+	  echo "signoff: mru_port exit $$port, mru_top exit $$top, project checks exit $$checks"; \
+	  test $$port -eq 0 -a $$top -eq 0 -a $$checks -eq 0

@@ -47,8 +47,63 @@ Stages of the partition
      - ``5_3_place.odb``, ``5_3_place.png``
      - electrical repair, setup repair, legal placement, timing report
 
+Stages after placement
+----------------------
+
+From the clock tree on, both levels run the same scripts in ``flow/common``,
+each with its level's settings (``LEVEL_FLOW`` names the level's folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes
+     - work
+   * - ``cts-tree``
+     - ``cts_tree.tcl``
+     - ``6_1_cts.odb``
+     - memory clock pins detached, clock tree built, memory clock pins hung on the nearest register leaf of their clock
+   * - ``cts``
+     - ``cts_repair.tcl``
+     - ``6_2_cts.odb``
+     - port budgets from the tree's mean arrivals; electrical, setup and hold repair at SS
+   * - ``cts-hold``
+     - ``cts_hold.tcl``
+     - ``6_3_cts.odb``
+     - hold repair at FF alone
+   * - ``global-route``
+     - ``global_route.tcl``
+     - ``7_1_grt.odb``
+     - pin access, global routing, electrical, setup and hold repair at SS on its parasitics
+   * - ``route``
+     - ``detail_route.tcl``
+     - ``7_2_route.odb``
+     - fillers and decaps of every flavour, detailed routing
+   * - ``final``
+     - ``final.tcl``
+     - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+   * - ``gds``
+     - ORFS ``do-gds``
+     - ``final.gds``
+     - the DEF streamed with the kit's cells; the kit's memories have no GDS (``GDS_ALLOW_EMPTY``)
+   * - ``views``
+     - ``flow/mru_port/views.tcl``
+     - ``mru_port.lef``, ``mru_port_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the partition's abstract and timing models, one corner a session, from ``constraints/mru_port.views.sdc``
+
+Hold is repaired one corner a session. With the slow and fast libraries in
+one session, OpenSTA gives a divided clock the slow corner's latency up to
+its divider also at the fast corner, which asked for 4,231 hold buffers in
+the partition where single-corner analysis needs none of them. The delay
+cells HB1xp67 to HB4xp67, which the platform's list bars with the other xp67
+sizes, are allowed during hold repair only; they halved the partition's hold
+buffers. Memories are kept off the tree builder's macro tree, which would
+clock them apart from the registers around them.
+
 The fragment ``flow/mru_port/flow.mk`` holds the targets, named
-``mru_port-synth`` to ``mru_port-place`` and ``mru_port-ci-place``. Run on
+``mru_port-synth`` to ``mru_port-gds``, ``mru_port-views`` and ``mru_port-ci-place``. Run on
 its own (``make -f flow/mru_port/flow.mk place``) it also defines the short
 names ``synth``, ``floorplan``, ``pdn``, ``scan``, ``place`` and ``ci-place``.
 The build folder is ``build/mru_port`` (``PORT_BUILD``) and the constraints

@@ -322,3 +322,45 @@ not run here. The top has been checked only on a
 stand-in netlist. Slack has not been judged at any level, since no clock
 tree has been built. The testbench's check behind the link multicycle was
 read but not run here.
+
+Project timing scripts
+----------------------
+
+``scripts/timing`` measures what sign-off does not: the specification's
+insertion and skew per clock, the clock arrivals of crossing pairs, the SLVT
+share, utilization over all levels and timing of the flat hierarchy. Each
+script prints a PASS or FAIL line per figure with its limit, writes a report
+under ``build/timing`` and exits non-zero on a miss, a missing input, an
+unparsed line or a warning while the SDC or SPEF is read. ``make timing``
+runs all of them on the final databases and SPEF, ``make timing-negative``
+runs each on an input it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - figures and limits
+   * - ``timing-clocks``
+     - ``clocks.tcl``, one level, mode and corner a session
+     - insertion from the clock's source at SS: clk_core 600 ps, 520 ps at the clk_core registers that meet clk_cfg, clk_cell 700 ps, clk_cfg 420 ps, a partition's own 220 ps; skew 100 ps, 80 ps in clk_cfg; clock arrival difference of every clk_core to clk_cell or clk_cfg register pair, 100 ps at SS and FF; clock-path slew where an SDC limits it
+   * - ``timing-cells``
+     - ``cells.tcl``, both final databases
+     - SLVT share of all instances (top plus four partitions), at most 28%; all levels' standard cells and the 20 memories over the top's core, 52% within two points
+   * - ``timing-flat``
+     - ``flat.tcl`` in OpenSTA, one mode and corner a session
+     - worst setup and hold slack and violation count of the top's and the four partitions' final netlists with each level's SPEF, func and shift, SS and FF, and the worst paths across a partition's boundary
+
+The top's figures add each partition's own arrival to the top's arrival at
+the partition's clock pin; the flat run is the reference for them. The flat
+run reads only the top's SDC, so ``clk_cell`` registers run on ``clk_core``
+through their gates: paths into them get 40 ps of setup uncertainty rather
+than 150, and paths among them are held to one core period. In a flat
+netlist OpenSTA drops the top's bounds on the partitions' ``cell_rst_n``
+pins, which are hierarchical there, so ``flat.sdc`` replaces them with the
+whole route's bound of 4,850 ps and the script accepts exactly those eight
+warnings. The crossing pairs come from the netlist's structure, scan inputs
+included, so some are paths that case analysis blocks in a mode. The set of
+clk_core registers that meet clk_cfg holds 125 registers, each input's
+``age_shift`` registers among them, so the 520 ps limit reaches beyond the
+AXI bridge.

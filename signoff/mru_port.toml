@@ -17,6 +17,15 @@ sdc = ["constraints/mru_port.shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
+# the top's memories, which the bench that tests the partition where it stands instantiates
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -116,9 +116,10 @@ mru_port-final: mru_port-route
 PORT_GDS_MAKE = $(ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*'
 mru_port-gds: mru_port-final
 	$(RUN_STAGE) $(PORT_BUILD)/stamps/8_gds $(PORT_BUILD)/final.gds $(PORT_BUILD)/logs/8_gds.log \
-	  $(PORT_BUILD)/stamps/8_final -- \
+	  $(PORT_BUILD)/stamps/8_final $(COMMON)/gds_image.py -- \
 	  sh -c 'cp $(PORT_BUILD)/final.def $(PORT_SYNTH_RESULTS)/6_final.def && $(PORT_GDS_MAKE) do-gds \
-	    && cp $(PORT_SYNTH_RESULTS)/6_final.gds $(PORT_BUILD)/final.gds'
+	    && cp $(PORT_SYNTH_RESULTS)/6_final.gds $(PORT_BUILD)/final.gds \
+	    && $(PYTHON_EXE) $(MRU_ROOT)/flow/common/gds_image.py $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.png 700 M6'
 
 # abstract and timing views of the routed partition, one corner a session, from an SDC without driving cells
 PORT_VIEW_SDC := $(MRU_ROOT)/constraints/mru_port.views.sdc

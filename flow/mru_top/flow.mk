@@ -19,7 +19,7 @@ PORT_LEF ?= $(PORT_BUILD)/mru_port.lef
 PORT_LIB ?= $(PORT_BUILD)/mru_port_SS.lib
 PORT_SYNTH_STAT ?= $(PORT_BUILD)/orfs/reports/asap7/mru_port/base/synth_stat.txt
 
-# four threads for every tool
+# four threads for synthesis, which CI runs beside the partition's flow, and eight for the OpenROAD stages
 TOP_CORES := 4
 FLOW_HOME ?= /opt/orfs/flow
 RUN_STAGE := $(MRU_ROOT)/flow/common/run_stage.sh
@@ -51,9 +51,7 @@ $(TOP_STAGES): private export LEVEL_FLOW := $(TOP_FLOW)
 TOP_ORFS_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(MRU_ROOT)/flow/synth/mru_top.mk WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) \
   NUM_CORES=$(TOP_CORES) SDC_FILE=$(TOP_SDC) "DONT_USE_CELLS=$(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)"
-TOP_OPENROAD = nice openroad -no_init -no_splash -threads $(TOP_CORES) -exit
-# the clock tree and routing run once the partition is done, on eight threads
-TOP_ROUTE_OPENROAD = nice openroad -no_init -no_splash -threads 8 -exit
+TOP_OPENROAD = nice openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: $(TOP_STAGES)
 
@@ -104,39 +102,40 @@ TOP_GDS_MAKE = $(TOP_ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(PORT_G
 
 mru_top-cts-tree: mru_top-place
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/6_1_cts $(TOP_BUILD)/6_1_cts.odb $(TOP_BUILD)/logs/6_1_cts.log \
-	  $(TOP_BUILD)/stamps/5_3_place $(MRU_ROOT)/flow/common/cts_tree.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/cts_tree.tcl
+	  $(TOP_BUILD)/stamps/5_3_place $(TOP_FLOW)/clock_tree.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/clock_tree.tcl
 
 mru_top-cts: mru_top-cts-tree
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/6_2_cts $(TOP_BUILD)/6_2_cts.odb $(TOP_BUILD)/logs/6_2_cts.log \
 	  $(TOP_BUILD)/stamps/6_1_cts $(MRU_ROOT)/flow/common/cts_repair.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/cts_repair.tcl
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/cts_repair.tcl
 
 mru_top-cts-hold: mru_top-cts
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/6_3_cts $(TOP_BUILD)/6_3_cts.odb $(TOP_BUILD)/logs/6_3_cts.log \
 	  $(TOP_BUILD)/stamps/6_2_cts $(MRU_ROOT)/flow/common/cts_hold.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/cts_hold.tcl
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/cts_hold.tcl
 
 mru_top-global-route: mru_top-cts-hold
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_1_grt $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/logs/7_1_grt.log \
 	  $(TOP_BUILD)/stamps/6_3_cts $(MRU_ROOT)/flow/common/global_route.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/global_route.tcl
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/global_route.tcl
 
 mru_top-route: mru_top-global-route
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_2_route $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/logs/7_2_route.log \
 	  $(TOP_BUILD)/stamps/7_1_grt $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
-	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
 
 mru_top-final: mru_top-route
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \
 	  $(TOP_BUILD)/stamps/7_2_route $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  $(TOP_ROUTE_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
 
 mru_top-gds: mru_top-final
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/logs/8_gds.log \
-	  $(TOP_BUILD)/stamps/8_final $(PORT_GDS) -- \
+	  $(TOP_BUILD)/stamps/8_final $(PORT_GDS) $(MRU_ROOT)/flow/common/gds_image.py -- \
 	  sh -c 'cp $(TOP_BUILD)/final.def $(TOP_SYNTH_RESULTS)/6_final.def && $(TOP_GDS_MAKE) do-gds \
-	    && cp $(TOP_SYNTH_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds'
+	    && cp $(TOP_SYNTH_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds \
+	    && $(PYTHON_EXE) $(MRU_ROOT)/flow/common/gds_image.py $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png 700 M7'
 
 ifeq ($(firstword $(MAKEFILE_LIST)),$(TOP_FLOW_MK))
 # run alone, the partition's views are taken as they stand; a missing one stops the floorplan stage
