@@ -214,6 +214,12 @@ module mru_tb;
   int max_latency;
   int workload_stalls;
 
+  // rx credit timing
+  bit credit_watch;
+  longint credit_edges [LINKS][2][$];
+  bit return_watch;
+  longint return_from;
+
   // group table model
   class table_write;
     longint start;
@@ -546,12 +552,18 @@ module mru_tb;
         return;
       if (port_cell[l] != null)
         capture(l, port_cell[l]);
-      for (int c = 0; c < 2; c++)
+      for (int c = 0; c < 2; c++) begin
+        if (return_watch && cell_count >= return_from && rx_credits[l][c] < RX_CREDITS && !rx_credit[l][c])
+          fail($sformatf("link%0d waits for %0d rx credits of class %0d after a data path reset, but none came before clk_cell edge %0d",
+                         l, RX_CREDITS - rx_credits[l][c], c, cell_count));
         if (rx_credit[l][c]) begin
+          if (credit_watch)
+            credit_edges[l][c].push_back(cell_count);
           rx_credits[l][c]++;
           if (rx_credits[l][c] > RX_CREDITS)
             fail($sformatf("link%0d holds %0d rx credits of class %0d, more than %0d", l, rx_credits[l][c], c, RX_CREDITS));
         end
+      end
       if (tx_valid[l]) begin
         if (tx_given[l] < 1)
           fail($sformatf("link%0d sent a copy without a tx credit", l));
@@ -799,6 +811,15 @@ module mru_tb;
         CRC_ERROR, CRC_AND_CLASS_ERROR: count_crc[l]++;
         CLASS_ERROR, BOTH_VALID: count_class[l]++;
         NO_CREDIT: count_full[l]++;
+        default: ;
+      endcase
+    endfunction
+
+    function void uncount(cell_record c);
+      case (c.kind)
+        CRC_ERROR, CRC_AND_CLASS_ERROR: count_crc[c.link]--;
+        CLASS_ERROR, BOTH_VALID: count_class[c.link]--;
+        NO_CREDIT: count_full[c.link]--;
         default: ;
       endcase
     endfunction
@@ -1805,10 +1826,149 @@ module mru_tb;
       return 1 << j;
     endfunction
 
+    // every kind of dropped cell on every link, each credited in the second cell clock after the one that carried it
+    task drop_credit_case();
+      cell_record dropped [$];
+      cell_record c;
+      longint base;
+      longint due [$];
+      generator = GEN_OFF;
+      set_tx(TX_ALWAYS);
+      wait_quiet(400, "before the dropped cells");
+      for (int l = 0; l < LINKS; l++)
+        for (int k = 0; k < 2; k++)
+          credit_edges[l][k].delete();
+      credit_watch = 1;
+      base = cell_count + 2;
+      for (int l = 0; l < LINKS; l++) begin
+        dropped.push_back(send(l, l % 2, 1 + l, CRC_ERROR, base));
+        c = send(l, l % 2, 4, BOTH_VALID, base + 1);
+        dropped.push_back(send(l, 1 - l % 2, 2 + l, CLASS_ERROR, base + 2));
+        dropped.push_back(send(l, l % 2, 0, GOOD, base + 3));
+        dropped.push_back(send(l, 1 - l % 2, 3, CRC_AND_CLASS_ERROR, base + 4));
+      end
+      foreach (dropped[k])
+        wait_captured(dropped[k]);
+      wait_cells(4);
+      credit_watch = 0;
+      for (int l = 0; l < LINKS; l++)
+        for (int k = 0; k < 2; k++) begin
+          due.delete();
+          foreach (dropped[m])
+            if (dropped[m].link == l && dropped[m].cls == k)
+              due.push_back(dropped[m].capture_cell + 2);
+          if (credit_edges[l][k].size() != due.size())
+            fail($sformatf("link%0d class %0d: %0d dropped cells returned %0d rx credits", l, k, due.size(), credit_edges[l][k].size()));
+          foreach (due[m])
+            if (credit_edges[l][k][m] != due[m])
+              fail($sformatf("link%0d class %0d: a dropped cell captured at clk_cell edge %0d got its rx credit before edge %0d, expected before edge %0d",
+                             l, k, due[m] - 2, credit_edges[l][k][m], due[m]));
+        end
+      check_counters();
+    endtask
+
+    // two tx credits given to an idle output carry exactly two copies, however long they wait
+    task tx_credit_case();
+      cell_record c [LINKS][3];
+      hold_tx(8'hFF, "before the stored tx credits");
+      for (int j = 0; j < LINKS; j++) begin
+        tx_budget[j] = 2;
+        tx_mode[j] = TX_ALWAYS;
+      end
+      wait_cells(6);
+      for (int j = 0; j < LINKS; j++) begin
+        if (tx_given[j] != 2)
+          fail($sformatf("bench: output %0d holds %0d tx credits, expected 2", j, tx_given[j]));
+        tx_mode[j] = TX_WITHHOLD;
+      end
+      wait_cells(12);
+      for (int j = 0; j < LINKS; j++)
+        for (int k = 0; k < 3; k++)
+          c[j][k] = send((j + 3) % LINKS, j % 2, unicast_group(j));
+      wait_cells(30);
+      for (int j = 0; j < LINKS; j++) begin
+        if (c[j][0].seen == 0 || c[j][1].seen == 0 || c[j][2].seen != 0)
+          fail($sformatf("output %0d sent %0d of three waiting copies against two stored tx credits", j,
+                         int'(c[j][0].seen != 0) + int'(c[j][1].seen != 0) + int'(c[j][2].seen != 0)));
+        tx_budget[j] = 1;
+        tx_mode[j] = TX_ALWAYS;
+      end
+      wait_quiet(100, "the third copy on one more tx credit");
+      set_tx(TX_ALWAYS);
+    endtask
+
+    // partial writes to every partition's table and reads of each copy, while cells are looked up
+    task table_case();
+      int word;
+      generator_random(60, 30);
+      set_tx(TX_ALWAYS);
+      write_expect(12'h018, 32'h0000_000F);
+      for (int w = 64; w < 72; w++)
+        program_word(w, random32());
+      for (int k = 0; k < 8; k++) begin
+        word = 64 + random_below(8);
+        write_expect(12'h018, 32'((k % 2 == 0) ? 4'b0101 : 4'b1010) | (32'(k % 4) << 4));
+        program_word(word, random32(), 4'(1 + random_below(14)));
+        for (int p = 0; p < PARTITIONS; p++) begin
+          write_expect(12'h018, 32'h0000_000F | (32'(p) << 4));
+          read_expect(12'(12'h800 + 4 * word), $sformatf("group table of partition %0d after a partial write", p));
+          read_expect(12'(12'h800 + 4 * (64 + (word + 1 + p) % 8)), $sformatf("group table of partition %0d", p));
+        end
+      end
+      write_expect(12'h018, 32'h0000_000F);
+      generator = GEN_OFF;
+      wait_quiet(400, "after the group-table accesses");
+    endtask
+
+    // a divider reset in full traffic with queues backed up: every outstanding rx credit comes back, one per class
+    // in each cell clock from the first that starts after the restart
+    // the last cells before it carry errors: the one that the rx register holds while clk_cell stops, and the one
+    // captured at the first edge after the restart, are never counted
+    task div_credit_case();
+      cell_record c;
+      generator_random(100, 30);
+      set_tx(TX_ALWAYS);
+      for (int j = 0; j < LINKS; j += 2)
+        tx_mode[j] = TX_WITHHOLD;
+      wait_cells(40);
+      generator = GEN_OFF;
+      for (int l = 0; l < LINKS; l++) begin
+        plan[l].delete();
+        for (int k = 0; k < 8; k++)
+          c = send(l, k % 2, 1 + l, (k % 3 == 0 && rx_credits[l][k % 2] > 1) ? CRC_ERROR : BOTH_VALID);
+      end
+      wait_cells(4);
+      wait_cycles(random_below(4));
+      div_low();
+      for (int l = 0; l < LINKS; l++)
+        plan[l].delete();
+      wait_cycles(8);
+      div_high();
+      wait_restart();
+      return_from = cell_count + 1;
+      return_watch = 1;
+      foreach (cells[id])
+        if (cells[id].captured && cells[id].capture_cell >= cell_count - 1)
+          uncount(cells[id]);
+      set_tx(TX_ALWAYS);
+      wait_quiet(400, "after a divider reset in traffic");
+      return_watch = 0;
+      check_counters();
+    endtask
+
+    task closing_checks();
+      drop_credit_case();
+      tx_credit_case();
+      table_case();
+      div_credit_case();
+    endtask
+
     task test_workload();
       int permille;
       int rate;
       longint start;
+      real from_ns;
+      real until_ns;
       cycle_limit = 40000;
       standard_start();
       program_identity(0, 63);
@@ -1820,6 +1980,10 @@ module mru_tb;
       window_from = start + 24;
       window_until = workload_until;
       generator = GEN_WORKLOAD;
+      wait_until_cell(window_from);
+      from_ns = $realtime;
+      wait_until_cell(window_until);
+      until_ns = $realtime;
       while (cell_count < workload_until + 12)
         @(ticked);
       generator = GEN_OFF;
@@ -1831,12 +1995,16 @@ module mru_tb;
       end
       $display("FIGURE link_rate_permille %0d", rate);
       $display("FIGURE latency_cell_clocks %0d", max_latency);
+      // the window of sustained traffic, for a power figure that leaves out the closing checks
+      $display("FIGURE sustained_from_ns %0d", longint'(from_ns));
+      $display("FIGURE sustained_until_ns %0d", longint'(until_ns));
       if (workload_stalls > 0)
         fail($sformatf("the link layer lacked an rx credit %0d times at one cell per cell clock", workload_stalls));
       if (rate < 1000)
         fail($sformatf("link rate %0d permille, below one copy per output per cell clock", rate));
       if (max_latency > 9 || max_latency < 1)
         fail($sformatf("uncontended latency %0d cell clocks, the limit is 9", max_latency));
+      closing_checks();
       finish_run();
     endtask
 
@@ -3152,6 +3320,9 @@ module mru_tb;
       either_close = 0;
       max_latency = 0;
       workload_stalls = 0;
+      credit_watch = 0;
+      return_watch = 0;
+      return_from = 0;
       window_from = -1;
       window_until = -1;
       workload_until = 0;

@@ -92,8 +92,8 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [level_cell_area [require_env PORT_SYNTH_STAT]] port_cells port_growth
-set port_area [expr {$port_cells + $port_growth + $group_table_area}]
-set level_area [expr {[llength $ports] * $port_area + $top_cells + $top_growth + $memory_area}]
+set port_area [expr {($port_cells + $port_growth) * $repair_growth + $group_table_area}]
+set level_area [expr {[llength $ports] * $port_area + ($top_cells + $top_growth) * $repair_growth + $memory_area}]
 utl::info FLW 200 [format "top cells %.1f um2 with %.1f of scan growth, top memories %.1f um2" \
   $top_cells $top_growth $memory_area]
 utl::info FLW 201 [format "partition cells %.1f um2 with %.1f of scan growth, group table %.1f um2" \

@@ -14,6 +14,9 @@ if {[info exists ::env(PORT_LIB)] && $::env(PORT_LIB) ne ""} {
 # outline
 # utilization counts the standard cells of both levels after the scan swap and all 20 memories
 set target_utilization 0.52
+# the clock tree, hold and electrical repair grew the partition's cell area by 12.6% from its scan netlist to
+# routing (run port-r1, 3,263 to 3,675 um2), so the outline counts every level's cells with that growth
+set repair_growth 1.13
 set aspect_ratio 2.4
 set core_margin 1.08
 set placement_grid_x 0.432

@@ -1,0 +1,102 @@
+First full pass
+===============
+
+The first pass takes both levels from the stitched placement through the
+clock tree, routing, extraction and GDS, writes the partition's views from
+its final database, and runs ``signoff run`` on each level. Figures are the
+flow's own reports unless a line names sign-off.
+
+Partition, run port-r1
+----------------------
+
+Run on the flow of commit 57a2a2b with 8 threads; sign-off of the result in
+commit 70539aa.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - clock tree
+     - 26 s
+     - one tree for clk_core through the divider's gate; the group table's clock pin hung on the register leaf 4.7 um from it
+   * - setup and hold repair at SS
+     - 44 s
+     - 881 hold buffers
+   * - hold repair at FF alone
+     - 42 s
+     - 1,632 hold buffers
+   * - global route
+     - 552 s
+     - no overflow at a layer adjustment of 0.18 (two edges over at 0.25, with M6 16% used)
+   * - detailed route
+     - 2,848 s
+     - 0 violations after the last iteration (13,759 after the first)
+   * - final, GDS, three views
+     - 58 s, 14 s, 3 x 40 s
+     - SS setup -26 ps on flow SDC paths from the scan ports; hold clean at SS
+
+Attempts that decided something:
+
+- With the slow and fast libraries in one session, hold repair inserted
+  4,231 buffers and stopped at its buffer limit. The fast corner's paths into
+  ``clk_cell`` registers carried the slow corner's latency up to the
+  divider's gate (45 ps against 22 ps at the port), so the repair chased
+  misses that no single-corner analysis has. Hold is now repaired at SS and
+  then at FF, each in a session of its own.
+- With the delay cells HB1xp67 to HB4xp67 allowed during hold repair, the
+  partition took 2,513 hold buffers in place of 4,586, and 22,810 cells in
+  place of 24,883. The delay cells' slow output edges are the cause of the
+  372 slew misses at SI pins below.
+- The router's first pass at the platform's 0.25 adjustment ended with two
+  overflowing edges on M3 and M5 while M6 stood 16% used; 0.18, the router's
+  own proposal, routed with none.
+
+Sign-off of port-r1 (``signoff run signoff/mru_port.toml``, both modes, SS,
+TT and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, placement, grid, size, structure, design, macros, lvs, parasitics, corners, equiv, crossings, routing, exceptions, clocks, constrained, sdc, rtl, drc
+     - pass (drc on 36 of 64 windows, 0 violations; lvs by tracing, the kit has no LVS deck)
+   * - bench, coverage, gatesim, power, ir
+     - pass in a second run after the top's memories were named in the partition's configuration (power 14.1 mW)
+   * - mutants
+     - fail: 20 of 30 caught (bar 26)
+   * - slack
+     - fail: setup -30 ps in func at SS (one scan-port path); hold in shift, -17 ps at FF on 286 link inputs
+   * - electrical
+     - fail: 372 SI pins over the 0.32 ns slew limit at SS; 9 ports with no buffer
+   * - record
+     - fail: no row in runs/signoff.csv
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - value
+   * - placed cells, cell area
+     - 22,978, 3,674.8 um2
+   * - utilization of the core (cells, taps, macro)
+     - 74.4%
+   * - clock arrival at SS, clk_core / clk_cell registers (mean)
+     - 204 ps / 251 ps
+   * - clock skew, clock slew
+     - 69 ps, 41 ps
+   * - worst setup, func: SS / TT / FF
+     - -30 / +72 / +129 ps
+   * - worst hold, func: SS / TT / FF
+     - +21 / +11 / +2 ps
+   * - worst hold, shift: SS / TT / FF
+     - -2 / -9 / -17 ps
+   * - wire length, vias
+     - 228,958 um, 297,634
+   * - router violations, DRC violations
+     - 0, 0
+
+The picture ``mru_port_final.png`` is the routed partition's GDS, M2 to M6,
+drawn by ``flow/common/gds_image.py`` (run port-r1).
