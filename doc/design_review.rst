@@ -37,12 +37,12 @@ covering test is in the runs table (runs/runs.rst).
      - With the divider-reset pipeline on the scan chains, chain data left after shift can release one divider two core cycles late.
      - serious
      - Divider counters, the slot-phase counter and the divider-reset pipeline stay off the chains, with ``scan_mode`` forced into the pipeline's first stage.
-     - netlist divider-phase simulation after shift with random chain contents (not built yet); scan swap exclusion list in the flow
+     - ``make netsim-divider``: the stitched top with the four partitions' netlists, 22 chains, seven divider resets and six shifts with random chain contents, all five dividers released on the specified edges (passes on the placed levels; its negative test puts the pin stage on a chain and fails); scan swap exclusion list in the flow
    * - R5
      - The stock tree builder balances gated branches coarsely, which can break the 100 ps crossing-arrival limit; in shift, OpenSTA passes no clock through a gate whose test enable is 1, so the flow repairs no hold on hops into gated branches.
      - serious
      - Crossing arrivals are measured after every tree build and gated branches are balanced by hand where they miss; the flow SDC leaves ``scan_en`` and ``scan_mode`` free; chains are stitched by clock branch with lockup latches.
-     - crossing-arrival and skew script after the clock tree (not built yet); sign-off timing in shift mode (not run yet)
+     - ``make timing-clocks`` after every tree: the routed partition's clk_core and clk_cell registers arrive within 74 ps of each other at SS and 47 ps at FF, so no branch needed balancing by hand; sign-off in shift mode on the routed partition (run port-r1) finds 286 hold misses at FF on the link inputs, whose shift budgets count from the scan clock's earlier mean arrival (listed in signoff/pending)
    * - R6
      - With an age shift of 9 and an output withheld for 4,200 slots, a head's 12-bit age wraps to weight 0 and younger cells overtake it.
      - moderate
@@ -57,7 +57,7 @@ covering test is in the runs table (runs/runs.rst).
      - Because ``clk_cfg`` arrives by 420 ps and a crossing allows 100 ps, the AXI bridge's ``clk_core`` flops must arrive by 520 ps, and a long trunk leaves little for each partition's tree.
      - moderate
      - Every ``clk_core`` flop targets 420 to 520 ps; a partition's own insertion is held to 220 ps at SS.
-     - insertion and crossing-arrival script at SS and FF (not built yet)
+     - ``make timing-clocks``: the routed partition's own insertion is 239 ps (clk_core) and 290 ps (clk_cell) at SS, over the 220 ps (run port-r1, listed as a miss); at the top's first tree the bridge registers arrive by 252 ps and clk_cfg by 244 ps
    * - R9
      - The keep-out leaves partition 3 only 44 to 52 um of strip for four SRAMs, two channels, the ``clk_core`` pin and the clock mux.
      - moderate
@@ -92,7 +92,7 @@ covering test is in the runs table (runs/runs.rst).
      - With a minimum input delay of 0.0 ns from the clock at the pin, each of the 2,048 link data inputs would need 0.4 to 0.5 ns of hold delay.
      - none as stated
      - The port budgets count from the mean clock arrival at the port registers (the specification's port-budget rule), not from the pin, so the clock insertion does not enter the hold requirement. The remaining need is the spread of register arrivals around the mean.
-     - hold slack and hold-buffer count at the link inputs at FF after the clock tree (not run yet)
+     - run port-r1: in func mode the routed partition's hold holds at every corner (+2 ps at FF) after 2,513 hold buffers over the whole partition, most of them one HB4 delay cell on a link input against the spread of about 40 ps around the mean; in shift mode 286 link inputs miss by up to 17 ps at FF (signoff/pending)
    * - D1
      - The egress writes the global output link number into the header, but the four partitions are one master with no parameter, so none knows its own number.
      - serious

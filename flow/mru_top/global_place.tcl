@@ -99,11 +99,14 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 lassign [lmap v $macro_halo {dbu $v}] halo_x halo_y
 
-# scheduler region between the memory groups over partitions 1 and 2, from the strip's foot to the north edge
+# scheduler region over the memory groups of inputs 3 and 4 and the channel between them, from the strip's foot
+# to the north edge
 # It is filled here, after the scan swap has replaced every flop, with the scheduler's registers, found by name,
-# and the logic that feeds them, found by tracing, since only registers keep their module's name.
-fence scheduler $scheduler_cells [expr {[input_memory_box 3 east] + $halo_x}] [expr {$strip_y0 + $halo_y}] \
-  [expr {[input_memory_box 4 west] - $halo_x}] [$core yMax]
+# and the logic that feeds them, found by tracing, since only registers keep their module's name. Held to the
+# channel between the groups, its 5,042 cells left the router 3,870 overflowing edges along both sides of it
+# (run top-r2); the region now reaches the rows below and beside the two groups as well.
+fence scheduler $scheduler_cells [expr {[input_memory_box 3 west] - $halo_x}] [expr {$strip_y0 + $halo_y}] \
+  [expr {[input_memory_box 4 east] + $halo_x}] [$core yMax]
 
 # the placer's own repair would string the scan enable's 5,000 loads into a chain of buffers, so the enable
 # is left to it untouched and gets a tree built from the placement instead

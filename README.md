@@ -9,57 +9,90 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 (`mru_top`, 16 register-file macros) over four hardened port partitions
 (`mru_port`, one group-table SRAM each).
 
-![mru_top placed](runs/mru_top_place.png)
+![mru_port routed](runs/mru_port_final.png)
 
-The top level after placement (run top-place): the four partitions in a row
-on the south edge, the cell banks and descriptor stores in the strip above
-them, the PLL keep-out in the northeast corner.
+The routed partition `mru_port`, M2 to M6 (run port-r1): the group table on
+the east edge, the link pins along the south edge.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model,
-constraints for both modes, synthesis and both levels' placement exist and
-are exercised in CI. Clock trees, routing, GDS, hand-off views and the full
-`signoff run` of either level have not been run yet; RTL is not frozen.
+The design is **not signed off**. This is the first full pass, and it is not
+finished: the partition is routed, streamed to GDS and signed off with the
+verdict OPEN (every failing check listed in `signoff/pending`); the top is
+built to its clock tree on the routed partition's views, and its global
+route has not converged, so the top has no routing, no GDS and no sign-off
+run yet. `make signoff` has not yet run from a clean checkout to its end.
 
-Closed: full-size RTL of both levels; a self-checking bench of twelve runs
-that all pass, with mutants in CI; the sizing parameter (`EGRESS_DEPTH` = 4);
-both levels placed on the designed floorplan at the specified clocks with
-no setup violation at SS; SDC for `func` and `shift` at both levels that
-`signoff run --early` accepts.
+RTL freeze: the RTL is frozen from commit 6151e7a on. The only RTL change of
+this pass was the clock mux, which now instantiates one AO22 cell on the
+clock path. Measured area at freeze: the routed partition holds 22,978
+cells in 3,674.8 um2 (sign-off, run port-r1), grown 12.6% from its scan
+netlist; the top holds 45,050 cells in 6,036.9 um2 after its tree and hold
+repair (run top-r1). All levels' cells and the 20 memories measure 58.3% of
+the first outline (319.2 x 133.1 um), so the outline is now set from 52% of
+the measured area: 335.2 x 139.6 um (run top-r2). After freeze an RTL change
+needs a reason from a report, a review or a failing test.
 
-Open: clock tree synthesis (insertion, skew, crossing arrivals, the gated
-branches of review R5), hold repair and the hold measurement at the link
-inputs, routing, antennas, fill and GDS, partition views written one corner
-per session, the top built on them, power and IR, DRC and LVS, flat timing,
-gate-level and scan-shift simulation, the divider-phase netlist simulation
-(review R4), coverage, and the project scripts for insertion, skew, crossing
-arrivals, SLVT share and utilization across levels. None of these has a
-result yet.
+Closed in this pass: the flow after placement at both levels (clock tree,
+hold repair a corner a session, global and detailed routing, extraction,
+GDS, the partition's views a corner a session from its final database);
+the top's scan chains (six, from scan port 16); coverage in CI (99.8% of
+lines, 99.4% of branches); the partition's mutants (29 of 30, 20 of 20);
+the project's timing scripts and netlist simulations, each seen to fail on
+a bad input; `make signoff`.
+
+Open, with the reason:
+- Top global route: the first outline overflowed by 20,219 edges, the
+  second (52% of the measured area) by 3,870 after three iterations, at the
+  west and east edges of the scheduler region (runs/first_pass.rst). The
+  next step is a scheduler region that takes the channels beside it.
+- Partition sign-off misses (signoff/pending): one setup path from a scan
+  port in func mode (-30 ps at SS), hold in shift mode on 286 link inputs
+  (-17 ps at FF), slew on 372 SI pins behind HB delay cells, nine ports
+  without a buffer. All four are flow fixes, by an ECO stage on the routed
+  database; none has been made.
+- Project checks that miss on the routed partition: its own insertion, 239
+  ps (clk_core) and 290 ps (clk_cell) at SS against 220 ps; the four-state
+  run on the netlists, where `scan_out` is unknown in func mode because each
+  chain ends on a flop without reset; utilization across levels (58.3% on
+  the first outline). Flat timing has run only on trial inputs.
+- Placed instances: 22,978 per partition and about 45,000 at the top, about
+  137,000 in all against the planned 121,000; hold buffers are most of the
+  growth.
 
 ## Targets and results
 
-Figures from placement are setup at SS with 5% OCV, ideal clocks and
-placement parasitics; SRAM timing rests on typical-only views and is an
-estimate. Commits and runs are listed in [runs/runs.rst](runs/runs.rst).
+Sign-off figures are from `signoff run` on the routed partition (run
+port-r1, flow of commit 57a2a2b, bench of 6151e7a); "script" figures from
+the project's own checks. Runs are listed in [runs/runs.rst](runs/runs.rst)
+and recorded in [runs/first_pass.rst](runs/first_pass.rst).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| link rate, copies per output per cell clock | at least 1000 per mille | 1000 | 7438d6d, bench `test=workload` |
-| latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 7438d6d, bench `test=workload` |
-| mutants caught, whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 7438d6d, mutants |
-| placed instances, all levels | about 121,000 | 122,425 (no taps) | 079ae8e and 2e593e3, port-d4 and top-place |
-| setup at SS, clk_core, partition (placement) | WNS at least -62 ps at this stage | 0 (worst slack +127 ps) | 079ae8e, port-d4 |
-| setup at SS, clk_core, top (placement) | WNS at least -62 ps at this stage | 0 (worst slack +4.5 ps) | 2e593e3, top-place |
-| partition utilization | about 65% (plan) | 66.3% | 079ae8e, port-d4 |
-| SLVT share | at most 28% of instances | 0.4% (partition), 0.1% (top) | port-d4, top-place |
-| scan chains, partition | about 1,000 flops a chain | 4 chains: 888, 888, 886, 1,082 | 079ae8e, port-d4 |
-| setup and hold, both modes, all corners, routed | no violation | not run | |
-| clock insertion (core 600, cell 700, cfg 420 ps) and skew (100, 80 ps) | as stated | not run | |
-| crossing arrival difference, SS and FF | at most 100 ps | not run | |
-| static IR drop (1.0% partition, 1.5% top) | as stated | not run | |
-| dividers in phase after reset and shift (netlist) | shown | not run | |
-| utilization of the top's core, all levels | 52% | not measured | |
+| link rate, copies per output per cell clock | at least 1000 per mille | 1000 | 6151e7a, bench `test=workload` |
+| latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 6151e7a, bench `test=workload` |
+| coverage, lines / branches (top) | 90% / 90% | 99.8% / 99.4% | 6151e7a, coverage |
+| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 6151e7a, mutants |
+| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | 6151e7a, port-r1 sign-off |
+| partition setup, func, SS / TT / FF | no violation | -30 / +72 / +129 ps (one scan-port path misses) | port-r1 sign-off |
+| partition hold, func, SS / TT / FF | no violation | +21 / +11 / +2 ps | port-r1 sign-off |
+| partition hold, shift, SS / TT / FF | no violation | -2 / -9 / -17 ps (miss) | port-r1 sign-off |
+| partition routing, DRC | no violation | 0 router violations, 0 DRC on 36 of 64 windows | port-r1 sign-off |
+| partition static IR drop | at most 1.0% | 0.44% | port-r1 sign-off |
+| partition power (workload) | no limit | 14.0 mW | port-r1 sign-off |
+| partition insertion at SS, own | 220 ps | 239 ps clk_core, 290 ps clk_cell (miss) | port-r1, script |
+| partition skew, clk_core / clk_cell | 100 ps | 24 / 32 ps | port-r1, script |
+| crossing arrival difference, partition, SS / FF | at most 100 ps | 74 / 47 ps | port-r1, script |
+| top insertion clk_core / clk_cfg / bridge registers, SS | 600 / 420 / 520 ps | 315 / 244 / 252 ps | top-r1 tree, script |
+| top crossing arrival clk_core and clk_cfg, SS / FF | at most 100 ps | 8 / 9 ps | top-r1 tree, script |
+| chip skew clk_core (top plus partition), SS | 100 ps | 114 ps (miss) | top-r1 tree, script |
+| scan flush | every chain | partition 4 chains (routed), top 22 chains (placed) pass | port-r1; placed top, netsim |
+| dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | placed levels, netsim |
+| four-state, no control output unknown after reset | shown | RTL pass; netlists fail on `scan_out` | netsim |
+| SLVT share | at most 28% of instances | 0.3% | port-r1 and top-r1, script |
+| utilization of the top's core, all levels | 52% | 58.3% on the first outline (miss); outline redrawn | top-r1, script |
+| placed instances, all levels | about 121,000 | about 137,000 (partition 22,978 x 4, top 45,050 at its tree) | port-r1, top-r1 |
+| top setup, hold, routing, DRC, IR, sign-off | as stated | not run: global route not converged | top-r2 |
 
 ## Use
 
@@ -67,23 +100,31 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference-model tests, `signoff run --only lock,design,bench`
-and then mutants on `mru_top`, the partition's flow through placement with
-its floorplan and scan check, and `signoff run --early` on the placed
+It runs the reference-model tests, `signoff run --only lock,design,bench`,
+coverage and mutants on `mru_top`, the partition's flow through placement
+with its floorplan and scan check, the scan flush of the placed partition,
+the four-state run of the RTL, and `signoff run --early` on the placed
 partition and on the top's synthesized netlist.
 
-Other targets: `make mru_port-place`, `make top-place` (the partition's views,
-then the top through placement), `make mru_port-check-floorplan`,
-`python3 model/mru_model.py --scenario line-rate`. The top's placement is not
-in CI yet, and its floorplan check has not been run (runs/top_place.rst).
+Sign-off: `make signoff` builds both levels from RTL to GDS (about an hour
+for the partition and more for the top on 8 threads), runs `signoff run` on
+`mru_port` and then `mru_top`, both modes and every corner, and then the
+project checks (`make project-checks`: `timing`, `timing-negative`, the
+`netsim-*` runs and their negative tests). It stops with a failure while any
+of them fails.
+
+Other targets: `make mru_port-gds`, `make mru_port-views`, `make
+mru_top-gds`, `make mru_port-check-floorplan`, `make mru_top-check-floorplan`,
+`make timing`, `make netsim`, `python3 model/mru_model.py --scenario
+line-rate`.
 
 ## Tools
 
 The installed `signoff` command is the project's sign-off; only its
 `SIGNOFF PASS` is a sign-off. The flow needs OpenROAD-flow-scripts
-(`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator, KLayout with Python, and Python 3 with pytest (installed by
-`.ci/run`).
+(`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and OpenSTA, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout with Python
+(`$PYTHON_EXE`), and Python 3 with pytest (installed by `.ci/run`).
 
 ## Layout of the repository
 
@@ -94,7 +135,7 @@ Verilator, KLayout with Python, and Python 3 with pytest (installed by
 | model/, tests/model/ | reference model and its tests |
 | constraints/ | SDC by level and mode (`func`, `shift`, flow, views) |
 | flow/ | synthesis settings and the project's OpenROAD stages for both levels |
-| scripts/ | floorplan and scan check |
+| scripts/ | floorplan and scan check; `timing/` (insertion, skew, crossings, SLVT, utilization, flat timing); `sim/` (scan flush, divider phase, four-state) |
 | signoff/ | sign-off configurations and the specification's locked limits |
 | doc/ | specification, interface manual, timing, flow, design review |
 | runs/ | runs table, run records, layout pictures |
