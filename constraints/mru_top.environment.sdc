@@ -13,10 +13,3 @@ set_timing_derate -late -net_delay 1.05
 # the cell banks and descriptor stores have only a typical view, so they take 10%
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
-
-# the partitions' timing models already carry the derates of their own cells and wires
-set partition_models [get_lib_cells -quiet */mru_port]
-if {[llength $partition_models] > 0} {
-  set_timing_derate -early -cell_delay 1.0 $partition_models
-  set_timing_derate -late -cell_delay 1.0 $partition_models
-}

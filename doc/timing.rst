@@ -364,3 +364,10 @@ included, so some are paths that case analysis blocks in a mode. The set of
 clk_core registers that meet clk_cfg holds 125 registers, each input's
 ``age_shift`` registers among them, so the 520 ps limit reaches beyond the
 AXI bridge.
+
+The partitions' timing models were written with the partition's own 5%
+derates in their arcs, and the top's derates apply to those arcs again, so
+paths through a partition's pins are timed about 5% pessimistic at the top.
+Sign-off requires at least 5% on every cell, so the top does not lift the
+derate on the models; a run with the derate at 1.0 on them failed sign-off's
+``sdc`` check.

@@ -100,3 +100,52 @@ TT and FF):
 
 The picture ``mru_port_final.png`` is the routed partition's GDS, M2 to M6,
 drawn by ``flow/common/gds_image.py`` (run port-r1).
+
+Top, runs top-r1 and top-r2
+---------------------------
+
+Both runs build the top on the routed partition's views (run port-r1), with
+8 threads.
+
+The tree builder first put the four partitions' clock pins and the
+``clk_cfg`` gate on a macro tree of its own and delayed that tree with 25
+buffers, so the partitions' pins arrived at 726 ps at SS against 366 ps at
+the top's registers; hold repair then inserted 15,634 buffers in the SS
+session alone and was stopped. The top's tree stage now takes those pins off
+the tree: each partition's pin gets a BUFx12f beside it fed from the net
+below the register tree's root buffer, and the gate joins the second level
+of the register tree nearest to it. With the repaired tree (run top-r1) the
+partitions' pins arrive at 218 to 245 ps, the top's registers at 315 ps
+(insertion) with 73 ps of skew, ``clk_cfg`` at 244 ps, the bridge registers
+by 252 ps, and crossing arrivals between clk_core and clk_cfg differ by 8 ps
+at SS; adding the partitions' own trees, clk_core's skew over both levels is
+114 ps at SS, over the 100 ps (project script on the tree database).
+
+Global route did not converge on either outline. A diagnostic run of three
+iterations that allows congestion gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core
+     - overflowing edges (M2, M3, M4, M5, M6, M7)
+     - where
+   * - top-r1
+     - 319.2 x 133.1 um
+     - 20,219 (7,609, 1,515, 7,179, 335, 3,452, 129)
+     - x 120 to 200 um over the strip and partitions 1 and 2, heaviest in and beside the scheduler region
+   * - top-r2
+     - 335.2 x 139.6 um
+     - 3,870 (617, 56, 1,931, 66, 1,167, 33)
+     - along the west (x 140 to 156 um) and east (x 184 to 192 um) sides of the scheduler region
+
+The first outline was drawn at 52% from the synthesized areas; with the tree
+and repair the levels measured 58.3% of it (project script), so the second
+outline counts every level's cells with the partition's measured growth of
+12.6%. The remaining overflow lies on the horizontal layers where the
+scheduler region, 28.9 um wide between the memory groups of inputs 3 and 4,
+meets the strip's horizontal traffic: the memories block the lower layers
+beside it. The scheduler region now reaches over those two memory groups
+(run top-r3, started at the end of this pass; its result is not part of this
+record). The top has no routing, GDS or sign-off run yet.

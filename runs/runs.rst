@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is setup at SS (0.63 V,
-100 C) with 5% OCV, ideal clocks and placement parasitics, as the flow's
-stage report gives it; no clock tree, routing or hold repair has been run
-yet, so hold, overflow and DRC have no figure. SRAM timing rests on
-typical-only views with a 10% derate and is an estimate.
+Each row is one run that decided something. Up to placement, timing is
+setup at SS (0.63 V, 100 C) with 5% OCV, ideal clocks and placement
+parasitics, as the flow's stage report gives it. From the first pass on, a
+routed run's figures are sign-off's (both modes, SS, TT and FF, extracted
+parasitics) and an unrouted run's are the flow's at the stage reached. SRAM
+timing rests on typical-only views with a 10% derate and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,39 @@ typical-only views with a 10% derate and is an estimate.
      - not run
      - 44,953
      - 5,639
+   * - port-r1
+     - 57a2a2b (flow), 6151e7a (bench)
+     - mru_port
+     - routed, GDS, views, sign-off OPEN
+     - -30 / -30, func SS (sign-off)
+     - +129 at FF, -30 at SS (one scan-port path)
+     - func +2 at FF; shift -17 at FF (286 endpoints)
+     - 0 at a 0.18 adjustment
+     - 0 router, 0 deck (36 of 64 windows)
+     - 22,978
+     - 3,675
+   * - top-r1
+     - 70539aa
+     - mru_top
+     - clock tree and hold repair; global route stopped
+     - -10 (scan ports into the partitions)
+     - +3.6 at placement
+     - met in the flow at SS and FF (4,296 hold buffers)
+     - 20,219 after three iterations (diagnostic run)
+     - not run
+     - 45,050
+     - 6,037
+   * - top-r2
+     - 6151e7a
+     - mru_top
+     - outline from 52% of the measured area; clock tree and hold repair; global route stopped after 20 of 50 iterations
+     - -145 (scan_en into the partitions)
+     - +5.5 at placement
+     - met in the flow at SS and FF (3,823 hold buffers)
+     - 3,870 after three iterations (diagnostic run)
+     - not run
+     - 44,434
+     - 5,988
 
 Records
 -------
@@ -74,6 +108,8 @@ Records
 - top_place.rst: the top's placement on the partition's views.
 - verification.rst: the bench and mutant runs, the faults the bench found,
   and the checks seen to fail on bad inputs.
+- first_pass.rst: the clock trees, routing, GDS and sign-off of the first
+  full pass (runs port-r1, top-r1, top-r2).
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
-top-place).
+top-place), mru_port_final.png (run port-r1, the routed GDS).
