@@ -102,6 +102,24 @@ sizes, are allowed during hold repair only; they halved the partition's hold
 buffers. Memories are kept off the tree builder's macro tree, which would
 clock them apart from the registers around them.
 
+At the top, ``flow/mru_top/clock_tree.tcl`` takes the tree stage's place.
+The tree builder put the four partitions' clock pins and the ``clk_cfg``
+gate on a macro tree of their own and delayed it by 420 ps against the
+registers. The stage therefore takes those pins off the tree as well: each
+partition's clock pin gets a BUFx12f beside it, fed from the net below the
+register tree's root buffer, so that the partition's own insertion of about
+200 ps at SS runs alongside the top's lower levels, and the ``clk_cfg`` gate
+joins the second level of the register tree nearest to it. The top stitches
+its own six chains, from ``scan_in[16]`` on, by the same procedure as the
+partition (``stitch_by_clock_branch``): five chains of about 1,040 flops on
+``clk_core`` and one of 164 on ``clk_cfg``, with no lockup latch.
+
+The partition's outline is fixed by its own floorplan. The top's outline is
+drawn at the specification's 52% from the synthesized areas of both levels
+and the memories, with every level's cell area grown by ``repair_growth``
+(1.13), the growth that the partition showed from its scan netlist to
+routing.
+
 The fragment ``flow/mru_port/flow.mk`` holds the targets, named
 ``mru_port-synth`` to ``mru_port-gds``, ``mru_port-views`` and ``mru_port-ci-place``. Run on
 its own (``make -f flow/mru_port/flow.mk place``) it also defines the short
@@ -334,10 +352,11 @@ Any failure, a missing input or an unknown level ends the script with an
 error. The CI target runs it on the global placement, before the chains are
 stitched, and the target ``check-floorplan`` on the final placement.
 
-Results of the partition
-------------------------
+Results of the partition at placement
+-------------------------------------
 
-The figures below come from one run of ``make -f flow/mru_port/flow.mk
+The figures of the routed partition and the top are in the runs record of
+the first full pass (``runs/first_pass.rst``). The figures below come from one run of ``make -f flow/mru_port/flow.mk
 ci-place check-floorplan`` on the RTL and constraints of the checkout, with
 8 threads. Timing is at SS with 5% derates, ideal clocks and placement
 parasitics. Paths through the group table rest on its typical-only view and

@@ -146,6 +146,8 @@ outline counts every level's cells with the partition's measured growth of
 12.6%. The remaining overflow lies on the horizontal layers where the
 scheduler region, 28.9 um wide between the memory groups of inputs 3 and 4,
 meets the strip's horizontal traffic: the memories block the lower layers
-beside it. The scheduler region now reaches over those two memory groups
-(run top-r3, started at the end of this pass; its result is not part of this
-record). The top has no routing, GDS or sign-off run yet.
+beside it. A region reaching over those two memory groups as well could not
+be legalized: detailed placement stopped with DPL-0036 on repair buffers
+beside it (run top-r3). The scheduler now has no region and the
+timing-driven placer places it (run top-r4). The top has no routing, GDS or
+sign-off run yet.

@@ -151,3 +151,71 @@ judged there.
 The same script on a fresh clone of commit 6d052d4 passed again in 12
 minutes (``ci: 7 passed, 0 failed``), with mutants still passing both
 draws.
+
+First full pass
+---------------
+
+Coverage, as ``signoff run --only coverage`` measures it over the twelve
+runs, was 99.6% of lines and 98.2% of branches before this pass and is 99.8%
+and 99.4% after it (commit 6151e7a); CI now runs it. The bench's AXI model
+cleared whole counters on any write, where the specification clears only the
+strobed bytes; it now follows the specification, and the runs ``axi``,
+``errors`` and the three reset runs check byte clears, the class count's
+saturation and group-table accesses met by each reset.
+
+The partition's own sign-off draws its mutants in ``rtl/port`` and runs the
+top's workload run on them. The first draw caught 20 of 30. The workload run
+now checks, after its measured window, the credits of dropped cells, stored
+tx credits, partial-strobe group-table writes to alternating partitions, and
+a divider reset in full traffic; each check was seen to fail on its mutants,
+and the draw now catches 29 of 30 and 20 of 20. The survivor, a group-table
+write register held at its reset value, cannot reach an output because a
+read carries zero strobes. The top's draw stays at 29 of 30 and 17 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan flush (``netsim-flush-port``)
+     - routed partition netlist, 4 chains
+     - pass: 888, 888, 886 and 1,082 flops, pattern and complement out after the chain length
+   * - scan flush (``netsim-flush-top``)
+     - placed and stitched top with four placed partitions
+     - pass: 22 chains, 20,352 flops
+   * - divider phase (``netsim-divider``)
+     - the same netlists
+     - pass: seven divider resets and six shifts with random chain contents, ``clk_cfg`` released at a+3 and every ``clk_cell`` at a+5
+   * - four-state (``netsim-four-state``)
+     - top RTL in Icarus
+     - pass: 34 control outputs known in 366 cycles after reset
+   * - four-state on netlists (``netsim-four-state-netlist``)
+     - top synthesis netlist with the partitions' netlists
+     - fail: ``scan_out`` is unknown in func mode, since each chain ends on a flop without reset where the RTL ties the port low
+   * - gate-level simulation (sign-off ``gatesim``)
+     - partition synthesis and final netlists, four starts each
+     - pass
+
+Negative tests, each seen to fail on its bad input: a cut chain and a flop
+without its scan enable (scan flush), the divider-reset pin stage put on a
+chain (divider phase: 2,429 errors), ``s_axi_bvalid`` without its reset
+(four-state), and for the timing scripts a database without a tree, an
+insertion limit of 20 ps, a crossing limit of 1 ps, a clock-path slew limit
+of 5 ps, an SLVT limit of 0.1%, a utilization target of 40% and a missing
+SPEF.
+
+Weaknesses found and not closed: the bridge reissues a group-table access
+after a data-path reset, which no port shows, since the table's access
+survives that reset; the bench never runs scan mode, since no run may toggle
+``scan_clk``; the netlist four-state run drives a fixed pattern on idle data
+inputs, because the gates resolve no reconvergent unknown; the simulations
+have no delays.
+
+``.ci/run`` on a fresh clone of commit d6bd404, with an empty HOME, passed in
+12 minutes of wall time (47 minutes of CPU), ``ci: 10 passed, 0 failed``:
+coverage and mutants of the top, the partition through placement with its
+floorplan check, the scan flush of the placed partition, the RTL four-state
+run and the early runs of both levels. The first rehearsal, of commit
+482d873, failed the top's early run on the derate override described in
+the timing manual.

@@ -32,8 +32,7 @@ set buffer_band 4.32
 set logic_channel {10.0 10.0 10.0 8.0}
 set memory_y_step 0.048
 
-# regions, by the instance names of the top's modules
-set scheduler_cells {u_scheduler.*}
+# the configuration cells, checked at the west end, by the instance names of the top's modules
 set configuration_cells {u_axi.* u_cfg_divider.* u_cfg_reset_sync.*}
 
 # PLL keep-out in the northeast corner of the core, and the clock column west of it

@@ -44,8 +44,9 @@ a bad input; `make signoff`.
 Open, with the reason:
 - Top global route: the first outline overflowed by 20,219 edges, the
   second (52% of the measured area) by 3,870 after three iterations, at the
-  west and east edges of the scheduler region (runs/first_pass.rst). The
-  next step is a scheduler region that takes the channels beside it.
+  west and east edges of the scheduler region (runs/first_pass.rst). A
+  wider region could not be legalized; the scheduler now goes without one
+  (run top-r4).
 - Partition sign-off misses (signoff/pending): one setup path from a scan
   port in func mode (-30 ps at SS), hold in shift mode on 286 link inputs
   (-17 ps at FF), slew on 372 SI pins behind HB delay cells, nine ports
