@@ -101,8 +101,8 @@ TT and FF):
 The picture ``mru_port_final.png`` is the routed partition's GDS, M2 to M6,
 drawn by ``flow/common/gds_image.py`` (run port-r1).
 
-Top, runs top-r1 and top-r2
----------------------------
+Top, runs top-r1 to top-r4
+--------------------------
 
 Both runs build the top on the routed partition's views (run port-r1), with
 8 threads.
@@ -149,5 +149,12 @@ meets the strip's horizontal traffic: the memories block the lower layers
 beside it. A region reaching over those two memory groups as well could not
 be legalized: detailed placement stopped with DPL-0036 on repair buffers
 beside it (run top-r3). The scheduler now has no region and the
-timing-driven placer places it (run top-r4). The top has no routing, GDS or
-sign-off run yet.
+timing-driven placer places it (run top-r4, commit 5dfe4de): the worst
+functional setup slack at placement rose from +5.5 to +53 ps, and global
+route converged with no overflowing edge (M2 31.8%, M3 38.5%, M4 29.3%, M5
+23.0%, M6 27.1%, M7 4.0% used) in 1,811 s. After repair on its parasitics
+the top holds 44,432 cells in 6,004 um2 and meets hold at SS in the flow;
+92 setup endpoints miss at SS in the flow SDC, the worst five from
+``scan_en`` and ``scan_in`` into the partitions, which sign-off's modes hold
+by case analysis or time at the scan clock. Detailed routing, GDS and the
+top's sign-off run were not started in this pass.

@@ -99,6 +99,17 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not run
      - 44,434
      - 5,988
+   * - top-r4
+     - 5dfe4de
+     - mru_top
+     - second outline, scheduler without a region; clock tree, hold repair, global route with no overflow
+     - -134 / 92 endpoints at SS, all of the worst five from scan_en and scan_in into the partitions (flow SDC)
+     - +53 functional at placement
+     - met in the flow at SS and FF (3,719 hold buffers)
+     - 0
+     - not run (detailed routing not started)
+     - 44,432
+     - 6,004
 
 Records
 -------
@@ -109,7 +120,7 @@ Records
 - verification.rst: the bench and mutant runs, the faults the bench found,
   and the checks seen to fail on bad inputs.
 - first_pass.rst: the clock trees, routing, GDS and sign-off of the first
-  full pass (runs port-r1, top-r1, top-r2).
+  full pass (runs port-r1, top-r1 to top-r4).
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
-top-place), mru_port_final.png (run port-r1, the routed GDS).
+top-place), mru_port_final.png (run port-r1, the routed GDS), mru_top_place.png (run top-r4).

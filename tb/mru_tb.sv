@@ -1645,7 +1645,7 @@ module mru_tb;
       end
     endtask
 
-    // helpers
+    // utility functions
     task wait_cells(int count);
       longint target;
       target = cell_count + count;

@@ -12,16 +12,16 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 ![mru_port routed](runs/mru_port_final.png)
 
 The routed partition `mru_port`, M2 to M6 (run port-r1): the group table on
-the east edge, the link pins along the south edge.
+the east edge, the link pins along the south edge. The top's placement on
+the second outline is in runs/mru_top_place.png (run top-r4).
 
 ## Status
 
 The design is **not signed off**. This is the first full pass, and it is not
 finished: the partition is routed, streamed to GDS and signed off with the
 verdict OPEN (every failing check listed in `signoff/pending`); the top is
-built to its clock tree on the routed partition's views, and its global
-route has not converged, so the top has no routing, no GDS and no sign-off
-run yet. `make signoff` has not yet run from a clean checkout to its end.
+built through global route on the routed partition's views, with no
+overflow, and has no detailed routing, no GDS and no sign-off run yet. `make signoff` has not yet run from a clean checkout to its end.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on. The only RTL change of
 this pass was the clock mux, which now instantiates one AO22 cell on the
@@ -42,11 +42,10 @@ the project's timing scripts and netlist simulations, each seen to fail on
 a bad input; `make signoff`.
 
 Open, with the reason:
-- Top global route: the first outline overflowed by 20,219 edges, the
-  second (52% of the measured area) by 3,870 after three iterations, at the
-  west and east edges of the scheduler region (runs/first_pass.rst). A
-  wider region could not be legalized; the scheduler now goes without one
-  (run top-r4).
+- Top: detailed routing, GDS, and the top's sign-off in both modes. The
+  first outline overflowed by 20,219 edges at global route, the second by
+  3,870 along the sides of the scheduler region; with the second outline
+  and no scheduler region the global route has no overflow (run top-r4).
 - Partition sign-off misses (signoff/pending): one setup path from a scan
   port in func mode (-30 ps at SS), hold in shift mode on 286 link inputs
   (-17 ps at FF), slew on 372 SI pins behind HB delay cells, nine ports
@@ -93,7 +92,8 @@ and recorded in [runs/first_pass.rst](runs/first_pass.rst).
 | SLVT share | at most 28% of instances | 0.3% | port-r1 and top-r1, script |
 | utilization of the top's core, all levels | 52% | 58.3% on the first outline (miss); outline redrawn | top-r1, script |
 | placed instances, all levels | about 121,000 | about 137,000 (partition 22,978 x 4, top 45,050 at its tree) | port-r1, top-r1 |
-| top setup, hold, routing, DRC, IR, sign-off | as stated | not run: global route not converged | top-r2 |
+| top global route overflow | 0 | 0 (M2 to M7 at most 38.5% used) | 5dfe4de, top-r4 |
+| top setup, hold, routing, DRC, IR, sign-off | as stated | not run: detailed routing not started | top-r4 |
 
 ## Use
 
