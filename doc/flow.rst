@@ -80,6 +80,18 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
      - ``detail_route.tcl``
      - ``7_2_route.odb``
      - fillers and decaps of every flavour, detailed routing
+   * - ``eco-setup``
+     - ``eco.tcl``
+     - ``7_3_eco_setup.odb``
+     - ECO round in the func mode at SS on the extracted routed wires: a buffer at each port that meets logic, electrical repair, setup repair
+   * - ``eco-shift``
+     - ``eco.tcl``
+     - ``7_4_eco_shift.odb``
+     - ECO round in the shift mode at FF: hold repair against the shift port budgets
+   * - ``eco``
+     - ``eco.tcl``
+     - ``7_5_eco.odb``
+     - ECO round in the func mode at FF: hold repair; then global and detailed routing from scratch (not in the chain to ``final``; see below)
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -92,6 +104,44 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
      - ``flow/mru_port/views.tcl``
      - ``mru_port.lef``, ``mru_port_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the partition's abstract and timing models, one corner a session, from ``constraints/mru_port.views.sdc``
+
+The ECO rounds work on the routed database, each in one sign-off mode and one
+corner, with the mode's own constraints (``constraints/LEVEL.func.sdc`` and
+``LEVEL.shift.sdc``), so that they repair what the sign-off timing of that mode
+sees and the flow SDC, which leaves ``scan_en`` and ``scan_mode`` free, does
+not: the shift mode's port budgets count from ``scan_clk``'s mean arrival,
+about 45 ps ahead of ``clk_cell``'s registers. Each round extracts the routed
+wires with the platform's rules and reads the constraints after the
+parasitics, as sign-off does, because the port budgets follow the clocks'
+mean arrivals. The global route's estimate read the partition's worst setup
+path 120 ps better than the extraction, and the resizer refuses a mix of
+estimated and extracted parasitics (EST-0104), so a net that a round changes
+carries no wire parasitics until it is routed, and the hold margin covers it.
+The kit's clock gate has its clock arcs under a ``when`` condition on ``ENA``
+and ``SE``; with ``SE`` held at 1, as in the shift mode, OpenSTA passes no edge
+through the gate and leaves the ``clk_cell`` registers untimed, where sign-off
+times them. The rounds therefore read a run-time copy of the sequential
+libraries without that condition (``build/LEVEL/liberty``).
+
+A round removes the fillers, opens the global route incrementally, edits,
+legalizes only new and resized cells (every other cell is locked), removes
+the wires of each net whose pins changed or moved and routes those nets
+globally. The changed cells pass to the next round in
+``STAGE.changed_cells``. The last round removes every signal and clock wire,
+routes globally and in detail from scratch and puts the fillers back. Port
+buffers are made and wired by the database: the resizer's ``insert_buffer``
+stopped in its legalizer (a segmentation fault in ``pointOffMacro``). A
+buffer, delay cell or inverter between a port and the logic counts as its
+buffer, as at sign-off.
+
+The ECO targets are **not in the chain** to ``final``: their first run on
+the partition (port-eco1, recorded in runs/first_pass.rst) repaired as
+intended but did not route. An incremental detailed route stopped on a kept
+pin without access (DRT-1231) or ended its first sweep with 274,511
+violations, and the fresh global route of the changed database overflowed
+on 404 edges. Until the routing of the changes is solved, ``final`` reads
+``7_2_route.odb`` and the partition's sign-off misses stay open. The top's
+ECO targets have not been run.
 
 Hold is repaired one corner a session. With the slow and fast libraries in
 one session, OpenSTA gives a divided clock the slow corner's latency up to

@@ -158,3 +158,72 @@ the top holds 44,432 cells in 6,004 um2 and meets hold at SS in the flow;
 ``scan_en`` and ``scan_in`` into the partitions, which sign-off's modes hold
 by case analysis or time at the scan clock. Detailed routing, GDS and the
 top's sign-off run were not started in this pass.
+
+Release run of commit 4cf440a (port-r1 again, top-r5)
+-----------------------------------------------------
+
+``make signoff`` on a fresh clone of commit 4cf440a with an empty build
+folder, 8 threads a tool, beside other runs on the same 15 cores. It built
+the partition to GDS and views, ran its sign-off, built the top to GDS, ran
+its sign-off and then the project checks.
+
+- Partition: the same figures as port-r1 (``record`` passes: every main
+  figure within 2% of runs/signoff.csv). Verdict OPEN: 26 checks pass; slack
+  and electrical open, as listed in signoff/pending. Detailed route 3,073 s.
+- Top (run top-r5): detailed route 4,770 s with 0 router violations; 146,098
+  placed instances with fillers and decaps, 44,432 cells and 6,004 um2
+  without them. Verdict FAIL: 19 checks pass; rtl, structure, crossings, ir,
+  drc, lvs, slack, clocks, electrical and record fail, levels is open (the
+  partition is OPEN). Each is listed with its figure in signoff/pending.
+  The worst: the top's GDS differs from its database in 80,318 cell
+  placements and the deck finds front-end violations around (193, 88) um,
+  so lvs traced nothing; func setup -72.8 ps at SS on 95 endpoints
+  (scheduler grants into the inputs' head registers); func hold -28 ps at FF
+  into the descriptor-store memories; shift hold down to -51 ps on the
+  ``s_axi`` inputs; static drop 1.52% (VDD) and 1.77% (VSS) against 1.5%;
+  64 registers whose next state the rtl check finds different from the RTL.
+  None of these causes has been analysed yet.
+- Project checks: ``timing`` fails (partition insertion 238.7 / 290.2 ps
+  against 220; chip skew 148.1 ps clk_core and 155.1 ps clk_cell against
+  100; utilization 54.0% of the second outline, 2.0 points from 52%; flat
+  timing func SS setup -72.8 ps, func SS hold -6.4 ps, func and shift FF hold
+  -28.0 ps). ``netsim-four-state-netlist`` fails on ``scan_out`` as before.
+  ``timing-negative``, ``netsim-flush-port``, ``netsim-flush-top`` (22
+  chains on the routed top), ``netsim-divider`` and ``netsim-four-state``
+  pass.
+
+The picture ``mru_top_final.png`` is the routed top's GDS, M2 to M7.
+
+First ECO attempt on the partition (port-eco1)
+----------------------------------------------
+
+The ECO stage (``flow/common/eco.tcl``, targets ``mru_port-eco-setup``,
+``-eco-shift`` and ``-eco``) was run on port-r1's routed database in the
+working build. Findings, each of which shaped the script:
+
+- Timing on extracted wires, with the constraints read after the
+  parasitics, equals sign-off before any edit: func setup -30.38 ps at SS
+  (sign-off -30.382), func hold +20.6 ps at SS. The global route's estimate
+  had read +92 ps for the same path.
+- In the shift mode the kit's clock gate passes no edge in OpenSTA (its arcs
+  are conditioned on ``ENA`` and ``SE``), so the ``clk_cell`` registers were
+  untimed and the link-input misses invisible until the round read a
+  run-time copy of the sequential libraries without that condition. Then
+  shift FF hold read -31.2 ps on 299 endpoints.
+- Round 1 (func, SS) inserted 10 port buffers, 69 slew buffers on 66 nets
+  and swapped one cell for the scan-port path. Round 2 (shift, FF) inserted
+  655 delay cells at a 15 ps margin, round 3 (func, FF) 868 more: most of
+  the func FF misses that round 3 saw lay on chain hops whose wires the
+  earlier rounds had removed, so it repaired more than the routed design
+  needs.
+- Routing: a detailed route of the routed database with only the 79 changed
+  nets stripped stopped with DRT-1231 on a kept scan-enable pin; with the
+  wires of 16,669 changed and neighbouring nets stripped it ended its first
+  sweep with 274,511 violations and 408 broken nets; a fresh global route of
+  the whole changed database overflowed on 404 edges (M3 138, M5 266) with
+  25% more wire than port-r1. The likely cause, not yet measured, is that
+  the 1,605 new cells were legalized with every other cell locked and
+  landed far from their nets.
+
+The ECO targets therefore stand outside the chain to ``final``; the
+partition's sign-off misses stay as listed.

@@ -110,6 +110,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not run (detailed routing not started)
      - 44,432
      - 6,004
+   * - release-4cf440a (port-r1 again, top-r5)
+     - 4cf440a
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, sign-off of both, project checks
+     - partition -30 at SS (as port-r1); top -101 / 100 endpoints at SS in the flow SDC, -72.8 / 95 at sign-off
+     - partition as port-r1; top -72.8 func SS at sign-off
+     - partition as port-r1; top func FF -28 ps (50 endpoints), shift FF -40 ps (421) at sign-off
+     - 0
+     - 0 router violations at both levels; top deck: GDS cells differ from the database, front-end violations
+     - 22,978 and 44,432
+     - 3,674.8 and 6,004
+   * - port-eco1
+     - working tree after 4cf440a
+     - mru_port
+     - ECO rounds on port-r1's routed database (func SS, shift FF, func FF); the final full reroute stopped
+     - before the rounds -30.4 at SS, as sign-off; after round 1 +51 (changed nets without wires)
+     - n/a
+     - shift FF before -31.2 ps (299 endpoints): 655 delay cells; func FF before -14.9 ps (238): 868 more
+     - 404 (M3 138, M5 266) on a fresh global route of the changed database
+     - not routed
+     - 24,583 (1,605 new or resized)
+     - not measured
 
 Records
 -------
@@ -120,7 +142,9 @@ Records
 - verification.rst: the bench and mutant runs, the faults the bench found,
   and the checks seen to fail on bad inputs.
 - first_pass.rst: the clock trees, routing, GDS and sign-off of the first
-  full pass (runs port-r1, top-r1 to top-r4).
+  full pass (runs port-r1, top-r1 to top-r5, the release run of 4cf440a, and
+  the first ECO attempt port-eco1).
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
-top-place), mru_port_final.png (run port-r1, the routed GDS), mru_top_place.png (run top-r4).
+top-place), mru_port_final.png (run port-r1, the routed GDS), mru_top_place.png (run top-r4),
+mru_top_final.png (run top-r5, the routed top's GDS).

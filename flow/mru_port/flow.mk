@@ -107,6 +107,24 @@ mru_port-route: mru_port-global-route
 	  $(PORT_BUILD)/stamps/7_1_grt $(COMMON)/detail_route.tcl $(LEVEL_TCL) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/detail_route.tcl
 
+# ECO rounds on the routed database, one sign-off mode and corner each: electrical, port buffers and setup in
+# func at SS; hold in shift at FF, whose port budgets count from scan_clk; hold in func at FF last, then the
+# routing. Not in the chain to the final stage: its first run ended in global-route overflow (doc/flow.rst).
+PORT_ECO = $(PORT_STAGE) $(PORT_BUILD)/stamps/$(2) $(PORT_BUILD)/$(2).odb $(PORT_BUILD)/logs/$(2).log \
+	  $(PORT_BUILD)/stamps/$(1) $(COMMON)/eco.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_SDC=$(MRU_ROOT)/constraints/mru_port.$(3).sdc \
+	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" $(OPENROAD_STAGE) $(COMMON)/eco.tcl
+
+.PHONY: mru_port-eco-setup mru_port-eco-shift mru_port-eco
+mru_port-eco-setup: mru_port-route
+	$(call PORT_ECO,7_2_route,7_3_eco_setup,func,SS,ports design setup)
+
+mru_port-eco-shift: mru_port-eco-setup
+	$(call PORT_ECO,7_3_eco_setup,7_4_eco_shift,shift,FF,hold)
+
+mru_port-eco: mru_port-eco-shift
+	$(call PORT_ECO,7_4_eco_shift,7_5_eco,func,FF,hold route)
+
 mru_port-final: mru_port-route
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/8_final $(PORT_BUILD)/8_final.odb $(PORT_BUILD)/logs/8_final.log \
 	  $(PORT_BUILD)/stamps/7_2_route $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \

@@ -33,7 +33,8 @@ PORT_GDS ?= $(PORT_BUILD)/final.gds
 # one make: the partition's targets, built as prerequisites here, keep their own. A pattern rule's private
 # exports do not reach the recipes, so the targets are listed.
 TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-scan-stitch \
-  mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-global-route mru_top-route mru_top-final mru_top-gds
+  mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-global-route mru_top-route mru_top-eco-setup \
+  mru_top-eco-shift mru_top-eco mru_top-final mru_top-gds
 $(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
 $(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
 $(TOP_STAGES): private export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
@@ -124,6 +125,23 @@ mru_top-route: mru_top-global-route
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_2_route $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/logs/7_2_route.log \
 	  $(TOP_BUILD)/stamps/7_1_grt $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
+
+# ECO rounds on the routed database, as at the partition: func at SS, shift at FF, func at FF; not yet in the
+# chain to the final stage, and not yet run at the top
+TOP_ECO = $(RUN_STAGE) $(TOP_BUILD)/stamps/$(2) $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/logs/$(2).log \
+	  $(TOP_BUILD)/stamps/$(1) $(MRU_ROOT)/flow/common/eco.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_SDC=$(MRU_ROOT)/constraints/mru_top.$(3).sdc \
+	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/eco.tcl
+
+.PHONY: mru_top-eco-setup mru_top-eco-shift mru_top-eco
+mru_top-eco-setup: mru_top-route
+	$(call TOP_ECO,7_2_route,7_3_eco_setup,func,SS,ports design setup)
+
+mru_top-eco-shift: mru_top-eco-setup
+	$(call TOP_ECO,7_3_eco_setup,7_4_eco_shift,shift,FF,hold)
+
+mru_top-eco: mru_top-eco-shift
+	$(call TOP_ECO,7_4_eco_shift,7_5_eco,func,FF,hold route)
 
 mru_top-final: mru_top-route
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \

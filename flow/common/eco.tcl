@@ -1,0 +1,312 @@
+source [file join [file dirname [info script]] level.tcl]
+
+# One ECO round on the routed database: one mode and one corner a session, as sign-off reads them, since a
+# second mode or corner in the same session mixes the divided clocks' latencies. The round removes the fillers,
+# opens the global route incrementally, makes its edits, legalizes only the new and changed cells, strips the
+# wires of every net whose pins changed or moved, and routes those nets globally. Until the last round a
+# changed net carries no wire parasitics; the others keep theirs, so that a later round times them as routed.
+# The last round ('route') removes every signal and clock wire, routes globally and in detail from scratch and
+# puts the fillers back: an incremental detailed route on this database, with the wires of 16,669 changed and
+# neighbouring nets removed, ended its first sweep with 274,511 violations and broken nets, and one with only
+# the changed nets stopped on a kept pin without access (DRT-1231). The changed cells pass from round to round
+# in OUTPUT.changed_cells beside the database.
+#   ECO_INPUT, ECO_OUTPUT  stage names of the databases read and written
+#   ECO_MODE, ECO_SDC      the sign-off mode and its constraints
+#   ECO_CORNER             SS or FF
+#   ECO_ACTIONS            any of: ports (a buffer at each port that meets logic), design (slew, capacitance and
+#                          fanout), setup, hold, and route last
+
+# a buffer, delay cell or inverter stands between a port and the logic
+proc is_buffer_master {name} {
+  return [regexp {^(BUF|HB|INV)} $name]
+}
+
+# every signal port other than the clock port gets a buffer where its net meets a cell that is not one
+proc buffer_bare_ports {clock_port buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "no master $buffer_master"
+  }
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] eq $clock_port} {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      set load_master [[$iterm getInst] getMaster]
+      if {[$load_master isBlock] || [is_buffer_master [$load_master getName]]} {
+        continue
+      }
+      if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) || \
+          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        lappend bare [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $bare] == 0} {
+      continue
+    }
+    # the buffer is made and wired by the database: the resizer's insert_buffer stops in its legalizer here
+    incr inserted
+    set box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $master port_buffer_$inserted]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    # the port keeps its net, and the cells that were on it move to the buffer's other side
+    set inner [odb::dbNet_create $block port_buffer_${inserted}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    utl::info FLW 970 "port [$bterm getName] met [join $bare {, }]: port_buffer_$inserted inserted"
+  }
+  utl::info FLW 971 "$inserted port buffers inserted"
+}
+
+# The kit's clock gate ICGx* has its clock arcs under 'when : "(ENA) + (!ENA * SE)"'. With SE held at 1, as in
+# shift mode, OpenSTA then passes no edge through the gate and leaves every register behind it untimed, where
+# sign-off times them. The round reads a run-time copy of the sequential libraries without that condition.
+proc read_eco_libraries {corner} {
+  source $::kit_dir/liberty_suppressions.tcl
+  define_corners $corner
+  file mkdir $::build_dir/liberty
+  foreach file [concat [kit_liberty_files $corner] [macro_liberty_of_corner $corner]] {
+    if {[string match *_SEQ_* [file tail $file]]} {
+      set text [exec zcat -f $file]
+      set condition {when : "(ENA) + (!ENA * SE)";}
+      set stripped [string map [list $condition ""] $text]
+      set count [expr {([string length $text] - [string length $stripped]) / [string length $condition]}]
+      set text $stripped
+      if {$count == 0} {
+        error "no clock gate condition in $file"
+      }
+      set file $::build_dir/liberty/[file rootname [file tail $file]]
+      if {![string match *.lib $file]} {
+        append file .lib
+      }
+      set out [open $file w]
+      puts -nonewline $out $text
+      close $out
+      utl::info FLW 981 "$count clock gate conditions removed in the run-time copy $file"
+    }
+    read_liberty -corner $corner $file
+  }
+  set_dont_use [require_env DONT_USE_CELLS]
+}
+
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+# nets whose pins changed and every net of a cell that is new, resized or moved; the cells go to changed_cells
+proc changed_nets {states_before connections_before} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  dict for {name pins} [net_connections] {
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+      dict set names $name 1
+    }
+  }
+  dict for {name state} [instance_states] {
+    if {[dict exists $states_before $name] && [dict get $states_before $name] eq $state} {
+      continue
+    }
+    lappend ::changed_cells $name
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# only the cells that the round added or resized move in legalization
+proc legalize_changed_cells {states_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states_before $name] && \
+        [lindex [dict get $states_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc place_fillers {} {
+  set fillers {}
+  foreach flavour [require_env ASAP7_USE_VT] {
+    set tag [string map {VT ""} $flavour]
+    foreach master {DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${master}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fillers
+}
+
+proc report_round {label corner} {
+  report_corner_timing $corner
+  file rename -force [stage_report corner_timing.txt] [stage_report $label.corner_timing.txt]
+  tee -file [stage_report $label.electrical.rpt] -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set lines [llength [regexp -all -inline -line {\(VIOLATED\)} [exec cat [stage_report $label.electrical.rpt]]]]
+  utl::info FLW 972 "$label: [string map {\n "; "} [exec cat [stage_report $label.corner_timing.txt]]]; $lines electrical violations"
+}
+
+set eco_input [require_env ECO_INPUT]
+set eco_output [require_env ECO_OUTPUT]
+set eco_mode [require_env ECO_MODE]
+set eco_corner [require_env ECO_CORNER]
+set eco_actions [require_env ECO_ACTIONS]
+foreach action $eco_actions {
+  if {$action ni {ports design setup hold route}} {
+    error "unknown ECO action $action"
+  }
+}
+
+stage_begin $eco_output
+set database [stage_database $eco_input]
+if {![file exists $database]} {
+  error "input database $database does not exist"
+}
+read_db $database
+read_eco_libraries $eco_corner
+set_wire_parasitics
+set_level_routing_layers
+utl::info FLW 973 "ECO round $eco_output: mode $eco_mode, corner $eco_corner, actions $eco_actions"
+
+# timing from the parasitics extracted from the routed wires: the global route's estimate read the partition's
+# worst setup path 120 ps better than sign-off, and the resizer refuses a mix of the two (EST-0104), so the
+# nets that a round adds carry no wire parasitics until they are routed, and the margins cover them
+remove_fillers
+global_route -start_incremental
+define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef [stage_report input.spef]
+read_spef [stage_report input.spef]
+# the constraints come after the parasitics, as at sign-off: their port budgets count from the clocks' mean
+# arrivals, which the wires move
+set ::clock_tree_built 1
+read_constraints_strictly [require_env ECO_SDC]
+report_round before $eco_corner
+
+# cells that earlier rounds changed
+set carried [file rootname $database].changed_cells
+set ::changed_cells [expr {[file exists $carried] ? [split [string trim [exec cat $carried]] \n] : {}}]
+set carried_count [llength $::changed_cells]
+set states_before [instance_states]
+set connections_before [net_connections]
+set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
+foreach action $eco_actions {
+  switch $action {
+    ports {
+      buffer_bare_ports $clock_port BUFx2_ASAP7_75t_$flavour
+    }
+    design {
+      repair_design
+    }
+    setup {
+      unset_dont_use [require_env SETUP_REPAIR_CELLS]
+      repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+      set_dont_use [require_env SETUP_REPAIR_CELLS]
+    }
+    hold {
+      repair_hold $hold_margin
+    }
+  }
+}
+legalize_changed_cells $states_before
+set nets [changed_nets $states_before $connections_before]
+set ::changed_cells [lsort -unique $::changed_cells]
+utl::info FLW 974 "[llength $nets] nets changed in the round; [llength $::changed_cells] cells changed in this and earlier rounds ($carried_count before)"
+set destroyed 0
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 976 "wires of $destroyed nets removed for routing"
+set out [open [stage_database $eco_output].changed_cells.tmp w]
+puts $out [join $::changed_cells \n]
+close $out
+global_route -end_incremental -congestion_report_file [stage_report congestion.rpt]
+report_round after $eco_corner
+
+if {"route" ni $eco_actions} {
+  # the nets stay without wires until the last round routes them
+  file rename -force [stage_database $eco_output].changed_cells.tmp [file rootname [stage_database $eco_output]].changed_cells
+  save_stage $eco_output
+  write_stage_summary
+  stage_end
+  exit
+}
+
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 979 "wires of all $destroyed routed nets removed"
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.18
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [stage_report congestion_full.rpt] -verbose
+
+place_fillers
+global_connect
+check_supplies_connected 0
+check_placement_legal
+detailed_route -output_drc [stage_report drc.rpt] -save_guide_updates -drc_report_iter_step 5 -verbose 1
+if {![file exists [stage_report drc.rpt]]} {
+  error "detailed_route wrote no violation report"
+}
+set violations [llength [regexp -all -inline -line {^violation type} [exec cat [stage_report drc.rpt]]]]
+utl::info FLW 977 "ECO routing leaves $violations violations"
+file rename -force [stage_database $eco_output].changed_cells.tmp [file rootname [stage_database $eco_output]].changed_cells
+
+save_stage $eco_output
+write_stage_summary
+stage_end

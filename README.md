@@ -12,16 +12,21 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 ![mru_port routed](runs/mru_port_final.png)
 
 The routed partition `mru_port`, M2 to M6 (run port-r1): the group table on
-the east edge, the link pins along the south edge. The top's placement on
-the second outline is in runs/mru_top_place.png (run top-r4).
+the east edge, the link pins along the south edge. The routed top, M2 to M7,
+is in runs/mru_top_final.png (run top-r5, release run of commit 4cf440a).
 
 ## Status
 
-The design is **not signed off**. This is the first full pass, and it is not
-finished: the partition is routed, streamed to GDS and signed off with the
-verdict OPEN (every failing check listed in `signoff/pending`); the top is
-built through global route on the routed partition's views, with no
-overflow, and has no detailed routing, no GDS and no sign-off run yet. `make signoff` has not yet run from a clean checkout to its end.
+The design is **not signed off**. The first full pass has run from end to
+end: `make signoff` on a clean checkout of commit 4cf440a built both levels
+to GDS, ran `signoff run` on both in both modes at SS, TT and FF, and ran the
+project checks (the release run, recorded in runs/first_pass.rst). The
+partition's verdict is OPEN (slack and electrical, listed in
+`signoff/pending`); the top's verdict is **FAIL**: rtl, structure,
+crossings, ir, drc, lvs, slack, clocks, electrical and record fail, each
+listed in `signoff/pending` with its figure, most with no cause analysed
+yet. The top's GDS differs from its database in 80,318 cell placements, so
+its DRC and LVS say nothing yet about the layout itself.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on. The only RTL change of
 this pass was the clock mux, which now instantiates one AO22 cell on the
@@ -42,29 +47,34 @@ the project's timing scripts and netlist simulations, each seen to fail on
 a bad input; `make signoff`.
 
 Open, with the reason:
-- Top: detailed routing, GDS, and the top's sign-off in both modes. The
-  first outline overflowed by 20,219 edges at global route, the second by
-  3,870 along the sides of the scheduler region; with the second outline
-  and no scheduler region the global route has no overflow (run top-r4).
+- Top sign-off (run top-r5): the GDS and database disagree (merge of the
+  partition's GDS suspected); func setup -72.8 ps at SS on 95 scheduler
+  paths; hold -28 ps at FF into the descriptor-store memories and down to
+  -51 ps in shift mode; clock slew up to 174 ps against 60 ps at TT; static
+  drop 1.52% / 1.77% against 1.5%; 64 registers that the rtl check finds
+  different; unread AXI inputs and scan crossings not listed in the
+  configuration.
 - Partition sign-off misses (signoff/pending): one setup path from a scan
   port in func mode (-30 ps at SS), hold in shift mode on 286 link inputs
-  (-17 ps at FF), slew on 372 SI pins behind HB delay cells, nine ports
-  without a buffer. All four are flow fixes, by an ECO stage on the routed
-  database; none has been made.
-- Project checks that miss on the routed partition: its own insertion, 239
-  ps (clk_core) and 290 ps (clk_cell) at SS against 220 ps; the four-state
-  run on the netlists, where `scan_out` is unknown in func mode because each
-  chain ends on a flop without reset; utilization across levels (58.3% on
-  the first outline). Flat timing has run only on trial inputs.
-- Placed instances: 22,978 per partition and about 45,000 at the top, about
-  137,000 in all against the planned 121,000; hold buffers are most of the
-  growth.
+  (-17 ps at FF), slew on 372 pins of 66 nets, nine ports without a buffer.
+  An ECO stage (`flow/common/eco.tcl`) repairs all four on the routed
+  database with timing equal to sign-off's, but its first run did not route
+  (run port-eco1), so it stands outside the chain to `final`.
+- Project checks that miss (run top-r5): the partition's own insertion,
+  238.7 ps (clk_core) and 290.2 ps (clk_cell) at SS against 220 ps; chip
+  skew 148.1 / 155.1 ps against 100 ps; utilization 54.0% against 52%;
+  flat timing (the same setup and hold paths as the top's sign-off); the
+  four-state run on the netlists, where `scan_out` is unknown in func mode
+  because each chain ends on a flop without reset.
+- Placed instances: 22,978 per partition and 44,432 at the top, 136,344 in
+  all against the planned 121,000; hold buffers are most of the growth.
 
 ## Targets and results
 
 Sign-off figures are from `signoff run` on the routed partition (run
-port-r1, flow of commit 57a2a2b, bench of 6151e7a); "script" figures from
-the project's own checks. Runs are listed in [runs/runs.rst](runs/runs.rst)
+port-r1, flow of commit 57a2a2b, bench of 6151e7a, reproduced by the release
+run of 4cf440a) and on the routed top (run top-r5, release run of 4cf440a);
+"script" figures from the project's own checks. Runs are listed in [runs/runs.rst](runs/runs.rst)
 and recorded in [runs/first_pass.rst](runs/first_pass.rst).
 
 | target | specification | measured | commit, run |
@@ -85,15 +95,21 @@ and recorded in [runs/first_pass.rst](runs/first_pass.rst).
 | crossing arrival difference, partition, SS / FF | at most 100 ps | 74 / 47 ps | port-r1, script |
 | top insertion clk_core / clk_cfg / bridge registers, SS | 600 / 420 / 520 ps | 315 / 244 / 252 ps | top-r1 tree, script |
 | top crossing arrival clk_core and clk_cfg, SS / FF | at most 100 ps | 8 / 9 ps | top-r1 tree, script |
-| chip skew clk_core (top plus partition), SS | 100 ps | 114 ps (miss) | top-r1 tree, script |
-| scan flush | every chain | partition 4 chains (routed), top 22 chains (placed) pass | port-r1; placed top, netsim |
+| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 148.1 / 155.1 ps (miss) | 4cf440a, top-r5, script |
+| scan flush | every chain | partition 4 chains, top 22 chains, both routed: pass | 4cf440a, top-r5, netsim |
 | dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | placed levels, netsim |
 | four-state, no control output unknown after reset | shown | RTL pass; netlists fail on `scan_out` | netsim |
 | SLVT share | at most 28% of instances | 0.3% | port-r1 and top-r1, script |
-| utilization of the top's core, all levels | 52% | 58.3% on the first outline (miss); outline redrawn | top-r1, script |
-| placed instances, all levels | about 121,000 | about 137,000 (partition 22,978 x 4, top 45,050 at its tree) | port-r1, top-r1 |
+| utilization of the top's core, all levels | 52% | 54.0% (miss by 2.0 points) | 4cf440a, top-r5, script |
+| placed instances, all levels | about 121,000 | 136,344 (partition 22,978 x 4, top 44,432) | 4cf440a, top-r5, script |
 | top global route overflow | 0 | 0 (M2 to M7 at most 38.5% used) | 5dfe4de, top-r4 |
-| top setup, hold, routing, DRC, IR, sign-off | as stated | not run: detailed routing not started | top-r4 |
+| top setup, func, SS | no violation | -72.8 ps, 95 endpoints (miss) | 4cf440a, top-r5 sign-off |
+| top hold, func, TT / FF | no violation | -5 / -28 ps (miss) | 4cf440a, top-r5 sign-off |
+| top hold, shift, SS / TT / FF | no violation | -51 / -45 / -40 ps (miss) | 4cf440a, top-r5 sign-off |
+| top routing | no violation | 0 router violations | 4cf440a, top-r5 |
+| top DRC and LVS | no violation | GDS cells differ from the database; LVS not traced (miss) | 4cf440a, top-r5 sign-off |
+| top static IR drop | at most 1.5% | 1.52% VDD, 1.77% VSS (miss) | 4cf440a, top-r5 sign-off |
+| flat timing, both levels | no violation | func SS setup -72.8 ps, FF hold -28.0 ps (miss) | 4cf440a, top-r5, script |
 
 ## Use
 
@@ -107,14 +123,15 @@ with its floorplan and scan check, the scan flush of the placed partition,
 the four-state run of the RTL, and `signoff run --early` on the placed
 partition and on the top's synthesized netlist.
 
-Sign-off: `make signoff` builds both levels from RTL to GDS (about an hour
-for the partition and more for the top on 8 threads), runs `signoff run` on
+Sign-off: `make signoff` builds both levels from RTL to GDS (the release
+run of 4cf440a took about five hours on 8 threads a tool, beside other runs), runs `signoff run` on
 `mru_port` and then `mru_top`, both modes and every corner, and then the
 project checks (`make project-checks`: `timing`, `timing-negative`, the
 `netsim-*` runs and their negative tests). It stops with a failure while any
 of them fails.
 
-Other targets: `make mru_port-gds`, `make mru_port-views`, `make
+Other targets: the ECO rounds `make -f flow/mru_port/flow.mk mru_port-eco`
+(outside the chain to `final`, see doc/flow.rst), `make mru_port-gds`, `make mru_port-views`, `make
 mru_top-gds`, `make mru_port-check-floorplan`, `make mru_top-check-floorplan`,
 `make timing`, `make netsim`, `python3 model/mru_model.py --scenario
 line-rate`.
