@@ -189,8 +189,10 @@ its sign-off and then the project checks.
   timing func SS setup -72.8 ps, func SS hold -6.4 ps, func and shift FF hold
   -28.0 ps). ``netsim-four-state-netlist`` fails on ``scan_out`` as before.
   ``timing-negative``, ``netsim-flush-port``, ``netsim-flush-top`` (22
-  chains on the routed top), ``netsim-divider`` and ``netsim-four-state``
-  pass.
+  chains on the routed top), ``netsim-divider``, ``netsim-four-state`` and
+  ``netsim-negative`` pass. ``make signoff`` ended with
+  ``signoff: mru_port exit 0, mru_top exit 2, project checks exit 2`` and a
+  failing status, as it must while the top fails.
 
 The picture ``mru_top_final.png`` is the routed top's GDS, M2 to M7.
 
