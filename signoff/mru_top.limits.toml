@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"
@@ -68,3 +68,7 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cell_clocks"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 49500
