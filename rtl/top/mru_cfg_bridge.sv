@@ -71,9 +71,9 @@ module mru_cfg_bridge
   logic [LINKS-1:0] crc_event;
   logic [LINKS-1:0] class_event;
   logic [LINKS-1:0] overflow_event;
-  logic [15:0] crc_count [LINKS];
-  logic [7:0] class_count [LINKS];
-  logic [7:0] overflow_count [LINKS];
+  logic [LINKS-1:0][15:0] crc_count;
+  logic [LINKS-1:0][7:0] class_count;
+  logic [LINKS-1:0][7:0] overflow_count;
   logic [3:0] link_clear [LINKS];
   logic [15:0] crc_kept [LINKS];
   logic [7:0] class_kept [LINKS];
