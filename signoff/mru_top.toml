@@ -32,6 +32,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties the top's scan_out bits low"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded, and AXI4-Lite protection is ignored (doc/interface.rst, AXI4-Lite)"
+
+# The partitions are black boxes here: each synchronizes cell_rst_n on its own clk_cell, and its scan_in pins
+# lead to the SI pins of its first scan flops; the partition's own sign-off checks both.
+[[crossing]]
+scheme = "other"
+from = ["cell_rst_n"]
+to = ["u_port*.cell_rst_n"]
+modes = ["func"]
+reason = "each partition takes cell_rst_n into a two-flop synchronizer on its own clk_cell, checked by the partition's sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan data for the partitions' chains, captured only in shift mode; scan_en = 0 in the functional mode keeps the SI pins unused"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "cell_rst_n"]
