@@ -13,6 +13,38 @@ proc read_corner_libraries {corners macro_liberty_of_corner} {
   set_dont_use [require_env DONT_USE_CELLS]
 }
 
+# The kit's clock gate ICGx* has its clock arcs under 'when : "(ENA) + (!ENA * SE)"'. With SE held at 1, as in
+# shift mode, OpenSTA then passes no edge through the gate and leaves every register behind it untimed, where
+# sign-off times them. A session of one mode and corner reads a run-time copy of the sequential libraries
+# without that condition.
+proc read_mode_libraries {corner} {
+  source $::kit_dir/liberty_suppressions.tcl
+  define_corners $corner
+  file mkdir $::build_dir/liberty
+  foreach file [concat [kit_liberty_files $corner] [macro_liberty_of_corner $corner]] {
+    if {[string match *_SEQ_* [file tail $file]]} {
+      set text [exec zcat -f $file]
+      set condition {when : "(ENA) + (!ENA * SE)";}
+      set stripped [string map [list $condition ""] $text]
+      set count [expr {([string length $text] - [string length $stripped]) / [string length $condition]}]
+      set text $stripped
+      if {$count == 0} {
+        error "no clock gate condition in $file"
+      }
+      set file $::build_dir/liberty/[file rootname [file tail $file]]
+      if {![string match *.lib $file]} {
+        append file .lib
+      }
+      set out [open $file w]
+      puts -nonewline $out $text
+      close $out
+      utl::info FLW 981 "$count clock gate conditions removed in the run-time copy $file"
+    }
+    read_liberty -corner $corner $file
+  }
+  set_dont_use [require_env DONT_USE_CELLS]
+}
+
 proc detach_memory_clock_pins {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -132,7 +164,7 @@ proc repair_hold {hold_margin} {
 # share of the cells that leaves room for the hold buffers of the port budgets
 proc repair_setup_and_hold {setup_margin hold_margin} {
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
   repair_clock_nets
   detailed_placement
   estimate_parasitics -placement

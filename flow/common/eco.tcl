@@ -72,37 +72,6 @@ proc buffer_bare_ports {clock_port buffer_master} {
   utl::info FLW 971 "$inserted port buffers inserted"
 }
 
-# The kit's clock gate ICGx* has its clock arcs under 'when : "(ENA) + (!ENA * SE)"'. With SE held at 1, as in
-# shift mode, OpenSTA then passes no edge through the gate and leaves every register behind it untimed, where
-# sign-off times them. The round reads a run-time copy of the sequential libraries without that condition.
-proc read_eco_libraries {corner} {
-  source $::kit_dir/liberty_suppressions.tcl
-  define_corners $corner
-  file mkdir $::build_dir/liberty
-  foreach file [concat [kit_liberty_files $corner] [macro_liberty_of_corner $corner]] {
-    if {[string match *_SEQ_* [file tail $file]]} {
-      set text [exec zcat -f $file]
-      set condition {when : "(ENA) + (!ENA * SE)";}
-      set stripped [string map [list $condition ""] $text]
-      set count [expr {([string length $text] - [string length $stripped]) / [string length $condition]}]
-      set text $stripped
-      if {$count == 0} {
-        error "no clock gate condition in $file"
-      }
-      set file $::build_dir/liberty/[file rootname [file tail $file]]
-      if {![string match *.lib $file]} {
-        append file .lib
-      }
-      set out [open $file w]
-      puts -nonewline $out $text
-      close $out
-      utl::info FLW 981 "$count clock gate conditions removed in the run-time copy $file"
-    }
-    read_liberty -corner $corner $file
-  }
-  set_dont_use [require_env DONT_USE_CELLS]
-}
-
 proc instance_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -210,7 +179,7 @@ if {![file exists $database]} {
   error "input database $database does not exist"
 }
 read_db $database
-read_eco_libraries $eco_corner
+read_mode_libraries $eco_corner
 set_wire_parasitics
 set_level_routing_layers
 utl::info FLW 973 "ECO round $eco_output: mode $eco_mode, corner $eco_corner, actions $eco_actions"

@@ -242,12 +242,16 @@ proc place_beside {inst reference} {
 
 # links the registers of each chain QN to SI, with a lockup latch on the launching clock wherever a chain
 # changes clock branch, and drives each scan_out port through its own buffer
-proc stitch_scan_chains {chains scan_inputs scan_outputs lockup_master buffer_master report} {
+proc stitch_scan_chains {chains scan_inputs scan_outputs lockup_master gate_master report} {
   set block [ord::get_db_block]
   set file [open $report w]
   set latches 0
   set index 0
   set old_nets [dict create]
+  set scan_mode_net [[$block findBTerm scan_mode] getNet]
+  if {$scan_mode_net eq "NULL"} {
+    error "scan_mode has no net"
+  }
   foreach chain $chains {
     set previous_net [[$block findBTerm [lindex $scan_inputs $index]] getNet]
     set previous ""
@@ -282,10 +286,12 @@ proc stitch_scan_chains {chains scan_inputs scan_outputs lockup_master buffer_ma
     set old_net [$output getNet]
     set output_net [odb::dbNet_create $block scan_chain_out_$index]
     $output connect $output_net
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-    connect_pin $buffer A $previous_net
-    connect_pin $buffer Y $output_net
-    place_beside $buffer $previous
+    # the RTL ties scan_out low, so outside scan mode the last flop, which has no reset, is gated off the port
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    connect_pin $gate A $previous_net
+    connect_pin $gate B $scan_mode_net
+    connect_pin $gate Y $output_net
+    place_beside $gate $previous
     if {$old_net ne "NULL"} {
       set old_name [$old_net getName]
       remove_dead_drivers $old_net
@@ -436,7 +442,7 @@ proc stitch_by_clock_branch {chain_count first_port lockup_latch_master} {
   set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
   set db [ord::get_db]
   set latches [stitch_scan_chains $chains $scan_inputs $scan_outputs \
-    [$db findMaster ${lockup_latch_master}_ASAP7_75t_$flavour] [$db findMaster BUFx2_ASAP7_75t_$flavour] \
+    [$db findMaster ${lockup_latch_master}_ASAP7_75t_$flavour] [$db findMaster AND2x2_ASAP7_75t_$flavour] \
     [stage_report chains.txt]]
   utl::info FLW 601 "[llength $chains] chains of [lmap c $chains {llength $c}] flops, $latches lockup latches"
 

@@ -97,9 +97,22 @@ mru_port-cts-hold: mru_port-cts
 	  $(PORT_BUILD)/stamps/6_2_cts $(COMMON)/cts_hold.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/cts_hold.tcl
 
-mru_port-global-route: mru_port-cts-hold
+# hold in shift mode, at the slow and then the fast corner
+PORT_SHIFT = $(PORT_STAGE) $(PORT_BUILD)/stamps/$(2) $(PORT_BUILD)/$(2).odb $(PORT_BUILD)/logs/$(2).log \
+	  $(PORT_BUILD)/stamps/$(1) $(COMMON)/cts_shift.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  env SHIFT_INPUT=$(1) SHIFT_OUTPUT=$(2) SHIFT_CORNER=$(3) SHIFT_SDC=$(MRU_ROOT)/constraints/mru_port.shift.sdc \
+	  $(OPENROAD_STAGE) $(COMMON)/cts_shift.tcl
+
+.PHONY: mru_port-cts-shift-slow mru_port-cts-shift
+mru_port-cts-shift-slow: mru_port-cts-hold
+	$(call PORT_SHIFT,6_3_cts,6_4_cts,SS)
+
+mru_port-cts-shift: mru_port-cts-shift-slow
+	$(call PORT_SHIFT,6_4_cts,6_5_cts,FF)
+
+mru_port-global-route: mru_port-cts-shift
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/7_1_grt $(PORT_BUILD)/7_1_grt.odb $(PORT_BUILD)/logs/7_1_grt.log \
-	  $(PORT_BUILD)/stamps/6_3_cts $(COMMON)/global_route.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  $(PORT_BUILD)/stamps/6_5_cts $(COMMON)/global_route.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/global_route.tcl
 
 mru_port-route: mru_port-global-route
@@ -136,6 +149,7 @@ mru_port-gds: mru_port-final
 	$(RUN_STAGE) $(PORT_BUILD)/stamps/8_gds $(PORT_BUILD)/final.gds $(PORT_BUILD)/logs/8_gds.log \
 	  $(PORT_BUILD)/stamps/8_final $(COMMON)/gds_image.py -- \
 	  sh -c 'cp $(PORT_BUILD)/final.def $(PORT_SYNTH_RESULTS)/6_final.def && $(PORT_GDS_MAKE) do-gds \
+	    && ! grep -q "Macro not found in LEF" $(PORT_ORFS)/logs/asap7/mru_port/$(PORT_VARIANT)/6_1_merge.log \
 	    && cp $(PORT_SYNTH_RESULTS)/6_final.gds $(PORT_BUILD)/final.gds \
 	    && $(PYTHON_EXE) $(MRU_ROOT)/flow/common/gds_image.py $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.png 700 M6'
 

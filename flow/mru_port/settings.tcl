@@ -49,4 +49,6 @@ set lockup_latch_master DLLx1
 # the partition keeps hold margin for flat timing, where a block's hold reads a few picoseconds worse than alone
 set timing_corners {SS FF}
 set setup_margin 10
+# percent of the slew and capacitance limits kept free for the routed wires
+set slew_margin 20
 set hold_margin 15

@@ -33,8 +33,8 @@ PORT_GDS ?= $(PORT_BUILD)/final.gds
 # one make: the partition's targets, built as prerequisites here, keep their own. A pattern rule's private
 # exports do not reach the recipes, so the targets are listed.
 TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-scan-stitch \
-  mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-global-route mru_top-route mru_top-eco-setup \
-  mru_top-eco-shift mru_top-eco mru_top-final mru_top-gds
+  mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-cts-shift-slow mru_top-cts-shift \
+  mru_top-global-route mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco mru_top-final mru_top-gds
 $(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
 $(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
 $(TOP_STAGES): private export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
@@ -98,8 +98,10 @@ mru_top-place: mru_top-scan-stitch
 
 # stages after placement: the common scripts with this level's settings
 TOP_LEVEL_TCL := $(TOP_COMMON_TCL) $(addprefix $(MRU_ROOT)/flow/common/,level.tcl clock_tree.tcl) $(PORT_CORNER_LIBS)
-TOP_GDS_MAKE = $(TOP_ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*' ADDITIONAL_GDS=$(PORT_GDS) \
-  "ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef $(PORT_LEF)"
+# The GDS stage reads its own design configuration, which appends the partition's abstract to the LEF list (see
+# gds_config.mk). The layer file is made again each time, since ORFS's rule does not depend on the LEF list.
+TOP_GDS_MAKE = $(TOP_ORFS_MAKE) DESIGN_CONFIG=$(TOP_FLOW)/gds_config.mk GDS_ALLOW_EMPTY='fake.*' \
+  ADDITIONAL_GDS=$(PORT_GDS) MRU_GDS_LEFS=$(PORT_LEF)
 
 mru_top-cts-tree: mru_top-place
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/6_1_cts $(TOP_BUILD)/6_1_cts.odb $(TOP_BUILD)/logs/6_1_cts.log \
@@ -116,9 +118,21 @@ mru_top-cts-hold: mru_top-cts
 	  $(TOP_BUILD)/stamps/6_2_cts $(MRU_ROOT)/flow/common/cts_hold.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/cts_hold.tcl
 
-mru_top-global-route: mru_top-cts-hold
+# hold in shift mode, at the slow and then the fast corner
+TOP_SHIFT = $(RUN_STAGE) $(TOP_BUILD)/stamps/$(2) $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/logs/$(2).log \
+	  $(TOP_BUILD)/stamps/$(1) $(MRU_ROOT)/flow/common/cts_shift.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  env SHIFT_INPUT=$(1) SHIFT_OUTPUT=$(2) SHIFT_CORNER=$(3) SHIFT_SDC=$(MRU_ROOT)/constraints/mru_top.shift.sdc \
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/cts_shift.tcl
+
+mru_top-cts-shift-slow: mru_top-cts-hold
+	$(call TOP_SHIFT,6_3_cts,6_4_cts,SS)
+
+mru_top-cts-shift: mru_top-cts-shift-slow
+	$(call TOP_SHIFT,6_4_cts,6_5_cts,FF)
+
+mru_top-global-route: mru_top-cts-shift
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_1_grt $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/logs/7_1_grt.log \
-	  $(TOP_BUILD)/stamps/6_3_cts $(MRU_ROOT)/flow/common/global_route.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_BUILD)/stamps/6_5_cts $(MRU_ROOT)/flow/common/global_route.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/global_route.tcl
 
 mru_top-route: mru_top-global-route
@@ -150,8 +164,10 @@ mru_top-final: mru_top-route
 
 mru_top-gds: mru_top-final
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/logs/8_gds.log \
-	  $(TOP_BUILD)/stamps/8_final $(PORT_GDS) $(MRU_ROOT)/flow/common/gds_image.py -- \
-	  sh -c 'cp $(TOP_BUILD)/final.def $(TOP_SYNTH_RESULTS)/6_final.def && $(TOP_GDS_MAKE) do-gds \
+	  $(TOP_BUILD)/stamps/8_final $(PORT_GDS) $(TOP_FLOW)/gds_config.mk $(MRU_ROOT)/flow/common/gds_image.py -- \
+	  sh -c 'cp $(TOP_BUILD)/final.def $(TOP_SYNTH_RESULTS)/6_final.def \
+	    && rm -f $(TOP_ORFS)/objects/asap7/mru_top/$(TOP_VARIANT)/klayout.lyt && $(TOP_GDS_MAKE) do-gds \
+	    && ! grep -q "Macro not found in LEF" $(TOP_ORFS)/logs/asap7/mru_top/$(TOP_VARIANT)/6_1_merge.log \
 	    && cp $(TOP_SYNTH_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds \
 	    && $(PYTHON_EXE) $(MRU_ROOT)/flow/common/gds_image.py $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png 700 M7'
 

@@ -82,6 +82,8 @@ set scan_excluded_modules {mru_reset_sync mru_clock_divider mru_slot_phase mru_d
 
 # timing repair
 set setup_margin 10
+# percent of the slew and capacitance limits kept free for the routed wires
+set slew_margin 20
 set hold_margin 10
 
 # the memories have a typical view alone, and the partition a view per corner

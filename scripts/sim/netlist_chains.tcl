@@ -41,7 +41,8 @@ proc output_iterm {inst} {
   error "[plain_name $inst] has no output"
 }
 
-# chain elements reached from a net through buffers and inverters: scan inputs, lockup latches and scan outputs
+# chain elements reached from a net through buffers, inverters and scan-out gates: scan inputs, lockup latches
+# and scan outputs
 proc chain_loads {net} {
   set found {}
   set visited [dict create]
@@ -70,6 +71,8 @@ proc chain_loads {net} {
       } elseif {[regexp {^DLL|^DHL} $master] && $pin eq "D"} {
         lappend found [list latch $inst $inversions]
       } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [list [[output_iterm $inst] getNet] $inversions]
+      } elseif {[regexp {^AND2} $master] && $pin eq "A" && [string match *scan_out_gate_* [plain_name $inst]]} {
         lappend queue [list [[output_iterm $inst] getNet] $inversions]
       } elseif {[regexp {^(INV|CKINV)} $master]} {
         lappend queue [list [[output_iterm $inst] getNet] [expr {$inversions + 1}]]
