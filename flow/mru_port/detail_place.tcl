@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source $flow_common_dir/pins.tcl
 source $flow_common_dir/checks.tcl
 source $flow_common_dir/reports.tcl
+source $flow_common_dir/scan.tcl
 source [file join [file dirname [info script]] settings.tcl]
 
 stage_begin 5_3_place
@@ -10,6 +11,37 @@ read_constraints_strictly [require_env SDC_FILE]
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
+
+# a buffer between every port and the logic it meets; ports that reach only registers keep their direct
+# connection, since a buffer there adds only hold delay to the link budgets
+set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} {
+    continue
+  }
+  set direction [$bterm getIoType]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[is_register_master $master] || [$master isBlock] || [regexp {^(BUF|HB)} [$master getName]]} {
+      continue
+    }
+    if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -net [get_nets [$bterm getName]] -buffer_cell BUFx2_ASAP7_75t_$flavour \
+    -location [list [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]] \
+    -buffer_name port_buffer_$added -net_name port_buffer_net_$added
+  incr added
+}
+utl::info FLW 701 "$added ports that meet logic buffered"
 
 # electrical repair on placement parasitics
 estimate_parasitics -placement
