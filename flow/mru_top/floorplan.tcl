@@ -298,8 +298,11 @@ lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# the mux cells stack down from the north edge in the middle of the pocket, and blockages take the sites
-# left beside them
+# The mux cells stack down from the north edge in the middle of the pocket, and filler cells take the sites
+# left beside them. Placement blockages there kept the router's fillers out as well, and left the mux cells'
+# n-well without a tap (run top-r5).
+set gap_filler [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_[string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]]
+set gap_fillers 0
 set mux_y [expr {$core_y1 - $row_height}]
 foreach inst $mux_cells {
   set row [row_at $column_middle $mux_y]
@@ -318,12 +321,17 @@ foreach inst $mux_cells {
     }
   }
   foreach {gap_x0 gap_x1} [lsort -integer $edges] {
-    if {$gap_x1 > $gap_x0} {
-      odb::dbBlockage_create $block $gap_x0 [$row_box yMin] $gap_x1 [$row_box yMax]
+    for {set x $gap_x0} {$x + [$gap_filler getWidth] <= $gap_x1} {incr x [$gap_filler getWidth]} {
+      set filler [odb::dbInst_create $block $gap_filler clock_mux_filler_$gap_fillers]
+      $filler setOrient [$row getOrient]
+      $filler setLocation $x [$row_box yMin]
+      $filler setPlacementStatus FIRM
+      incr gap_fillers
     }
   }
   set mux_y [expr {$mux_y - $row_height}]
 }
+utl::info FLW 207 "$gap_fillers filler cells beside the clock mux"
 
 # link pins on the die edge below the partition pin that each feeds, on that pin's layer and track
 suppress_message PPL 70
