@@ -18,10 +18,17 @@ top-place:
 	$(MAKE) mru_port-views
 	$(MAKE) mru_top-place
 
-# the test command: function checks and the placement flow run side by side
+# the test command: function checks and the placement flow run side by side; each step that passes adds its
+# line to build/ci/steps.txt, and the count is taken from there
+CI_STEPS := model-test bench coverage mutants mru_port-check-floorplan early-port early-top ci-netsim
+CI_RECORD = @mkdir -p build/ci && echo "PASS $@" >> build/ci/steps.txt
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
-	@echo "ci: 10 passed, 0 failed"
+	@rm -f build/ci/steps.txt
+	@$(MAKE) -j 2 ci-function ci-flow; status=$$?; \
+	  passed=$$(grep -c '^PASS' build/ci/steps.txt 2>/dev/null || true); missing=""; \
+	  for step in $(CI_STEPS); do grep -qx "PASS $$step" build/ci/steps.txt 2>/dev/null || missing="$$missing $$step"; done; \
+	  echo "ci: $${passed:-0} of $(words $(CI_STEPS)) steps passed$${missing:+, failed or not reached:$$missing}"; \
+	  test $$status -eq 0 -a -z "$$missing"
 
 ci-function: model-test coverage mutants
 
@@ -31,26 +38,33 @@ ci-flow: mru_port-check-floorplan early-port early-top ci-netsim
 ci-netsim: mru_port-place
 	$(MAKE) netsim-flush-port NETSIM_PORT_ODB=$(PORT_BUILD)/5_3_place.odb
 	$(MAKE) netsim-four-state
+	$(CI_RECORD)
 
 model-test:
 	python3 -m pytest -q tests/model
+	$(CI_RECORD)
 
 # the partition is tested where it stands, by the top's bench, so its bench run is the top's
 bench:
 	$(SIGNOFF) signoff/mru_port.toml --only lock,design --out $(SIGNOFF_OUT)/mru_port.function
 	$(SIGNOFF) signoff/mru_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mru_top.bench
+	$(CI_RECORD)
 
 coverage: bench
 	$(SIGNOFF) signoff/mru_top.toml --only coverage --out $(SIGNOFF_OUT)/mru_top.coverage
+	$(CI_RECORD)
 
 mutants: coverage
 	$(SIGNOFF) signoff/mru_top.toml --only mutants --out $(SIGNOFF_OUT)/mru_top.mutants
+	$(CI_RECORD)
 
 early-port: mru_port-ci-place
 	$(SIGNOFF) signoff/mru_port.toml --early $(PORT_BUILD)/5_1_global_place.odb --out $(SIGNOFF_OUT)/mru_port.early
+	$(CI_RECORD)
 
 early-top: mru_top-synth
 	$(SIGNOFF) signoff/mru_top.toml --early $(TOP_SYNTH_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/mru_top.early
+	$(CI_RECORD)
 
 # every level from its RTL to GDS, then sign-off of the partition and of the top in both modes and every corner;
 # the top's run goes on after a failing partition run, so that every miss of both is known

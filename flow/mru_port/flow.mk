@@ -176,6 +176,7 @@ mru_port-check-floorplan: mru_port-place
 	CHECK_DB=$(PORT_BUILD)/5_3_place.odb $(CHECK_FLOORPLAN) > $(PORT_BUILD)/logs/check_floorplan.log 2>&1 \
 	  || { grep "FAIL\|Error" $(PORT_BUILD)/logs/check_floorplan.log; exit 1; }
 	grep "check_floorplan" $(PORT_BUILD)/logs/check_floorplan.log
+	$(CI_RECORD)
 
 # the stages stop on unmatched constraints, illegal macros, unconnected supplies and an incomplete check_setup
 mru_port-ci-place: mru_port-global-place
