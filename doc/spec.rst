@@ -938,6 +938,24 @@ scan growth and the 16 memories (8 x 280.9 + 8 x 102.1 = 3,064 um2) over
 0.52, at 2.4:1, on the site and track grid. The floorplan stage stops if the
 width leaves no room for four partitions and three channels.
 
+At RTL freeze the outline was set from measured rather than synthesized
+areas. The routed partition held 3,674.8 um2 of cells (run port-r1) and the
+top 6,036.9 um2 after its tree and hold repair (run top-r1), which with the
+20 memories (3,064.3 um2 at the top and 4 x 351.1 um2 of group tables) gives
+25,205 um2. At 52% that asks for a core of about
+48,500 um2, and at 2.4:1 with the die margins the top's die may be at most
+49,500 um2, a goal that sign-off checks. The second outline, 335.232 x
+139.590 um of core in a die of 337.392 x 141.750 um (47,826 um2), meets it.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 2.5% of static drop on each rail in total. The
+drops of a partition and of the top add, so the total is shared out: 1.7% at
+the top, from its bumps to the partitions' supply pins and its own cells, and
+0.8% inside a partition, from its pins to its cells. The split was 1.5% and
+1.0% until RTL freeze.
+
 Reference model
 ---------------
 
