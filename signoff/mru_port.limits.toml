@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"

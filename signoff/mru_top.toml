@@ -55,7 +55,7 @@ reason = "scan data for the partitions' chains, captured only in shift mode; sca
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n", "cell_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into a two-flop synchronizer"
 
