@@ -94,7 +94,7 @@ Clocks and resets
 Both phase outputs come from ``clk_core`` registers. A neighbour that samples
 ``cell_phase[p]`` high at a ``clk_core`` edge knows that this edge is a
 ``clk_cell`` edge of partition p, and likewise for ``cfg_phase``. They stay low
-while the dividers are held in reset and in both scan modes.
+while the dividers are held in reset and while ``scan_mode`` is high.
 
 Links
 ~~~~~
@@ -154,11 +154,16 @@ edge: ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``, ``s_axi_awvalid``,
 ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``,
 ``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``.
 
-The slave handles one write and one read at a time. A write and a read that
-are both waiting are served write first. Address and data of a write may come
-in either order. ``prot`` is ignored. The ready outputs are registers on
-``clk_cfg``. From the first ``clk_cfg`` edge after ``cfg_rst_n`` or
-``core_rst_n`` falls they are low until the reset has ended, so that no
+The slave holds at most one write (address and data) and one read, and
+executes one operation at a time (see Simultaneous requests). Address and
+data of a write may come in either order. A new write address or data is
+taken only after the previous write response has been accepted, and a new
+read address only after the previous read data. The registers are 32-bit
+words, so address bits 1:0 are not decoded and an address that is not a
+multiple of 4 reaches the word that holds it. ``prot`` is ignored. The ready
+outputs are registers on ``clk_cfg``. From the first ``clk_cfg`` edge after
+``cfg_rst_n`` or ``core_rst_n`` falls they are low until the reset has
+ended, so that no
 transfer is accepted while the logic behind the port is in reset. A transfer
 taken at that first edge, which the slave cannot yet refuse, is held and
 completed after a core reset; after ``cfg_rst_n`` it is abandoned, as the
@@ -187,17 +192,17 @@ Scan
      - chain inputs: 0 to 15 the partitions' (4p to 4p+3 for partition p), 16 to 21 the top's
    * - ``scan_out[21:0]``
      - out
-     - chain outputs, in the same order
+     - chain outputs, in the same order, low while ``scan_mode`` is low
 
 ``scan_mode`` changes only while both clocks are stopped.
 
 Registers
 ---------
 
-Addresses are byte addresses. An access to an address not listed gets
-SLVERR, a read of it returns 0 and a write does nothing. Writes to a read-only
-register are ignored with OKAY. Byte strobes are honoured on every register
-and on the group table.
+Addresses are byte addresses. An access to a word not listed gets SLVERR, a
+read of it returns 0 and a write does nothing. Writes to a read-only register
+are ignored with OKAY. Byte strobes are honoured on every register and on the
+group table.
 
 .. list-table::
    :header-rows: 1
@@ -258,18 +263,20 @@ with [9] also the next) inverted, and the armed bit then clears. A single
 inverted bit is corrected when the descriptor is read and counted in
 ``ECC_COUNT[15:0]``; the cell leaves as usual. Two inverted bits are counted
 in ``ECC_COUNT[31:16]``, and the cell is dropped: its slot is freed and its
-class credit is returned, and it sends no copy.
+class credit is returned, and it sends no copy. A cell that is dropped on
+arrival writes no descriptor and leaves the setting armed. To arm
+``ECC_INJECT`` again, a master first reads [31] back as 0, since a new arming
+written just before the previous one is used is lost with it (see
+Simultaneous requests).
 
 Group-table access. Each partition's table is a single-port memory that is
 read for link 0 in c0, for link 1 in c1, and for configuration in c2
 (a read, and for a write the old word) and c3 (the write, merged under the
-byte strobes). A lookup and a configuration access therefore never meet. A
-cell looked up in the slot of a write, or earlier, uses the old fanout; a cell
-looked up in a later slot uses the new. The write response is sent after the
-memory write, so every cell that reaches a ``rx_valid`` port after the
-response has been accepted uses the new fanout. A cell in flight during the
-write can use either. A read returns the table of the partition that
-``GT_SELECT[5:4]`` names.
+byte strobes). A write updates the tables of the partitions that
+``GT_SELECT[3:0]`` names, and a read returns the table of the partition that
+``GT_SELECT[5:4]`` names. The write response is sent after the memory write,
+so every cell that reaches a ``rx_valid`` port after the response has been
+accepted uses the new fanout.
 
 Cells
 -----
@@ -309,8 +316,82 @@ The table gives the outcome of each kind of arriving cell.
      - at once
 
 A CRC error takes precedence over a class error. A multicast cell is
-stored once and copied to each output in its fanout. Two or more outputs may
-take copies of the same cell in the same slot.
+stored once and copied to each output in its fanout.
+
+Simultaneous requests
+---------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+memory word, counter or credit, and the module that decides it. Core edges
+are rising edges of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 57 15
+
+   * - requests
+     - outcome
+     - module
+   * - an AXI write and an AXI read waiting together, to any registers or to the same one
+     - The write is executed first. The read follows without waiting for the write response to be accepted, so a read of the register just written returns its value after the write, and a read of a group-table word returns the written word when ``GT_SELECT[5:4]`` names a partition that the write updated. A write is waiting once both its address and its data are held. Otherwise operations are executed in the order in which they start waiting.
+     - ``mru_axi_slave``
+   * - a read of ``SLOT``, ``ECC_INJECT`` or a counter while its value changes
+     - The read returns the value in the core cycle in which the bridge executes it.
+     - ``mru_cfg_bridge``
+   * - a write clear of ``LINK_ERRORS[n]`` or ``ECC_COUNT`` and an event for a cleared field in the same core cycle
+     - The strobed bytes are cleared first and the events of that cycle are then added, so no event is lost or counted twice.
+     - ``mru_cfg_bridge``
+   * - corrected or uncorrectable descriptors of several inputs in one core cycle
+     - All are added to ``ECC_COUNT``, up to eight at once, and each field saturates at 0xFFFF.
+     - ``mru_cfg_bridge``
+   * - an ``ECC_INJECT`` write and a descriptor written for the selected input
+     - The inputs see the register one core cycle late, so a descriptor written at the first core edge after the register write, or earlier, takes the previous setting. A descriptor that takes an armed setting clears [31] at the core edge after its own write. A write that sets [31] at that edge stands, and the next descriptor of the selected input is injected too. An arming written at the edge of the descriptor write, or at the edge before it, is cleared with the previous one and is offered to the inputs for at most one core cycle.
+     - ``mru_cfg_bridge``, ``mru_input``
+   * - one arming and the descriptors of several cells
+     - The setting is offered to one input, which writes at most one descriptor per slot, so exactly one descriptor takes it.
+     - ``mru_cfg_bridge``
+   * - a configuration access and the lookups of one group table
+     - They never meet, since the single port serves link 0 in c0, link 1 in c1 and configuration in c2 and c3. A cell looked up in the slot of the write, or earlier, uses the old fanout, and a cell looked up in a later slot the new one. A cell in flight during the write can therefore use either.
+     - ``mru_group_table``
+   * - a group-table write to several partitions
+     - All named partitions write in the same core cycle, and the response follows. ``GT_SELECT`` is read when the bridge issues the access, which is after the last ``GT_SELECT`` write has been executed.
+     - ``mru_cfg_bridge``
+   * - a data-path reset (core, divider or cell flush) during a group-table access
+     - The bridge issues the access again to every named partition after the reset, so a write is repeated with the same word and strobes before its response is sent. A core reset clears the bridge, which then executes the whole operation again.
+     - ``mru_cfg_bridge``
+   * - an ``AGE_SHIFT`` write and the scheduler's weights
+     - A slot that begins four or more core cycles after the ``clk_cfg`` edge that raises ``s_axi_bvalid`` weighs every head with the new shift. A slot that begins two core cycles after that edge uses it only for heads loaded at its start, and earlier slots use the old shift.
+     - ``mru_axi_slave``, ``mru_input``
+   * - class credits freed by dequeues and credits of dropped cells, for one link and class in one cell clock
+     - All are added to the owed count. ``rx_credit`` returns one per class per cell clock, and the rest follow in the next cell clocks. Credits carry no identity, so their order is free.
+     - ``mru_input``, ``mru_rx_credit``
+   * - a cell that arrives in the cell clock in which a credit of its class is returned
+     - Both count, and the outstanding count of the class is unchanged.
+     - ``mru_rx_credit``
+   * - ``tx_credit`` high in the cell clock in which a copy leaves
+     - The tx credit count is unchanged. A credit given while the count is 15 and no copy leaves is not counted.
+     - ``mru_egress``
+   * - a staging credit returned and one spent for one output in the same core cycle
+     - Both apply, and the scheduler's count is unchanged.
+     - ``mru_scheduler``
+   * - beat 0 of a copy reaching a full staging in the core cycle in which the first copy leaves
+     - The copy takes the freed entry.
+     - ``mru_egress``
+   * - grants from several outputs to one head in one slot
+     - An input that accepts the head's class accepts all of them. The cell is read from the bank once, and each granted output's crossbar multiplexer takes the same beats.
+     - ``mru_scheduler``, ``mru_crossbar``
+   * - grants for both classes of one input in one slot
+     - One class is accepted, by the rule in the Specification (Scheduler), and the grants for the other class are declined.
+     - ``mru_sched_accept``
+   * - a commit and a dequeue in one class queue
+     - Both apply. Whether the queue is full is decided at the cell's beat 0, from every commit so far and every dequeue up to the end of the previous slot.
+     - ``mru_input``
+   * - a cell-bank slot freed at the end of a slot and a cell written into it in the next slot
+     - Each beat is read two core cycles before it is overwritten, so the copies of the freed cell are intact. A link layer that keeps to its credits never reaches this case.
+     - ``mru_input``
+   * - descriptor-store reads and writes
+     - Fetches read in c0 and c1 and the walker in c2, while a commit writes in c1. A commit writes a free entry, a fetch reads a stored one and the walker marks only stored entries, so no entry is read and written, or marked and written, in one cycle.
+     - ``mru_input``
 
 Resets
 ------
@@ -368,9 +449,10 @@ Partition ``mru_port``
 ----------------------
 
 The partition serves links 2p and 2p+1 as its local links 0 and 1. Its south
-edge carries ``link0_*`` and ``link1_*`` as at the top, and ``cell_phase``.
-Every north pin is on ``clk_core`` and is registered inside the partition;
-the top registers its side too. L is the local link, 0 or 1.
+edge carries ``link0_*``, ``link1_*`` and ``cell_phase``, which the top wires
+straight to its own pins. Every north pin is on ``clk_core`` and is registered
+inside the partition, and the top registers its side too. L is the local
+link, 0 or 1.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +475,15 @@ the top registers its side too. L is the local link, 0 or 1.
    * - ``port_index[1:0]``
      - in
      - the partition's number p, tied at the top; static
+   * - ``cell_phase``
+     - out
+     - high in the core cycle that ends with a ``clk_cell`` rising edge, ``cell_phase[p]`` at the top
+   * - ``linkL_rx_data[255:0]``, ``linkL_rx_valid[1:0]``, ``linkL_tx_credit``
+     - in
+     - link L, on ``clk_cell``, as ``linkN_*`` at the top for N = 2p + L
+   * - ``linkL_rx_credit[1:0]``, ``linkL_tx_data[255:0]``, ``linkL_tx_valid``
+     - out
+     - link L, on ``clk_cell``, as at the top
    * - ``cell_flush``
      - out
      - high while this partition's cell reset is in force

@@ -943,9 +943,10 @@ areas. The routed partition held 3,674.8 um2 of cells (run port-r1) and the
 top 6,036.9 um2 after its tree and hold repair (run top-r1), which with the
 20 memories (3,064.3 um2 at the top and 4 x 351.1 um2 of group tables) gives
 25,205 um2. At 52% that asks for a core of about
-48,500 um2, and at 2.4:1 with the die margins the top's die may be at most
-49,500 um2, a goal that sign-off checks. The second outline, 335.232 x
-139.590 um of core in a die of 337.392 x 141.750 um (47,826 um2), meets it.
+48,500 um2, and at 2.4:1 with the die margins for a die of about 49,500 um2,
+which the specification sets as the goal for the top's die area. The second
+outline, 335.232 x 139.590 um of core in a die of 337.392 x 141.750 um
+(47,825 um2), meets it.
 
 Static IR drop
 ~~~~~~~~~~~~~~
