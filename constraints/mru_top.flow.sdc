@@ -12,3 +12,5 @@ source $sdc_dir/mru_top.ports.sdc
 # scan_mode and scan_en have no case analysis here, so that chain hops and flops behind open gates are repaired for hold; their delays make every test-enable pin a timed endpoint
 set_input_delay {*}$core_outside -max 625 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_mode scan_en}]
+# scan_mode is static in every mode, and gates scan_out only to hold the port low outside scan mode
+set_false_path -from [get_ports scan_mode] -to [get_ports scan_out*]

@@ -12,8 +12,14 @@ set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 
-# a buffer between every port and the logic it meets; ports that reach only registers keep their direct
-# connection, since a buffer there adds only hold delay to the link budgets
+# electrical repair on placement parasitics
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# a buffer between every port and the logic that it still meets after the electrical repair; ports that reach
+# only registers keep their direct connection
 set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
 set added 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -36,16 +42,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
-  insert_buffer -net [get_nets [$bterm getName]] -buffer_cell BUFx2_ASAP7_75t_$flavour \
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_$flavour \
     -location [list [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]] \
     -buffer_name port_buffer_$added -net_name port_buffer_net_$added
   incr added
 }
 utl::info FLW 701 "$added ports that meet logic buffered"
 
-# electrical repair on placement parasitics
-estimate_parasitics -placement
-repair_design
 detailed_placement
 estimate_parasitics -placement
 
