@@ -31,7 +31,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[is_register_master $master] || [$master isBlock] || [regexp {^(BUF|HB)} [$master getName]]} {
+    if {[is_register_master $master] || [$master isBlock] || [regexp {^(BUF|HB|INV)} [$master getName]]} {
       continue
     }
     if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
