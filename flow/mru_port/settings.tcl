@@ -28,6 +28,8 @@ set north_west_ports {
   ing0_* egr0_* evt_* port_index core_rst div_rst cell_rst_n cell_flush datapath_flush
 }
 set clock_port clk_core
+# the clk_cell gate hangs on the clock root rather than down the clk_core tree
+set root_clock_gates {u_cell_divider.u_clock_gate.u_icg}
 set north_east_ports {
   scan_* cfg_* ing1_* egr1_*
 }
