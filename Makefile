@@ -66,6 +66,16 @@ early-top: mru_top-synth
 	$(SIGNOFF) signoff/mru_top.toml --early $(TOP_SYNTH_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/mru_top.early
 	$(CI_RECORD)
 
+# views for chip integration from both levels' final stages, generated into build/handoff and listed in its MANIFEST
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff:
+	$(MAKE) mru_port-views
+	$(MAKE) mru_top-gds
+	HANDOFF_DIR=$(HANDOFF_DIR) TOP_BUILD=$(TOP_BUILD) PORT_BUILD=$(PORT_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  ASAP7_USE_VT="$(MRU_USE_VT)" flow/mru_top/handoff.sh
+
 # every level from its RTL to GDS, then sign-off of the partition and of the top in both modes and every corner;
 # the top's run goes on after a failing partition run, so that every miss of both is known
 SIGNOFF_FULL = nice signoff run -j 8

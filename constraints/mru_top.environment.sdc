@@ -1,7 +1,12 @@
 set_units -time ps -capacitance fF
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# drivers
+# left out while the timing views are written (timing_views set to 1), because write_timing_model adds the driving cell to every arc
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# loads
 set_load 10 [all_outputs]
 
 # derates

@@ -214,6 +214,60 @@ Ports without an input or output delay are listed by ``check_setup`` but do
 not stop the run, because an asynchronous input is bounded by
 ``set_max_delay`` alone.
 
+Hand-off views
+--------------
+
+``make handoff`` builds both levels through ``mru_port-views`` and
+``mru_top-gds`` and then runs ``flow/mru_top/handoff.sh``, which writes the
+views for chip integration to ``build/handoff``. They are generated and never
+committed. The file ``MANIFEST`` there lists each view with its mode and
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``mru_top``
+     - ``mru_port``
+   * - layout
+     - ``mru_top.gds``, with the partitions merged
+     - ``mru_port.gds``
+   * - netlist
+     - ``mru_top.v``
+     - ``mru_port.v``
+   * - parasitics
+     - ``mru_top_SS.spef``, ``_TT``, ``_FF``
+     - ``mru_port_SS.spef``, ``_TT``, ``_FF``
+   * - abstract
+     - ``mru_top.lef``
+     - ``mru_port.lef``
+   * - timing models
+     - ``mru_top_func_SS.lib`` and ``mru_top_shift_SS.lib``, and the same at TT and FF
+     - ``mru_port_SS.lib``, ``_TT``, ``_FF``, one for both modes
+   * - constraints
+     - ``sdc/mru_top.func.sdc`` and ``mru_top.shift.sdc`` with the files that they source
+     - none
+   * - pin order
+     - ``mru_top.pin_order.txt``
+     - ``mru_port.pin_order.txt``
+
+The SPEF files are extracted from each level's final database
+(``flow/common/spef.tcl``). The kit has one extraction rule set, so the three
+corners of a level carry the same parasitics. The memories have no layout in
+the kit, and their cells in the GDS are empty. ``mru_top.ports.sdc`` and
+``mru_top.shift.sdc`` source the installed sign-off's ``sdc.tcl`` for
+``at_mean_arrival``.
+
+The top's timing models are written by ``flow/mru_top/views.tcl``, one mode
+and corner a session with the partition's model of that corner, from
+``constraints/mru_top.func_views.sdc`` and ``mru_top.shift_views.sdc``.
+These have no driving cell, because ``write_timing_model`` adds it to every
+arc. Each defines only its mode's clock at its pin (``clk_core`` or
+``scan_clk``), because no arc is written for a clock created on an inner pin,
+so the ``clk_cfg`` and ``clk_cell`` registers are reached through their
+dividers' gates. The shift view leaves ``scan_mode`` free, since OpenSTA
+passes no rising edge through a clock gate whose test enable is held at 1.
+
 Synthesis settings
 ------------------
 
@@ -273,6 +327,12 @@ on its west edge in M4. It stands on the east edge of the core, vertically
 centred, in orientation R0, so that its pins face the logic. Its rows are cut
 with a halo of 2.16 um east and west and 1.08 um north and south. Tap cells
 stand every 25 um in each row and as end caps.
+
+Each level's pin order file (``flow/mru_port/pin_order.txt`` and
+``flow/mru_top/pin_order.txt``) lists every port with its edge, layer and
+bits in their order along the edge, and the floorplan stage places the pins
+from it. At the top the file gives edges, layers and order, and the link pins
+take the track of the partition pin that they feed.
 
 Pins are on M5 at the die edge, 0.192 um long, each on its own track, and no
 pin stands under an M5 supply strap. The south edge carries, west to east,
@@ -352,7 +412,7 @@ Shared procedures
    * - ``checks.tcl``
      - ``check_macros_legal``, ``check_supplies_connected``, ``check_constraints_complete``, ``check_placement_legal``
    * - ``pins.tcl``
-     - ``ordered_ports``, ``free_vertical_tracks``, ``place_ports_along_edge``, ``require_every_port_placed``
+     - ``read_pin_order``, ``require_pin_order_complete``, ``pin_order_ports``, ``pin_order_layer``, ``free_vertical_tracks``, ``place_ports_along_edge``, ``require_every_port_placed``
    * - ``scan.tcl``
      - ``scan_excluded_registers``, ``swap_to_scan_flops``, ``clock_branch``, ``chains_per_branch``, ``serpentine_order``, ``stitch_scan_chains``, ``build_fanout_tree``
    * - ``reports.tcl``
@@ -391,6 +451,8 @@ stand as data at the top of the script. It runs in OpenROAD:
      - the partition has no blockage; at the top, each planned keep-out blocks placement and every routing layer and holds no cell
    * - pin_sides, pin_order
      - every port stands on its planned edge, and the link pins run west to east in bit order
+   * - pin_file
+     - the pin order file named in the settings lists every port once, and each pin stands on its edge and layer and in its order there
    * - macro_orientation
      - the strip beyond each macro's pin edge lies in the core and under no other macro
    * - routing_layers

@@ -35,7 +35,16 @@ set expectations {
     north {clk_core}
     west {s_axi_* div_rst_n core_rst_n cfg_rst_n cell_rst_n scan_* cfg_phase}
     east {}
-    ordered {}
+    ordered {
+      link0_rx_data link0_rx_valid link0_rx_credit link0_tx_data link0_tx_valid link0_tx_credit
+      link1_rx_data link1_rx_valid link1_rx_credit link1_tx_data link1_tx_valid link1_tx_credit
+      link2_rx_data link2_rx_valid link2_rx_credit link2_tx_data link2_tx_valid link2_tx_credit
+      link3_rx_data link3_rx_valid link3_rx_credit link3_tx_data link3_tx_valid link3_tx_credit
+      link4_rx_data link4_rx_valid link4_rx_credit link4_tx_data link4_tx_valid link4_tx_credit
+      link5_rx_data link5_rx_valid link5_rx_credit link5_tx_data link5_tx_valid link5_tx_credit
+      link6_rx_data link6_rx_valid link6_rx_credit link6_tx_data link6_tx_valid link6_tx_credit
+      link7_rx_data link7_rx_valid link7_rx_credit link7_tx_data link7_tx_valid link7_tx_credit
+    }
     chains 6
     first_chain 16
     chain_length {150 1200}
@@ -294,6 +303,67 @@ if {[llength $ordered_names] > 0} {
     fail pin_order "[llength $out_of_order] pins out of bit order, first: [lindex $out_of_order 0]"
   } else {
     pass pin_order "[llength $ordered_names] link pins west to east in bit order"
+  }
+}
+
+# pins against the pin order file: edge, layer, and order west to east or north to south
+source [file join [file dirname [file normalize [info script]]] .. flow common pins.tcl]
+proc pin_center {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_layers {bterm} {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+set pin_file $settings::pin_order_file
+if {[catch {read_pin_order $pin_file} pin_order]} {
+  fail pin_file $pin_order
+} elseif {[catch {require_pin_order_complete $pin_order} problem]} {
+  fail pin_file "[file tail $pin_file]: $problem"
+} else {
+  set file_faults {}
+  foreach entry $pin_order {
+    lassign $entry name edge layer
+    set bterm [$block findBTerm $name]
+    if {[llength [$bterm getBPins]] == 0} {
+      lappend file_faults "$name has no pin"
+      continue
+    }
+    if {[pin_edge $bterm] ne $edge} {
+      lappend file_faults "$name on [pin_edge $bterm], not $edge"
+    }
+    if {[pin_layers $bterm] ne $layer} {
+      lappend file_faults "$name on [pin_layers $bterm], not $layer"
+    }
+  }
+  foreach edge {south north west east} {
+    set previous ""
+    foreach name [pin_order_ports $pin_order $edge] {
+      set bterm [$block findBTerm $name]
+      if {[llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      lassign [pin_center $bterm] x y
+      set position [expr {$edge in {south north} ? $x : -$y}]
+      if {$previous ne "" && $position <= [lindex $previous 1]} {
+        lappend file_faults [format "%s (%.3f, %.3f) does not follow %s along the %s edge" $name [um $x] [um $y] \
+          [lindex $previous 0] $edge]
+      }
+      set previous [list $name $position]
+    }
+  }
+  if {[llength $file_faults] > 0} {
+    fail pin_file "[llength $file_faults] differences from [file tail $pin_file], first: [join [lrange $file_faults 0 2] {; }]"
+  } else {
+    pass pin_file "[llength $pin_order] pins on the edges and layers and in the order of [file tail $pin_file]"
   }
 }
 

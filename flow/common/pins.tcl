@@ -6,38 +6,86 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-proc bus_bit_index {name} {
-  if {[regexp {\[(\d+)\]$} $name -> index]} {
-    return $index
+# pin order file: one line a port or a run of its bits, as name, edge, layer and bits (first-last, one bit, or - for a
+# single-bit port), in order along the edge; returns {port edge layer} for every bit
+proc read_pin_order {file} {
+  if {![file readable $file]} {
+    error "cannot read pin order file $file"
   }
-  return -1
-}
-
-# ports of a group of base names in the given order, each bus from bit 0 up
-proc ordered_ports {patterns} {
-  set block [ord::get_db_block]
-  set by_base [dict create]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
+  set channel [open $file r]
+  set entries {}
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    regsub {#.*$} $line "" line
+    if {[string trim $line] eq ""} {
       continue
     }
-    set name [$bterm getName]
-    regsub {\[\d+\]$} $name "" base
-    dict lappend by_base $base $name
-  }
-  set ordered {}
-  foreach pattern $patterns {
-    set bases [lsort -dictionary [lsearch -all -inline -glob [dict keys $by_base] $pattern]]
-    if {[llength $bases] == 0} {
-      error "pin pattern $pattern matches no port"
+    if {[llength $line] != 4} {
+      close $channel
+      error "$file:$number: expected name, edge, layer and bits, got '$line'"
     }
-    foreach base $bases {
-      set bits [dict get $by_base $base]
-      set bits [lsort -command {apply {{a b} {expr {[bus_bit_index $a] - [bus_bit_index $b]}}}} $bits]
-      lappend ordered {*}$bits
+    lassign $line name edge layer bits
+    if {$edge ni {south north west east}} {
+      close $channel
+      error "$file:$number: unknown edge $edge"
+    }
+    if {$bits eq "-"} {
+      lappend entries [list $name $edge $layer]
+    } elseif {[regexp {^(\d+)(?:-(\d+))?$} $bits -> first last]} {
+      if {$last eq ""} {
+        set last $first
+      }
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend entries [list "$name\[$bit\]" $edge $layer]
+      }
+    } else {
+      close $channel
+      error "$file:$number: bits must be first-last, one bit or -, got $bits"
     }
   }
-  return $ordered
+  close $channel
+  return $entries
+}
+
+# every signal port of the block is listed exactly once, and every listed port exists
+proc require_pin_order_complete {entries} {
+  set block [ord::get_db_block]
+  set listed [dict create]
+  set faults {}
+  foreach entry $entries {
+    set name [lindex $entry 0]
+    if {[dict exists $listed $name]} {
+      lappend faults "$name listed twice"
+    }
+    dict set listed $name 1
+    if {[$block findBTerm $name] eq "NULL"} {
+      lappend faults "$name is no port"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+      lappend faults "[$bterm getName] is not listed"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "pin order: [llength $faults] faults, first: [join [lrange $faults 0 4] {; }]"
+  }
+}
+
+# ports of one edge in their order
+proc pin_order_ports {entries edge} {
+  return [lmap entry $entries {expr {[lindex $entry 1] eq $edge ? [lindex $entry 0] : [continue]}}]
+}
+
+# the one layer of an edge's ports
+proc pin_order_layer {entries edge} {
+  set layers [lsort -unique [lmap entry $entries {expr {[lindex $entry 1] eq $edge ? [lindex $entry 2] : [continue]}}]]
+  if {[llength $layers] != 1} {
+    error "the $edge edge's ports are on [llength $layers] layers ($layers), expected one"
+  }
+  return [lindex $layers 0]
 }
 
 # x positions of a vertical layer's tracks inside [low, high], away from the given keep-out ranges

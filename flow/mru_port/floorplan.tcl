@@ -96,23 +96,33 @@ dict with strap_m5 {
   }
 }
 
-# pins
+# pins, in the order of the pin order file; the clock port splits the north edge
+set pin_order [read_pin_order $pin_order_file]
+require_pin_order_complete $pin_order
+foreach edge {west east} {
+  if {[llength [pin_order_ports $pin_order $edge]] > 0} {
+    error "the partition has no pins on its $edge edge"
+  }
+}
+set south [pin_order_ports $pin_order south]
+set north [pin_order_ports $pin_order north]
+set clock_index [lsearch -exact $north $clock_port]
+if {$clock_index < 0} {
+  error "$clock_port is not on the north edge"
+}
+set north_west [lrange $north 0 [expr {$clock_index - 1}]]
+set north_east [lrange $north [expr {$clock_index + 1}] end]
+set south_layer [pin_order_layer $pin_order south]
+set north_layer [pin_order_layer $pin_order north]
 set low [$core xMin]
 set high [$core xMax]
-set south [ordered_ports $south_ports]
-set north_west [ordered_ports $north_west_ports]
-set north_east [ordered_ports $north_east_ports]
-set all_ports [concat $south $north_west [list $clock_port] $north_east]
-if {[llength [lsort -unique $all_ports]] != [llength $all_ports]} {
-  error "a port is listed on two edges"
-}
-place_ports_along_edge $south south $pin_layer $low $high $keepouts $pin_length
+place_ports_along_edge $south south $south_layer $low $high $keepouts $pin_length
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set clock_track [lindex [free_vertical_tracks $pin_layer $middle $high $keepouts] 0]
-place_ports_along_edge [list $clock_port] north $pin_layer $clock_track $clock_track {} $pin_length
+set clock_track [lindex [free_vertical_tracks $north_layer $middle $high $keepouts] 0]
+place_ports_along_edge [list $clock_port] north $north_layer $clock_track $clock_track {} $pin_length
 set gap [dbu 0.5]
-place_ports_along_edge $north_west north $pin_layer $low [expr {$clock_track - $gap}] $keepouts $pin_length
-place_ports_along_edge $north_east north $pin_layer [expr {$clock_track + $gap}] $high $keepouts $pin_length
+place_ports_along_edge $north_west north $north_layer $low [expr {$clock_track - $gap}] $keepouts $pin_length
+place_ports_along_edge $north_east north $north_layer [expr {$clock_track + $gap}] $high $keepouts $pin_length
 require_every_port_placed
 
 save_stage 2_floorplan

@@ -46,7 +46,7 @@ mru_port-synth:
 
 mru_port-floorplan: mru_port-synth
 	$(RUN_STAGE) $(PORT_BUILD)/stamps/2_floorplan $(PORT_BUILD)/2_floorplan.odb $(PORT_BUILD)/logs/2_floorplan.log \
-	  $(PORT_BUILD)/stamps/1_synth $(PORT_FLOW)/floorplan.tcl $(STAGE_TCL) $(PORT_SDC_FILES) -- \
+	  $(PORT_BUILD)/stamps/1_synth $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/pin_order.txt $(STAGE_TCL) $(PORT_SDC_FILES) -- \
 	  $(OPENROAD_STAGE) $(PORT_FLOW)/floorplan.tcl
 
 mru_port-pdn: mru_port-floorplan

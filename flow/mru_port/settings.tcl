@@ -17,22 +17,12 @@ set min_clock_routing_layer M4
 set max_routing_layer M6
 
 # pins
-set pin_layer M5
+# edges, layers and order stand in the pin order file
+set pin_order_file [file join [file dirname [file normalize [info script]]] pin_order.txt]
 set pin_length 0.192
-set south_ports {
-  link0_rx_data link0_rx_valid link0_rx_credit link0_tx_data link0_tx_valid link0_tx_credit
-  link1_rx_data link1_rx_valid link1_rx_credit link1_tx_data link1_tx_valid link1_tx_credit
-  cell_phase
-}
-set north_west_ports {
-  ing0_* egr0_* evt_* port_index core_rst div_rst cell_rst_n cell_flush datapath_flush
-}
 set clock_port clk_core
 # the clk_cell gate hangs on the clock root rather than down the clk_core tree
 set root_clock_gates {u_cell_divider.u_clock_gate.u_icg}
-set north_east_ports {
-  scan_* cfg_* ing1_* egr1_*
-}
 
 # power grid
 set supply_pin_layer M6

@@ -331,36 +331,55 @@ foreach inst $mux_cells {
   }
   set mux_y [expr {$mux_y - $row_height}]
 }
-utl::info FLW 207 "$gap_fillers filler cells beside the clock mux"
+utl::info FLW 209 "$gap_fillers filler cells beside the clock mux"
 
-# link pins on the die edge below the partition pin that each feeds, on that pin's layer and track
+# pins from the pin order file
+set pin_order [read_pin_order $pin_order_file]
+require_pin_order_complete $pin_order
+if {[llength [pin_order_ports $pin_order east]] > 0} {
+  error "the east edge is the PLL's and takes no pins"
+}
+if {[pin_order_ports $pin_order north] ne [list $clock_port]} {
+  error "the north edge takes $clock_port alone, not [pin_order_ports $pin_order north]"
+}
+
+# link pins on the die edge below the partition pin that each feeds, on that pin's track; the file's layer must be
+# the partition pin's, and its order the partition's
 suppress_message PPL 70
 proc pin_layer {iterm} {
   set mpin [lindex [[$iterm getMTerm] getMPins] 0]
   return [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
 }
 
-set link_pins 0
-foreach port $ports {
-  set south [[$port getBBox] yMin]
-  foreach iterm [$port getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getBBox] yMin] != $south} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    foreach bterm [$net getBTerms] {
-      place_pin -pin_name [$bterm getName] -layer [pin_layer $iterm] -location [list $x 0] \
-        -force_to_die_boundary
-      incr link_pins
+proc partition_south_pin {bterm} {
+  set found {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::port_master_name && [[$iterm getBBox] yMin] == [[$inst getBBox] yMin]} {
+      lappend found $iterm
     }
   }
+  if {[llength $found] != 1} {
+    error "[$bterm getName] feeds [llength $found] partition south pins, expected one"
+  }
+  return [lindex $found 0]
 }
-utl::info FLW 207 "$link_pins pins below the partitions' south pins"
+
+set south_layer [pin_order_layer $pin_order south]
+foreach name [pin_order_ports $pin_order south] {
+  set iterm [partition_south_pin [$block findBTerm $name]]
+  if {[pin_layer $iterm] ne $south_layer} {
+    error "$name: the partition pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [pin_layer $iterm], not $south_layer"
+  }
+  set box [$iterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  place_pin -pin_name $name -layer $south_layer -location [list $x 0] -force_to_die_boundary
+}
+utl::info FLW 207 "[llength [pin_order_ports $pin_order south]] pins below the partitions' south pins"
 
 # west pins over the strip, north to south
-set west [ordered_ports $west_ports]
+set west [pin_order_ports $pin_order west]
+set west_layer [pin_order_layer $pin_order west]
 set west_y1 [expr {$core_y1 - 1.0}]
 set west_y0 [expr {$strip_y0 + 1.0}]
 set west_pitch [expr {floor(($west_y1 - $west_y0) / [llength $west] / 0.048) * 0.048}]
@@ -369,13 +388,13 @@ if {$west_pitch < 0.096} {
 }
 set y $west_y1
 foreach name $west {
-  place_pin -pin_name $name -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $name -layer $west_layer -location [list 0 $y] -force_to_die_boundary
   set y [expr {$y - $west_pitch}]
 }
 utl::info FLW 208 [format "%d west pins at a %.3f um pitch" [llength $west] $west_pitch]
 
-place_pin -pin_name $clock_port -layer $north_pin_layer -location [list $column_middle [microns [$die yMax]]] \
-  -force_to_die_boundary
+place_pin -pin_name $clock_port -layer [pin_order_layer $pin_order north] \
+  -location [list $column_middle [microns [$die yMax]]] -force_to_die_boundary
 require_every_port_placed
 
 save_stage 2_floorplan

@@ -66,7 +66,8 @@ mru_top-synth:
 
 mru_top-floorplan: mru_top-synth
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/2_floorplan $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/logs/2_floorplan.log \
-	  $(TOP_BUILD)/stamps/1_synth $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON_TCL) $(TOP_SDC_FILES) $(TOP_VIEWS) -- \
+	  $(TOP_BUILD)/stamps/1_synth $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pin_order.txt $(TOP_COMMON_TCL) $(TOP_SDC_FILES) \
+	  $(TOP_VIEWS) -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
 
 mru_top-pdn: mru_top-floorplan

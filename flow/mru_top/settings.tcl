@@ -54,13 +54,9 @@ set min_clock_routing_layer M4
 set max_routing_layer M7
 
 # pins
-# link pins take the layer and track of the partition pin that they feed
-set west_pin_layer M4
-set north_pin_layer M5
-set west_ports {
-  s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* cfg_phase cfg_rst_n core_rst_n div_rst_n cell_rst_n
-  scan_clk scan_mode scan_en scan_in scan_out
-}
+# edges, layers and order stand in the pin order file; link pins take the layer and track of the partition pin
+# that they feed
+set pin_order_file [file join [file dirname [file normalize [info script]]] pin_order.txt]
 
 # power grid
 set supply_pin_layer M7

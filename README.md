@@ -130,6 +130,11 @@ project checks (`make project-checks`: `timing`, `timing-negative`, the
 `netsim-*` runs and their negative tests). It stops with a failure while any
 of them fails.
 
+Hand-off: `make handoff` writes the views for chip integration (GDS, netlists,
+SPEF, abstracts, timing models, the constraints of both modes and the pin
+order files) to build/handoff, with a manifest of each file's mode and
+corner (Implementation flow, Hand-off views).
+
 Other targets: the ECO rounds `make -f flow/mru_port/flow.mk mru_port-eco`
 (outside the chain to `final`, see doc/flow.rst), `make mru_port-gds`, `make mru_port-views`, `make
 mru_top-gds`, `make mru_port-check-floorplan`, `make mru_top-check-floorplan`,
