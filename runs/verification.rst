@@ -42,6 +42,30 @@ manual without reading the RTL's internals. Its twelve runs, from
    * - phase
      - divider phase after six divider resets, one uncontended cell per link
 
+Later checks, added with the interface manual's table of simultaneous
+requests (``--only lock,design,bench`` at four threads: 16 of 16 items, 62 s,
+3.5 s of simulation, ``bench_cycles`` 12362):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - errors
+     - each link's error counters cleared at every core cycle of a slot while CRC errors, class errors and full-queue drops stream in, and ``ECC_COUNT`` cleared in one-cycle steps around the count of a bypassed and of a stored descriptor; a second ``ECC_INJECT`` arming in one-cycle steps around the use of the first, for the same input and retargeted to another (steps 6 to 12 take it early, 13 and 14 lose it, 15 to 23 keep it); single errors at every bit of a stored descriptor and 16 double errors, read back by the walker
+   * - axi
+     - accesses at address offsets 1 to 3 on every register kind, which answer OKAY on the word that holds the address
+   * - r2
+     - the slot in which a new ``AGE_SHIFT`` takes effect, swept over 20 core-cycle steps around the write
+
+A bench copy that cleared the counting byte failed (``LINK_ERRORS[0]
+returned 0000008c, expected 00000089``), one that took stored double errors
+as single errors failed, and one that held ``AGE_SHIFT`` at 8 failed. The
+bench cannot show from the ports that a clear fell in the very cycle of an
+event, and it does not test the new shift on heads loaded at the start of the
+slot two core cycles after the write, nor an arming lost to a retarget that
+another input takes in its offer.
+
 Every run also checks that link outputs change only after ``clk_cell`` edges
 and AXI outputs only after ``clk_cfg`` edges, which is the assertion behind
 the top's multicycle constraints on the link pins.
@@ -97,6 +121,16 @@ comparisons. Four survivors remain, none reachable through the ports:
 - ``mru_input`` walker mark on an uncorrectable entry: the entry is dropped
   before it can become a head, and the next write clears the mark.
 - ``mru_egress`` idle beat counter: beat 0 of every copy resets it.
+
+With the later bench checks the default draw gives the same figures (29 of
+30, 17 of 20, the same four survivors, 557 s at four threads); the stored
+descriptor errors do not catch the decoder's survivor, which needs an odd
+number of three or more inverted bits. A second draw (``--seed 2``) gives 27
+of 30 and 17 of 20. Its survivors have no better test yet and stand open:
+``mru_input`` head-arrival reset bit, ``mru_egress`` ``first_q``, the
+``mru_reset_sync`` second stage without reset, ``mru_axi_slave``
+``aw_full_next``, ``mru_secded_decode`` ``odd`` (again three or more bits)
+and the ``mru_cfg_bridge`` capture condition of ``operation_word``.
 
 Checks seen to fail on a bad input
 ----------------------------------

@@ -146,6 +146,8 @@ module mru_tb;
   logic cfg_request;
   logic cell_request;
   longint cfg_rise_cycle;
+  bit bvalid_before;
+  longint bvalid_rise_cycle;
 
   // core clock
   initial begin
@@ -398,6 +400,9 @@ module mru_tb;
       note(4, $sformatf("cfg %b cell %b aw %b%b w %b%b b %b%b%b ar %b%b r %b%b%b", cfg_phase, cell_phase, s_axi_awvalid, s_axi_awready,
                         s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rresp));
       check_output_timing();
+      if (s_axi_bvalid && !bvalid_before)
+        bvalid_rise_cycle = cycle - 1;
+      bvalid_before = s_axi_bvalid;
       check_phase();
       if (cell_edge[0]) begin
         cell_count++;
@@ -863,7 +868,7 @@ module mru_tb;
         values.delete();
         values.push_back(8'h00);
       end
-      if (c.either)
+      if (c.either || c.ecc == 3)
         values.push_back(8'h00);
       c.candidate_count = 0;
       foreach (values[k]) begin
@@ -1049,8 +1054,13 @@ module mru_tb;
         end
     endfunction
 
+    // the registers are words, so bits 1:0 of an address are not decoded
+    function logic [11:0] word_address(logic [11:0] address);
+      return {address[11:2], 2'b00};
+    endfunction
+
     function bit is_table(logic [11:0] address);
-      return address >= 12'h800 && address <= 12'hBFC;
+      return word_address(address) >= 12'h800 && word_address(address) <= 12'hBFC;
     endfunction
 
     // register model
@@ -1070,9 +1080,9 @@ module mru_tb;
       count_uncorrectable = 0;
     endfunction
 
-    function logic [1:0] expected_response(logic [11:0] address);
-      if (address[1:0] != 0)
-        return SLVERR;
+    function logic [1:0] expected_response(logic [11:0] byte_address);
+      logic [11:0] address;
+      address = word_address(byte_address);
       if (address == 12'h000 || address == 12'h004 || address == 12'h010 || address == 12'h014 || address == 12'h018 || address == 12'h040)
         return OKAY;
       if (address >= 12'h020 && address <= 12'h03C)
@@ -1109,7 +1119,7 @@ module mru_tb;
       logic [31:0] mask;
       int n;
       mask = strobe_mask(w.strobe);
-      case (w.address)
+      case (word_address(w.address))
         12'h010: begin
           if (w.strobe[0])
             reg_age_shift[3:0] = clamp_shift(w.data[3:0]);
@@ -1123,8 +1133,8 @@ module mru_tb;
           count_uncorrectable = clear_bytes(count_uncorrectable, 65535, w.strobe[3:2]);
         end
         default:
-          if (w.address >= 12'h020 && w.address <= 12'h03C) begin
-            n = int'((w.address - 12'h020) >> 2);
+          if (word_address(w.address) >= 12'h020 && word_address(w.address) <= 12'h03C) begin
+            n = int'((word_address(w.address) - 12'h020) >> 2);
             count_crc[n] = clear_bytes(count_crc[n], 65535, w.strobe[1:0]);
             count_class[n] = clear_bytes(count_class[n], 255, {1'b0, w.strobe[2]});
             count_full[n] = clear_bytes(count_full[n], 255, {1'b0, w.strobe[3]});
@@ -1132,9 +1142,11 @@ module mru_tb;
       endcase
     endfunction
 
-    function void expected_read(logic [11:0] address, output logic [31:0] value, output logic [31:0] mask);
+    function void expected_read(logic [11:0] byte_address, output logic [31:0] value, output logic [31:0] mask);
+      logic [11:0] address;
       int partition;
       int word;
+      address = word_address(byte_address);
       value = '0;
       mask = 32'hFFFF_FFFF;
       if (expected_response(address) != OKAY)
@@ -2128,7 +2140,7 @@ module mru_tb;
     endtask
 
     // every class queue of every link full at once, then one cell without a credit into each
-    task queue_full_all();
+    task fill_every_queue();
       cell_record c;
       int settled;
       int guard;
@@ -2154,6 +2166,11 @@ module mru_tb;
         if (guard > 600)
           fail($sformatf("bench: the class queues did not fill:%s", credit_report()));
       end
+    endtask
+
+    task queue_full_all();
+      cell_record c;
+      fill_every_queue();
       for (int l = 0; l < LINKS; l++) begin
         c = send(l, 0, unicast_group((l + 1) % LINKS), NO_CREDIT);
         c = send(l, 1, unicast_group((l + 5) % LINKS), NO_CREDIT);
@@ -2164,9 +2181,360 @@ module mru_tb;
       wait_quiet(400, "after a cell into every full queue");
     endtask
 
+    task read_value(logic [11:0] address, string what, output logic [31:0] value);
+      read_request r;
+      r = post_read(address);
+      wait_read(r);
+      if (r.aborted)
+        fail($sformatf("bench: read of %h aborted", address));
+      if (r.response !== OKAY)
+        fail($sformatf("read of %h (%s) answered %b", address, what, r.response));
+      value = r.data;
+    endtask
+
+    // injected descriptors stored behind a head and a next descriptor, decoded only when fetched
+    task ecc_stored_case(int input_link, int cls, int output_link, int positions [$], int pairs [$]);
+      cell_record held [2];
+      cell_record stored [$];
+      cell_record c;
+      cell_record last;
+      logic [31:0] value;
+      hold_tx(8'(1 << output_link), "before injections into stored descriptors");
+      for (int k = 0; k < EGRESS_DEPTH; k++)
+        c = send(input_link, cls, unicast_group(output_link));
+      wait_captured(c);
+      wait_cells(4);
+      held[0] = send(input_link, cls, unicast_group(output_link));
+      held[1] = send(input_link, cls, unicast_group(output_link));
+      wait_captured(held[1]);
+      wait_cells(3);
+      foreach (positions[k]) begin
+        value = 32'h8000_0000 | (32'(pairs[k]) << 9) | (32'(positions[k]) << 3) | 32'(input_link);
+        write_expect(12'h014, value);
+        c = send(input_link, cls, 1 + random_below(255), GOOD, 0, 0, positions[k] >= 46 ? 0 : 1 + pairs[k]);
+        wait_captured(c);
+        wait_cells(3);
+        reg_ecc_inject[31] = 1'b0;
+        read_expect(12'h014, $sformatf("ECC_INJECT used by a stored descriptor (bit %0d)", positions[k]));
+        stored.push_back(c);
+      end
+      last = send(input_link, cls, unicast_group(output_link));
+      wait_captured(last);
+
+      // the walker visits every entry once in 32 slots, and a stored descriptor is still counted once
+      wait_cells(36);
+      if (held[0].seen != 0 || last.seen != 0)
+        fail($sformatf("input %0d: a cell left while output %0d had no tx credit", input_link, output_link));
+      tx_mode[output_link] = TX_ALWAYS;
+      wait_quiet(400, $sformatf("stored descriptors with injected errors on input %0d", input_link));
+      wait_cells(12);
+      foreach (stored[k])
+        if (stored[k].ecc == 2 && stored[k].seen != 0)
+          fail($sformatf("input %0d: cell %0d with two inverted bits in its stored descriptor was sent", input_link, stored[k].id));
+        else if (stored[k].ecc != 2 && stored[k].seen != stored[k].candidate[0])
+          fail($sformatf("input %0d: cell %0d with a stored descriptor corrected at bit %0d was not sent to all of its fanout",
+                         input_link, stored[k].id, positions[k]));
+      if (last.seen == 0)
+        fail($sformatf("input %0d: the cell behind the stored descriptors was not sent", input_link));
+      read_expect(12'h040, "ECC_COUNT after stored descriptors");
+    endtask
+
+    // every bit position as a single error, some pairs, and positions that invert nothing
+    task ecc_stored_sweep();
+      int positions [$];
+      int pairs [$];
+      for (int i = 0; i < LINKS; i++) begin
+        positions.delete();
+        pairs.delete();
+        for (int p = i; p < 46; p += LINKS) begin
+          positions.push_back(p);
+          pairs.push_back(0);
+        end
+        positions.push_back((5 * i + 3) % 46);
+        pairs.push_back(1);
+        positions.push_back(i == 7 ? 45 : (7 * i + 11) % 46);
+        pairs.push_back(1);
+        positions.push_back(46 + 2 * i);
+        pairs.push_back(i % 2);
+        ecc_stored_case(i, i % 2, (i + 5) % LINKS, positions, pairs);
+      end
+      check_counters();
+    endtask
+
+    // clears in an error stream on every link
+    // a clear of the upper CRC byte leaves the lower one counting, so a count below 256 is exact whatever the
+    // core cycle of the clear, and an event lost in that cycle shows
+    task clear_race_links(kind_t kind, logic [3:0] strobe, string what);
+      cell_record c;
+      int stream;
+      wait_quiet(400, $sformatf("before clears in a stream of %s", what));
+      for (int n = 0; n < LINKS; n++)
+        write_expect(12'(12'h020 + 4 * n), 32'h0000_0000);
+      stream = 240;
+      for (int l = 0; l < LINKS; l++)
+        for (int k = 0; k < stream; k++)
+          c = send(l, (k + l) % 2, 1 + l, kind);
+      wait_cells(4);
+      for (int phase = 0; phase < 4; phase++)
+        for (int n = 0; n < LINKS; n++) begin
+          align_to_slot(phase);
+          write_expect(12'(12'h020 + 4 * n), random32(), strobe);
+        end
+      for (int l = 0; l < LINKS; l++)
+        if (plan[l].size() == 0)
+          fail($sformatf("bench: the stream of %s on link %0d ended before the last clear", what, l));
+      wait_quiet(400, $sformatf("clears in a stream of %s", what));
+      check_counters();
+    endtask
+
+    // clears in a stream of full-queue drops
+    task clear_race_full();
+      cell_record c;
+      fill_every_queue();
+      for (int n = 0; n < LINKS; n++)
+        write_expect(12'(12'h020 + 4 * n), 32'h0000_0000);
+      for (int l = 0; l < LINKS; l++)
+        for (int k = 0; k < 180; k++)
+          c = send(l, (k + l) % 2, unicast_group((l + 1 + 4 * ((k + l) % 2)) % LINKS), NO_CREDIT);
+      wait_cells(4);
+      for (int phase = 0; phase < 4; phase++)
+        for (int n = 0; n < LINKS; n++) begin
+          align_to_slot(phase);
+          write_expect(12'(12'h020 + 4 * n), random32(), 4'b0111);
+        end
+      for (int l = 0; l < LINKS; l++)
+        if (plan[l].size() == 0)
+          fail($sformatf("bench: the full-queue stream on link %0d ended before the last clear", l));
+      wait_cells(12);
+      while (!links_idle())
+        wait_cells(1);
+      wait_cells(12);
+      check_counters();
+      set_tx(TX_ALWAYS);
+      wait_quiet(400, "after clears in a full-queue stream");
+    endtask
+
+    // ECC_COUNT clears in steps of one core cycle around the count of an injected descriptor
+    task clear_race_ecc(bit double_error);
+      cell_record c;
+      longint due;
+      int input_link;
+      logic [3:0] strobe;
+      strobe = double_error ? 4'b1011 : 4'b1110;
+      wait_quiet(400, "before ECC_COUNT clears");
+      write_expect(12'h040, 32'h0000_0000);
+      for (int offset = 0; offset < 24; offset++) begin
+        input_link = (offset + 3 * int'(double_error)) % LINKS;
+        write_expect(12'h014, 32'h8000_0000 | (32'(double_error) << 9) | (32'(random_below(46)) << 3) | 32'(input_link));
+        due = cell_count + 4;
+        c = send(input_link, offset % 2, unicast_group((input_link + 2) % LINKS), GOOD, due, 0, 1 + int'(double_error));
+        wait_until_cell(due - 2);
+        wait_cycles(offset);
+        write_expect(12'h040, random32(), strobe);
+        wait_captured(c);
+        wait_cells(3);
+        reg_ecc_inject[31] = 1'b0;
+        read_expect(12'h014, "ECC_INJECT used while ECC_COUNT is cleared");
+      end
+      wait_quiet(400, "ECC_COUNT clears");
+      read_expect(12'h040, $sformatf("ECC_COUNT after clears of bytes %b around %s descriptors", strobe,
+                                     double_error ? "uncorrectable" : "corrected"));
+    endtask
+
+    // the same around a stored descriptor that is decoded once the head ahead of it leaves, in c2 or c3
+    task clear_race_stored(int input_link, int cls, int output_link, int offset);
+      cell_record c;
+      cell_record stored;
+      longint credit_cell;
+      longint contest_edge;
+      longint post_cycle;
+      write_request w;
+      hold_tx(8'(1 << output_link), "before an ECC_COUNT clear around a stored descriptor");
+      for (int k = 0; k < EGRESS_DEPTH + 2; k++)
+        c = send(input_link, cls, unicast_group(output_link));
+      wait_captured(c);
+      wait_cells(3);
+      write_expect(12'h014, 32'h8000_0000 | (32'(random_below(46)) << 3) | 32'(input_link));
+      stored = send(input_link, cls, unicast_group(output_link), GOOD, 0, 0, 1);
+      wait_captured(stored);
+      wait_cells(3);
+      reg_ecc_inject[31] = 1'b0;
+      read_expect(12'h014, "ECC_INJECT used by a stored descriptor");
+
+      // the head leaves in slot credit_cell + 2 and the stored descriptor is fetched in the slot after
+      while (!cell_edge[0])
+        @(ticked);
+      credit_cell = cell_count + 6;
+      contest_edge = cycle + 4 * (credit_cell + 2 - cell_count);
+      post_cycle = contest_edge - 8 + offset;
+      w = null;
+      while (w == null || cell_count < credit_cell) begin
+        @(ticked);
+        if (cycle == post_cycle)
+          w = post_write(12'h040, random32(), 4'b1110);
+        if (cell_edge[0] && cell_count == credit_cell - 1) begin
+          tx_budget[output_link] = 1;
+          tx_mode[output_link] = TX_ALWAYS;
+        end
+      end
+      wait_write(w);
+      if (w.aborted || w.response !== OKAY)
+        fail("an ECC_COUNT clear was not answered OKAY");
+      wait_cells(4);
+      tx_budget[output_link] = -1;
+      wait_quiet(300, "an ECC_COUNT clear around a stored descriptor");
+    endtask
+
+    task clear_race_cases();
+      clear_race_links(CRC_ERROR, 4'b1110, "CRC errors");
+      clear_race_links(CLASS_ERROR, 4'b1011, "class errors");
+      clear_race_links(CRC_ERROR, 4'b0100, "CRC errors");
+      clear_race_full();
+      clear_race_ecc(0);
+      clear_race_ecc(1);
+      wait_quiet(400, "before ECC_COUNT clears around stored descriptors");
+      write_expect(12'h040, 32'h0000_0000);
+      for (int offset = 0; offset < 16; offset++)
+        clear_race_stored(offset % LINKS, (offset / 2) % 2, (offset + 3) % LINKS, offset);
+      read_expect(12'h040, "ECC_COUNT after clears of bytes 1 to 3 around stored descriptors");
+    endtask
+
+    // a second arming (two bits, second_link) in steps of one core cycle around the use of a first arming (one
+    // bit, input_link) by cell X; Y is the next cell of second_link
+    // early: the second setting reaches X (same input) or Y (other input)
+    // lost: X takes the first setting, and the second is cleared with it
+    // standing: X takes the first setting, and Y the second
+    task inject_race(int input_link, int second_link);
+      cell_record x;
+      cell_record y;
+      write_request w;
+      logic [31:0] second;
+      logic [31:0] between;
+      logic [31:0] counts;
+      longint due;
+      int corrected;
+      int uncorrectable;
+      int outcome;
+      int previous;
+      int lost_first;
+      int lost_count;
+      string names [3] = '{"early", "lost", "standing"};
+      string line;
+      previous = 0;
+      lost_first = -1;
+      lost_count = 0;
+      line = "";
+      for (int offset = 6; offset < 24; offset++) begin
+        wait_quiet(200, "before an ECC_INJECT race");
+        write_expect(12'h014, 32'h8000_0000 | (32'(random_below(46)) << 3) | 32'(input_link));
+        second = 32'h8000_0200 | (32'(random_below(46)) << 3) | 32'(second_link);
+        due = cell_count + 4;
+        x = send(input_link, offset % 2, unicast_group((input_link + 3) % LINKS), GOOD, due, 0, 3);
+        wait_until_cell(due - 3);
+        wait_cycles(offset);
+        w = post_write(12'h014, second);
+        wait_write(w);
+        if (w.aborted || w.response !== OKAY)
+          fail("the second ECC_INJECT write was not answered OKAY");
+        wait_captured(x);
+        wait_cells(3);
+        read_value(12'h014, "ECC_INJECT between the two cells", between);
+        if ((between & 32'h7FFF_FFFF) !== (second & 32'h0000_03FF))
+          fail($sformatf("ECC_INJECT reads %h after a second arming %h", between, second));
+        y = send(second_link, random_below(2), unicast_group((second_link + 4) % LINKS), GOOD, 0, 0, 3);
+        wait_captured(y);
+        wait_cells(3);
+        reg_ecc_inject[31] = 1'b0;
+        read_expect(12'h014, "ECC_INJECT after both cells");
+        wait_quiet(200, "an ECC_INJECT race");
+        wait_cells(12);
+        read_value(12'h040, "ECC_COUNT after an ECC_INJECT race", counts);
+        corrected = int'(counts[15:0]) - saturate(count_corrected, 65535);
+        uncorrectable = int'(counts[31:16]) - saturate(count_uncorrectable, 65535);
+        count_corrected += corrected;
+        count_uncorrectable += uncorrectable;
+        if (corrected == 1 && uncorrectable == 0 && x.seen != 0 && y.seen != 0 && !between[31])
+          outcome = 1;
+        else if (corrected == 1 && uncorrectable == 1 && x.seen != 0 && y.seen == 0 && between[31])
+          outcome = 2;
+        else if (corrected == 0 && uncorrectable == 1 && input_link == second_link && x.seen == 0 && y.seen != 0 && !between[31])
+          outcome = 0;
+        else if (corrected == 0 && uncorrectable == 1 && input_link != second_link && x.seen != 0 && y.seen == 0 && between[31])
+          outcome = 0;
+        else
+          fail($sformatf("ECC_INJECT race, input %0d then %0d, second write %0d core cycles in: %0d corrected, %0d uncorrectable, X %s, Y %s, armed bit %b between the cells, which no order of the two writes gives",
+                         input_link, second_link, offset, corrected, uncorrectable, x.seen != 0 ? "sent" : "dropped",
+                         y.seen != 0 ? "sent" : "dropped", between[31]));
+        line = {line, $sformatf(" %0d:%s", offset, names[outcome])};
+        if (outcome < previous)
+          fail($sformatf("ECC_INJECT race, input %0d then %0d: a second write %0d core cycles in gives %s after %s for an earlier one",
+                         input_link, second_link, offset, names[outcome], names[previous]));
+        if (outcome == 1) begin
+          if (lost_first < 0)
+            lost_first = offset;
+          lost_count++;
+        end
+        previous = outcome;
+      end
+      $display("inject race, input %0d then %0d:%s", input_link, second_link, line);
+      if (previous != 2 || lost_first < 0)
+        fail($sformatf("bench: the ECC_INJECT race of input %0d then %0d did not reach every outcome", input_link, second_link));
+      // two offsets share one clk_cfg edge for the handshake, so with a fixed bridge latency the two core edges
+      // that lose the second arming are one pair of offsets
+      if (lost_count != 2)
+        fail($sformatf("ECC_INJECT race, input %0d then %0d: the second arming was lost for %0d offsets, expected the two of one clk_cfg cycle",
+                       input_link, second_link, lost_count));
+    endtask
+
+    // an armed setting rewritten for another input, then a descriptor on every input in one slot
+    task inject_retarget(int first_link, int second_link);
+      cell_record c [LINKS];
+      cell_record a;
+      longint due;
+      wait_quiet(200, "before a retargeted ECC_INJECT");
+      write_expect(12'h014, 32'h8000_0200 | (32'(random_below(46)) << 3) | 32'(first_link));
+      write_expect(12'h014, 32'h8000_0200 | (32'(random_below(46)) << 3) | 32'(second_link));
+      read_expect(12'h014, "ECC_INJECT retargeted");
+      a = send(first_link, 0, unicast_group((first_link + 2) % LINKS));
+      wait_captured(a);
+      wait_cells(3);
+      read_expect(12'h014, "ECC_INJECT retargeted, after a cell of the first input");
+      due = cell_count + 2;
+      for (int l = 0; l < LINKS; l++)
+        c[l] = send(l, l % 2, unicast_group((l + 3) % LINKS), GOOD, due, 0, l == second_link ? 2 : 0);
+      foreach (c[l])
+        wait_captured(c[l]);
+      wait_cells(3);
+      reg_ecc_inject[31] = 1'b0;
+      read_expect(12'h014, "ECC_INJECT retargeted, after a cell of every input");
+      wait_quiet(200, "a retargeted ECC_INJECT");
+      wait_cells(12);
+      for (int l = 0; l < LINKS; l++)
+        if ((c[l].seen != 0) != (l != second_link))
+          fail($sformatf("ECC_INJECT armed for input %0d after input %0d: the cell of input %0d was %s", second_link,
+                         first_link, l, c[l].seen != 0 ? "sent" : "dropped"));
+
+      // disarmed while retargeted: nothing is injected
+      write_expect(12'h014, 32'h8000_0200 | (32'(random_below(46)) << 3) | 32'(first_link));
+      write_expect(12'h014, 32'h0000_0200 | (32'(random_below(46)) << 3) | 32'(second_link));
+      due = cell_count + 2;
+      for (int l = 0; l < LINKS; l++)
+        c[l] = send(l, l % 2, unicast_group((l + 3) % LINKS), GOOD, due);
+      wait_quiet(200, "a disarmed ECC_INJECT");
+      read_expect(12'h014, "ECC_INJECT disarmed");
+      read_expect(12'h040, "ECC_COUNT after retargeted settings");
+    endtask
+
+    task inject_race_cases();
+      inject_race(2, 2);
+      inject_race(5, 1);
+      inject_retarget(3, 6);
+      inject_retarget(7, 0);
+    endtask
+
     task test_errors();
       cell_record c;
-      cycle_limit = 30000;
+      cycle_limit = 60000;
       standard_start();
       program_identity(0, 63);
       set_tx(TX_ALWAYS);
@@ -2200,9 +2568,15 @@ module mru_tb;
         ecc_behind_head(l, (l + 3) % LINKS);
       check_counters();
 
+      ecc_stored_sweep();
+      inject_race_cases();
+      check_counters();
+
       queue_full_case(2, 1, 7);
       check_counters();
       queue_full_all();
+      check_counters();
+      clear_race_cases();
       check_counters();
 
       // counter clears under byte strobes
@@ -2442,6 +2816,83 @@ module mru_tb;
       end
     endtask
 
+    // AGE_SHIFT of class 0 from 8 to 2 around the one slot in which output j can grant either of two waiting heads
+    // under 8 both weigh 0 and the pointer, left at candidate 3 by the fillers, favours Q (candidate 4), while
+    // under 2 the older head P (candidate 0) weighs more
+    task age_shift_slot_case(int j);
+      cell_record p;
+      cell_record q;
+      cell_record c;
+      write_request w;
+      longint credit_cell;
+      longint contest;
+      longint contest_edge;
+      longint post_cycle;
+      longint distance;
+      bit new_shift;
+      bit [1:0] reached;
+      string line;
+      line = "";
+      reached = 2'b00;
+      program_groups('{1, 2, 4, 8, 16, 32, 64, 128});
+      for (int offset = 0; offset < 20; offset++) begin
+        hold_tx(8'(1 << j), "before an AGE_SHIFT change");
+        write_expect(12'h010, 32'h0000_0808);
+        for (int k = 0; k < EGRESS_DEPTH; k++)
+          c = send(1, 0, unicast_group(j));
+        wait_captured(c);
+        wait_cells(4);
+        p = send(0, 0, unicast_group(j));
+        wait_cells(12);
+        q = send(2, 0, unicast_group(j));
+        wait_captured(q);
+        wait_cells(4);
+
+        // a tx credit in cell clock credit_cell frees a staging entry for the grants of slot credit_cell + 2
+        while (!cell_edge[0])
+          @(ticked);
+        credit_cell = cell_count + 8;
+        contest = credit_cell + 2;
+        contest_edge = cycle + 4 * (contest - cell_count);
+        post_cycle = contest_edge - 16 + offset;
+        w = null;
+        while (cell_count < contest || w == null) begin
+          @(ticked);
+          if (cycle == post_cycle)
+            w = post_write(12'h010, 32'h0000_0802);
+          if (cell_edge[0] && cell_count == credit_cell - 1) begin
+            tx_budget[j] = 1;
+            tx_mode[j] = TX_ALWAYS;
+          end
+          if (cell_edge[0] && cell_count == contest && cycle != contest_edge)
+            fail("bench: the slot edges are not where the age-shift case expects them");
+        end
+        wait_write(w);
+        if (w.aborted || w.response !== OKAY)
+          fail("bench: the AGE_SHIFT write was not answered OKAY");
+        distance = contest_edge - bvalid_rise_cycle;
+        wait_cells(4);
+        tx_budget[j] = -1;
+        wait_quiet(300, "after an AGE_SHIFT change");
+        new_shift = p.copy_cycle[j] < q.copy_cycle[j];
+        line = {line, $sformatf(" %0d:%s", distance, new_shift ? "new" : "old")};
+        if (distance == 2)
+          reached[0] = 1;
+        if (distance == 4)
+          reached[1] = 1;
+        if (distance >= 4 && !new_shift)
+          fail($sformatf("output %0d: a slot that began %0d core cycles after BVALID rose for an AGE_SHIFT write still used the old shift",
+                         j, distance));
+        if (distance <= 2 && new_shift)
+          fail($sformatf("output %0d: a slot that began %0d core cycles after BVALID rose for an AGE_SHIFT write weighed waiting heads with the new shift",
+                         j, distance));
+      end
+      $display("age shift slot, output %0d, core cycles from BVALID to the slot:%s", j, line);
+      if (reached != 2'b11)
+        fail("bench: the AGE_SHIFT writes did not raise BVALID both two and four core cycles before the slot");
+      set_tx(TX_ALWAYS);
+    endtask
+
     task test_r2();
       cycle_limit = 20000;
       set_tx(TX_ALWAYS);
@@ -2456,6 +2907,7 @@ module mru_tb;
       r2_case(4, 5, 6, 7, 2, 3);
       weight_sweep();
       class_sweep();
+      age_shift_slot_case(3);
       finish_run();
     endtask
 
@@ -3088,6 +3540,28 @@ module mru_tb;
       read_expect(12'h010, "AGE_SHIFT after unmapped writes");
       read_expect(12'h018, "GT_SELECT after unmapped writes");
 
+      // an address inside a word reaches that word, with OKAY
+      for (int k = 1; k < 4; k++) begin
+        read_expect(12'(12'h000 + k), "ID at an address inside the word");
+        read_expect(12'(12'h004 + k), "SLOT at an address inside the word");
+        write_expect(12'(12'h010 + k), 32'(random32()) & 32'h0000_0F0F);
+        read_expect(12'(12'h014 - k), "AGE_SHIFT written at an address inside the word");
+        write_expect(12'(12'h014 + k), 32'h0000_0100 | 32'(8 * k + 2));
+        read_expect(12'(12'h018 - k), "ECC_INJECT written at an address inside the word");
+        write_expect(12'(12'h018 + k), 32'h0000_000F | (32'(k) << 4));
+        read_expect(12'h018, "GT_SELECT written at an address inside the word");
+        write_expect(12'(12'h998 + k), random32(), 4'b0001 | 4'(1 << k));
+        read_expect(12'(12'h99C - k), "group table word written at an address inside the word");
+        read_expect(12'(12'h020 + 5 * k), "LINK_ERRORS at an address inside the word");
+        read_expect(12'(12'h040 + k), "ECC_COUNT at an address inside the word");
+        read_expect(12'(12'h008 + k), "unmapped address inside a word");
+        write_expect(12'(12'h044 + k), 32'hFFFF_FFFF);
+        read_expect(12'(12'hBFC + k), "last group table word at an address inside the word");
+      end
+      write_expect(12'h018, 32'h0000_000F);
+      write_expect(12'h014, 32'h0000_0000);
+      read_expect(12'h010, "AGE_SHIFT after writes inside words");
+
       // a held SLVERR response keeps its value while an access of the other channel runs through the bridge
       for (int k = 0; k < 4; k++) begin
         rready_hold = 1;
@@ -3225,7 +3699,7 @@ module mru_tb;
       check_counters();
       write_expect(12'h02C, 32'h0000_0000);
       check_counters();
-      write_expect(12'h014, 32'h8000_0000 | (32'd7 << 3) | 32'd4);
+      write_expect(12'h017, 32'h8000_0000 | (32'd7 << 3) | 32'd4);
       c = send(4, 1, 6, GOOD, 0, 0, 1);
       wait_quiet(200, "ECC count cell");
       reg_ecc_inject[31] = 1'b0;
@@ -3252,8 +3726,8 @@ module mru_tb;
       read_expect(12'h038, "LINK_ERRORS[6] after clearing byte 2");
       write_expect(12'h02C, 32'h0000_0000, 4'b0001);
       read_expect(12'h02C, "LINK_ERRORS[3] after clearing byte 0");
-      write_expect(12'h02C, 32'h0000_0000, 4'b1110);
-      read_expect(12'h02C, "LINK_ERRORS[3] after clearing bytes 1 to 3");
+      write_expect(12'h02E, 32'h0000_0000, 4'b1110);
+      read_expect(12'h02D, "LINK_ERRORS[3] after clearing bytes 1 to 3 at an address inside the word");
       check_counters();
 
       collision_case();
@@ -3355,6 +3829,8 @@ module mru_tb;
       bready_hold = 0;
       rready_hold = 0;
       axi_pending = 0;
+      bvalid_before = 0;
+      bvalid_rise_cycle = -1;
       registers_reset_cfg();
       counters_clear();
       for (int p = 0; p < PARTITIONS; p++)

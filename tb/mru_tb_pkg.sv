@@ -67,7 +67,7 @@ package mru_tb_pkg;
     int credit_class;
     longint not_before;
     bit uncontended;
-    int ecc;
+    int ecc;  // 1 corrected, 2 uncorrectable, 3 judged by the case that sent it
 
     bit captured;
     longint capture_cycle;
