@@ -58,8 +58,9 @@ mutants: coverage
 	$(SIGNOFF) signoff/mru_top.toml --only mutants --out $(SIGNOFF_OUT)/mru_top.mutants
 	$(CI_RECORD)
 
-early-port: mru_port-ci-place
-	$(SIGNOFF) signoff/mru_port.toml --early $(PORT_BUILD)/5_1_global_place.odb --out $(SIGNOFF_OUT)/mru_port.early
+# on the stitched placement: before the chains exist, the functional mode's false path from scan_in matches nothing
+early-port: mru_port-ci-place mru_port-place
+	$(SIGNOFF) signoff/mru_port.toml --early $(PORT_BUILD)/5_3_place.odb --out $(SIGNOFF_OUT)/mru_port.early
 	$(CI_RECORD)
 
 early-top: mru_top-synth
