@@ -513,7 +513,8 @@ if {$unenabled > 0} {
   fail scan_enable "$unenabled scan flops have no scan enable"
 }
 
-# chain hops reached from a net through buffers and inverters: scan inputs, lockup latch inputs and ports
+# chain hops reached from a net through buffers, inverters and scan-out gates: scan inputs, lockup latch inputs
+# and ports
 proc scan_hops {net} {
   set hops {}
   set ports {}
@@ -534,7 +535,8 @@ proc scan_hops {net} {
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^SDF} $master] && $pin eq "SI" || [regexp {^DLL} $master] && $pin eq "D"} {
         lappend hops $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || \
+                ([regexp {^AND2} $master] && $pin eq "A" && [string match *scan_out_gate_* [$inst getName]])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
