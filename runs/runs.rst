@@ -132,6 +132,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not routed
      - 24,583 (1,605 new or resized)
      - not measured
+   * - top-r5-gds
+     - 71fe29b (GDS stage)
+     - mru_top
+     - top-r5's database streamed again with every flavour's LEF; sign-off's drc and lvs alone
+     - as top-r5
+     - as top-r5
+     - as top-r5
+     - as top-r5
+     - 0 cells away from their place (80,318 before); deck: no rule beyond a stock block's; LVS 6 of 7, two n-wells without a tap
+     - as top-r5
+     - as top-r5
+   * - rtl-packed
+     - 8973f89
+     - mru_top
+     - synthesis of the RTL with packed bridge counters, linked at the floorplan; sign-off's rtl check alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (rtl: 7 of 7 items, 157 of 23,381 points on random runs)
+     - 34,231 at the floorplan
+     - not measured
 
 Records
 -------
@@ -144,6 +166,8 @@ Records
 - first_pass.rst: the clock trees, routing, GDS and sign-off of the first
   full pass (runs port-r1, top-r1 to top-r5, the release run of 4cf440a, and
   the first ECO attempt port-eco1).
+- closure.rst: the misses of the first pass taken class by class (runs
+  top-r5-gds, rtl-packed and the closure runs that follow).
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
 top-place), mru_port_final.png (run port-r1, the routed GDS), mru_top_place.png (run top-r4),
