@@ -1,15 +1,28 @@
 source [file join [file dirname [info script]] .. common level.tcl]
 
 # The tree builder balances the partitions' clock pins on a macro tree of its own and delayed that tree by
-# 420 ps. Each partition's pin instead takes a buffer of its own beside it, fed from the net below the register
-# tree's root buffer, so that the partition's own insertion runs alongside the top's lower levels.
+# 420 ps. The pins take a trunk from the clock mux instead: repeaters to the middle of the row of partitions,
+# then one buffer for each pair, placed symmetrically, so that every pin sees the same wires and buffers at
+# every corner. The register tree's root hangs on the trunk's middle too, in place of the repeaters that the
+# tree builder put between it and the mux, so that the partitions' registers, 214 to 290 ps below their pins
+# at SS, land with the top's.
 set partition_clock_pins [dict create $port_master_name $clock_port]
+# longest trunk segment between repeaters; the timing repair rebuffers clock wires over 178 um
+set trunk_segment 100.0
+# height of the trunk's taps above the partitions' clock pins
+set trunk_height 3.0
 
 # the tree builder puts the clk_cfg gate on a macro tree of its own as well, which it delayed with the
 # partitions; the gate takes the second level of the register tree nearest to it instead, so that the clk_cfg
 # registers one gate and three buffer levels further down arrive with the clk_core registers
 set gate_clock_pin {u_cfg_divider.u_clock_gate.u_icg CLK}
 set gate_tree_level clkbuf_2_*
+
+# A memory's two clock pins are 50 fF, several times a leaf's flops: on a register leaf they slowed its slew
+# to 180 ps and the memory's clock by 80 ps against the flops that write it. Each memory takes a buffer of its
+# own beside its clock pins instead, fed from the net above the nearest register leaf, so that it is clocked
+# one buffer below that net like the registers around it.
+set memory_clock_master BUFx12f
 
 # the net driven by the tree buffer of the given name pattern that lies nearest a point
 proc nearest_tree_net {root pattern x y} {
@@ -48,18 +61,59 @@ proc nearest_tree_net {root pattern x y} {
   return $best
 }
 
-# the net below the root's first buffer
-proc clock_trunk_net {root} {
-  foreach iterm [$root getITerms] {
+proc clock_buffer_master {size} {
+  set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
+  return [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+}
+
+# a clock buffer centred on a point, driving a new net
+proc add_clock_buffer {name size input x y} {
+  set block [ord::get_db_block]
+  set master [clock_buffer_master $size]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no location"
+  }
+  return [list $x $y]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-      return [[$driver findITerm Y] getNet]
+      return [$iterm getInst]
     }
   }
-  error "no buffer below [$root getName]"
+  error "[$net getName] has no driver"
+}
+
+# repeaters from a driver's net to a point, the first beside the driver and at most one segment apart
+proc add_clock_repeaters {prefix input x y} {
+  foreach iterm [[net_driver $input] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [iterm_location $iterm] sx sy
+    }
+  }
+  set length [microns [expr {abs($x - $sx) + abs($y - $sy)}]]
+  set count [expr {max(1, int(ceil($length / $::trunk_segment)))}]
+  set net $input
+  for {set step 0} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / $count}]
+    set net [add_clock_buffer ${prefix}_$step BUFx16f $net [expr {$sx + ($x - $sx) * $fraction}] \
+      [expr {$sy + ($y - $sy) * $fraction}]]
+  }
+  utl::info FLW 946 [format "%s: %d buffers over %.1f um" $prefix [expr {$count + 1}] $length]
+  return $net
 }
 
 stage_begin 6_1_cts
@@ -83,30 +137,106 @@ set gate_iterm [[[ord::get_db_block] findInst $gate_name] findITerm $gate_pin]
 $gate_iterm disconnect
 
 build_clock_tree
-hang_memory_clock_pins $memories
-
 set block [ord::get_db_block]
-set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+
+# memory buffers
+set memory_pins [dict create]
+foreach entry $memories {
+  lassign $entry inst pin root_name
+  dict lappend memory_pins $inst $pin
+  set memory_root $root_name
+}
+set leaves [clock_leaf_nets $memory_root]
 set index 0
-foreach entry $partitions {
-  lassign $entry inst root_name
-  set trunk [clock_trunk_net [$block findNet $root_name]]
-  set iterm [$inst findITerm $clock_port]
-  lassign [$iterm getAvgXY] found px py
-  set buffer [odb::dbInst_create $block $master partition_clock_buffer_$index]
-  set net [odb::dbNet_create $block partition_clock_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py + [dbu 2.0]}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 944 "[$inst getName]/$clock_port hangs on partition_clock_buffer_$index, fed from [$trunk getName]"
+dict for {inst pins} $memory_pins {
+  lassign [iterm_location [$inst findITerm [lindex $pins 0]]] px py
+  set bounds [$inst getBBox]
+  set side [expr {$px - [$bounds xMin] < [$bounds xMax] - $px ? -1 : 1}]
+  set best NULL
+  foreach leaf $leaves {
+    lassign [net_sink_centre $leaf] cx cy
+    set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [[[net_driver $best] findITerm A] getNet]
+  set net [add_clock_buffer memory_clock_buffer_$index $memory_clock_master $feed \
+    [expr {$px + $side * [dbu 3.0]}] $py]
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  utl::info FLW 941 "[$inst getName] clock pins hang on memory_clock_buffer_$index, fed from [$feed getName]"
   incr index
 }
+
+# partition trunk: a repeated wire from the mux to the centre of the row of partitions, then one buffer a pair
+set pins {}
+foreach entry $partitions {
+  lassign $entry inst root_name
+  lassign [iterm_location [$inst findITerm $clock_port]] px py
+  lappend pins [list $inst $px $py]
+}
+set pins [lsort -integer -index 1 $pins]
+if {[llength $pins] % 2} {
+  error "the partition trunk pairs the partitions, found [llength $pins]"
+}
+set pairs {}
+foreach {left right} $pins {
+  lappend pairs [list $left $right [expr {([lindex $left 1] + [lindex $right 1]) / 2}]]
+}
+set trunk_y [expr {[lindex $pins 0 2] + [dbu $trunk_height]}]
+set centre_x [expr {([lindex $pairs 0 2] + [lindex $pairs end 2]) / 2}]
+set root [$block findNet [lindex $partitions 0 1]]
+set trunk [add_clock_repeaters partition_clock_trunk $root $centre_x $trunk_y]
+set index 0
+foreach pair $pairs {
+  lassign $pair left right x
+  set net [add_clock_buffer partition_clock_buffer_$index BUFx16f $trunk $x $trunk_y]
+  foreach member [list $left $right] {
+    [[lindex $member 0] findITerm $clock_port] connect $net
+    utl::info FLW 944 "[[lindex $member 0] getName]/$clock_port hangs on partition_clock_buffer_$index"
+  }
+  incr index
+}
+
+# register tree root on the trunk's centre; the tree builder's repeaters up to it go
+set tree_root NULL
+set repeaters {}
+set net $root
+while {$tree_root eq "NULL"} {
+  set next NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match partition_clock_* [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      error "[$net getName] reaches [$inst getName] before the register tree's root"
+    }
+    set next $inst
+  }
+  if {$next eq "NULL"} {
+    error "no register tree root below [$root getName]"
+  }
+  if {[string match clkbuf_* [$next getName]]} {
+    set tree_root $next
+  } else {
+    lappend repeaters $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+[$tree_root findITerm A] connect $trunk
+foreach repeater $repeaters {
+  set output [[$repeater findITerm Y] getNet]
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
+}
+utl::info FLW 947 "[$tree_root getName] hangs on [$trunk getName], [llength $repeaters] repeaters removed"
+
 lassign [$gate_iterm getAvgXY] found gx gy
-set gate_net [nearest_tree_net [$block findNet [lindex $partitions 0 1]] $gate_tree_level $gx $gy]
+set gate_net [nearest_tree_net $trunk $gate_tree_level $gx $gy]
 $gate_iterm connect $gate_net
 utl::info FLW 945 "$gate_name/$gate_pin hangs on [$gate_net getName]"
 detailed_placement

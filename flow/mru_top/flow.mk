@@ -34,7 +34,8 @@ PORT_GDS ?= $(PORT_BUILD)/final.gds
 # exports do not reach the recipes, so the targets are listed.
 TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-scan-stitch \
   mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-cts-shift-slow mru_top-cts-shift \
-  mru_top-global-route mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco mru_top-final mru_top-gds
+  mru_top-global-route mru_top-global-route-hold mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco \
+  mru_top-final mru_top-gds
 $(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
 $(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
 $(TOP_STAGES): private export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
@@ -136,9 +137,14 @@ mru_top-global-route: mru_top-cts-shift
 	  $(TOP_BUILD)/stamps/6_5_cts $(MRU_ROOT)/flow/common/global_route.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/global_route.tcl
 
-mru_top-route: mru_top-global-route
+mru_top-global-route-hold: mru_top-global-route
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_1_hold $(TOP_BUILD)/7_1_hold.odb $(TOP_BUILD)/logs/7_1_hold.log \
+	  $(TOP_BUILD)/stamps/7_1_grt $(MRU_ROOT)/flow/common/global_route_hold.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/global_route_hold.tcl
+
+mru_top-route: mru_top-global-route-hold
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_2_route $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/logs/7_2_route.log \
-	  $(TOP_BUILD)/stamps/7_1_grt $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
+	  $(TOP_BUILD)/stamps/7_1_hold $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
 
 # ECO rounds on the routed database, as at the partition: func at SS, shift at FF, func at FF; not yet in the

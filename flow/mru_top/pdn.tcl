@@ -50,13 +50,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $port_master_name -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
-# memories: their supply pins are M4 bars across the whole width, taken up by denser M5 straps, then M6 to M7
+# memories: their supply pins are M4 bars across the whole width, taken up by denser M5 and M6 straps, then M7
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [list $bank_master_name $store_master_name] \
   -halo $macro_grid_halo -grid_over_boundary
 dict with macro_strap_m5 {
   add_pdn_stripe -grid memory -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-dict with strap_m6 {
+dict with macro_strap_m6 {
   add_pdn_stripe -grid memory -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid memory -layers {M4 M5}

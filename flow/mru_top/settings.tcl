@@ -65,7 +65,12 @@ set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 2.0}
-set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+# The descriptor stores draw 5.4 mW each at sign-off's power on 6 um of width, twice the banks' density. At the
+# core grid's M6 pitch and an M5 pitch of 2.16 each store hung on one M7 strap a net, through three M6 rows
+# and two or three M5 straps, and read 12.4 mV of drop (VSS, input 7) where M7 met its M6 on one side only.
+# Denser M5 and M6 over the memories halve the drop.
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.5}
+set macro_strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set macro_grid_halo {0.5 0.5 0.5 0.5}
 set m7_cut_pitch 0.078
 
