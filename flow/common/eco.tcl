@@ -22,7 +22,7 @@ proc is_buffer_master {name} {
 }
 
 # every signal port other than the clock port gets a buffer where its net meets a cell that is not one
-proc buffer_bare_ports {clock_port buffer_master} {
+proc eco_buffer_bare_ports {clock_port buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   if {$master eq "NULL"} {
@@ -209,7 +209,7 @@ set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
 foreach action $eco_actions {
   switch $action {
     ports {
-      buffer_bare_ports $clock_port BUFx2_ASAP7_75t_$flavour
+      eco_buffer_bare_ports $clock_port BUFx2_ASAP7_75t_$flavour
     }
     design {
       repair_design

@@ -159,3 +159,39 @@ proc require_every_port_placed {} {
     error "[llength $missing] ports have no pin, first: [lrange $missing 0 4]"
   }
 }
+
+# Sign-off wants a buffer, inverter or delay cell between every port and the cells it meets. A port without
+# one gets a BUFx2 at its pin, named from the prefix; with registers_count 0, a port that meets only registers
+# is left alone.
+proc buffer_bare_ports {clock_port registers_count prefix} {
+  set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|HB|INV)} [$master getName]] ||
+          (!$registers_count && [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]])} {
+        continue
+      }
+      if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_$flavour -location [list $x $y] \
+      -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+    incr added
+  }
+  utl::info FLW 701 "$added ports buffered"
+}

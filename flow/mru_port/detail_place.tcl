@@ -19,35 +19,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # a buffer between every port and the logic that it still meets after the electrical repair; ports that reach
-# only registers keep their direct connection
-set flavour [string map {VT ""} [lindex [require_env ASAP7_USE_VT] 0]]
-set added 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} {
-    continue
-  }
-  set direction [$bterm getIoType]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[is_register_master $master] || [$master isBlock] || [regexp {^(BUF|HB|INV)} [$master getName]]} {
-      continue
-    }
-    if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_$flavour \
-    -location [list [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]] \
-    -buffer_name port_buffer_$added -net_name port_buffer_net_$added
-  incr added
-}
-utl::info FLW 701 "$added ports that meet logic buffered"
+# only registers wait for the hold repair, which gives most of them a delay cell
+buffer_bare_ports $clock_port 0 port_buffer
 
 detailed_placement
 estimate_parasitics -placement
