@@ -105,3 +105,165 @@ On the top-r5 database, with the configuration of this pass:
   ``cell_rst_n`` synchronizer, and ``scan_in`` reaches only SI pins, which
   the functional mode does not capture. The reset entry names ``core_rst_n``
   and ``cfg_rst_n`` alone, since no top register takes ``cell_rst_n``.
+
+Partition, run port-r2
+----------------------
+
+Run port-r2 took the partition from synthesis to its views on the flow of
+commit 5550219, with 8 threads beside other runs (detailed route 5,008 s).
+Its changes against port-r1, each at a cause that port-r1's sign-off showed:
+
+- Shift mode: two stages after the hold repair repair hold with the shift
+  mode's constraints, at SS and then at FF, each in a session of its own, on
+  run-time libraries without the clock gate's ``when`` condition.
+- Slew: ``repair_design`` keeps 20% of the slew and capacitance limits free,
+  and runs again after the hold repair at global route.
+- Ports: the ports that still meet logic after the electrical repair get a
+  buffer at placement (64).
+- ``scan_in`` into an SI pin is a false path in the functional mode, with the
+  top's reason; ``scan_out`` is an AND2 of the last flop and ``scan_mode``.
+- The ``clk_cell`` gate hangs on the clock root net, not two levels down the
+  ``clk_core`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - port-r1
+     - port-r2
+   * - hold buffers, SS / FF / shift SS / shift FF
+     - 881 / 1,632 / none / none
+     - 704 / 1,087 / 2 / 528
+   * - cells after global route
+     - 22,978
+     - 23,176
+   * - global route overflow, M3 use
+     - 0
+     - 0, 80.0%
+   * - sign-off setup, func SS
+     - -30 ps (``scan_in[3]``)
+     - +11.3 ps
+   * - sign-off hold, shift FF
+     - -17 ps, 286 endpoints
+     - -2.7 ps, 2 endpoints
+   * - sign-off hold, func FF
+     - +2 ps
+     - -2.7 ps, 2 endpoints (the same two)
+   * - slew over 0.32 ns at SS
+     - 372 pins
+     - 48 pins
+   * - ports without a buffer
+     - 9
+     - 3 (``cell_rst_n``, ``port_index[1:0]``, which meet registers only)
+   * - own insertion clk_core / clk_cell at SS (project script)
+     - 238.7 / 290.2 ps
+     - 222.6 / 248.6 ps
+   * - own skew clk_core / clk_cell, crossing arrival at SS
+     - 24 / 32 ps, 74 ps
+     - 27.1 / 29.4 ps, 47.2 ps
+
+Sign-off of port-r2 (``signoff run signoff/mru_port.toml`` with the
+configuration and bench of this pass): 25 checks pass, among them lvs,
+crossings, clocks, ir, drc, rtl, gatesim and mutants; slack, electrical and
+record stand in the pending list::
+
+    fail hold/func/FF: -0.0027 ns (at least 0), u_egress1.staging[3][51]$_DFFE_PP_/QN
+      to u_egress1.tx_data[243]$_DFF_P_/D; 2 of 7529 endpoints miss
+    fail slew/func/SS: 48 pins over; worst _24415_/A 0.479 ns (at most 0.32)
+    fail port_buffers: 3 ports meet logic with no buffer or pad between:
+      cell_rst_n, port_index[0], port_index[1]
+
+The last fast-corner hold repair had seen placement estimates, so a stage
+after global route (``global_route_hold.tcl``) now repairs hold at FF on
+global-route parasitics and buffers the ports that are still bare. Started
+from the saved routes, its repair stopped on a heap underflow of the router
+(GRT-0183), so it routes globally afresh first. On port-r2's global route
+(run port-r2-hold) it took 562 s at 6 threads, found 393 endpoints inside
+the 15 ps margin, and left FF hold at +14.4 ps with 3 ports buffered. That
+stage has not yet run through detailed routing and sign-off.
+
+Top clock structure, runs top-clk1 and top-r7
+---------------------------------------------
+
+Run top-r5's chip skew of 148.1 / 155.1 ps came from the partitions' clock
+pins: they hung on one long net below a buffer beside the mux, which the
+repair split into chains of 2 to 5 buffers, so the pins arrived from 119 to
+243 ps at SS. Its clock slew of 174 ps at TT came from the memories: each
+memory's two clock pins (50 fF together) hung on a register leaf built for
+about ten flops, which slowed those leaves and clocked the descriptor stores
+up to 80 ps after the flops that write them. The same skew caused the hold
+misses into the stores (-28 ps at FF), which were already present at global
+route, where only SS was repaired.
+
+The top's tree now has a trunk of repeaters from the mux to the middle of
+the row of partitions and one buffer for each pair, placed symmetrically, so
+that every partition pin sees the same wires and buffers at every corner; the
+register tree's root hangs on the trunk's middle. Each memory takes a
+BUFx12f of its own beside its clock pins. A spine with a tap a partition and
+padded latencies was set aside, since padding balances at one corner only.
+
+Run top-clk1 took the release's placed top through the tree and repair
+stages with these changes (placement estimates, project clock script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS unless stated
+     - release at 6_3
+     - top-clk1 at 6_3
+   * - top clk_core registers
+     - 440.0 to 528.8 ps (88.8)
+     - 424.7 to 457.2 ps (32.4)
+   * - partition clock pins
+     - 143 to 281 ps
+     - 254.9 to 256.9 ps
+   * - chip skew clk_core / clk_cell
+     - 171.2 / 169.8 ps
+     - 70.8 / 33.8 ps
+   * - chip skew at FF
+     - 120.6 / 130.2 ps
+     - 43.5 / 28.1 ps
+   * - worst register clock slew at TT
+     - 138.8 ps (127 pins over 60)
+     - 28.7 ps (none)
+
+Run top-r7 (commit 9d56a79 on port-r2's views, with the shift-mode and
+global-route hold stages) builds the whole top with the new tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, flow report
+     - top-r6 (old tree, port-r1's views)
+     - top-r7
+   * - 6_2, SS setup worst / hold buffers
+     - -131.1 ps (scan_en into the partitions) / 1,037
+     - -7.9 ps / 9
+   * - 6_3, FF hold buffers
+     - 2,707
+     - 1,285
+   * - 6_4 and 6_5, shift hold buffers at SS / FF
+     - 60 / 971
+     - 7 / 278
+   * - cells after 6_5
+     - 45,172
+     - 41,917
+
+The grid of the descriptor stores had M6 rows that ended short of the M7
+straps (PDN-0110 at the first store), so each rail of a store was fed from
+one side. The memory grid's M5 straps are now 1.08 um apart and its M6 rows
+2.7 um. A macro-only drop estimate on the grid (not sign-off's check) fell
+from 11.4 / 13.2 mV to 6.0 / 5.6 mV on VDD / VSS.
+
+Setup at the top
+----------------
+
+The worst setup paths of top-r5 run from the scheduler's grant registers
+back into each input's head registers (``u_scheduler.g_input[1].class1_grants[6]``
+to ``gen_input[1].u_input.head_residue[5]``), about 1,000 ps of logic in 13
+to 17 stages and 32 to 102 ps of wire over 190 to 290 um. The path met by
++14 ps at global route and lost 86 ps once extracted, mostly as cell delay
+of x1 gates that drive 38 to 43 um nets. The scheduler already stands in the
+middle of the strip, so placement cannot shorten the path much; the lasting
+cure is a registered copy of each input's request state beside the scheduler,
+an RTL change that needs the design review again and has not been made.
