@@ -154,6 +154,61 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - n/a (rtl: 7 of 7 items, 157 of 23,381 points on random runs)
      - 34,231 at the floorplan
      - not measured
+   * - port-r2
+     - 5550219 (flow), 9d56a79 (bench, configuration)
+     - mru_port
+     - routed, GDS, views; sign-off: 25 checks pass, slack, electrical and record open
+     - +11.3 at SS (sign-off)
+     - +11.3 at SS, +203 at FF
+     - func and shift -2.7 at FF (2 endpoints), +12.6 at SS
+     - 0 at a 0.18 adjustment, M3 80.0%
+     - 0 router, 0 deck
+     - 23,176
+     - 3,694
+   * - port-r2-hold
+     - 4509dfe (stage script)
+     - mru_port
+     - the stage after global route on port-r2's global route: fresh global route, FF hold repair, port buffers
+     - n/a
+     - FF setup +94.9 (flow)
+     - FF +14.4 (flow), 393 endpoints inside the margin before
+     - not reported
+     - not routed
+     - 23,690 with 3 port buffers
+     - 3,771
+   * - top-clk1
+     - working tree before 9d56a79
+     - mru_top
+     - the release's placed top through the tree and repair stages with the trunk and memory buffers
+     - -13.8 at 6_2 (flow)
+     - n/a
+     - met in the flow (476 hold buffers at SS, 2,708 at FF)
+     - not run
+     - not run
+     - 43,735 at 6_3
+     - 5,916
+   * - top-r6
+     - 3534963
+     - mru_top
+     - on port-r1's views: routed, GDS; sign-off (see closure.rst)
+     - -35.4 / 24 endpoints at SS (sign-off)
+     - -35.4 at SS
+     - func and shift -23.0 at FF (9 endpoints)
+     - 0
+     - 0 router violations
+     - 45,304 after global route
+     - 6,071
+   * - top-r7
+     - 9d56a79
+     - mru_top
+     - on port-r2's views, new clock structure: tree, shift-mode hold, global route, FF hold after global route; detailed routing not finished in this pass
+     - -165 at global route, all from scan_en and scan_in into the partitions (flow SDC)
+     - not measured
+     - FF +9.7 at global route (flow), 370 hold buffers there
+     - 0, M3 38.5%
+     - not routed
+     - 42,849 after the FF hold stage
+     - 5,844
 
 Records
 -------

@@ -487,7 +487,8 @@ module mru_tb;
       if (!phase_checking)
         return;
       any_cell = cell_phase != 4'h0;
-      if (cell_phase != 4'h0 && cell_phase != 4'hF)
+      // from a random start the dividers run free until the divider reset has passed its pipeline
+      if (cell_phase != 4'h0 && cell_phase != 4'hF && (div_rst_n || cycle - div_fall_cycle >= 12))
         fail($sformatf("cell_phase is %b: the partitions' clk_cell dividers are out of phase", cell_phase));
       if (!div_rst_n) begin
         if (cycle - div_fall_cycle >= 12 && (any_cell || cfg_phase))
