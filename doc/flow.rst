@@ -61,9 +61,9 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
      - writes
      - work
    * - ``cts-tree``
-     - ``cts_tree.tcl``
+     - ``cts_tree.tcl`` (the top: ``mru_top/clock_tree.tcl``)
      - ``6_1_cts.odb``
-     - memory clock pins detached, clock tree built, memory clock pins hung on the nearest register leaf of their clock
+     - memory clock pins detached, clock tree built, memory clock pins hung on the nearest register leaf of their clock; in the partition the ``clk_cell`` gate hangs on the root net; at the top each memory takes a buffer of its own, and the partitions' pins a symmetric trunk
    * - ``cts``
      - ``cts_repair.tcl``
      - ``6_2_cts.odb``
@@ -72,10 +72,18 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
      - ``cts_hold.tcl``
      - ``6_3_cts.odb``
      - hold repair at FF alone
+   * - ``cts-shift-slow``, ``cts-shift``
+     - ``cts_shift.tcl``
+     - ``6_4_cts.odb``, ``6_5_cts.odb``
+     - hold repair with the shift mode's constraints at SS, then at FF, each in a session of its own on the run-time libraries without the clock gate's condition
    * - ``global-route``
      - ``global_route.tcl``
      - ``7_1_grt.odb``
-     - pin access, global routing, electrical, setup and hold repair at SS on its parasitics
+     - pin access, global routing, electrical repair with 20% margins, setup and hold repair at SS on its parasitics, electrical repair again
+   * - ``global-route-hold``
+     - ``global_route_hold.tcl``
+     - ``7_1_hold.odb``
+     - a fresh global route, hold repair at FF on its parasitics, a buffer at each port still bare
    * - ``route``
      - ``detail_route.tcl``
      - ``7_2_route.odb``

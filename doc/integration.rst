@@ -537,63 +537,51 @@ An outline drawn from the measured areas has not been built.
 Hand-off views
 --------------
 
-The views are built by ``make`` under ``build/``, which is not committed.
-ASAP7 extraction has one rule set (the platform's ``rcx_patterns.rules``),
-so each level has one SPEF, which serves SS, TT and FF alike.
+``make handoff`` writes the views into ``build/handoff``, which is not
+committed, with a ``MANIFEST`` that gives each file's view, mode and corner
+(Implementation flow, Hand-off views). ASAP7 extraction has one rule set
+(the platform's ``rcx_patterns.rules``), so the SPEF files of one level at
+SS, TT and FF are equal.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - level
-     - file
-     - target
+     - corners and modes
      - state
    * - GDS with the partitions merged
      - top
-     - ``build/mru_top/final.gds``
-     - ``mru_top-gds``
-     - Built from the database of run top-r5, and made again after the merge was corrected to read every threshold flavour's cell LEF. The kit has no GDS for its memories, so their cells stay empty in every GDS (``GDS_ALLOW_EMPTY``). LVS of the top fails on two n-wells without a tap beside the clock mux (pending).
+     - all
+     - The kit has no GDS for its memories, so their cells stay empty in every GDS. With every flavour's cell LEF in the merge, the GDS matches the database, and DRC and LVS pass (run top-r6).
    * - netlist
      - top
-     - ``build/mru_top/final.v``
-     - ``mru_top-final``
-     - built, without fillers, decaps and taps, with the partitions as ``mru_port`` instances
+     - all
+     - without fillers, decaps and taps, with the partitions as ``mru_port`` instances
    * - SPEF
+     - both
+     - SS, TT, FF
+     - one extraction, written once for each corner
+   * - SDC
      - top
-     - ``build/mru_top/final.spef``
-     - ``mru_top-final``
-     - built
-   * - SDC, functional and shift
-     - top
-     - ``constraints/mru_top.func.sdc``, ``constraints/mru_top.shift.sdc``
-     -
-     - committed
-   * - abstract LEF, Liberty at SS, TT and FF
-     - top
-     -
-     -
-     - not built, and no target exists
+     - func, shift
+     - the sign-off constraints with the files that they source
    * - abstract LEF
-     - partition
-     - ``build/mru_port/mru_port.lef``
-     - ``mru_port-views``
-     - built from the final database
-   * - Liberty at SS, TT and FF
-     - partition
-     - ``build/mru_port/mru_port_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``mru_port-views``
-     - built, one corner a session, from ``constraints/mru_port.views.sdc``
-   * - netlist, SPEF, GDS
-     - partition
-     - ``build/mru_port/final.v``, ``final.spef``, ``final.gds``
-     - ``mru_port-final``, ``mru_port-gds``
-     - built (run port-r1)
+     - both
+     - all
+     - from the final database
+   * - Liberty timing models
+     - top: func and shift; partition: the functional view
+     - SS, TT, FF
+     - one corner a session, from constraints without driving cells; the top's shift model leaves ``scan_mode`` free
    * - pin order
-     - each level
-     -
-     -
-     - Not written as files. The order is set in each level's floorplan settings (``flow/mru_port/settings.tcl``, ``flow/mru_top/settings.tcl``) and given in this manual.
+     - both
+     - all
+     - ``flow/mru_port/pin_order.txt`` and ``flow/mru_top/pin_order.txt``, which the floorplan stages read and the floorplan check holds the placed pins to
+
+The script was run on the release build of 4cf440a and wrote 28 files; a
+``make handoff`` from the final stages of the present commit has not yet
+run.
 
 The SDC files are the block's sign-off constraints. They source the shared
 clock, environment and port files beside them and the sign-off command's

@@ -9,107 +9,121 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 (`mru_top`, 16 register-file macros) over four hardened port partitions
 (`mru_port`, one group-table SRAM each).
 
-![mru_port routed](runs/mru_port_final.png)
+![mru_top routed](runs/mru_top_final.png)
 
-The routed partition `mru_port`, M2 to M6 (run port-r1): the group table on
-the east edge, the link pins along the south edge. The routed top, M2 to M7,
-is in runs/mru_top_final.png (run top-r5, release run of commit 4cf440a).
+The routed top `mru_top`, M2 to M7 (run top-r6): the four partitions in a
+row on the south edge, the 16 memories on the north edge, the PLL keep-out
+at the northeast corner. The routed partition is in
+runs/mru_port_final.png (run port-r1).
 
 ## Status
 
-The design is **not signed off**. The first full pass has run from end to
-end: `make signoff` on a clean checkout of commit 4cf440a built both levels
-to GDS, ran `signoff run` on both in both modes at SS, TT and FF, and ran the
-project checks (the release run, recorded in runs/first_pass.rst). The
-partition's verdict is OPEN (slack and electrical, listed in
-`signoff/pending`); the top's verdict is **FAIL**: rtl, structure,
-crossings, ir, drc, lvs, slack, clocks, electrical and record fail, each
-listed in `signoff/pending` with its figure, most with no cause analysed
-yet. The top's GDS differs from its database in 80,318 cell placements, so
-its DRC and LVS say nothing yet about the layout itself.
+The design is **not signed off**. The first full pass (`make signoff` on a
+clean checkout of 4cf440a, runs port-r1 and top-r5) left every miss in
+`signoff/pending`, and the closure pass takes them class by class
+(runs/closure.rst). Its figures come from runs of the flow on this pass's
+commits, each named with its run; no `make signoff` from a clean checkout of
+the present commit has been run yet, and the next release run is that.
 
-RTL freeze: the RTL is frozen from commit 6151e7a on. The only RTL change of
-this pass was the clock mux, which now instantiates one AO22 cell on the
-clock path. Measured area at freeze: the routed partition holds 22,978
-cells in 3,674.8 um2 (sign-off, run port-r1), grown 12.6% from its scan
-netlist; the top holds 45,050 cells in 6,036.9 um2 after its tree and hold
-repair (run top-r1). All levels' cells and the 20 memories measure 58.3% of
-the first outline (319.2 x 133.1 um), so the outline is now set from 52% of
-the measured area: 335.2 x 139.6 um (run top-r2). After freeze an RTL change
-needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
+needs a reason from a report, a review or a failing test. Since then the
+clock mux became one AO22 cell on the clock path, and the bridge's error
+counters became packed arrays (commit 8973f89, for the rtl check; no change
+of function). The outline was set at freeze from 52% of the measured areas,
+335.2 x 139.6 um of core (Specification, Outline).
 
-Closed in this pass: the flow after placement at both levels (clock tree,
-hold repair a corner a session, global and detailed routing, extraction,
-GDS, the partition's views a corner a session from its final database);
-the top's scan chains (six, from scan port 16); coverage in CI (99.8% of
-lines, 99.4% of branches); the partition's mutants (29 of 30, 20 of 20);
-the project's timing scripts and netlist simulations, each seen to fail on
-a bad input; `make signoff`.
+Closed in the closure pass:
+- The top's GDS matches its database: the merge had lost the RVT and SLVT
+  LEFs and placed those cells one row low (run top-r5-gds). The top's DRC
+  and LVS now pass (run top-r6), after filler cells replaced the placement
+  blockages beside the clock mux, whose n-well reached no tap.
+- The rtl check: synthesis had widened the bridge's unpacked counter arrays
+  into memory words whose names the check paired with other RTL bits; with
+  packed arrays the check passes (run rtl-packed).
+- The top's structure and crossings checks, with the unread AXI address and
+  protection bits allowed and the partitions' `cell_rst_n` and `scan_in`
+  pins declared.
+- Hold in shift mode: two stages repair it with the shift constraints at SS
+  and FF. The partition went from -17 ps on 286 endpoints to -2.7 ps on 2
+  (run port-r2).
+- Slew: repair with margins cut the partition's misses from 372 pins to 48
+  (run port-r2) and the top's from 197 to 8 (run top-r6).
+- `scan_out` is gated with `scan_mode`, so the netlists drive it low
+  outside scan mode as the RTL does.
+- The hand-off views (`make handoff`), the pin order files that the
+  floorplan reads and the check holds, the integration manual, the
+  interface manual's outcomes for simultaneous requests, and bench checks
+  for each of them.
 
 Open, with the reason:
-- Top sign-off (run top-r5): the GDS and database disagree (merge of the
-  partition's GDS suspected); func setup -72.8 ps at SS on 95 scheduler
-  paths; hold -28 ps at FF into the descriptor-store memories and down to
-  -51 ps in shift mode; clock slew up to 174 ps against 60 ps at TT; static
-  drop 1.52% / 1.77% against 1.5%; 64 registers that the rtl check finds
-  different; unread AXI inputs and scan crossings not listed in the
-  configuration.
-- Partition sign-off misses (signoff/pending): one setup path from a scan
-  port in func mode (-30 ps at SS), hold in shift mode on 286 link inputs
-  (-17 ps at FF), slew on 372 pins of 66 nets, nine ports without a buffer.
-  An ECO stage (`flow/common/eco.tcl`) repairs all four on the routed
-  database with timing equal to sign-off's, but its first run did not route
-  (run port-eco1), so it stands outside the chain to `final`.
-- Project checks that miss (run top-r5): the partition's own insertion,
-  238.7 ps (clk_core) and 290.2 ps (clk_cell) at SS against 220 ps; chip
-  skew 148.1 / 155.1 ps against 100 ps; utilization 54.0% against 52%;
-  flat timing (the same setup and hold paths as the top's sign-off); the
-  four-state run on the netlists, where `scan_out` is unknown in func mode
-  because each chain ends on a flop without reset.
-- Placed instances: 22,978 per partition and 44,432 at the top, 136,344 in
-  all against the planned 121,000; hold buffers are most of the growth.
+- Partition (run port-r2): two endpoints miss hold by 2.7 ps at FF in both
+  modes; 48 pins over the slew limit at SS; three ports meet registers with
+  no buffer; own insertion 222.6 / 248.6 ps against 220. A stage after
+  global route now repairs FF hold on its parasitics and buffers the bare
+  ports; it has run on port-r2's global route but not through routing.
+- Top (run top-r6, on port-r1's views and the old clock tree): setup
+  -35.4 ps at SS on 24 endpoints, the scheduler's grants into the inputs'
+  head registers, about 1 ns of logic in 13 to 17 stages; the cure found is
+  a registered copy of each input's request state beside the scheduler, an
+  RTL change that has not been made. Hold -23 ps at FF on 9 endpoints into
+  the descriptor stores.
+- The top's new clock structure (a symmetric trunk to the partitions, a
+  buffer for each memory) and denser memory grid: at the tree stages they
+  bring the chip skew from 171 / 170 ps to 71 / 34 ps and cut the hold
+  buffers from 4,775 to 1,579 (runs top-clk1 and top-r7), but top-r7 did
+  not finish detailed routing in this pass, so no routed or signed-off
+  figure exists for them.
+- Utilization and placed instances: measured again only once the top with
+  the new tree is routed.
+- ECO: the stage (`flow/common/eco.tcl`) stands outside the chain to
+  `final`; its first run did not route (run port-eco1).
 
 ## Targets and results
 
-Sign-off figures are from `signoff run` on the routed partition (run
-port-r1, flow of commit 57a2a2b, bench of 6151e7a, reproduced by the release
-run of 4cf440a) and on the routed top (run top-r5, release run of 4cf440a);
-"script" figures from the project's own checks. Runs are listed in [runs/runs.rst](runs/runs.rst)
-and recorded in [runs/first_pass.rst](runs/first_pass.rst).
+Sign-off figures are from `signoff run` on the routed partition of run
+port-r2 (flow of commit 5550219, configuration and bench of 9d56a79) and on
+the routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
+"script" figures from the project's own checks. Runs are listed in
+[runs/runs.rst](runs/runs.rst) and recorded in
+[runs/first_pass.rst](runs/first_pass.rst) and
+[runs/closure.rst](runs/closure.rst).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| link rate, copies per output per cell clock | at least 1000 per mille | 1000 | 6151e7a, bench `test=workload` |
-| latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 6151e7a, bench `test=workload` |
-| coverage, lines / branches (top) | 90% / 90% | 99.8% / 99.4% | 6151e7a, coverage |
-| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 6151e7a, mutants |
-| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | 6151e7a, port-r1 sign-off |
-| partition setup, func, SS / TT / FF | no violation | -30 / +72 / +129 ps (one scan-port path misses) | port-r1 sign-off |
-| partition hold, func, SS / TT / FF | no violation | +21 / +11 / +2 ps | port-r1 sign-off |
-| partition hold, shift, SS / TT / FF | no violation | -2 / -9 / -17 ps (miss) | port-r1 sign-off |
-| partition routing, DRC | no violation | 0 router violations, 0 DRC on 36 of 64 windows | port-r1 sign-off |
-| partition static IR drop | at most 1.0% | 0.44% | port-r1 sign-off |
-| partition power (workload) | no limit | 14.0 mW | port-r1 sign-off |
-| partition insertion at SS, own | 220 ps | 239 ps clk_core, 290 ps clk_cell (miss) | port-r1, script |
-| partition skew, clk_core / clk_cell | 100 ps | 24 / 32 ps | port-r1, script |
-| crossing arrival difference, partition, SS / FF | at most 100 ps | 74 / 47 ps | port-r1, script |
-| top insertion clk_core / clk_cfg / bridge registers, SS | 600 / 420 / 520 ps | 315 / 244 / 252 ps | top-r1 tree, script |
-| top crossing arrival clk_core and clk_cfg, SS / FF | at most 100 ps | 8 / 9 ps | top-r1 tree, script |
-| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 148.1 / 155.1 ps (miss) | 4cf440a, top-r5, script |
-| scan flush | every chain | partition 4 chains, top 22 chains, both routed: pass | 4cf440a, top-r5, netsim |
-| dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | placed levels, netsim |
-| four-state, no control output unknown after reset | shown | RTL pass; netlists fail on `scan_out` | netsim |
-| SLVT share | at most 28% of instances | 0.3% | port-r1 and top-r1, script |
-| utilization of the top's core, all levels | 52% | 54.0% (miss by 2.0 points) | 4cf440a, top-r5, script |
-| placed instances, all levels | about 121,000 | 136,344 (partition 22,978 x 4, top 44,432) | 4cf440a, top-r5, script |
-| top global route overflow | 0 | 0 (M2 to M7 at most 38.5% used) | 5dfe4de, top-r4 |
-| top setup, func, SS | no violation | -72.8 ps, 95 endpoints (miss) | 4cf440a, top-r5 sign-off |
-| top hold, func, TT / FF | no violation | -5 / -28 ps (miss) | 4cf440a, top-r5 sign-off |
-| top hold, shift, SS / TT / FF | no violation | -51 / -45 / -40 ps (miss) | 4cf440a, top-r5 sign-off |
-| top routing | no violation | 0 router violations | 4cf440a, top-r5 |
-| top DRC and LVS | no violation | GDS cells differ from the database; LVS not traced (miss) | 4cf440a, top-r5 sign-off |
-| top static IR drop | at most 1.5% | 1.52% VDD, 1.77% VSS (miss) | 4cf440a, top-r5 sign-off |
-| flat timing, both levels | no violation | func SS setup -72.8 ps, FF hold -28.0 ps (miss) | 4cf440a, top-r5, script |
+| link rate, copies per output per cell clock | at least 1000 per mille | 1000 | 865de6a, bench `test=workload` |
+| latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 865de6a, bench `test=workload` |
+| coverage, lines / branches (top) | 90% / 90% | 99.8% / 99.4% | top-r6 sign-off |
+| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | top-r6 sign-off |
+| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | port-r2 sign-off |
+| partition setup, func, SS / TT / FF | no violation | +11.3 / +136 / +203 ps | port-r2 sign-off |
+| partition hold, func, SS / TT / FF | no violation | +12.6 / +5.0 / -2.7 ps (2 endpoints miss) | port-r2 sign-off |
+| partition hold, shift, SS / TT / FF | no violation | +12.6 / +5.0 / -2.7 ps (2 endpoints miss) | port-r2 sign-off |
+| partition routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS pass | port-r2 sign-off |
+| partition slew at SS | at most 0.32 ns | 0.479 ns, 48 pins over (miss) | port-r2 sign-off |
+| partition static IR drop | at most 0.8% | 0.43% | port-r2 sign-off |
+| partition power (workload) | no limit | 14.1 mW | port-r2 sign-off |
+| partition insertion at SS, own | 220 ps | 222.6 ps clk_core, 248.6 ps clk_cell (miss) | port-r2, script |
+| partition skew, clk_core / clk_cell | 100 ps | 27.1 / 29.4 ps | port-r2, script |
+| crossing arrival difference, partition, SS / FF | at most 100 ps | 47.2 / 29.0 ps | port-r2, script |
+| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 497.8 / 413.0 ps (bridge registers 436.1 ps against 520) | top-r6, script |
+| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 164.0 / 160.6 ps (miss); the top's own clk_core skew 102.4 ps (miss) | top-r6, script |
+| chip skew at the tree stage, new clock structure | 100 ps | 70.8 / 33.8 ps (placement estimates) | top-clk1, script |
+| scan flush | every chain | pass: partition 4 chains (port-r1 netlist), top 22 chains, routed | top-r6, netsim |
+| dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | top-r6, netsim |
+| four-state, no control output unknown after reset | shown | RTL pass; netlists: the top's own six `scan_out` bits 0, the partitions' 16 unknown (port-r1 netlist, before its gates) (miss) | top-r6, netsim |
+| SLVT share | at most 28% of instances | 0.4% (487 of 137,168) | top-r6, script |
+| utilization of the top's core, all levels | 52% | 54.14% (miss by 2.1 points) | top-r6, script |
+| placed instances, all levels | about 121,000 | 137,168 (partition 22,978 x 4 from port-r1, top 45,256) | top-r6, script |
+| top die area | at most 49,500 um2 | 47,825 um2 | top-r6 sign-off |
+| top global route overflow | 0 | 0 (M3 38.5% at most) | top-r6 |
+| top setup, func, SS | no violation | -35.4 ps, 24 endpoints (miss) | top-r6 sign-off |
+| top hold, func / shift, FF | no violation | -23.0 ps, 9 endpoints, in both modes (miss) | top-r6 sign-off |
+| top slew at SS | at most 0.32 ns | 0.363 ns, 8 pins over (miss) | top-r6 sign-off |
+| top routing | no violation | 0 router violations | top-r6 |
+| top DRC and LVS | no violation | pass: GDS matches the database, no rule beyond a stock block's, LVS traced | top-r6 sign-off |
+| top static IR drop | at most 1.7% | 1.52% VDD, 1.77% VSS (miss) | top-r6 sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 149.7 ps, 123 of 5,385 pins over (miss) | top-r6 sign-off |
+| flat timing, both levels | no violation | func SS setup -35.4 ps (24), FF hold -23.0 ps in both modes (miss) | top-r6, script |
 
 ## Use
 
@@ -120,8 +134,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference-model tests, `signoff run --only lock,design,bench`,
 coverage and mutants on `mru_top`, the partition's flow through placement
 with its floorplan and scan check, the scan flush of the placed partition,
-the four-state run of the RTL, and `signoff run --early` on the placed
-partition and on the top's synthesized netlist.
+the four-state run of the RTL, and `signoff run --early` on the stitched
+placement of the partition and on the top's synthesized netlist. Its last
+line counts the steps that passed and names any that failed or were not
+reached.
 
 Sign-off: `make signoff` builds both levels from RTL to GDS (the release
 run of 4cf440a took about five hours on 8 threads a tool, beside other runs), runs `signoff run` on
