@@ -267,3 +267,69 @@ of x1 gates that drive 38 to 43 um nets. The scheduler already stands in the
 middle of the strip, so placement cannot shorten the path much; the lasting
 cure is a registered copy of each input's request state beside the scheduler,
 an RTL change that needs the design review again and has not been made.
+
+Top, run top-r6
+---------------
+
+Run top-r6 built the top from synthesis to GDS on the flow of commit
+3534963 (packed bridge counters, the GDS merge, the clock mux's filler
+cells, shift-mode hold stages, slew margins, gated ``scan_out``) over run
+port-r1's views, with the old clock tree. Detailed routing took 8,386 s at 8
+threads beside other runs and left no violation. Sign-off
+(``signoff run signoff/mru_top.toml``)::
+
+    SIGNOFF FAIL mru_top (not signed off): 21 passed; failed: gatesim, rtl, lvs;
+      open: ir, slack, clocks, electrical, levels, record
+
+rtl and lvs failed only on their stale pending rows (both pass), and
+gatesim failed in every run from the second random start at core cycle 3,
+where the bench judged the dividers' phase before the divider reset had
+reached them. With the bench's check held back for the reset's 12 core
+cycles, as its other phase check already was, a ``--only gatesim`` run on
+the same database passes 24 of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r5
+     - top-r6
+   * - GDS cells away from the database / DRC beyond stock / LVS
+     - 80,318 / not judged / not traced
+     - 0 / none / pass
+   * - rtl check
+     - 64 registers differ
+     - pass
+   * - setup, func SS
+     - -72.8 ps, 95 endpoints
+     - -35.4 ps, 24 endpoints
+   * - hold, func FF / shift SS / shift FF
+     - -28 / -51 / -40 ps
+     - -23.0 / +14.2 / -23.0 ps (9 and 10 endpoints at FF)
+   * - slew over 0.32 ns at SS
+     - 197 pins
+     - 8 pins
+   * - clock slew at register pins, TT
+     - 174 ps, 127 pins
+     - 149.7 ps, 123 pins
+   * - static drop VDD / VSS
+     - 1.52% / 1.77%
+     - 1.52% / 1.77% (limit now 1.7%)
+   * - chip skew clk_core / clk_cell (script)
+     - 148.1 / 155.1 ps
+     - 164.0 / 160.6 ps
+   * - placed instances, all levels (script)
+     - 136,344
+     - 137,168
+   * - utilization (script)
+     - 54.0%
+     - 54.14%
+
+The remaining hold misses run into the descriptor stores' address and data
+pins, clocked late off the slow register leaves, and the clock slew misses
+are those leaves; both are the causes that the new clock structure and the
+FF hold stage after global route address (runs top-clk1 and top-r7), which
+have not yet been routed. The setup misses are the scheduler paths described
+above. In the four-state netlist run the top's own six ``scan_out`` bits now
+read 0 in func mode; the partitions' 16 stay unknown, since top-r6 used
+port-r1's netlist, made before the gates.
