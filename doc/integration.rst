@@ -97,7 +97,7 @@ register enables an integrated clock gate (``ICGx1_ASAP7_75t_R``). The divided
 clock is the gate output. It rises with a ``clk_core`` rising edge and stays
 high for one core high phase, once every two core cycles for ``clk_cfg`` and
 once every four for ``clk_cell``. All five dividers, and the top's
-slot-phase counter, are released by one divider-reset register at the top,
+slot-phase counters, are released by one divider-reset register at the top,
 so the four partitions' ``clk_cell`` edges coincide and every ``clk_cell``
 edge is also a ``clk_cfg`` edge. If core edge a is the first to sample
 ``div_rst_n`` high, the first ``clk_cfg`` edge is a+3 and the first
@@ -364,7 +364,7 @@ Scan
 ----
 
 Every functional flop is an ``SDFH`` scan flop. The reset synchronizer flops,
-the divider counters and phase registers, the slot-phase counter and the
+the divider counters and phase registers, the slot-phase counters and the
 divider-reset pipeline stay off the chains, because chain data left in them
 would start a divided clock out of phase. Chains are stitched after placement
 by clock branch, and none needs a lockup latch.

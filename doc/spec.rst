@@ -161,7 +161,12 @@ cycle before a divided edge and low while its divider is in reset.
 A partition's own counter is its slot phase: the core cycles c0 to c3 of a
 slot are the cycles in which it holds 0 to 3, and c0 follows a ``clk_cell``
 edge. The top has a copy of that counter (``mru_slot_phase``) on the same
-divider reset, which gives the top its c0 to c3.
+divider reset, which gives the top its c0 to c3. The top holds ten such
+copies: ``u_slot_phase`` for the configuration bridge, ``u_scheduler_phase``
+beside the scheduler and ``gen_input[i].u_phase`` in each input. All leave the
+divider reset on the same edge and count alike, which an assertion at the top
+checks in every simulation; one counter had driven the phase decode of the
+whole strip through four buffer levels.
 
 Divider-reset pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +176,7 @@ at the top (``mru_div_reset_pipeline``): the pin stage, which also takes
 ``scan_mode``, and the stage ``divider_rst``. One ``divider_rst`` register
 drives every counter: the four partitions' ``div_rst`` pins, which go straight
 to the ``clk_cell`` counters without a register in the partition, the
-``clk_cfg`` counter and the slot-phase counter. All six counters therefore
+``clk_cfg`` counter and the ten slot-phase counters. All fifteen counters therefore
 leave reset on the same core edge, two core edges after the first edge that
 samples ``div_rst_n`` high. If edge a is the first to sample it high,
 ``divider_rst`` falls after a+1, the counters first count at a+2, and the
@@ -435,6 +440,16 @@ Only first-iteration accepts move state. An output whose c1 grant was
 accepted sets its pointer to one past the accepted candidate, and an input
 matched in c1 sets its class bit to the other class. Accepts made first in c3
 move neither.
+
+Each input's class preference (the weight compare and its class bit) is held
+in a register of the scheduler that is loaded on every core edge. Accepts are
+made only in c1 and c3, and the edges that open those cycles (the ends of c0
+and c2) change neither a head weight (loaded at the end of c3) nor a class bit
+(loaded at the end of c1), so the register holds the preference of the present
+weights and class bit wherever an accept is made; an assertion in the
+scheduler checks this in every simulation. The scheduler and each input count
+the slot phase on copies of the slot-phase counter (see Dividers), so that the
+phase decode stays local.
 
 At the end of c3 each accepted grant clears that output's residue bit and
 spends one of its staging credits. A head whose residue reaches zero is
@@ -741,7 +756,7 @@ chains.
      - reason
    * - reset synchronizer flops
      - asynchronous flops, which have no scan twin in the kit
-   * - divider counters and phase registers, the slot-phase counter
+   * - divider counters and phase registers, the slot-phase counters
      - chain data left there would start a divided clock, or the top's c0 to c3, out of phase
    * - both stages of the divider-reset pipeline
      - Chain data left in a stage would release one divider early. ``scan_mode`` in the pin stage holds every counter in reset through shift and releases all on one edge.

@@ -22,6 +22,8 @@ module mru_scheduler (
   logic [LINKS-1:0][15:0] grant;
   logic [LINKS-1:0][3:0] pointer;
   logic [LINKS-1:0] class_pointer;
+  logic [LINKS-1:0] prefer_next;
+  logic [LINKS-1:0] prefer_class1;
   logic [15:0] candidate_enable;
   logic [LINKS-1:0] output_enable;
 
@@ -67,13 +69,31 @@ module mru_scheduler (
     mru_sched_accept u_accept (
       .class0_grants(class0_grants),
       .class1_grants(class1_grants),
-      .class0_weight(head_weight[2 * i]),
-      .class1_weight(head_weight[2 * i + 1]),
-      .class_pointer(class_pointer[i]),
+      .prefer_class1(prefer_class1[i]),
       .matched(input_matched[i]),
       .chosen_class(input_class[i]),
       .accepted(input_accepted[i])
     );
+  end
+
+  // class preference of each input: the higher weight, then the round-robin bit
+  // The accepts are used only in c1 and c3. The edge before c1 ends a c0 and the edge before c3 ends a c2, and
+  // neither changes a head weight (loaded at the end of c3) or a class pointer (loaded at the end of c1), so a
+  // register loaded on every edge holds in c1 and c3 the preference of that cycle's weights and pointers. It takes
+  // the weight compare off the path from the grant registers to the head registers (run top-r6, worst setup).
+  always_comb begin
+    for (int i = 0; i < LINKS; i++) begin
+      prefer_next[i] = (head_weight[2 * i + 1] > head_weight[2 * i]) |
+                       ((head_weight[2 * i + 1] == head_weight[2 * i]) & class_pointer[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_class1 <= '0;
+    end else begin
+      prefer_class1 <= prefer_next;
+    end
   end
 
   // accepted grant per output
@@ -147,6 +167,13 @@ module mru_scheduler (
     for (int j = 0; j < LINKS; j++) begin
       spend[j] = (phase == 2'd3) & output_accepted[j];
       credit_next[j] = credit_count[j] + COUNT_BITS'(egress_credit[j]) - COUNT_BITS'(spend[j]);
+    end
+  end
+
+  // the registered preference equals the present one wherever an accept is used
+  always_ff @(posedge clk) begin
+    if (!rst && (phase == 2'd1 || phase == 2'd3)) begin
+      assert (!checks_armed || prefer_class1 == prefer_next);
     end
   end
 

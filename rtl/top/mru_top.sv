@@ -105,6 +105,8 @@ module mru_top
   logic core_rst_q;
   logic rst;
   logic [1:0] phase;
+  logic [1:0] scheduler_phase;
+  logic [LINKS-1:0][1:0] input_phase;
 
   logic [LINKS-1:0] ing_valid;
   logic [LINKS-1:0] ing_first;
@@ -197,6 +199,25 @@ module mru_top
     .divider_rst(divider_rst),
     .phase(phase)
   );
+
+  // copies of the slot-phase counter beside the scheduler and in each input, on the same divider reset, so that
+  // they hold the same count in every cycle; one counter's decode had fanned out over the whole strip through four
+  // buffer levels into the head registers (run top-r6, worst setup)
+  mru_slot_phase u_scheduler_phase (
+    .clk(core_clk),
+    .divider_rst(divider_rst),
+    .phase(scheduler_phase)
+  );
+
+  // the checks start once the divider reset has acted, because a random start state proves nothing
+  logic phase_checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (divider_rst) begin
+      phase_checks_armed <= 1'b1;
+    end
+    assert (!phase_checks_armed || (scheduler_phase == phase && input_phase == {LINKS{phase}}));
+  end
 
   // resets
   mru_reset_sync u_core_reset_sync (
@@ -476,11 +497,17 @@ module mru_top
 
   // inputs
   for (genvar i = 0; i < LINKS; i++) begin : gen_input
+    mru_slot_phase u_phase (
+      .clk(core_clk),
+      .divider_rst(divider_rst),
+      .phase(input_phase[i])
+    );
+
     mru_input u_input (
       .clk(core_clk),
       .rst(rst),
       .core_rst(core_rst_q),
-      .phase(phase),
+      .phase(input_phase[i]),
       .age_shift_cfg(age_shift),
       .ing_valid(ing_valid[i]),
       .ing_first(ing_first[i]),
@@ -514,7 +541,7 @@ module mru_top
   mru_scheduler u_scheduler (
     .clk(core_clk),
     .rst(rst),
-    .phase(phase),
+    .phase(scheduler_phase),
     .head_valid(head_valid),
     .head_residue(head_residue),
     .head_weight(head_weight),
