@@ -6,7 +6,11 @@ and worked only from the requirements and the plan. Each finding below gives
 the failing case, its severity, the fix now in the specification and the
 test or run that covers it. Rows R1 to R9 come from that review. Rows C1 to
 C6 come from a second reading of the plan against the requirements, and rows
-D1 to D4 from the implementation of the specification. The result of each
+D1 to D4 from the implementation of the specification. Rows E1 to E6 come
+from a review of one RTL change of the closure pass (commit 482409b: the
+slot-phase counters beside the scheduler and in each input, and the
+scheduler's registered class preference), made by a reviewer who had no
+part in the change, from the specification and the RTL. The result of each
 covering test is in the runs table (runs/runs.rst).
 
 .. list-table::
@@ -37,7 +41,7 @@ covering test is in the runs table (runs/runs.rst).
      - With the divider-reset pipeline on the scan chains, chain data left after shift can release one divider two core cycles late.
      - serious
      - Divider counters, the slot-phase counter and the divider-reset pipeline stay off the chains, with ``scan_mode`` forced into the pipeline's first stage.
-     - ``make netsim-divider``: the stitched top with the four partitions' netlists, 22 chains, seven divider resets and six shifts with random chain contents, all five dividers released on the specified edges (passes on the placed levels; its negative test puts the pin stage on a chain and fails); scan swap exclusion list in the flow
+     - ``make netsim-divider``: the stitched top with the four partitions' netlists, 22 chains, seven divider resets and six shifts with random chain contents, all five dividers released on the specified edges and, since commit 482409b, every slot-phase counter of the top in step with ``u_slot_phase`` (passes on the placed levels; its negative test puts the pin stage on a chain and fails); scan swap exclusion list in the flow
    * - R5
      - The stock tree builder balances gated branches coarsely, which can break the 100 ps crossing-arrival limit; in shift, OpenSTA passes no clock through a gate whose test enable is 1, so the flow repairs no hold on hops into gated branches.
      - serious
@@ -113,3 +117,33 @@ covering test is in the runs table (runs/runs.rst).
      - moderate
      - A configuration write reads the word in c2 and writes it back merged under the strobes in c3.
      - bench run ``test=axi``
+   * - E1
+     - ``u_slot_phase`` now drives only the bridge's ``SLOT`` counter, and the bench reads ``SLOT`` with a tolerance of four cell clocks, so a fault that shifts that counter by one to three core cycles, or makes it count down, leaves every bench run passing (bench runs with the bridge's phase offset by 1 and by 2 both passed).
+     - minor
+     - None in the design: the counter is as specified. The mutants of that counter that stay alive are listed as survivors in the verification record until the bench observes the core cycle in which ``SLOT`` advances.
+     - mutants run of the top (verification record, Slot-phase counters)
+   * - E2
+     - The netlist divider check probed only ``u_slot_phase``, so nothing showed that the nine counters that time the data path are in phase after a divider reset or a scan shift.
+     - minor
+     - The divider check probes every slot-phase counter of the top and compares each with ``u_slot_phase`` at every core edge it checks.
+     - ``make netsim-divider``; negative test ``netsim-divider-phase-copy`` (bit 0 of input 3's counter held constant) must fail
+   * - E3
+     - The reset of the registered preference is never observed: the grant registers clear on the same edge, so nothing reads the preference before it reloads, and mutants of that reset are equivalent.
+     - minor
+     - None: the register clears with the data path, as the specification states, and any survivor of that reset is listed as equivalent.
+     - mutants run of the top
+   * - E4
+     - The specification said that the assertions check "in every simulation" (the netlist simulations carry none), claimed without exception that the ends of c0 and c2 change no weight or class bit (a data-path reset does), and still named one slot-phase counter in the levels table.
+     - minor
+     - Corrected in the specification (Dividers, Scheduler, Levels).
+     - this review
+   * - E5
+     - The two new assertions had been seen only to pass.
+     - minor
+     - Bench runs on two bad copies of the RTL: the preference loaded only in c2 fired the scheduler's assertion in all 12 runs, and input 3's counter without its divider reset fired the top's assertion in all 12 runs (verification record).
+     - those two runs
+   * - E6
+     - The registered preference is right only while no accept output is used in c0 or c2; a later change that used one there would read a stale preference, and the assertion checks only c1 and c3.
+     - none today
+     - The comment at the register states the condition.
+     - none

@@ -22,7 +22,7 @@ Levels
      - contents
    * - ``mru_top``
      - top
-     - eight cell banks and descriptor stores with their head registers, scheduler, crossbar, AXI4-Lite slave and configuration bridge, clock mux, ``clk_cfg`` divider, slot-phase counter, reset synchronizers, divider-reset pipeline, link port buffers
+     - eight cell banks and descriptor stores with their head registers, scheduler, crossbar, AXI4-Lite slave and configuration bridge, clock mux, ``clk_cfg`` divider, slot-phase counters, reset synchronizers, divider-reset pipeline, link port buffers
    * - ``mru_port``
      - hardened partition, placed four times as ``u_port0`` to ``u_port3``
      - two links: ingress, rx credits, group table, egress, ``clk_cell`` divider, cell-reset synchronizer
@@ -160,13 +160,14 @@ cycle before a divided edge and low while its divider is in reset.
 
 A partition's own counter is its slot phase: the core cycles c0 to c3 of a
 slot are the cycles in which it holds 0 to 3, and c0 follows a ``clk_cell``
-edge. The top has a copy of that counter (``mru_slot_phase``) on the same
-divider reset, which gives the top its c0 to c3. The top holds ten such
-copies: ``u_slot_phase`` for the configuration bridge, ``u_scheduler_phase``
-beside the scheduler and ``gen_input[i].u_phase`` in each input. All leave the
-divider reset on the same edge and count alike, which an assertion at the top
-checks in every simulation; one counter had driven the phase decode of the
-whole strip through four buffer levels.
+edge. The top counts the same phase on ten counters of its own
+(``mru_slot_phase``), all on the same divider reset, which give the top its
+c0 to c3: ``u_slot_phase`` for the configuration bridge,
+``u_scheduler_phase`` beside the scheduler and ``gen_input[i].u_phase`` in
+each input, so that each phase decode stays beside its registers. All ten
+leave the divider reset on the same edge and count alike. An assertion at
+the top checks this in every RTL simulation (the netlist simulations carry
+no assertions).
 
 Divider-reset pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -443,13 +444,14 @@ move neither.
 
 Each input's class preference (the weight compare and its class bit) is held
 in a register of the scheduler that is loaded on every core edge. Accepts are
-made only in c1 and c3, and the edges that open those cycles (the ends of c0
-and c2) change neither a head weight (loaded at the end of c3) nor a class bit
-(loaded at the end of c1), so the register holds the preference of the present
-weights and class bit wherever an accept is made; an assertion in the
-scheduler checks this in every simulation. The scheduler and each input count
-the slot phase on copies of the slot-phase counter (see Dividers), so that the
-phase decode stays local.
+made only in c1 and c3. The edges that open those cycles (the ends of c0 and
+c2) change neither a head weight (loaded at the end of c3) nor a class bit
+(loaded at the end of c1), except where a data-path reset acts; that reset
+clears the register on the same edge, to the preference of cleared weights
+and class bits. So the register holds the preference of the present weights
+and class bit wherever an accept is made. An assertion in the scheduler
+checks this in every RTL simulation. The scheduler and each input count the
+slot phase on their own slot-phase counters (see Dividers).
 
 At the end of c3 each accepted grant clears that output's residue bit and
 spends one of its staging credits. A head whose residue reaches zero is

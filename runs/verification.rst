@@ -132,6 +132,39 @@ of 30 and 17 of 20. Its survivors have no better test yet and stand open:
 ``aw_full_next``, ``mru_secded_decode`` ``odd`` (again three or more bits)
 and the ``mru_cfg_bridge`` capture condition of ``operation_word``.
 
+Slot-phase counters and registered class preference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 482409b gives the scheduler and each input a slot-phase counter of
+their own and registers each input's class preference in the scheduler
+(Specification, Dividers and Scheduler; review rows E1 to E6). On that
+commit:
+
+- bench (``make bench``): 16 of 16 items pass, link rate 1000 per mille,
+  latency 7 cell clocks, as before;
+- mutants (``make mutants``, default draw, 695 s at four threads): 29 of 30
+  and 17 of 20, the same four survivors as above; the draw holds no mutant
+  of a slot-phase counter or of the preference register;
+- four-state run of the RTL (``netsim-four-state``): pass, 34 control
+  outputs known in 366 cycles;
+- both new assertions were seen to fail on bad copies of the RTL: the
+  preference loaded only in c2 fired the scheduler's assertion in all 12
+  bench runs, and input 3's counter without its divider reset fired the
+  top's assertion in all 12 (at 7 ns, 29 ns in ``reset_min``); the bench
+  runs with the bridge's counter offset by one and by two core cycles both
+  passed, which is review row E1;
+- divider phase on netlists (``netsim-divider``), which now also compares
+  every slot-phase counter with ``u_slot_phase``: on the top's synthesis
+  netlist of run top-r8 with run port-r2's partition netlists, 16 chains,
+  pass (five dividers in phase and 9 counters in step after 7 divider
+  resets and 6 shifts); its negative test ``netsim-divider-phase-copy``
+  (bit 0 of input 3's counter held at 0) fails with 260 errors, the first
+  ``slot-phase counter 3 holds 0, u_slot_phase 1``.
+
+Not run on this commit: coverage's own figures beyond its pass in the
+mutants step, a second mutant draw, and gate-level simulation, which the
+next sign-off run makes.
+
 Checks seen to fail on a bad input
 ----------------------------------
 

@@ -68,6 +68,15 @@ switch $defect {
     yosys connect -port $flop SI "scan_in\[$chain\]"
     yosys connect -set "scan_out\[$chain\]" [lindex $outputs 0]
   }
+  phase_copy {
+    # bit 0 of input 3's slot-phase counter takes a constant, so that counter stops in step with the others
+    set flops [selected {c:gen_input?3?.u_phase.phase?0?*}]
+    if {[llength $flops] != 1} {
+      error "bit 0 of input 3's slot-phase counter ($flops) not found"
+    }
+    set flop [lindex $flops 0]
+    yosys connect -port $flop D 1'b0
+  }
   default {
     error "unknown defect $defect"
   }

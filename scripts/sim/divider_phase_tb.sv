@@ -130,6 +130,16 @@ module divider_phase_tb;
       end
     end
 
+    // every other slot-phase counter of the top holds the count of u_slot_phase
+    if (checking) begin
+      for (int k = 0; k < SLOT_PHASE_COPIES; k++) begin
+        if (slot_phase_copy[k] !== slot_phase) begin
+          error(RELEASE, $sformatf("slot-phase counter %0d holds %0d, u_slot_phase %0d", k, slot_phase_copy[k],
+            slot_phase));
+        end
+      end
+    end
+
     if (tracking) begin
       if (slot_phase !== phase_after_release(since_release)) begin
         error(RELEASE, $sformatf("slot phase %0d after edge a+%0d", slot_phase, since_release));
@@ -260,9 +270,10 @@ module divider_phase_tb;
       end
     end
     if (errors == 0) begin
-      $display("DIVIDER PHASE PASS: five dividers in phase after %0d divider resets and %0d scan shifts, %0s",
-        divider_resets, shift_rounds, $sformatf("%0d of %0d chains shifted and checked (%0d bits), seed %0d",
-        stitched, CHAINS, shifted_bits, seed));
+      $display("DIVIDER PHASE PASS: %0s after %0d divider resets and %0d scan shifts, %0s",
+        $sformatf("five dividers in phase and %0d slot-phase counters in step", SLOT_PHASE_COPIES), divider_resets,
+        shift_rounds,
+        $sformatf("%0d of %0d chains shifted and checked (%0d bits), seed %0d", stitched, CHAINS, shifted_bits, seed));
       $finish;
     end else begin
       $display("DIVIDER PHASE FAIL: %0d errors: %0s", errors, $sformatf("%0d %0s, %0d %0s, %0d %0s, %0d %0s",

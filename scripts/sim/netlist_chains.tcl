@@ -254,9 +254,38 @@ if {$::env(NETSIM_PROBES) ne ""} {
     puts $file "  assign slot_phase\[$bit\] = ${invert}dut.[verilog_path $inst].[[$out getMTerm] getName];"
     incr slot_bits
   }
+  # the other slot-phase counters of the top, beside the scheduler and in each input, each compared with
+  # u_slot_phase by the bench
+  set copies [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(u_scheduler_phase|gen_input\[\d+\]\.u_phase)\.phase\[(\d)\]} [plain_name $inst] -> copy bit] && \
+        [regexp {^(DFF|SDF)} [master_name $inst]]} {
+      dict lappend copies $copy [list $bit $inst]
+    }
+  }
+  set copy_names [lsort [dict keys $copies]]
+  puts $file "  wire \[[expr {[llength $copy_names] - 1}]:0\]\[1:0\] slot_phase_copy;"
+  puts $file "  localparam int SLOT_PHASE_COPIES = [llength $copy_names];"
+  set index 0
+  foreach copy $copy_names {
+    if {[llength [dict get $copies $copy]] != 2} {
+      error "slot-phase counter $copy has [llength [dict get $copies $copy]] flops, 2 expected"
+    }
+    foreach entry [dict get $copies $copy] {
+      lassign $entry bit inst
+      set out [output_iterm $inst]
+      set invert [expr {[[$out getMTerm] getName] eq "QN" ? "~" : ""}]
+      set pin dut.[verilog_path $inst].[[$out getMTerm] getName]
+      puts $file "  assign slot_phase_copy\[$index\]\[$bit\] = $invert$pin;"
+    }
+    incr index
+  }
   set gates [find_insts {u_cfg_divider.u_clock_gate.*}]
   if {$slot_bits != 2 || [llength $gates] != 1} {
     error "slot-phase register ($slot_bits bits) or clk_cfg gate ([llength $gates]) not found"
+  }
+  if {[llength $copy_names] != $::env(NETSIM_PHASE_COPIES)} {
+    error "[llength $copy_names] other slot-phase counters found, $::env(NETSIM_PHASE_COPIES) expected"
   }
   puts $file "  assign cfg_clock = dut.[verilog_path [lindex $gates 0]].GCLK;"
   set partitions 0

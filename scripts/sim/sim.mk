@@ -43,11 +43,12 @@ NETSIM_DIVIDER := $(NETSIM_SHIFT) core_rst_n cfg_rst_n cell_rst_n div_rst_n cell
 
 .PHONY: netsim netsim-negative netsim-flush-port netsim-flush-top netsim-divider netsim-four-state \
   netsim-four-state-netlist \
-  netsim-flush-cut netsim-flush-enable netsim-divider-pin-stage netsim-four-state-no-reset
+  netsim-flush-cut netsim-flush-enable netsim-divider-pin-stage netsim-divider-phase-copy netsim-four-state-no-reset
 
 netsim: netsim-flush-port netsim-divider netsim-four-state
 
-netsim-negative: netsim-flush-cut netsim-flush-enable netsim-divider-pin-stage netsim-four-state-no-reset
+netsim-negative: netsim-flush-cut netsim-flush-enable netsim-divider-pin-stage netsim-divider-phase-copy \
+  netsim-four-state-no-reset
 
 # run-time models
 $(NETSIM_CELLS): $(NETSIM_DIR)/cell_models.tcl $(NETSIM_DIR)/clock_gate.v
@@ -77,12 +78,15 @@ $(NETSIM_BUILD)/mru_top_$(basename $(notdir $(NETSIM_TOP_ODB))).v: $(NETSIM_TOP_
 	echo 'read_db $< ; write_verilog $@' > $@.tcl
 	$(NETSIM_OPENROAD) $@.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 
+# the top's slot-phase counters other than u_slot_phase: one beside the scheduler and one in each input
+NETSIM_PHASE_COPIES ?= 9
+
 # chains of design $(3) in netlists $(2), traced into $(1), with $(4) chains required, ports $(5) connected and
 # $(6) divider probes
 define netsim_trace
 	mkdir -p $(1)
 	@cd $(NETSIM_ROOT) && NETSIM_LEFS="$(NETSIM_LEFS)" NETSIM_NETLISTS="$(2)" NETSIM_DESIGN=$(3) NETSIM_OUTPUT=$(1) \
-	  NETSIM_REQUIRED_CHAINS=$(4) NETSIM_CONNECT="$(5)" NETSIM_PROBES="$(6)" \
+	  NETSIM_REQUIRED_CHAINS=$(4) NETSIM_CONNECT="$(5)" NETSIM_PROBES="$(6)" NETSIM_PHASE_COPIES=$(NETSIM_PHASE_COPIES) \
 	  $(NETSIM_OPENROAD) $(NETSIM_DIR)/netlist_chains.tcl > $(1)/trace.log 2>&1 \
 	  || { grep -v 'ODB-0227\|ORD-2011' $(1)/trace.log | tail -30; echo "$(7) FAIL: chains cannot be traced"; exit 1; }
 	@grep 'FLW-110' $(1)/trace.log
@@ -208,6 +212,18 @@ netsim-divider-pin-stage: $(NETSIM_MODELS) $(NETSIM_PORT) $(NETSIM_SYNTH_TOP)
 	  NETSIM_CHAIN=16 yosys -q -l $(NETSIM_BAD)/mru_top_pin_stage.log -c $(NETSIM_DIR)/bad_netlist.tcl
 	grep 'netsim:' $(NETSIM_BAD)/mru_top_pin_stage.log
 	$(call netsim_expect_failure,netsim-divider,$(NETSIM_PIN_STAGE),^DIVIDER PHASE FAIL: [0-9]* errors)
+
+# phase copy: bit 0 of input 3's slot-phase counter takes a constant, in the top's synthesis netlist
+NETSIM_PHASE_COPY := NETSIM_TOP_NETLIST=$(NETSIM_BAD)/mru_top_phase_copy.v NETSIM_TOP_CHAINS=16 \
+  NETSIM_DIVIDER_DIR=$(NETSIM_BAD)/divider_phase_copy
+
+netsim-divider-phase-copy: $(NETSIM_MODELS) $(NETSIM_PORT) $(NETSIM_SYNTH_TOP)
+	mkdir -p $(NETSIM_BAD)
+	cd $(NETSIM_ROOT) && NETSIM_DEFECT=phase_copy NETSIM_DESIGN=mru_top NETSIM_BAD_NETLIST=$(NETSIM_BAD)/mru_top_phase_copy.v \
+	  NETSIM_MODELS="$(NETSIM_MODELS)" NETSIM_BLACK_BOXES=$(NETSIM_PORT) NETSIM_NETLIST=$(NETSIM_SYNTH_TOP) \
+	  yosys -q -l $(NETSIM_BAD)/mru_top_phase_copy.log -c $(NETSIM_DIR)/bad_netlist.tcl
+	grep 'netsim:' $(NETSIM_BAD)/mru_top_phase_copy.log
+	$(call netsim_expect_failure,netsim-divider,$(NETSIM_PHASE_COPY),^error at .*slot-phase counter [0-9]* holds)
 
 netsim-four-state-no-reset: $(NETSIM_MODELS)
 	rm -rf $(NETSIM_BAD)/rtl_no_reset
