@@ -79,11 +79,15 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
    * - ``global-route``
      - ``global_route.tcl``
      - ``7_1_grt.odb``
-     - pin access, global routing, electrical repair with 20% margins, setup and hold repair at SS on its parasitics, electrical repair again
+     - pin access, global routing, electrical repair with 20% margins, setup repair at SS on its parasitics with the level's ``route_setup_margin`` (60 ps at the top, 10 ps in the partition), hold repair at SS, electrical repair again
    * - ``global-route-hold``
      - ``global_route_hold.tcl``
      - ``7_1_hold.odb``
      - a fresh global route, hold repair at FF on its parasitics, a buffer at each port still bare
+   * - ``global-route-slew``
+     - ``global_route_slew.tcl``
+     - ``7_1_slew.odb``
+     - a fresh global route, electrical repair at SS with 20% margins; the delay cells keep their masters, so their nets are buffered rather than their cells made faster
    * - ``route``
      - ``detail_route.tcl``
      - ``7_2_route.odb``
@@ -315,7 +319,12 @@ The platform overwrites ``DONT_USE_CELLS``, so the fragment passes it on
 make's command line. SLVT cells are loaded at every stage but barred from
 mapping, buffering and electrical repair. Only the setup repair of the
 placement stage may use them, so that they stand on the paths that need them
-and their share stays well below the specification's 28%. Flop names keep
+and their share stays well below the specification's 28%. The platform's
+list bars the scan flops (``SDF*``) from synthesis, which must map plain
+flops for the scan swap; the OpenROAD stages, which come after the swap,
+drop that entry, so that electrical and setup repair can size a scan flop
+that drives a long net (``MRU_FLOW_DONT_USE_CELLS`` in
+``flow/synth/libraries.mk``). Flop names keep
 the RTL's hierarchy as ``u_egress0.staging[1][5]$_DFFE_PP_``.
 
 Partition floorplan

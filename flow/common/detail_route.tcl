@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] level.tcl]
 
 stage_begin 7_2_route
-open_stage [stage_database 7_1_hold] [macro_liberty_of_corner SS]
+open_stage [stage_database 7_1_slew] [macro_liberty_of_corner SS]
 set_level_routing_layers
 
 # fillers and decaps go in before the router, so that it sees their shapes; each gap takes the flavour of its

@@ -20,7 +20,7 @@ global_route -end_incremental -congestion_report_file [stage_report congestion_r
 
 estimate_parasitics -global_routing
 unset_dont_use [require_env SETUP_REPAIR_CELLS]
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffer_removal
 repair_hold $hold_margin
 set_dont_use [require_env SETUP_REPAIR_CELLS]
 

@@ -24,7 +24,7 @@ export BUILD_DIR = $(PORT_BUILD)
 export SDC_FILE = $(PORT_SDC)
 export SYNTH_RESULTS = $(PORT_SYNTH_RESULTS)
 export ASAP7_USE_VT = $(MRU_USE_VT)
-export DONT_USE_CELLS = $(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
+export DONT_USE_CELLS = $(MRU_FLOW_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
 export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CELLS)
 export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS
 export FLOW_HOME
@@ -81,7 +81,8 @@ mru_port-place: mru_port-scan-stitch
 LEVEL_TCL := $(STAGE_TCL) $(COMMON)/level.tcl $(COMMON)/clock_tree.tcl $(COMMON)/scan.tcl $(COMMON)/reports.tcl
 PORT_STAGE = LEVEL_FLOW=$(PORT_FLOW) $(RUN_STAGE)
 
-.PHONY: mru_port-cts-tree mru_port-cts mru_port-cts-hold mru_port-global-route mru_port-global-route-hold mru_port-route mru_port-final mru_port-gds
+.PHONY: mru_port-cts-tree mru_port-cts mru_port-cts-hold mru_port-global-route mru_port-global-route-hold \
+  mru_port-global-route-slew mru_port-route mru_port-final mru_port-gds
 mru_port-cts-tree: mru_port-place
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/6_1_cts $(PORT_BUILD)/6_1_cts.odb $(PORT_BUILD)/logs/6_1_cts.log \
 	  $(PORT_BUILD)/stamps/5_3_place $(COMMON)/cts_tree.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
@@ -120,9 +121,14 @@ mru_port-global-route-hold: mru_port-global-route
 	  $(PORT_BUILD)/stamps/7_1_grt $(COMMON)/global_route_hold.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/global_route_hold.tcl
 
-mru_port-route: mru_port-global-route-hold
+mru_port-global-route-slew: mru_port-global-route-hold
+	$(PORT_STAGE) $(PORT_BUILD)/stamps/7_1_slew $(PORT_BUILD)/7_1_slew.odb $(PORT_BUILD)/logs/7_1_slew.log \
+	  $(PORT_BUILD)/stamps/7_1_hold $(COMMON)/global_route_slew.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
+	  $(OPENROAD_STAGE) $(COMMON)/global_route_slew.tcl
+
+mru_port-route: mru_port-global-route-slew
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/7_2_route $(PORT_BUILD)/7_2_route.odb $(PORT_BUILD)/logs/7_2_route.log \
-	  $(PORT_BUILD)/stamps/7_1_hold $(COMMON)/detail_route.tcl $(LEVEL_TCL) -- \
+	  $(PORT_BUILD)/stamps/7_1_slew $(COMMON)/detail_route.tcl $(LEVEL_TCL) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/detail_route.tcl
 
 # ECO rounds on the routed database, one sign-off mode and corner each: electrical, port buffers and setup in

@@ -34,8 +34,8 @@ PORT_GDS ?= $(PORT_BUILD)/final.gds
 # exports do not reach the recipes, so the targets are listed.
 TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-scan-stitch \
   mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-cts-shift-slow mru_top-cts-shift \
-  mru_top-global-route mru_top-global-route-hold mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco \
-  mru_top-final mru_top-gds
+  mru_top-global-route mru_top-global-route-hold mru_top-global-route-slew mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco \
+  mru_top-final mru_top-gds mru_top-func-setup
 $(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
 $(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
 $(TOP_STAGES): private export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
@@ -44,7 +44,7 @@ $(TOP_STAGES): private export PORT_LEF := $(PORT_LEF)
 $(TOP_STAGES): private export PORT_LIB := $(PORT_LIB)
 $(TOP_STAGES): private export PORT_SYNTH_STAT := $(PORT_SYNTH_STAT)
 $(TOP_STAGES): private export ASAP7_USE_VT = $(MRU_USE_VT)
-$(TOP_STAGES): private export DONT_USE_CELLS = $(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
+$(TOP_STAGES): private export DONT_USE_CELLS = $(MRU_FLOW_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)
 $(TOP_STAGES): private export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CELLS)
 $(TOP_STAGES): private export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS PORT_LEF PORT_LIB
 $(TOP_STAGES): private export FLOW_HOME := $(FLOW_HOME)
@@ -142,9 +142,14 @@ mru_top-global-route-hold: mru_top-global-route
 	  $(TOP_BUILD)/stamps/7_1_grt $(MRU_ROOT)/flow/common/global_route_hold.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/global_route_hold.tcl
 
-mru_top-route: mru_top-global-route-hold
+mru_top-global-route-slew: mru_top-global-route-hold
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_1_slew $(TOP_BUILD)/7_1_slew.odb $(TOP_BUILD)/logs/7_1_slew.log \
+	  $(TOP_BUILD)/stamps/7_1_hold $(MRU_ROOT)/flow/common/global_route_slew.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/global_route_slew.tcl
+
+mru_top-route: mru_top-global-route-slew
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_2_route $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/logs/7_2_route.log \
-	  $(TOP_BUILD)/stamps/7_1_hold $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
+	  $(TOP_BUILD)/stamps/7_1_slew $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
 
 # ECO rounds on the routed database, as at the partition: func at SS, shift at FF, func at FF; not yet in the
@@ -163,6 +168,15 @@ mru_top-eco-shift: mru_top-eco-setup
 
 mru_top-eco: mru_top-eco-shift
 	$(call TOP_ECO,7_4_eco_shift,7_5_eco,func,FF,hold route)
+
+# functional setup at SS on a stage database before detailed routing, to compare runs (estimates only)
+FUNC_SETUP_STAGE ?= 7_1_hold
+mru_top-func-setup:
+	FUNC_SETUP_DB=$(TOP_BUILD)/$(FUNC_SETUP_STAGE).odb FUNC_SETUP_SDC=$(MRU_ROOT)/constraints/mru_top.func.sdc \
+	  FUNC_SETUP_REPORT=$(TOP_BUILD)/reports/$(FUNC_SETUP_STAGE).func_setup.txt \
+	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/stage_func_setup.tcl > $(TOP_BUILD)/logs/$(FUNC_SETUP_STAGE).func_setup.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/$(FUNC_SETUP_STAGE).func_setup.log; exit 1; }
+	head -n 2 $(TOP_BUILD)/reports/$(FUNC_SETUP_STAGE).func_setup.txt
 
 mru_top-final: mru_top-route
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \

@@ -83,6 +83,9 @@ set scan_excluded_modules {mru_reset_sync mru_clock_divider mru_slot_phase mru_d
 
 # timing repair
 set setup_margin 10
+# setup margin of the repair on global-route parasitics: the worst paths of run top-r6 met by 14 ps there and
+# missed by 35.4 ps once routed and extracted, so 49 ps were lost to the estimate
+set route_setup_margin 60
 # percent of the slew and capacitance limits kept free for the routed wires
 set slew_margin 20
 set hold_margin 10
