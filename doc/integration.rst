@@ -73,7 +73,7 @@ output.
      - divide-by-4 in each partition (``u_cell_divider``)
      - 5.0 ns
      - 150 / 10 ps
-     - insertion 700 ps, skew 100 ps
+     - insertion 700 ps, skew 100 ps, a partition's own insertion 320 ps
      - partition's own 290 ps (run port-r1), skew over both levels 155.1 ps (run top-r5)
    * - ``scan_clk``
      - pin ``scan_clk``, through the mux, shift mode only

@@ -255,12 +255,26 @@ levels targets the window of 420 to 520 ps from the pin.
 
    * - segment
      - insertion budget at SS
-   * - partition, from its clock pin to its flops
+   * - partition, from its clock pin to its ``clk_core`` flops
      - 220 ps
+   * - partition, from its clock pin to its ``clk_cell`` flops
+     - 320 ps
    * - top, from the ``clk_core`` pin to each partition's clock pin and to the top's flops
      - about 300 ps
    * - every ``clk_core`` flop, from the pin
      - 420 to 520 ps
+
+The ``clk_cell`` flops have a share of their own. The specification gives
+``clk_cell`` 700 ps from the pin, 100 ps more than ``clk_core``, and a
+``clk_cell`` flop meets only the ``clk_core`` flops of its own partition,
+whose arrivals the crossing limit of 100 ps ties it to, not the bridge's. So
+the ``clk_cell`` flops may trail the ``clk_core`` window by up to 100 ps, and a
+partition's own ``clk_cell`` insertion is held to 220 + 100 = 320 ps. The
+first plan held both clocks to 220 ps; the partition's divider gate, which
+must stand on the clock root, alone costs about 30 ps beyond the
+``clk_core`` tree (256.0 against 218.9 ps in run full-d2b98da). The crossing
+arrivals and the insertion of both clocks over both levels stay measured
+against their own limits.
 
 The tree builder balances gated branches only coarsely, so the crossing
 arrivals are measured after every tree build, and a gated branch that misses

@@ -343,7 +343,7 @@ runs each on an input it must fail.
      - figures and limits
    * - ``timing-clocks``
      - ``clocks.tcl``, one level, mode and corner a session
-     - insertion from the clock's source at SS: clk_core 600 ps, 520 ps at the clk_core registers that meet clk_cfg, clk_cell 700 ps, clk_cfg 420 ps, a partition's own 220 ps; skew 100 ps, 80 ps in clk_cfg; clock arrival difference of every clk_core to clk_cell or clk_cfg register pair, 100 ps at SS and FF; clock-path slew where an SDC limits it
+     - insertion from the clock's source at SS: clk_core 600 ps, 520 ps at the clk_core registers that meet clk_cfg, clk_cell 700 ps, clk_cfg 420 ps, a partition's own 220 ps (clk_core) and 320 ps (clk_cell); skew 100 ps, 80 ps in clk_cfg; clock arrival difference of every clk_core to clk_cell or clk_cfg register pair, 100 ps at SS and FF; clock-path slew where an SDC limits it
    * - ``timing-cells``
      - ``cells.tcl``, both final databases
      - SLVT share of all instances (top plus four partitions), at most 28%; all levels' standard cells and the 20 memories over the top's core, 52% within two points

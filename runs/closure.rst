@@ -333,3 +333,70 @@ have not yet been routed. The setup misses are the scheduler paths described
 above. In the four-state netlist run the top's own six ``scan_out`` bits now
 read 0 in func mode; the partitions' 16 stay unknown, since top-r6 used
 port-r1's netlist, made before the gates.
+
+Top setup, second and third attempts
+------------------------------------
+
+The first attempt at the top's setup misses was the repair with slew margins
+and the FF hold stage of run top-r6 (-72.8 ps on 95 endpoints to -35.4 ps on
+24). Its worst paths (run top-r6, ``signoff run``, func SS)::
+
+    -35.4 ps  u_slot_phase.phase[0] -> gen_input[7].u_input.head_residue[7]
+    -32.1 ps  gen_input[0].u_input.head_weight[5] -> u_scheduler.output_enable[7]
+    -30.5 ps  gen_input[7].u_input.head_weight[2] -> gen_input[7].u_input.head_residue[10]
+
+The first path spends about 400 ps in the decode of one phase counter and
+four buffer levels (fanout 24, 32 and 26) that carry it over the whole
+strip; the other two run from a head weight across the strip into the
+scheduler's weight compare and back.
+
+Second attempt, RTL (commit 482409b, review rows E1 to E6): each input and
+the scheduler count the slot phase on their own counter, and the scheduler
+holds each input's class preference in a register loaded on every edge.
+Third attempt, flow: the OpenROAD stages may size scan flops (an SDFHx1 had
+driven 18 fF at a 230 ps slew on one of these paths, run top-r8 at the tree
+stage), and the top's repair on global-route parasitics keeps a 60 ps setup
+margin, the 49 ps that the worst paths of run top-r6 lost between global
+route and extraction.
+
+Run top-r8 is the top on commit 482409b's RTL with the flow of d2b98da, and
+top-r9 adds the flow changes; both read run port-r2's views, like top-r7,
+which is the same flow on the old RTL. Each is compared on its
+``7_1_hold.odb`` by ``make mru_top-func-setup`` (``flow/common/stage_func_setup.tcl``:
+the sign-off's func constraints at SS, a fresh global route of its own for
+the wire estimate; an estimate, not a sign-off figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r7 (old RTL)
+     - top-r8 (482409b)
+     - top-r9 (482409b, flow changes)
+   * - func SS setup, worst / TNS
+     - -104.0 / -3,209.7 ps
+     - -9.3 / -9.3 ps
+     - -12.4 / -85.0 ps
+   * - worst path
+     - ``head_weight[0]`` through the weight compare into ``head_residue[1]`` of input 0
+     - grant ``class0_grants[7]`` into ``head_residue[14]`` of input 0
+     - ``head_valid[0]`` of input 1 into the grant ``class1_grants[5]``
+   * - cells after the FF hold stage
+     - 42,849
+     - 42,458
+     - 42,408
+   * - standard cell area
+     - 5,843.9 um2
+     - 5,795.7 um2
+     - 5,797.1 um2
+
+The RTL change takes the phase decode and the weight compare off the worst
+paths: the estimate's TNS falls from -3.2 ns to under 0.1 ns. The flow
+changes do not improve the estimate (-12.4 against -9.3 ps); their worst
+path is a grant path whose launch and capture clocks stand 59 ps apart
+(514 ps at input 1, 455 ps at the scheduler after pessimism removal), with
+a BUFx3 driving 33 fF across the strip. In the flow's own estimate at its
+global-route stage no functional path of top-r9 missed (its three misses,
+down to -7.3 ps, are the flow constraints' free ``scan_en`` and
+``scan_mode`` paths into the partitions), so two estimates of one database
+differ by tens of picoseconds; only the routed and extracted run decides.

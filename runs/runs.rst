@@ -209,6 +209,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not routed
      - 42,849 after the FF hold stage
      - 5,844
+   * - top-r8
+     - 482409b
+     - mru_top
+     - the RTL of the slot-phase counters and registered class preference on d2b98da's flow and port-r2's views, through the FF hold stage after global route; its detailed routing was stopped for the partition's run port-r3
+     - func SS setup -9.3 / -9.3 in the estimate of ``make mru_top-func-setup`` (top-r7: -104.0 / -3,209.7)
+     - -9.3 (estimate)
+     - FF +10.0 (flow)
+     - 0
+     - not routed
+     - 42,458 after the FF hold stage
+     - 5,796
+   * - top-r9
+     - 482409b with two flow changes of 939718c: scan-flop sizing and the 60 ps margin (not the SS slew stage)
+     - mru_top
+     - as top-r8, then detailed routing
+     - func SS setup -12.4 / -85.0 in the same estimate
+     - -12.4 (estimate)
+     - FF +10.0 (flow)
+     - 0
+     - see below
+     - 42,408 after the FF hold stage
+     - 5,797
 
 Records
 -------

@@ -42,6 +42,9 @@ TIMING_BRIDGE_INSERTION_PS ?= 520
 TIMING_CELL_INSERTION_PS ?= 700
 TIMING_CFG_INSERTION_PS ?= 420
 TIMING_PORT_INSERTION_PS ?= 220
+# a partition's own clk_cell share: the clk_core share plus the 100 ps that clk_cell's insertion target exceeds
+# clk_core's (Specification, Floorplan and clocking)
+TIMING_PORT_CELL_INSERTION_PS ?= 320
 TIMING_SKEW_PS ?= 100
 TIMING_CFG_SKEW_PS ?= 80
 TIMING_CROSSING_PS ?= 100
@@ -54,7 +57,7 @@ TIMING_FLAT_PATHS ?= 20
 TIMING_TREE_FANOUT ?= 100
 
 TIMING_PORT_LIMITS = tree_fanout $(TIMING_TREE_FANOUT) clocks {clk_core clk_cell} crossings {clk_core clk_cell} \
-  crossing $(TIMING_CROSSING_PS) insertion {clk_core $(TIMING_PORT_INSERTION_PS) clk_cell $(TIMING_PORT_INSERTION_PS)} \
+  crossing $(TIMING_CROSSING_PS) insertion {clk_core $(TIMING_PORT_INSERTION_PS) clk_cell $(TIMING_PORT_CELL_INSERTION_PS)} \
   skew {clk_core $(TIMING_SKEW_PS) clk_cell $(TIMING_SKEW_PS)}
 TIMING_TOP_LIMITS = tree_fanout $(TIMING_TREE_FANOUT) clocks {clk_core clk_cfg} crossings {clk_core clk_cfg} \
   crossing $(TIMING_CROSSING_PS) bridge_insertion $(TIMING_BRIDGE_INSERTION_PS) \
