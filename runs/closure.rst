@@ -400,3 +400,44 @@ global-route stage no functional path of top-r9 missed (its three misses,
 down to -7.3 ps, are the flow constraints' free ``scan_en`` and
 ``scan_mode`` paths into the partitions), so two estimates of one database
 differ by tens of picoseconds; only the routed and extracted run decides.
+
+Run full-d2b98da
+----------------
+
+``make signoff`` on a clean clone of commit d2b98da, started at 20:30 UTC
+with 8 threads a stage, the first full run with the shift-mode hold stages,
+the FF hold stage after global route, the top's new clock structure and
+the denser memory grid. The partition ran through sign-off. The top ran
+through its FF hold stage after global route; its detailed routing was
+killed by the kernel for memory after 2,230 s (``Out of memory: Killed
+process ... openroad.bin``, 20.5 GB), since two other detailed routes of the
+top and one of the partition shared the machine's 47 GB with it. The
+project checks then ran on a top without a final database and failed, and
+the run was stopped. A top's detailed route needs about 20 GB: at most two
+may run at once.
+
+Partition sign-off (``signoff run signoff/mru_port.toml``)::
+
+    SIGNOFF FAIL mru_port (not signed off): 25 passed; failed: slack, electrical;
+      open: record
+
+``slack`` failed only on its two pending rows, under which nothing fails any
+more: setup +7.6 ps at SS, hold +12.1 ps at FF in func and +3.5 ps at FF in
+shift (run port-r2: -2.7 ps on 2 endpoints). ``port_buffers`` passes with no
+port left bare, and its pending row failed the same way. ``electrical``
+fails on slew: 185 pins over 0.32 ns at SS (worst 0.496 ns at
+``u_egress1.beat_q[54]/SI``) and 12 at TT; of the 185, 44 are scan inputs
+behind the FF hold stage's delay cells and 31 are outputs of x1 scan flops,
+which the flow could not size. Clocks pass (clock slew 41.4 ps at TT), static
+IR drop 0.42%, DRC, LVS, gate-level simulation, equivalence and rtl pass.
+The project's clock script on the routed partition: own insertion 218.9 ps
+(clk_core, within 220) and 256.0 ps (clk_cell, then held to 220), skew 26.5 /
+29.5 ps, crossing arrivals 48.8 / 59.9 ps at SS and 29.5 / 40.0 ps at FF.
+
+Top, at its FF hold stage (flow reports): 43,677 cells, FF hold +9.6 ps; the
+flow constraints' worst setup is -253.6 ps from ``u_port3`` to
+``scan_out[15]``, a path that both sign-off modes leave untimed or time on
+the shift clock. ``make mru_top-func-setup`` on its ``7_1_hold.odb`` gives
+-39.0 / -677.2 ps (worst ``head_residue[0]`` of input 0, then grant
+registers), against -9.3 / -9.3 ps for the new RTL in run top-r8 on run
+port-r2's views.

@@ -209,6 +209,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not routed
      - 42,849 after the FF hold stage
      - 5,844
+   * - full-d2b98da
+     - d2b98da
+     - mru_port
+     - ``make signoff`` on a clean checkout: routed, signed off (FAIL on slew, and on two pending rows that nothing fails under)
+     - setup +7.6 / 0 at SS (sign-off)
+     - +7.6
+     - +12.1 func FF, +3.5 shift FF
+     - 0
+     - 0 router violations, 0 deck violations, LVS pass
+     - 23,690 (sign-off's placed cells)
+     - 3,747
+   * - full-d2b98da
+     - d2b98da
+     - mru_top
+     - the same run: through the FF hold stage after global route; detailed routing killed for memory after 2,230 s
+     - func SS setup -39.0 / -677.2 in the estimate of ``make mru_top-func-setup``
+     - -39.0 (estimate)
+     - FF +9.6 (flow)
+     - 0
+     - not routed
+     - 43,677 after the FF hold stage
+     - 5,950
    * - top-r8
      - 482409b
      - mru_top

@@ -18,19 +18,29 @@ runs/mru_port_final.png (run port-r1).
 
 ## Status
 
-The design is **not signed off**. The first full pass (`make signoff` on a
-clean checkout of 4cf440a, runs port-r1 and top-r5) left every miss in
-`signoff/pending`, and the closure pass takes them class by class
-(runs/closure.rst). Its figures come from runs of the flow on this pass's
-commits, each named with its run; no `make signoff` from a clean checkout of
-the present commit has been run yet, and the next release run is that.
+The design is **not signed off**, and release 1.0 has not been declared.
+The first full pass (`make signoff` on a clean checkout of 4cf440a, runs
+port-r1 and top-r5) left every miss in `signoff/pending`, and the closure
+pass takes them class by class (runs/closure.rst). The latest full run,
+`make signoff` on a clean checkout of d2b98da (run full-d2b98da), signed
+off nothing: the partition's sign-off fails on slew alone (and on two
+pending rows that it no longer needs), and the top's detailed routing was
+killed for memory beside experimental runs, so the top has no routed result
+from it. The top's routed figures below are still run top-r6's. Commits
+after d2b98da (the RTL change for the top's setup, scan-flop sizing, the SS
+slew stage, the clk_cell insertion share) have run only in the experimental
+runs named with their figures.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
-clock mux became one AO22 cell on the clock path, and the bridge's error
+clock mux became one AO22 cell on the clock path; the bridge's error
 counters became packed arrays (commit 8973f89, for the rtl check; no change
-of function). The outline was set at freeze from 52% of the measured areas,
-335.2 x 139.6 um of core (Specification, Outline).
+of function); and for the top's worst setup paths each input and the
+scheduler count the slot phase on their own counter and the scheduler
+registers each input's class preference (commit 482409b, reviewed again as
+rows E1 to E6 of the design review; bench, mutants and four-state runs
+pass). The outline was set at freeze from 52% of the measured areas, 335.2 x
+139.6 um of core (Specification, Outline).
 
 Closed in the closure pass:
 - The top's GDS matches its database: the merge had lost the RVT and SLVT
@@ -55,34 +65,41 @@ Closed in the closure pass:
   interface manual's outcomes for simultaneous requests, and bench checks
   for each of them.
 
+Closed since, with run full-d2b98da on the partition:
+- Partition hold in both modes at every corner (+3.5 ps at FF in shift, the
+  worst), every port buffered, own clk_core insertion 218.9 ps, clocks and
+  IR drop (0.42%) pass; the FF hold stage after global route did this.
+- A partition's own clk_cell insertion share is re-derived as 320 ps, the
+  clk_core share plus the 100 ps by which the specification's clk_cell
+  target exceeds clk_core's (Specification, Floorplan and clocking); the
+  partition's 256.0 ps meets it.
+- The top's setup, as far as an estimate before detailed routing shows: the
+  RTL change takes the functional setup estimate on the global-route
+  database from -104.0 / -3,209.7 ps (worst / total, run top-r7) and -39.0
+  / -677.2 ps (full-d2b98da) to -9.3 / -9.3 ps (run top-r8); no routed run
+  of it exists yet.
+
 Open, with the reason:
-- Partition (run port-r2): two endpoints miss hold by 2.7 ps at FF in both
-  modes; 48 pins over the slew limit at SS; three ports meet registers with
-  no buffer; own insertion 222.6 / 248.6 ps against 220. A stage after
-  global route now repairs FF hold on its parasitics and buffers the bare
-  ports; it has run on port-r2's global route but not through routing.
+- Partition slew: 185 pins over 0.32 ns at SS and 12 at TT (full-d2b98da),
+  scan inputs behind the FF hold stage's delay cells and x1 scan flops that
+  the flow could not size. The flow now sizes scan flops and repairs slew at
+  SS after the hold stage (commit 939718c); run port-r3 builds the partition
+  on it.
 - Top (run top-r6, on port-r1's views and the old clock tree): setup
-  -35.4 ps at SS on 24 endpoints, the scheduler's grants into the inputs'
-  head registers, about 1 ns of logic in 13 to 17 stages; the cure found is
-  a registered copy of each input's request state beside the scheduler, an
-  RTL change that has not been made. Hold -23 ps at FF on 9 endpoints into
-  the descriptor stores.
-- The top's new clock structure (a symmetric trunk to the partitions, a
-  buffer for each memory) and denser memory grid: at the tree stages they
-  bring the chip skew from 171 / 170 ps to 71 / 34 ps and cut the hold
-  buffers from 4,775 to 1,579 (runs top-clk1 and top-r7), but top-r7 did
-  not finish detailed routing in this pass, so no routed or signed-off
-  figure exists for them.
-- Utilization and placed instances: measured again only once the top with
-  the new tree is routed.
+  -35.4 ps at SS on 24 endpoints and hold -23 ps at FF on 9 endpoints into
+  the descriptor stores; clock slew, chip skew, utilization, IR VSS 1.77%
+  and electrical as in the table. The new clock structure, the denser
+  memory grid and the RTL change have reached global route (runs top-r7,
+  top-r8, full-d2b98da) and detailed routing only in run top-r9, which had
+  not finished when these figures were written.
 - ECO: the stage (`flow/common/eco.tcl`) stands outside the chain to
   `final`; its first run did not route (run port-eco1).
 
 ## Targets and results
 
 Sign-off figures are from `signoff run` on the routed partition of run
-port-r2 (flow of commit 5550219, configuration and bench of 9d56a79) and on
-the routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
+full-d2b98da (`make signoff` on a clean checkout of d2b98da) and on the
+routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 "script" figures from the project's own checks. Runs are listed in
 [runs/runs.rst](runs/runs.rst) and recorded in
 [runs/first_pass.rst](runs/first_pass.rst) and
@@ -94,17 +111,17 @@ the routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 | latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 865de6a, bench `test=workload` |
 | coverage, lines / branches (top) | 90% / 90% | 99.8% / 99.4% | top-r6 sign-off |
 | mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | top-r6 sign-off |
-| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | port-r2 sign-off |
-| partition setup, func, SS / TT / FF | no violation | +11.3 / +136 / +203 ps | port-r2 sign-off |
-| partition hold, func, SS / TT / FF | no violation | +12.6 / +5.0 / -2.7 ps (2 endpoints miss) | port-r2 sign-off |
-| partition hold, shift, SS / TT / FF | no violation | +12.6 / +5.0 / -2.7 ps (2 endpoints miss) | port-r2 sign-off |
-| partition routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS pass | port-r2 sign-off |
-| partition slew at SS | at most 0.32 ns | 0.479 ns, 48 pins over (miss) | port-r2 sign-off |
-| partition static IR drop | at most 0.8% | 0.43% | port-r2 sign-off |
-| partition power (workload) | no limit | 14.1 mW | port-r2 sign-off |
-| partition insertion at SS, own | 220 ps | 222.6 ps clk_core, 248.6 ps clk_cell (miss) | port-r2, script |
-| partition skew, clk_core / clk_cell | 100 ps | 27.1 / 29.4 ps | port-r2, script |
-| crossing arrival difference, partition, SS / FF | at most 100 ps | 47.2 / 29.0 ps | port-r2, script |
+| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | d2b98da, full-d2b98da sign-off |
+| partition setup, func, SS / TT / FF | no violation | +7.6 / +133.5 / +200.7 ps | d2b98da, full-d2b98da sign-off |
+| partition hold, func, SS / TT / FF | no violation | +32.4 / +22.7 / +12.1 ps | d2b98da, full-d2b98da sign-off |
+| partition hold, shift, SS / TT / FF | no violation | +32.4 / +21.1 / +3.5 ps | d2b98da, full-d2b98da sign-off |
+| partition routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS pass | d2b98da, full-d2b98da sign-off |
+| partition slew at SS | at most 0.32 ns | 0.496 ns, 185 pins over; 12 at TT (miss) | d2b98da, full-d2b98da sign-off |
+| partition static IR drop | at most 0.8% | 0.42% | d2b98da, full-d2b98da sign-off |
+| partition power (workload) | no limit | 14.1 mW | d2b98da, full-d2b98da sign-off |
+| partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 218.9 / 256.0 ps | d2b98da, full-d2b98da, script |
+| partition skew, clk_core / clk_cell | 100 ps | 26.5 / 29.5 ps | d2b98da, full-d2b98da, script |
+| crossing arrival difference, partition, SS / FF | at most 100 ps | 59.9 / 40.0 ps | d2b98da, full-d2b98da, script |
 | top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 497.8 / 413.0 ps (bridge registers 436.1 ps against 520) | top-r6, script |
 | chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 164.0 / 160.6 ps (miss); the top's own clk_core skew 102.4 ps (miss) | top-r6, script |
 | chip skew at the tree stage, new clock structure | 100 ps | 70.8 / 33.8 ps (placement estimates) | top-clk1, script |
@@ -117,6 +134,7 @@ the routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 | top die area | at most 49,500 um2 | 47,825 um2 | top-r6 sign-off |
 | top global route overflow | 0 | 0 (M3 38.5% at most) | top-r6 |
 | top setup, func, SS | no violation | -35.4 ps, 24 endpoints (miss) | top-r6 sign-off |
+| top setup estimate before detailed routing, func SS | none (estimate) | -9.3 ps worst, -9.3 ps total (482409b); -39.0 / -677.2 ps (d2b98da) | top-r8, full-d2b98da, `make mru_top-func-setup` |
 | top hold, func / shift, FF | no violation | -23.0 ps, 9 endpoints, in both modes (miss) | top-r6 sign-off |
 | top slew at SS | at most 0.32 ns | 0.363 ns, 8 pins over (miss) | top-r6 sign-off |
 | top routing | no violation | 0 router violations | top-r6 |
@@ -140,7 +158,9 @@ line counts the steps that passed and names any that failed or were not
 reached.
 
 Sign-off: `make signoff` builds both levels from RTL to GDS (the release
-run of 4cf440a took about five hours on 8 threads a tool, beside other runs), runs `signoff run` on
+run of 4cf440a took about five hours on 8 threads a tool, beside other
+runs; a top's detailed routing needs about 20 GB of memory, so no more than
+two may run on a 47 GB machine), runs `signoff run` on
 `mru_port` and then `mru_top`, both modes and every corner, and then the
 project checks (`make project-checks`: `timing`, `timing-negative`, the
 `netsim-*` runs and their negative tests). It stops with a failure while any
@@ -150,6 +170,10 @@ Hand-off: `make handoff` writes the views for chip integration (GDS, netlists,
 SPEF, abstracts, timing models, the constraints of both modes and the pin
 order files) to build/handoff, with a manifest of each file's mode and
 corner (Implementation flow, Hand-off views).
+
+Comparing runs before detailed routing: `make mru_top-func-setup`
+(`FUNC_SETUP_STAGE`, default `7_1_hold`) times the func constraints at SS on
+a fresh global route of a stage database; it is an estimate.
 
 Other targets: the ECO rounds `make -f flow/mru_port/flow.mk mru_port-eco`
 (outside the chain to `final`, see doc/flow.rst), `make mru_port-gds`, `make mru_port-views`, `make
