@@ -441,3 +441,48 @@ the shift clock. ``make mru_top-func-setup`` on its ``7_1_hold.odb`` gives
 -39.0 / -677.2 ps (worst ``head_residue[0]`` of input 0, then grant
 registers), against -9.3 / -9.3 ps for the new RTL in run top-r8 on run
 port-r2's views.
+
+Runs port-r3 and top-r9, routed
+-------------------------------
+
+Run port-r3 built the partition on the flow of commit 939718c (scan-flop
+sizing, the SS slew stage after the FF hold stage) at 4 threads. Sign-off
+(``signoff run signoff/mru_port.toml``)::
+
+    SIGNOFF FAIL mru_port (not signed off): 25 passed; failed: slack;
+      open: electrical, record
+
+Slew at SS fell from 185 pins (worst 0.496 ns, run full-d2b98da) to 71
+(worst 0.469 ns at ``u_ingress0.rx_data_q[169]/SI``), and from 12 to 14 at
+TT. The slew stage found 54 violations on its global route and inserted 82
+buffers; the routed wires still load more than that estimate. Setup at SS
+now misses by 18.7 ps on 10 endpoints, all from ``cfg_request`` into the
+group table's write strobes, the path that was worst at +7.6 ps in run
+full-d2b98da: behind the port's hold delay cell (103 ps) the port now drives
+its 59 loads through three fanout buffers in series (``load_slew6612`` to
+``load_slew6614``, 130 ps). Hold is met in both modes at every corner
+(+5.2 ps at worst); clock slew 43.5 ps, IR drop 0.44%, DRC, LVS and
+gate-level simulation pass.
+
+Run top-r9, routed and extracted on run port-r2's views, sign-off's slack,
+electrical and clocks groups (``signoff run signoff/mru_top.toml --only
+slack,electrical,clocks``): setup at SS misses by 57.1 ps on 121 endpoints
+(-3.236 ns in all), hold is met in both modes at every corner (top-r6: -23 ps
+at FF into the descriptor stores), and 55 pins exceed the slew limit at SS
+(worst 0.485 ns; top-r6: 8). The worst paths now run from a head weight of
+input 0 across the strip into the grant arbiters (c0 and c2)::
+
+    head_weight[5] (input 0) QN 89 ps -> BUFx6f driving 46 fF 51 ps
+      -> NOR2x2 at 189 ps input slew, 281 ps -> ten more levels -> class0_grants[2]
+    launch clock 467.5 ps, capture 454.2 ps after pessimism removal
+
+The estimate before routing (-12.4 / -85.0 ps) missed the routed result by
+45 ps worst and 3.2 ns in total, as top-r6 had missed by 49 ps; the 60 ps
+margin did not cover it, because the repair on global-route parasitics does
+not see the long nets that the router makes of the arbiter's inputs. Three
+attempts at the top's setup are now recorded (the repair with margins of
+top-r6, the RTL change of top-r8, the flow changes of top-r9); the remaining
+cause is the strip crossing from the inputs' head registers into the
+arbiters, which a registered copy of the head state cannot take out, since
+the arbiters use the head state in the cycle after it is loaded. The miss
+stays in ``signoff/pending`` with these figures.

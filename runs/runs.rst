@@ -245,12 +245,25 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - top-r9
      - 482409b with two flow changes of 939718c: scan-flop sizing and the 60 ps margin (not the SS slew stage)
      - mru_top
-     - as top-r8, then detailed routing
-     - func SS setup -12.4 / -85.0 in the same estimate
-     - -12.4 (estimate)
-     - FF +10.0 (flow)
+     - as top-r8, then detailed routing and extraction (10,616 s at 4 threads); sign-off's slack, electrical and clocks groups on port-r2's views
+     - func SS setup -57.1 / -3,236 at SS (sign-off, 121 endpoints); -12.4 / -85.0 in the estimate before routing
+     - -57.1
+     - met in both modes at every corner (sign-off)
      - 0
-     - see below
+     - 0 router violations
+     - 42,408 after the FF hold stage
+     - 5,797
+   * - port-r3
+     - 939718c
+     - mru_port
+     - routed and signed off (8,008 s of detailed routing at 4 threads)
+     - setup -18.7 / -80.9 at SS (sign-off, 10 endpoints, ``cfg_request`` into the group table's write strobes)
+     - -18.7
+     - met in both modes at every corner (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 23,658 (sign-off's placed cells)
+     - 3,762
      - 42,408 after the FF hold stage
      - 5,797
 

@@ -76,22 +76,25 @@ Closed since, with run full-d2b98da on the partition:
 - The top's setup, as far as an estimate before detailed routing shows: the
   RTL change takes the functional setup estimate on the global-route
   database from -104.0 / -3,209.7 ps (worst / total, run top-r7) and -39.0
-  / -677.2 ps (full-d2b98da) to -9.3 / -9.3 ps (run top-r8); no routed run
-  of it exists yet.
+  / -677.2 ps (full-d2b98da) to -9.3 / -9.3 ps (run top-r8). Routed (run
+  top-r9, below) it still misses.
 
 Open, with the reason:
-- Partition slew: 185 pins over 0.32 ns at SS and 12 at TT (full-d2b98da),
-  scan inputs behind the FF hold stage's delay cells and x1 scan flops that
-  the flow could not size. The flow now sizes scan flops and repairs slew at
-  SS after the hold stage (commit 939718c); run port-r3 builds the partition
-  on it.
-- Top (run top-r6, on port-r1's views and the old clock tree): setup
-  -35.4 ps at SS on 24 endpoints and hold -23 ps at FF on 9 endpoints into
-  the descriptor stores; clock slew, chip skew, utilization, IR VSS 1.77%
-  and electrical as in the table. The new clock structure, the denser
-  memory grid and the RTL change have reached global route (runs top-r7,
-  top-r8, full-d2b98da) and detailed routing only in run top-r9, which had
-  not finished when these figures were written.
+- Partition slew and setup: with scan-flop sizing and the SS slew stage
+  (commit 939718c, run port-r3) the slew misses fell from 185 to 71 pins at
+  SS, but setup now misses by 18.7 ps on 10 endpoints from `cfg_request`,
+  whose fanout the slew repair buffered in series behind the port's hold
+  delay cell.
+- Top setup: run top-r9 (the RTL change and the flow changes, routed on
+  port-r2's views) misses by 57.1 ps on 121 endpoints at SS, from the
+  inputs' head weights across the strip into the grant arbiters; the
+  estimate before routing had shown -12.4 ps. Three attempts are recorded
+  (runs/closure.rst). The same run meets hold in both modes at every corner
+  (top-r6: -23 ps at FF) and has 55 pins over the slew limit (top-r6: 8).
+- Top, otherwise (run top-r6, on port-r1's views and the old clock tree):
+  clock slew, chip skew, utilization, IR VSS 1.77% as in the table. The new
+  clock structure and the denser memory grid have not yet been through the
+  project's scripts and the IR check on a routed top.
 - ECO: the stage (`flow/common/eco.tcl`) stands outside the chain to
   `final`; its first run did not route (run port-eco1).
 
@@ -117,6 +120,7 @@ routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 | partition hold, shift, SS / TT / FF | no violation | +32.4 / +21.1 / +3.5 ps | d2b98da, full-d2b98da sign-off |
 | partition routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS pass | d2b98da, full-d2b98da sign-off |
 | partition slew at SS | at most 0.32 ns | 0.496 ns, 185 pins over; 12 at TT (miss) | d2b98da, full-d2b98da sign-off |
+| partition slew at SS and setup, with scan-flop sizing and the SS slew stage | 0.32 ns; no violation | 0.469 ns, 71 pins over (miss); setup -18.7 ps, 10 endpoints (miss) | 939718c, port-r3 sign-off |
 | partition static IR drop | at most 0.8% | 0.42% | d2b98da, full-d2b98da sign-off |
 | partition power (workload) | no limit | 14.1 mW | d2b98da, full-d2b98da sign-off |
 | partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 218.9 / 256.0 ps | d2b98da, full-d2b98da, script |
@@ -136,6 +140,8 @@ routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 | top setup, func, SS | no violation | -35.4 ps, 24 endpoints (miss) | top-r6 sign-off |
 | top setup estimate before detailed routing, func SS | none (estimate) | -9.3 ps worst, -9.3 ps total (482409b); -39.0 / -677.2 ps (d2b98da) | top-r8, full-d2b98da, `make mru_top-func-setup` |
 | top hold, func / shift, FF | no violation | -23.0 ps, 9 endpoints, in both modes (miss) | top-r6 sign-off |
+| top setup and hold, routed with the RTL change (port-r2's views) | no violation | setup -57.1 ps at SS, 121 endpoints (miss); hold met in both modes at SS, TT and FF | 482409b and 939718c's flow, top-r9 sign-off (slack, electrical, clocks only) |
+| top slew at SS, same run | at most 0.32 ns | 0.485 ns, 55 pins over (miss) | top-r9 sign-off |
 | top slew at SS | at most 0.32 ns | 0.363 ns, 8 pins over (miss) | top-r6 sign-off |
 | top routing | no violation | 0 router violations | top-r6 |
 | top DRC and LVS | no violation | pass: GDS matches the database, no rule beyond a stock block's, LVS traced | top-r6 sign-off |
