@@ -466,7 +466,8 @@ gate-level simulation pass.
 
 Run top-r9, routed and extracted on run port-r2's views, sign-off's slack,
 electrical and clocks groups (``signoff run signoff/mru_top.toml --only
-slack,electrical,clocks``): setup at SS misses by 57.1 ps on 121 endpoints
+slack,electrical,clocks``; the clocks group had not finished when this was
+written, so no clock figure of this run is recorded): setup at SS misses by 57.1 ps on 121 endpoints
 (-3.236 ns in all), hold is met in both modes at every corner (top-r6: -23 ps
 at FF into the descriptor stores), and 55 pins exceed the slew limit at SS
 (worst 0.485 ns; top-r6: 8). The worst paths now run from a head weight of

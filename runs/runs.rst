@@ -245,7 +245,7 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - top-r9
      - 482409b with two flow changes of 939718c: scan-flop sizing and the 60 ps margin (not the SS slew stage)
      - mru_top
-     - as top-r8, then detailed routing and extraction (10,616 s at 4 threads); sign-off's slack, electrical and clocks groups on port-r2's views
+     - as top-r8, then detailed routing and extraction (10,616 s at 4 threads); sign-off's slack and electrical groups on port-r2's views (its clocks group had not finished when recorded)
      - func SS setup -57.1 / -3,236 at SS (sign-off, 121 endpoints); -12.4 / -85.0 in the estimate before routing
      - -57.1
      - met in both modes at every corner (sign-off)
@@ -279,7 +279,8 @@ Records
   full pass (runs port-r1, top-r1 to top-r5, the release run of 4cf440a, and
   the first ECO attempt port-eco1).
 - closure.rst: the misses of the first pass taken class by class (runs
-  top-r5-gds, rtl-packed and the closure runs that follow).
+  top-r5-gds, rtl-packed and the closure runs that follow, up to
+  full-d2b98da, top-r8, top-r9 and port-r3).
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
 top-place), mru_port_final.png (run port-r1, the routed GDS), mru_top_place.png (run top-r4),

@@ -219,6 +219,10 @@ The same script on a fresh clone of commit 6d052d4 passed again in 12
 minutes (``ci: 7 passed, 0 failed``), with mutants still passing both
 draws.
 
+``.ci/run`` on a fresh clone of commit 39302ef (the slot-phase RTL change,
+the flow's scan-flop sizing and SS slew stage), with an empty HOME, printed
+``ci: 8 of 8 steps passed``.
+
 First full pass
 ---------------
 

@@ -140,7 +140,7 @@ routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 | top setup, func, SS | no violation | -35.4 ps, 24 endpoints (miss) | top-r6 sign-off |
 | top setup estimate before detailed routing, func SS | none (estimate) | -9.3 ps worst, -9.3 ps total (482409b); -39.0 / -677.2 ps (d2b98da) | top-r8, full-d2b98da, `make mru_top-func-setup` |
 | top hold, func / shift, FF | no violation | -23.0 ps, 9 endpoints, in both modes (miss) | top-r6 sign-off |
-| top setup and hold, routed with the RTL change (port-r2's views) | no violation | setup -57.1 ps at SS, 121 endpoints (miss); hold met in both modes at SS, TT and FF | 482409b and 939718c's flow, top-r9 sign-off (slack, electrical, clocks only) |
+| top setup and hold, routed with the RTL change (port-r2's views) | no violation | setup -57.1 ps at SS, 121 endpoints (miss); hold met in both modes at SS, TT and FF | 482409b and 939718c's flow, top-r9 sign-off (slack and electrical groups; its clocks group had not finished when this was written) |
 | top slew at SS, same run | at most 0.32 ns | 0.485 ns, 55 pins over (miss) | top-r9 sign-off |
 | top slew at SS | at most 0.32 ns | 0.363 ns, 8 pins over (miss) | top-r6 sign-off |
 | top routing | no violation | 0 router violations | top-r6 |
