@@ -24,7 +24,7 @@ CI_STEPS := model-test bench coverage mutants mru_port-check-floorplan early-por
 CI_RECORD = @mkdir -p build/ci && echo "PASS $@" >> build/ci/steps.txt
 ci:
 	@rm -f build/ci/steps.txt
-	@$(MAKE) -j 2 ci-function ci-flow; status=$$?; \
+	@$(MAKE) -j 2 FLOW_THREADS=8 ci-function ci-flow; status=$$?; \
 	  passed=$$(grep -c '^PASS' build/ci/steps.txt 2>/dev/null || true); missing=""; \
 	  for step in $(CI_STEPS); do grep -qx "PASS $$step" build/ci/steps.txt 2>/dev/null || missing="$$missing $$step"; done; \
 	  echo "ci: $${passed:-0} of $(words $(CI_STEPS)) steps passed$${missing:+, failed or not reached:$$missing}"; \
@@ -101,7 +101,12 @@ project-checks:
 	  else echo "FAIL $$check (build/checks/$$check.log)"; status=1; fi; \
 	done; exit $$status
 
+# The top's synthesis runs beside the partition's stages, and the partition's sign-off beside the top's stages,
+# which need the partition's views first.
 signoff:
-	$(MAKE) signoff-port; port=$$?; $(MAKE) signoff-top; top=$$?; $(MAKE) project-checks; checks=$$?; \
+	$(MAKE) -j 2 mru_port-views mru_top-synth
+	$(MAKE) signoff-port & job=$$!; $(MAKE) mru_top-gds; gds=$$?; wait $$job; port=$$?; \
+	  if [ $$gds -eq 0 ]; then $(MAKE) signoff-top; top=$$?; else top=$$gds; fi; \
+	  $(MAKE) project-checks; checks=$$?; \
 	  echo "signoff: mru_port exit $$port, mru_top exit $$top, project checks exit $$checks"; \
 	  test $$port -eq 0 -a $$top -eq 0 -a $$checks -eq 0

@@ -103,11 +103,11 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
    * - ``eco``
      - ``eco.tcl``
      - ``7_5_eco.odb``
-     - ECO round in the func mode at FF: hold repair; then global and detailed routing from scratch (not in the chain to ``final``; see below)
+     - ECO round in the func mode at FF: hold repair; then the changed nets of every round are routed in detail into the routed database (the last stage before ``final``)
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+     - from ``7_5_eco.odb``: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
    * - ``gds``
      - ORFS ``do-gds``
      - ``final.gds``
@@ -123,37 +123,44 @@ corner, with the mode's own constraints (``constraints/LEVEL.func.sdc`` and
 sees and the flow SDC, which leaves ``scan_en`` and ``scan_mode`` free, does
 not: the shift mode's port budgets count from ``scan_clk``'s mean arrival,
 about 45 ps ahead of ``clk_cell``'s registers. Each round extracts the routed
-wires with the platform's rules and reads the constraints after the
-parasitics, as sign-off does, because the port budgets follow the clocks'
-mean arrivals. The global route's estimate read the partition's worst setup
-path 120 ps better than the extraction, and the resizer refuses a mix of
-estimated and extracted parasitics (EST-0104), so a net that a round changes
-carries no wire parasitics until it is routed, and the hold margin covers it.
-The kit's clock gate has its clock arcs under a ``when`` condition on ``ENA``
-and ``SE``; with ``SE`` held at 1, as in the shift mode, OpenSTA passes no edge
-through the gate and leaves the ``clk_cell`` registers untimed, where sign-off
-times them. The rounds therefore read a run-time copy of the sequential
-libraries without that condition (``build/LEVEL/liberty``).
+wires with the platform's rules, in an OpenROAD session of its own, and reads
+the constraints after the parasitics, as sign-off does, because the port
+budgets follow the clocks' mean arrivals. The extraction has a session of its
+own because in the round's session it drops the router's patches from the
+wires that the round then saves (as ``final`` notes, which therefore writes its
+database before extracting): the patch routing of such a database counted
+546,943 violations at 70% of its first sweep in the partition and 2,084,551
+at 90% at the top, and both runs were stopped (run eco-patch1, on port-r3's
+and top-r9's routed databases). With the extraction apart, the same rounds
+counted 33,216 and 3,182 at 80% and 70%. The global
+route's estimate read the partition's worst setup path 120 ps better than the
+extraction, and the resizer refuses a mix of estimated and extracted
+parasitics (EST-0104), so a net that a round changes carries no wire
+parasitics until it is routed, and the margins cover it. The kit's clock gate
+has its clock arcs under a ``when`` condition on ``ENA`` and ``SE``; with
+``SE`` held at 1, as in the shift mode, OpenSTA passes no edge through the gate
+and leaves the ``clk_cell`` registers untimed, where sign-off times them. The
+rounds therefore read a run-time copy of the sequential libraries without
+that condition (``build/LEVEL/liberty``).
 
 A round removes the fillers, opens the global route incrementally, edits,
 legalizes only new and resized cells (every other cell is locked), removes
 the wires of each net whose pins changed or moved and routes those nets
 globally. The changed cells pass to the next round in
-``STAGE.changed_cells``. The last round removes every signal and clock wire,
-routes globally and in detail from scratch and puts the fillers back. Port
+``STAGE.changed_cells``. The electrical repair uses the level's 20% slew and
+capacitance margins and may change a delay cell's master: holding the delay
+cells stopped the buffering of any net that one of them loads (RSZ-3006), and
+the two hold rounds that follow restore what a faster cell takes from hold.
+The last round's ``patch`` action puts the fillers back and runs the detailed
+router on the routed database, which keeps every wire it is given and routes
+the nets that the rounds left without wires on their global routes. The
+other last action, ``route``, removes every wire and routes globally and in
+detail from scratch; it is not used in the chain, since on port-r1's
+database its fresh global route overflowed on 404 edges (run port-eco1). Port
 buffers are made and wired by the database: the resizer's ``insert_buffer``
 stopped in its legalizer (a segmentation fault in ``pointOffMacro``). A
 buffer, delay cell or inverter between a port and the logic counts as its
 buffer, as at sign-off.
-
-The ECO targets are **not in the chain** to ``final``: their first run on
-the partition (port-eco1, recorded in runs/first_pass.rst) repaired as
-intended but did not route. An incremental detailed route stopped on a kept
-pin without access (DRT-1231) or ended its first sweep with 274,511
-violations, and the fresh global route of the changed database overflowed
-on 404 edges. Until the routing of the changes is solved, ``final`` reads
-``7_2_route.odb`` and the partition's sign-off misses stay open. The top's
-ECO targets have not been run.
 
 Hold is repaired one corner a session. With the slow and fast libraries in
 one session, OpenSTA gives a divided clock the slow corner's latency up to

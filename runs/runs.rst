@@ -264,8 +264,6 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; DRC and LVS pass
      - 23,658 (sign-off's placed cells)
      - 3,762
-     - 42,408 after the FF hold stage
-     - 5,797
 
 Records
 -------

@@ -5,16 +5,16 @@ source [file join [file dirname [info script]] level.tcl]
 # opens the global route incrementally, makes its edits, legalizes only the new and changed cells, strips the
 # wires of every net whose pins changed or moved, and routes those nets globally. Until the last round a
 # changed net carries no wire parasitics; the others keep theirs, so that a later round times them as routed.
-# The last round ('route') removes every signal and clock wire, routes globally and in detail from scratch and
-# puts the fillers back: an incremental detailed route on this database, with the wires of 16,669 changed and
-# neighbouring nets removed, ended its first sweep with 274,511 violations and broken nets, and one with only
-# the changed nets stopped on a kept pin without access (DRT-1231). The changed cells pass from round to round
-# in OUTPUT.changed_cells beside the database.
+# The last round either routes the changed nets in detail into the routed database ('patch', the chain's), or
+# ('route') removes every signal and clock wire, routes globally and in detail from scratch and puts the fillers
+# back (its fresh global route of port-r1's changed database overflowed on 404 edges). The changed cells pass
+# from round to round in OUTPUT.changed_cells beside the database.
 #   ECO_INPUT, ECO_OUTPUT  stage names of the databases read and written
 #   ECO_MODE, ECO_SDC      the sign-off mode and its constraints
 #   ECO_CORNER             SS or FF
 #   ECO_ACTIONS            any of: ports (a buffer at each port that meets logic), design (slew, capacitance and
-#                          fanout), setup, hold, and route last
+#                          fanout), setup, hold, and last either patch (the changed nets are routed in detail
+#                          into the routed database) or route (every net is routed again)
 
 # a buffer, delay cell or inverter stands between a port and the logic
 proc is_buffer_master {name} {
@@ -143,17 +143,6 @@ proc legalize_changed_cells {states_before} {
   }
 }
 
-proc place_fillers {} {
-  set fillers {}
-  foreach flavour [require_env ASAP7_USE_VT] {
-    set tag [string map {VT ""} $flavour]
-    foreach master {DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fillers ${master}_ASAP7_75t_$tag
-    }
-  }
-  filler_placement $fillers
-}
-
 proc report_round {label corner} {
   report_corner_timing $corner
   file rename -force [stage_report corner_timing.txt] [stage_report $label.corner_timing.txt]
@@ -168,9 +157,12 @@ set eco_mode [require_env ECO_MODE]
 set eco_corner [require_env ECO_CORNER]
 set eco_actions [require_env ECO_ACTIONS]
 foreach action $eco_actions {
-  if {$action ni {ports design setup hold route}} {
+  if {$action ni {ports design setup hold patch route}} {
     error "unknown ECO action $action"
   }
+}
+if {"patch" in $eco_actions && "route" in $eco_actions} {
+  error "ECO actions patch and route exclude each other"
 }
 
 stage_begin $eco_output
@@ -180,19 +172,55 @@ if {![file exists $database]} {
 }
 read_db $database
 read_mode_libraries $eco_corner
+# Registers and clock gates keep their masters: a resized register moves its clock pin, and the wires of its
+# clock leaf net would go with it, so that the rounds time the leaf without wires and the router rebuilds part of
+# the signed tree. Resizing 39 x1 scan flops in the partition's first round (run port-r4) gave 213 hold misses in
+# the shift round and 975 delay cells, whose routing did not converge. Their nets are buffered instead.
+set sequential_masters [get_lib_cells -quiet {*/*DFF* */*SDF* */*DHL* */*DLL* */*ICG*}]
+if {[llength $sequential_masters] == 0} {
+  error "no register masters found to keep"
+}
+set_dont_use $sequential_masters
 set_wire_parasitics
 set_level_routing_layers
 utl::info FLW 973 "ECO round $eco_output: mode $eco_mode, corner $eco_corner, actions $eco_actions"
 
-# timing from the parasitics extracted from the routed wires: the global route's estimate read the partition's
-# worst setup path 120 ps better than sign-off, and the resizer refuses a mix of the two (EST-0104), so the
-# nets that a round adds carry no wire parasitics until they are routed, and the margins cover them
+# Timing from the parasitics extracted from the routed wires: the global route's estimate read the partition's
+# worst setup path 120 ps better than sign-off. The nets that the round itself makes carry no wire parasitics
+# within it (the resizer refuses to estimate over read parasitics, EST-0104), and the margins cover them.
+# The extraction runs in a session of its own: in this one it would drop the router's patches from the wires
+# that the round saves, and the patch routing then met over 500,000 violations in the partition (minimum area
+# where each patch had been). The same session estimates every net from the placement; this round reads those
+# estimates first and the extracted nets over them, so that a net that an earlier round left without wires is
+# timed with an estimated wire rather than none. Without them the partition's shift round saw 177 hold misses
+# (-19.1 ps) behind the first round's buffers and added 890 delay cells; with them it saw none (run port-r5).
+set spef [stage_report input.spef]
+set estimate_spef [stage_report estimate.spef]
+set extract_script [stage_report extract.tcl]
+set out [open $extract_script w]
+puts $out [list source [file join [file dirname [info script]] level.tcl]]
+puts $out [list stage_begin ${eco_output}_extract]
+puts $out [list read_db $database]
+puts $out [list read_mode_libraries $eco_corner]
+puts $out "set_wire_parasitics\nset_level_routing_layers"
+puts $out [list estimate_parasitics -placement -spef_file $estimate_spef]
+puts $out [list define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules]
+puts $out [list extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules]
+puts $out [list write_spef $spef]
+close $out
+file delete -force $spef $estimate_spef
+if {[catch {exec openroad -no_init -no_splash -threads 4 -exit $extract_script > [stage_report extract.log] 2>@1} message]} {
+  error "extraction of $database failed: $message (see [stage_report extract.log])"
+}
+foreach file [list $estimate_spef $spef] {
+  if {![file exists $file]} {
+    error "the extraction session of $database wrote no $file"
+  }
+}
 remove_fillers
 global_route -start_incremental
-define_process_corner -ext_model_index 0 $kit_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef [stage_report input.spef]
-read_spef [stage_report input.spef]
+read_spef $estimate_spef
+read_spef $spef
 # the constraints come after the parasitics, as at sign-off: their port budgets count from the clocks' mean
 # arrivals, which the wires move
 set ::clock_tree_built 1
@@ -212,10 +240,13 @@ foreach action $eco_actions {
       eco_buffer_bare_ports $clock_port BUFx2_ASAP7_75t_$flavour
     }
     design {
-      repair_design
+      # the delay cells may change master here (keeping them stops the buffering of a net that one of them loads,
+      # RSZ-3006); the hold rounds that follow restore what that takes from hold
+      repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     }
     setup {
       unset_dont_use [require_env SETUP_REPAIR_CELLS]
+      set_dont_use $sequential_masters
       repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
       set_dont_use [require_env SETUP_REPAIR_CELLS]
     }
@@ -243,39 +274,25 @@ close $out
 global_route -end_incremental -congestion_report_file [stage_report congestion.rpt]
 report_round after $eco_corner
 
-if {"route" ni $eco_actions} {
-  # the nets stay without wires until the last round routes them
-  file rename -force [stage_database $eco_output].changed_cells.tmp [file rootname [stage_database $eco_output]].changed_cells
-  save_stage $eco_output
-  write_stage_summary
-  stage_end
-  exit
-}
-
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+if {"patch" in $eco_actions} {
+  # the changed nets of every round are routed in detail into the routed database; the others keep their wires
+  utl::info FLW 978 "ECO patch routing leaves [route_in_detail] violations"
+} elseif {"route" in $eco_actions} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  utl::info FLW 979 "wires of all $destroyed routed nets removed"
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.18
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file [stage_report congestion_full.rpt] -verbose
+  utl::info FLW 977 "ECO routing leaves [route_in_detail] violations"
 }
-utl::info FLW 979 "wires of all $destroyed routed nets removed"
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.18
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file [stage_report congestion_full.rpt] -verbose
-
-place_fillers
-global_connect
-check_supplies_connected 0
-check_placement_legal
-detailed_route -output_drc [stage_report drc.rpt] -save_guide_updates -drc_report_iter_step 5 -verbose 1
-if {![file exists [stage_report drc.rpt]]} {
-  error "detailed_route wrote no violation report"
-}
-set violations [llength [regexp -all -inline -line {^violation type} [exec cat [stage_report drc.rpt]]]]
-utl::info FLW 977 "ECO routing leaves $violations violations"
+# without patch or route, the changed nets stay without wires until the last round routes them
 file rename -force [stage_database $eco_output].changed_cells.tmp [file rootname [stage_database $eco_output]].changed_cells
-
 save_stage $eco_output
 write_stage_summary
 stage_end

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] level.tcl]
 
 stage_begin 8_final
-open_timed_stage [stage_database 7_2_route] SS
+# the last ECO round's database
+open_timed_stage [stage_database 7_6_eco] SS
 
 # the database and DEF are written before extraction, which drops the router's patches
 save_stage 8_final

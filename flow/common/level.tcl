@@ -57,3 +57,30 @@ proc report_corner_timing {corners} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
     -digits 1 > [stage_report paths.txt]
 }
+
+# fillers and decaps go in before the router, so that it sees their shapes; each gap takes the flavour of its
+# neighbours' implant
+proc place_fillers {} {
+  set fillers {}
+  foreach flavour [require_env ASAP7_USE_VT] {
+    set tag [string map {VT ""} $flavour]
+    foreach master {DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${master}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fillers
+}
+
+# fillers, supplies and legality, then detailed routing; returns the count of violations that the router's
+# report lists, and fails if it wrote none
+proc route_in_detail {} {
+  place_fillers
+  global_connect
+  check_supplies_connected 0
+  check_placement_legal
+  detailed_route -output_drc [stage_report drc.rpt] -save_guide_updates -drc_report_iter_step 5 -verbose 1
+  if {![file exists [stage_report drc.rpt]]} {
+    error "detailed_route wrote no violation report"
+  }
+  return [llength [regexp -all -inline -line {^violation type} [exec cat [stage_report drc.rpt]]]]
+}

@@ -13,8 +13,10 @@ PORT_SYNTH_RESULTS := $(PORT_ORFS)/results/asap7/mru_port/$(PORT_VARIANT)
 PORT_RTL := $(MRU_ROOT)/rtl/mru_pkg.sv $(sort $(wildcard $(MRU_ROOT)/rtl/common/*.sv)) \
             $(sort $(wildcard $(MRU_ROOT)/rtl/port/*.sv))
 
-# eight threads for every tool, also on the CI machine, where other jobs run beside this one
-NUM_CORES := 8
+# a pinned thread count for every tool of both levels' stages: 14, where the stages run one at a time; CI, which
+# runs the function checks beside the flow, sets 8
+FLOW_THREADS ?= 14
+NUM_CORES := $(FLOW_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 RUN_STAGE := $(MRU_ROOT)/flow/common/run_stage.sh
 COMMON := $(MRU_ROOT)/flow/common
@@ -131,27 +133,33 @@ mru_port-route: mru_port-global-route-slew
 	  $(PORT_BUILD)/stamps/7_1_slew $(COMMON)/detail_route.tcl $(LEVEL_TCL) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/detail_route.tcl
 
-# ECO rounds on the routed database, one sign-off mode and corner each: electrical, port buffers and setup in
-# func at SS; hold in shift at FF, whose port budgets count from scan_clk; hold in func at FF last, then the
-# routing. Not in the chain to the final stage: its first run ended in global-route overflow (doc/flow.rst).
+# ECO rounds on the routed database, one sign-off mode and corner each, as the last stage of the chain:
+# electrical, port buffers and setup in func at SS, on parasitics extracted from the routed wires; hold in shift
+# at FF, whose port budgets count from scan_clk; hold in func at FF last, then the changed nets are routed in
+# detail into the routed database (doc/flow.rst).
 PORT_ECO = $(PORT_STAGE) $(PORT_BUILD)/stamps/$(2) $(PORT_BUILD)/$(2).odb $(PORT_BUILD)/logs/$(2).log \
 	  $(PORT_BUILD)/stamps/$(1) $(COMMON)/eco.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
 	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_SDC=$(MRU_ROOT)/constraints/mru_port.$(3).sdc \
 	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" $(OPENROAD_STAGE) $(COMMON)/eco.tcl
 
-.PHONY: mru_port-eco-setup mru_port-eco-shift mru_port-eco
+.PHONY: mru_port-eco-setup mru_port-eco-shift mru_port-eco-hold mru_port-eco
 mru_port-eco-setup: mru_port-route
 	$(call PORT_ECO,7_2_route,7_3_eco_setup,func,SS,ports design setup)
 
 mru_port-eco-shift: mru_port-eco-setup
 	$(call PORT_ECO,7_3_eco_setup,7_4_eco_shift,shift,FF,hold)
 
-mru_port-eco: mru_port-eco-shift
-	$(call PORT_ECO,7_4_eco_shift,7_5_eco,func,FF,hold route)
+mru_port-eco-hold: mru_port-eco-shift
+	$(call PORT_ECO,7_4_eco_shift,7_5_eco,func,FF,hold patch)
 
-mru_port-final: mru_port-route
+# the nets that the rounds made were sized without wires, and the patch routing detours some of them: electrical
+# repair at SS on the extracted patched wires, and a second patch routing
+mru_port-eco: mru_port-eco-hold
+	$(call PORT_ECO,7_5_eco,7_6_eco,func,SS,design patch)
+
+mru_port-final: mru_port-eco
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/8_final $(PORT_BUILD)/8_final.odb $(PORT_BUILD)/logs/8_final.log \
-	  $(PORT_BUILD)/stamps/7_2_route $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
+	  $(PORT_BUILD)/stamps/7_6_eco $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/final.tcl
 
 # the flow's own merge streams the DEF beside the kit's cells; the kit's memories have no GDS

@@ -19,8 +19,10 @@ PORT_LEF ?= $(PORT_BUILD)/mru_port.lef
 PORT_LIB ?= $(PORT_BUILD)/mru_port_SS.lib
 PORT_SYNTH_STAT ?= $(PORT_BUILD)/orfs/reports/asap7/mru_port/base/synth_stat.txt
 
-# four threads for synthesis, which CI runs beside the partition's flow, and eight for the OpenROAD stages
+# four threads for synthesis, which CI runs beside the partition's flow, and the pinned FLOW_THREADS of the
+# partition's flow (14; 8 in CI) for the OpenROAD stages
 TOP_CORES := 4
+FLOW_THREADS ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 RUN_STAGE := $(MRU_ROOT)/flow/common/run_stage.sh
 TOP_COMMON_TCL := $(addprefix $(MRU_ROOT)/flow/common/,stage.tcl pins.tcl checks.tcl reports.tcl scan.tcl layout_image.py) \
@@ -34,7 +36,7 @@ PORT_GDS ?= $(PORT_BUILD)/final.gds
 # exports do not reach the recipes, so the targets are listed.
 TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-scan-stitch \
   mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-cts-shift-slow mru_top-cts-shift \
-  mru_top-global-route mru_top-global-route-hold mru_top-global-route-slew mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco \
+  mru_top-global-route mru_top-global-route-hold mru_top-global-route-slew mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco-hold mru_top-eco \
   mru_top-final mru_top-gds mru_top-func-setup
 $(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
 $(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
@@ -53,7 +55,7 @@ $(TOP_STAGES): private export LEVEL_FLOW := $(TOP_FLOW)
 TOP_ORFS_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(MRU_ROOT)/flow/synth/mru_top.mk WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) \
   NUM_CORES=$(TOP_CORES) SDC_FILE=$(TOP_SDC) "DONT_USE_CELLS=$(MRU_DONT_USE_CELLS) $(MRU_SETUP_REPAIR_CELLS)"
-TOP_OPENROAD = nice openroad -no_init -no_splash -threads 8 -exit
+TOP_OPENROAD = nice openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: $(TOP_STAGES)
 
@@ -152,22 +154,27 @@ mru_top-route: mru_top-global-route-slew
 	  $(TOP_BUILD)/stamps/7_1_slew $(MRU_ROOT)/flow/common/detail_route.tcl $(TOP_LEVEL_TCL) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
 
-# ECO rounds on the routed database, as at the partition: func at SS, shift at FF, func at FF; not yet in the
-# chain to the final stage, and not yet run at the top
+# ECO rounds on the routed database, as at the partition: func at SS, shift at FF, func at FF and the patch
+# routing; the last stage of the chain
 TOP_ECO = $(RUN_STAGE) $(TOP_BUILD)/stamps/$(2) $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/logs/$(2).log \
 	  $(TOP_BUILD)/stamps/$(1) $(MRU_ROOT)/flow/common/eco.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
 	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_SDC=$(MRU_ROOT)/constraints/mru_top.$(3).sdc \
 	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/eco.tcl
 
-.PHONY: mru_top-eco-setup mru_top-eco-shift mru_top-eco
+.PHONY: mru_top-eco-setup mru_top-eco-shift mru_top-eco-hold mru_top-eco
 mru_top-eco-setup: mru_top-route
 	$(call TOP_ECO,7_2_route,7_3_eco_setup,func,SS,ports design setup)
 
 mru_top-eco-shift: mru_top-eco-setup
 	$(call TOP_ECO,7_3_eco_setup,7_4_eco_shift,shift,FF,hold)
 
-mru_top-eco: mru_top-eco-shift
-	$(call TOP_ECO,7_4_eco_shift,7_5_eco,func,FF,hold route)
+mru_top-eco-hold: mru_top-eco-shift
+	$(call TOP_ECO,7_4_eco_shift,7_5_eco,func,FF,hold patch)
+
+# the nets that the rounds made were sized without wires, and the patch routing detours some of them: electrical
+# repair at SS on the extracted patched wires, and a second patch routing
+mru_top-eco: mru_top-eco-hold
+	$(call TOP_ECO,7_5_eco,7_6_eco,func,SS,design patch)
 
 # functional setup at SS on a stage database before detailed routing, to compare runs (estimates only)
 FUNC_SETUP_STAGE ?= 7_1_hold
@@ -178,9 +185,9 @@ mru_top-func-setup:
 	  || { tail -20 $(TOP_BUILD)/logs/$(FUNC_SETUP_STAGE).func_setup.log; exit 1; }
 	head -n 2 $(TOP_BUILD)/reports/$(FUNC_SETUP_STAGE).func_setup.txt
 
-mru_top-final: mru_top-route
+mru_top-final: mru_top-eco
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \
-	  $(TOP_BUILD)/stamps/7_2_route $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_BUILD)/stamps/7_6_eco $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
 
 mru_top-gds: mru_top-final
