@@ -100,14 +100,18 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
      - ``eco.tcl``
      - ``7_4_eco_shift.odb``
      - ECO round in the shift mode at FF: hold repair against the shift port budgets
-   * - ``eco``
+   * - ``eco-hold``
      - ``eco.tcl``
      - ``7_5_eco.odb``
-     - ECO round in the func mode at FF: hold repair; then the changed nets of every round are routed in detail into the routed database (the last stage before ``final``)
+     - ECO round in the func mode at FF: hold repair; then the changed nets of every round are routed in detail into the routed database
+   * - ``eco``
+     - ``eco.tcl``
+     - ``7_6_eco.odb``
+     - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); the last stage before ``final``
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - from ``7_5_eco.odb``: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+     - from ``7_6_eco.odb``: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
    * - ``gds``
      - ORFS ``do-gds``
      - ``final.gds``
@@ -151,9 +155,18 @@ globally. The changed cells pass to the next round in
 capacitance margins and may change a delay cell's master: holding the delay
 cells stopped the buffering of any net that one of them loads (RSZ-3006), and
 the two hold rounds that follow restore what a faster cell takes from hold.
-The last round's ``patch`` action puts the fillers back and runs the detailed
-router on the routed database, which keeps every wire it is given and routes
-the nets that the rounds left without wires on their global routes. The
+Registers and clock gates keep their masters in every round: a resized
+register moves its clock pin, the round then removes the wires of its clock
+leaf, and the rounds would time that leaf without wires (in run port-r4 the
+first round resized 39 x1 scan flops). A net behind a register is buffered
+instead. The ``patch`` action puts the fillers back and runs the detailed
+router on the routed database, which keeps the wires it is given and routes
+the nets that the rounds left without wires on their global routes; it skips
+the router when no net is without wires. The patch routing detours some new
+nets through the routed neighbourhood (in run top-r10 a buffer of the first
+round drove 47 fF and 7.3 kOhm where the placement estimate had its loads at
+0.14 ns), so the fourth round repairs slew again on the extracted patched
+wires and patches what it changed. The
 other last action, ``route``, removes every wire and routes globally and in
 detail from scratch; it is not used in the chain, since on port-r1's
 database its fresh global route overflowed on 404 edges (run port-eco1). Port
@@ -194,8 +207,12 @@ The fragment ``flow/mru_port/flow.mk`` holds the targets, named
 its own (``make -f flow/mru_port/flow.mk place``) it also defines the short
 names ``synth``, ``floorplan``, ``pdn``, ``scan``, ``place`` and ``ci-place``.
 The build folder is ``build/mru_port`` (``PORT_BUILD``) and the constraints
-are ``constraints/mru_port.flow.sdc`` (``PORT_SDC``). Every tool runs with 8
-threads, also in CI.
+are ``constraints/mru_port.flow.sdc`` (``PORT_SDC``). The OpenROAD stages of
+both levels run with a pinned ``FLOW_THREADS`` of 14 threads, and with 8 in
+CI, which runs the function checks beside the flow; a stage run with another
+count is a different command and runs again. ``make signoff`` runs the top's
+synthesis beside the partition's stages and the partition's sign-off beside
+the top's stages, which need the partition's views first.
 
 A stage reruns only when the content of one of its inputs has changed. The
 runner, called as ``run_stage.sh STAMP OUTPUT LOG INPUT... -- COMMAND...``,

@@ -487,3 +487,97 @@ cause is the strip crossing from the inputs' head registers into the
 arbiters, which a registered copy of the head state cannot take out, since
 the arbiters use the head state in the cycle after it is loaded. The miss
 stays in ``signoff/pending`` with these figures.
+
+The ECO stage in the chain (runs eco-patch1, port-r4, top-r10, port-r5, port-r6)
+---------------------------------------------------------------------------------
+
+The last misses of runs port-r3 and top-r9 are the kind that an ECO on the
+routed database is for: the routed wires load more than the global route's
+estimate showed, so slew and setup come out worse at sign-off than at the
+stage that repaired them. The ECO rounds (``flow/common/eco.tcl``) had stood
+outside the chain since their first run on port-r1 (port-eco1) did not
+route. Their first extraction now reads what sign-off reads: on port-r3's
+routed database the func round's extraction gave setup -18.7 ps on 10
+endpoints and 71 electrical violations, and on top-r9's -57.1 ps on 121
+endpoints and 55, the figures of the two sign-off runs.
+
+Run eco-patch1 ran the rounds (func SS: ports, electrical and setup repair;
+shift FF: hold; func FF: hold, then the new ``patch`` action, which routes
+the changed nets in detail into the routed database) on copies of both
+routed databases. The patch routing counted 546,943 violations at 70% of its
+first sweep in the partition and 2,084,551 at 90% at the top, and both runs
+were stopped. Cause: each round extracted in its own session, and the
+extraction drops the router's patches (the short metal pieces that meet the
+minimum-area rule) from the database that the round then saved; the final
+stage had met the same effect and writes its database before it extracts.
+Fix: the extraction runs in a child OpenROAD session that reads the round's
+input database, so the round saves wires with their patches.
+
+Run top-r10 then ran the same rounds on top-r9's routed database (port-r2's
+views): 126 cells in the func SS round (setup from -57.1 ps to +11.1 ps on
+the round's timing, where its new nets have no wires), 107 in the shift
+round, 7 in the func FF round, and the patch routing ended with 0
+violations in 45 minutes at 7 threads. Sign-off of the result
+(``signoff run signoff/mru_top.toml``, all groups)::
+
+    SIGNOFF FAIL mru_top (not signed off): 24 passed; failed: ir, slack, clocks;
+      open: electrical, levels, record
+
+Setup at SS is met (+9.8 ps; -57.1 ps in top-r9), hold is met in both modes
+at every corner, and slack, IR and clocks fail only on their pending rows,
+which nothing fails under any more. DRC, LVS, routing, gate-level simulation
+and mutants pass. Slew: 20 pins over the limit at SS (worst 0.493 ns), every
+one behind a buffer that the func round inserted; extracted, its net
+``net17878`` (nine loads, 86 um of half-perimeter) carries 47 fF and
+7.3 kOhm, where the placement estimate gave those pins 0.14 ns: the patch
+routing detoured the new nets through the routed neighbourhood. A fourth
+round therefore repairs slew at SS on the patched wires and routes its
+changes again (``7_6_eco``); on top-r10 it changed 10 cells, its extraction
+found the same 20 violations that sign-off had, its patch routing ended with
+0 violations, and the top was signed off again as run top-r10b (below).
+
+The project's scripts (``make timing``) on top-r10b's database, with
+port-r2's partition database, netlist and parasitics: 135,274 placed cell
+instances in all levels, chip skew at SS 66.7 ps in clk_core and 34.3 ps in clk_cell
+(164.0 and 160.6 ps in top-r6), the top's own clk_core skew 42.7 ps, chip
+insertion 513.1 / 539.1 ps, crossing arrivals 17.1 / 20.3 ps at SS, SLVT
+0.5%, utilization 53.59% of the core, 1.6 points from the 52% target (2.1
+in top-r6), flat func SS setup +10.7 ps and hold +15.8 ps. Two new misses: the top's clk_cfg
+insertion is 473.1 ps against 420 (413.0 ps in top-r6), because the cfg
+divider's clock gate now takes its clock from a leaf of the top's clk_core
+tree, which hangs after the three-buffer partition trunk (gate output at
+385.7 ps, then two levels of clk_cfg tree); and flat func FF hold misses by
+2.3 ps on 8 endpoints inside the partitions, whose netlist here is port-r2's,
+while the boundary paths hold +6.0 ps (a block's hold reads a few ps worse
+flat than alone; port-r6's ECO repairs the partition to a 15 ps margin).
+The clk_cfg insertion needs the divider clocked from the trunk ahead of the
+top's tree, a change of the top's clock tree that has not been run.
+
+Run port-r4 ran the rounds with the extraction apart on port-r3's routed
+database. The func SS round changed 176 cells (130 new buffers, 39 x1 scan
+flops resized, a few gates); the shift round then saw 213 hold misses
+(-16.8 ps) and added 975 cells; the patch routing counted 42,425 violations
+after its first sweep and still 8,596 after the fifth (about 2 hours at 7
+threads), and the run was stopped. Two causes were found in the rounds'
+timing:
+
+- A resized register moves its clock pin, and the round removes the wires
+  of every net of a changed cell, its clock leaf too. Registers and clock
+  gates now keep their masters in the rounds (``set_dont_use`` on the
+  sequential cells); a slow net behind a register is buffered instead. With
+  that alone (run port-r5) the shift round still saw 177 misses (-19.1 ps)
+  and added 890 cells.
+- The shift round timed the first round's new nets with no wire at all.
+  The worst of the 177 paths runs from ``u_egress1.staging[3][102]`` QN
+  straight to the next flop's SI with 0.00 ps of wire, launched at 79.5 ps
+  and captured at 118.5 ps on another leaf. The child session now also
+  writes a placement estimate of every net, and the round reads the
+  estimate first and the extraction over it (the second read replaces each
+  extracted net, so that the unchanged database still times as sign-off
+  does, +5.16 ps in shift at FF). On the first round's output the shift
+  hold then reads +7.5 ps with no miss, against -19.1 ps on 177 endpoints.
+
+Run port-r6 runs the committed rounds on port-r3's routed database: the
+func SS round changed 185 cells (setup from -18.7 to +16.7 ps; 34 electrical
+violations left on nets without wires), the shift round 120 (to the 15 ps
+hold margin), the func FF round 6.

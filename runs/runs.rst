@@ -264,6 +264,61 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; DRC and LVS pass
      - 23,658 (sign-off's placed cells)
      - 3,762
+   * - eco-patch1
+     - 1d62caa's ECO rounds before the extraction was moved to a session of its own
+     - both
+     - ECO rounds on copies of port-r3's and top-r9's routed databases; the patch routing stopped in its first sweep
+     - before the rounds as port-r3 and top-r9 (the rounds' extraction equals sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - 546,943 (partition, 70% of the first sweep) and 2,084,551 (top, 90%): the extraction had dropped the router's patches
+     - n/a
+     - n/a
+   * - top-r10
+     - the ECO rounds with the extraction apart, before the placement estimates and the kept registers (flow of 1a34158 otherwise), on top-r9's routed database and port-r2's views
+     - mru_top
+     - four ECO rounds (func SS, shift FF, func FF with patch routing, func SS slew with patch routing), final, GDS, full sign-off twice (after the third round, and as top-r10b after the fourth); project scripts after the third
+     - setup met at SS (+9.8 ps at sign-off; top-r9 -57.1)
+     - +9.8
+     - met in both modes at every corner (sign-off)
+     - 0
+     - 0 router violations after each patch routing (45 and about 30 minutes at 7 threads); DRC and LVS pass
+     - 42,458 plus 250 changed by the rounds
+     - 5,684 (sign-off)
+   * - port-r4
+     - the ECO rounds with the extraction apart, registers resizable
+     - mru_port
+     - ECO rounds on port-r3's routed database; patch routing stopped after its fifth pass at 8,596 violations
+     - setup +16.7 after the func SS round (round's timing)
+     - n/a
+     - shift FF -16.8 ps on 213 endpoints after the first round, 975 delay cells added
+     - n/a
+     - not routed
+     - 23,658 plus 1,208 changed
+     - n/a
+   * - port-r5
+     - as port-r4, registers keep their masters
+     - mru_port
+     - ECO rounds to the shift round; stopped to probe the shift round's timing
+     - setup +16.7 after the func SS round
+     - n/a
+     - shift FF -19.1 ps on 177 endpoints, all behind nets without wires; +7.5 ps with placement estimates for them (probe)
+     - n/a
+     - not routed
+     - 23,658 plus 1,075 changed
+     - n/a
+   * - top-clkcfg1
+     - 1a34158 with the cfg clock gate on the register tree's root net in place of its second level
+     - mru_top
+     - clock tree stage on top-r9's placement; project clock script on the tree database (placement estimates): clk_cfg insertion 220.6 ps against 269.3 ps with the gate on the second level (same estimate), crossing arrivals 53.4 / 56.2 ps against 2.8 / 5.7 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
 
 Records
 -------

@@ -276,7 +276,23 @@ report_round after $eco_corner
 
 if {"patch" in $eco_actions} {
   # the changed nets of every round are routed in detail into the routed database; the others keep their wires
-  utl::info FLW 978 "ECO patch routing leaves [route_in_detail] violations"
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && \
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted == 0} {
+    # nothing to route: the router's first pass alone takes a quarter of an hour on the partition
+    place_fillers
+    global_connect
+    check_supplies_connected 0
+    check_placement_legal
+    utl::info FLW 975 "no net without wires: no patch routing"
+  } else {
+    utl::info FLW 978 "ECO patch routing of $unrouted nets without wires leaves [route_in_detail] violations"
+  }
 } elseif {"route" in $eco_actions} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {

@@ -11,7 +11,7 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 
 ![mru_top routed](runs/mru_top_final.png)
 
-The routed top `mru_top`, M2 to M7 (run top-r6): the four partitions in a
+The routed top `mru_top`, M2 to M7 (run top-r10b): the four partitions in a
 row on the south edge, the 16 memories on the north edge, the PLL keep-out
 at the northeast corner. The routed partition is in
 runs/mru_port_final.png (run port-r1).
@@ -21,15 +21,22 @@ runs/mru_port_final.png (run port-r1).
 The design is **not signed off**, and release 1.0 has not been declared.
 The first full pass (`make signoff` on a clean checkout of 4cf440a, runs
 port-r1 and top-r5) left every miss in `signoff/pending`, and the closure
-pass takes them class by class (runs/closure.rst). The latest full run,
-`make signoff` on a clean checkout of d2b98da (run full-d2b98da), signed
-off nothing: the partition's sign-off fails on slew alone (and on two
-pending rows that it no longer needs), and the top's detailed routing was
-killed for memory beside experimental runs, so the top has no routed result
-from it. The top's routed figures below are still run top-r6's. Commits
-after d2b98da (the RTL change for the top's setup, scan-flop sizing, the SS
-slew stage, the clk_cell insertion share) have run only in the experimental
-runs named with their figures.
+pass takes them class by class (runs/closure.rst). No `make signoff` of a
+clean checkout has run since d2b98da (run full-d2b98da, which signed off
+nothing: the partition failed on slew and the top's routing was killed for
+memory). The figures since come from experimental runs on copies of routed
+databases, each named in the table with its commit.
+
+The ECO rounds are now the last stages of both levels' chains (commit
+1a34158 and after; doc/flow.rst, Implementation flow). On the routed top of
+run top-r9 they closed the top's own sign-off (run top-r10b, on port-r2's
+partition views): setup +10.7 ps at SS (top-r9: -57.1 ps on 121 endpoints),
+hold, slew, clocks, IR, DRC, LVS and every other check pass; the verdict
+is FAIL only on four pending rows that nothing fails under any more (now
+removed), and open on `levels` (no partition run has passed) and `record`.
+A clean run of the chain has not been made: the rounds changed after
+top-r10 (placement estimates for nets without wires, registers kept), and
+the partition's rounds are still being run (run port-r6).
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
@@ -77,33 +84,48 @@ Closed since, with run full-d2b98da on the partition:
   RTL change takes the functional setup estimate on the global-route
   database from -104.0 / -3,209.7 ps (worst / total, run top-r7) and -39.0
   / -677.2 ps (full-d2b98da) to -9.3 / -9.3 ps (run top-r8). Routed (run
-  top-r9, below) it still misses.
+  top-r9) it missed by 57.1 ps, until the ECO rounds (below).
+
+Closed since, with the ECO rounds on copies of routed databases (runs
+top-r10 and top-r10b, runs/closure.rst):
+- Top setup at SS: +10.7 ps at sign-off (-57.1 ps in top-r9), the fourth
+  attempt; the rounds repair setup on the extracted routed wires, which the
+  global-route estimate had missed by about 45 ps.
+- Top slew (0 pins over, worst 0.306 ns), clock slew at register pins
+  (31.2 ps at TT against 60), static IR (0.85% VDD, 0.74% VSS against 1.7%),
+  hold in both modes at every corner.
+- Chip skew at SS, clk_core 66.7 ps and clk_cell 34.3 ps (164.0 and 160.6 in
+  top-r6), the top's own clk_core skew 42.7 ps, utilization 53.59% (1.6
+  points from 52%), 135,274 placed cell instances, and the four-state run of
+  both netlists (`scan_out` known in func mode) (project scripts, with
+  port-r2's partition).
 
 Open, with the reason:
-- Partition slew and setup: with scan-flop sizing and the SS slew stage
-  (commit 939718c, run port-r3) the slew misses fell from 185 to 71 pins at
-  SS, but setup now misses by 18.7 ps on 10 endpoints from `cfg_request`,
-  whose fanout the slew repair buffered in series behind the port's hold
-  delay cell.
-- Top setup: run top-r9 (the RTL change and the flow changes, routed on
-  port-r2's views) misses by 57.1 ps on 121 endpoints at SS, from the
-  inputs' head weights across the strip into the grant arbiters; the
-  estimate before routing had shown -12.4 ps. Three attempts are recorded
-  (runs/closure.rst). The same run meets hold in both modes at every corner
-  (top-r6: -23 ps at FF) and has 55 pins over the slew limit (top-r6: 8).
-- Top, otherwise (run top-r6, on port-r1's views and the old clock tree):
-  clock slew, chip skew, utilization, IR VSS 1.77% as in the table. The new
-  clock structure and the denser memory grid have not yet been through the
-  project's scripts and the IR check on a routed top.
-- ECO: the stage (`flow/common/eco.tcl`) stands outside the chain to
-  `final`; its first run did not route (run port-eco1).
+- Partition slew and setup: run port-r3 misses setup by 18.7 ps on 10
+  endpoints (`cfg_request` behind three fanout buffers in series) and slew
+  on 71 pins (x1 scan flops and one gate driving long routed nets). The ECO
+  rounds repair both on the round's timing (+16.7 ps), but their patch
+  routing of the partition converges slowly (run port-r4 was stopped after
+  five passes at 8,596 violations; run port-r6, with 311 changed cells, is
+  the partition's next result).
+- The top's clk_cfg insertion is 473.1 ps against 420 (413.0 in top-r6): the
+  cfg divider's gate takes its clock from the second level of the top's
+  clk_core tree, which now hangs after the partition trunk. Hanging it on
+  the tree's root net gave 48.7 ps less at the tree stage, with crossing
+  arrivals of 56 ps (run top-clkcfg1); not yet routed.
+- Flat timing: func FF hold -2.3 ps on 8 endpoints away from the partition
+  pins, with port-r2's partition netlist.
+- `levels` and `record` at the top until a partition run passes and a
+  release run writes the rows; no clean `make signoff` of the present chain
+  has run, so release 1.0 waits.
 
 ## Targets and results
 
 Sign-off figures are from `signoff run` on the routed partition of run
-full-d2b98da (`make signoff` on a clean checkout of d2b98da) and on the
-routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
-"script" figures from the project's own checks. Runs are listed in
+full-d2b98da (`make signoff` on a clean checkout of d2b98da) or port-r3, and
+on the routed top of run top-r10b (the ECO rounds on top-r9's routed
+database, on port-r2's partition views); "script" figures from the
+project's own checks. Runs are listed in
 [runs/runs.rst](runs/runs.rst) and recorded in
 [runs/first_pass.rst](runs/first_pass.rst) and
 [runs/closure.rst](runs/closure.rst).
@@ -112,8 +134,8 @@ routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 |---|---|---|---|
 | link rate, copies per output per cell clock | at least 1000 per mille | 1000 | 865de6a, bench `test=workload` |
 | latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 865de6a, bench `test=workload` |
-| coverage, lines / branches (top) | 90% / 90% | 99.8% / 99.4% | top-r6 sign-off |
-| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | top-r6 sign-off |
+| coverage, lines / branches (top) | 90% / 90% | 99.8% / 99.4% | top-r10b sign-off |
+| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | top-r10b sign-off |
 | mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | d2b98da, full-d2b98da sign-off |
 | partition setup, func, SS / TT / FF | no violation | +7.6 / +133.5 / +200.7 ps | d2b98da, full-d2b98da sign-off |
 | partition hold, func, SS / TT / FF | no violation | +32.4 / +22.7 / +12.1 ps | d2b98da, full-d2b98da sign-off |
@@ -126,28 +148,25 @@ routed top of run top-r6 (flow of commit 3534963, over port-r1's views);
 | partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 218.9 / 256.0 ps | d2b98da, full-d2b98da, script |
 | partition skew, clk_core / clk_cell | 100 ps | 26.5 / 29.5 ps | d2b98da, full-d2b98da, script |
 | crossing arrival difference, partition, SS / FF | at most 100 ps | 59.9 / 40.0 ps | d2b98da, full-d2b98da, script |
-| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 497.8 / 413.0 ps (bridge registers 436.1 ps against 520) | top-r6, script |
-| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 164.0 / 160.6 ps (miss); the top's own clk_core skew 102.4 ps (miss) | top-r6, script |
-| chip skew at the tree stage, new clock structure | 100 ps | 70.8 / 33.8 ps (placement estimates) | top-clk1, script |
+| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 489.0 / 473.1 ps (miss in clk_cfg); bridge registers 478.6 ps against 520 | top-r10b, script |
+| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 66.7 / 34.3 ps; the top's own clk_core skew 42.7 ps | top-r10b with port-r2, script |
+| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 513.1 / 539.1 ps | top-r10b with port-r2, script |
+| crossing arrival difference, top, SS / FF | at most 100 ps | 20.3 / 16.6 ps | top-r10b, script |
 | scan flush | every chain | pass: partition 4 chains (port-r1 netlist), top 22 chains, routed | top-r6, netsim |
 | dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | top-r6, netsim |
-| four-state, no control output unknown after reset | shown | RTL pass; netlists: the top's own six `scan_out` bits 0, the partitions' 16 unknown (port-r1 netlist, before its gates) (miss) | top-r6, netsim |
-| SLVT share | at most 28% of instances | 0.4% (487 of 137,168) | top-r6, script |
-| utilization of the top's core, all levels | 52% | 54.14% (miss by 2.1 points) | top-r6, script |
-| placed instances, all levels | about 121,000 | 137,168 (partition 22,978 x 4 from port-r1, top 45,256) | top-r6, script |
-| top die area | at most 49,500 um2 | 47,825 um2 | top-r6 sign-off |
-| top global route overflow | 0 | 0 (M3 38.5% at most) | top-r6 |
-| top setup, func, SS | no violation | -35.4 ps, 24 endpoints (miss) | top-r6 sign-off |
-| top setup estimate before detailed routing, func SS | none (estimate) | -9.3 ps worst, -9.3 ps total (482409b); -39.0 / -677.2 ps (d2b98da) | top-r8, full-d2b98da, `make mru_top-func-setup` |
-| top hold, func / shift, FF | no violation | -23.0 ps, 9 endpoints, in both modes (miss) | top-r6 sign-off |
-| top setup and hold, routed with the RTL change (port-r2's views) | no violation | setup -57.1 ps at SS, 121 endpoints (miss); hold met in both modes at SS, TT and FF | 482409b and 939718c's flow, top-r9 sign-off (slack and electrical groups; its clocks group had not finished when this was written) |
-| top slew at SS, same run | at most 0.32 ns | 0.485 ns, 55 pins over (miss) | top-r9 sign-off |
-| top slew at SS | at most 0.32 ns | 0.363 ns, 8 pins over (miss) | top-r6 sign-off |
-| top routing | no violation | 0 router violations | top-r6 |
-| top DRC and LVS | no violation | pass: GDS matches the database, no rule beyond a stock block's, LVS traced | top-r6 sign-off |
-| top static IR drop | at most 1.7% | 1.52% VDD, 1.77% VSS (miss) | top-r6 sign-off |
-| top clock slew at register pins, TT | at most 60 ps | 149.7 ps, 123 of 5,385 pins over (miss) | top-r6 sign-off |
-| flat timing, both levels | no violation | func SS setup -35.4 ps (24), FF hold -23.0 ps in both modes (miss) | top-r6, script |
+| four-state, no control output unknown after reset | shown | RTL pass; netlists of top-r10b and port-r2 pass (34 control outputs and 2 data buses known over 366 core cycles) | top-r10b with port-r2, netsim |
+| SLVT share | at most 28% of instances | 0.5% (714 of 135,274) | top-r10b with port-r2, script |
+| utilization of the top's core, all levels | 52% | 53.59% (1.6 points, within the 2-point band) | top-r10b with port-r2, script |
+| placed instances, all levels | about 121,000 | 135,274 (partition 23,176 x 4 from port-r2, top 42,570) | top-r10b with port-r2, script |
+| top die area | at most 49,500 um2 | 47,978 um2 | top-r10b sign-off |
+| top setup, func, SS | no violation | +10.7 ps (top-r9: -57.1 ps, 121 endpoints) | 1a34158's ECO rounds (before estimates), top-r10b sign-off |
+| top hold, func and shift, SS / TT / FF | no violation | met, +8.7 ps worst | top-r10b sign-off |
+| top slew at SS | at most 0.32 ns | 0.306 ns, 0 pins over | top-r10b sign-off |
+| top routing, DRC and LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | top-r10b sign-off |
+| top static IR drop | at most 1.7% | 0.85% VDD, 0.74% VSS | top-r10b sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 31.2 ps, 0 of 5,425 pins over | top-r10b sign-off |
+| top power (workload) | no limit | 120.75 mW | top-r10b sign-off |
+| flat timing, both levels | no violation | func SS setup +10.7, hold +15.8 ps; shift pass; func FF hold -2.3 ps, 8 endpoints (miss) | top-r10b with port-r2, script |
 
 ## Use
 
@@ -163,14 +182,16 @@ placement of the partition and on the top's synthesized netlist. Its last
 line counts the steps that passed and names any that failed or were not
 reached.
 
-Sign-off: `make signoff` builds both levels from RTL to GDS (the release
-run of 4cf440a took about five hours on 8 threads a tool, beside other
-runs; a top's detailed routing needs about 20 GB of memory, so no more than
-two may run on a 47 GB machine), runs `signoff run` on
-`mru_port` and then `mru_top`, both modes and every corner, and then the
-project checks (`make project-checks`: `timing`, `timing-negative`, the
-`netsim-*` runs and their negative tests). It stops with a failure while any
-of them fails.
+Sign-off: `make signoff` builds both levels from RTL to GDS, with the ECO
+rounds as the last stages of each (14 threads a tool; the release run of
+4cf440a, without the rounds, took about five hours on 8 threads beside other
+runs, and each patch routing of the rounds adds from half an hour to two
+hours; a top's detailed routing needs about 20 GB of memory, so no more than
+two may run on a 47 GB machine). It runs `signoff run` on `mru_port` beside
+the top's stages and then on `mru_top`, both modes and every corner, and
+then the project checks (`make project-checks`: `timing`, `timing-negative`,
+the `netsim-*` runs and their negative tests). It stops with a failure while
+any of them fails.
 
 Hand-off: `make handoff` writes the views for chip integration (GDS, netlists,
 SPEF, abstracts, timing models, the constraints of both modes and the pin
@@ -181,8 +202,8 @@ Comparing runs before detailed routing: `make mru_top-func-setup`
 (`FUNC_SETUP_STAGE`, default `7_1_hold`) times the func constraints at SS on
 a fresh global route of a stage database; it is an estimate.
 
-Other targets: the ECO rounds `make -f flow/mru_port/flow.mk mru_port-eco`
-(outside the chain to `final`, see doc/flow.rst), `make mru_port-gds`, `make mru_port-views`, `make
+Other targets: the ECO rounds alone, `make mru_port-eco` and `make
+mru_top-eco` (doc/flow.rst), `make mru_port-gds`, `make mru_port-views`, `make
 mru_top-gds`, `make mru_port-check-floorplan`, `make mru_top-check-floorplan`,
 `make timing`, `make netsim`, `python3 model/mru_model.py --scenario
 line-rate`.
