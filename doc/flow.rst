@@ -107,11 +107,11 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
    * - ``eco``
      - ``eco.tcl``
      - ``7_6_eco.odb``
-     - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); the last stage before ``final``
+     - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); at the top the last stage before ``final``
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - from ``7_6_eco.odb``: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+     - from ``7_6_eco.odb`` at the top and ``7_2_route.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
    * - ``gds``
      - ORFS ``do-gds``
      - ``final.gds``
@@ -174,6 +174,16 @@ buffers are made and wired by the database: the resizer's ``insert_buffer``
 stopped in its legalizer (a segmentation fault in ``pointOffMacro``). A
 buffer, delay cell or inverter between a port and the logic counts as its
 buffer, as at sign-off.
+
+The rounds are in the top's chain only. In the partition their patch
+routing did not converge: run port-r4 (1,208 changed cells) counted 42,425
+violations after the router's first pass and 8,596 after its fifth, and run
+port-r6 (311 changed cells, with the placement estimates and the kept
+registers) 38,289 and 6,514, about two hours each at 7 and 8 threads, where
+the partition's own routing had gone from 15,910 to 567 in four passes. The
+partition's final stage therefore reads ``7_2_route.odb``, and its ECO
+targets (``make mru_port-eco``) stand apart until the routing of its changes
+is solved.
 
 Hold is repaired one corner a session. With the slow and fast libraries in
 one session, OpenSTA gives a divided clock the slow corner's latency up to

@@ -577,7 +577,34 @@ timing:
   does, +5.16 ps in shift at FF). On the first round's output the shift
   hold then reads +7.5 ps with no miss, against -19.1 ps on 177 endpoints.
 
-Run port-r6 runs the committed rounds on port-r3's routed database: the
-func SS round changed 185 cells (setup from -18.7 to +16.7 ps; 34 electrical
-violations left on nets without wires), the shift round 120 (to the 15 ps
-hold margin), the func FF round 6.
+Run port-r6 ran the rounds of commit 1a34158 on port-r3's routed database:
+the func SS round changed 185 cells (setup from -18.7 to +16.7 ps; 34
+electrical violations left on nets without wires), the shift round 120 (to
+the 15 ps hold margin), the func FF round 6. Its patch routing counted
+38,289 violations after the router's first pass, then 11,599, 8,869, 7,140
+and 6,514 after the fifth, about 90 minutes at 8 threads beside other runs,
+and the run was stopped; port-r4's, with four times the changes, had gone
+42,425, 14,676, 11,487, 9,500 and 8,596. The partition's own detailed
+routing went 15,910, 4,941, 4,701, 567 and 131 and ended clean, and the
+top's patch routings ended clean in 45 and about 30 minutes. The number of
+changed cells does not set the partition's count: the router meets its
+violations all over the partition, whose floorplan starts at 65% of its
+core and which is denser than the top's strip, and clears them far more
+slowly than in a first routing. The cause
+has not been found. The rounds therefore stay in the top's chain only, and
+the partition's final stage reads its routed database as before.
+
+Run port-r7 tried the partition's setup miss before routing instead: the
+slew stage repaired setup at SS on its global-route parasitics after the
+electrical repair (96 buffers, 231 cells resized, 5 cloned). ``cfg_request``
+into ``u_group_table.wstrb_q[2]`` read -29.0 ps in the func estimate before
+and -29.1 ps after (``stage_func_setup.tcl`` on both 7_1_slew databases):
+the repair works to the flow constraints, whose 2,491 violating endpoints
+(scan paths that no sign-off mode times so) took its effort. The change was
+not kept.
+
+The partition's setup and slew misses thus have four recorded attempts
+(the repair with margins of full-d2b98da, scan-flop sizing and the SS slew
+stage of port-r3, the ECO rounds of port-r4 and port-r6, the slew stage's
+setup repair of port-r7) and stay in ``signoff/pending`` with port-r3's
+figures.

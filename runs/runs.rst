@@ -308,6 +308,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not routed
      - 23,658 plus 1,075 changed
      - n/a
+   * - port-r6
+     - 1a34158's ECO rounds on port-r3's routed database
+     - mru_port
+     - func SS, shift FF and func FF rounds; patch routing stopped after its fifth pass
+     - setup +16.7 after the func SS round (round's timing)
+     - n/a
+     - shift FF +7.5 before the shift round (placement estimates for nets without wires)
+     - n/a
+     - 38,289 after the first pass, 6,514 after the fifth; not routed
+     - 23,658 plus 311 changed
+     - n/a
+   * - port-r7
+     - 4496737 with a setup repair in the slew stage (not kept)
+     - mru_port
+     - the slew stage on port-r3's FF hold stage; func setup estimate of both slew-stage databases
+     - func SS estimate -29.1 / -178.4 (port-r3's stage: -29.0 / -172.2)
+     - -29.1 (estimate)
+     - SS +29.1 (flow)
+     - n/a
+     - not routed
+     - 23,759
+     - 3,801
    * - top-clkcfg1
      - 1a34158 with the cfg clock gate on the register tree's root net in place of its second level
      - mru_top

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] level.tcl]
 
 stage_begin 8_final
-# the last ECO round's database
-open_timed_stage [stage_database 7_6_eco] SS
+# the routed database, or the last ECO round's where the level's chain has the rounds
+open_timed_stage [stage_database [require_env FINAL_INPUT]] SS
 
 # the database and DEF are written before extraction, which drops the router's patches
 save_stage 8_final

@@ -133,7 +133,9 @@ mru_port-route: mru_port-global-route-slew
 	  $(PORT_BUILD)/stamps/7_1_slew $(COMMON)/detail_route.tcl $(LEVEL_TCL) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/detail_route.tcl
 
-# ECO rounds on the routed database, one sign-off mode and corner each, as the last stage of the chain:
+# ECO rounds on the routed database, one sign-off mode and corner each; not in the partition's chain, whose
+# final stage reads the routed database: their patch routing of the partition did not converge (runs port-r4
+# and port-r6 were stopped at 8,596 and 6,514 violations after five passes, about two hours each):
 # electrical, port buffers and setup in func at SS, on parasitics extracted from the routed wires; hold in shift
 # at FF, whose port budgets count from scan_clk; hold in func at FF last, then the changed nets are routed in
 # detail into the routed database (doc/flow.rst).
@@ -157,10 +159,10 @@ mru_port-eco-hold: mru_port-eco-shift
 mru_port-eco: mru_port-eco-hold
 	$(call PORT_ECO,7_5_eco,7_6_eco,func,SS,design patch)
 
-mru_port-final: mru_port-eco
+mru_port-final: mru_port-route
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/8_final $(PORT_BUILD)/8_final.odb $(PORT_BUILD)/logs/8_final.log \
-	  $(PORT_BUILD)/stamps/7_6_eco $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
-	  $(OPENROAD_STAGE) $(COMMON)/final.tcl
+	  $(PORT_BUILD)/stamps/7_2_route $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
+	  env FINAL_INPUT=7_2_route $(OPENROAD_STAGE) $(COMMON)/final.tcl
 
 # the flow's own merge streams the DEF beside the kit's cells; the kit's memories have no GDS
 PORT_GDS_MAKE = $(ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*'

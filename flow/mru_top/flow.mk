@@ -188,7 +188,7 @@ mru_top-func-setup:
 mru_top-final: mru_top-eco
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \
 	  $(TOP_BUILD)/stamps/7_6_eco $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
+	  env FINAL_INPUT=7_6_eco $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
 
 mru_top-gds: mru_top-final
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/logs/8_gds.log \

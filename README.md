@@ -27,16 +27,17 @@ nothing: the partition failed on slew and the top's routing was killed for
 memory). The figures since come from experimental runs on copies of routed
 databases, each named in the table with its commit.
 
-The ECO rounds are now the last stages of both levels' chains (commit
-1a34158 and after; doc/flow.rst, Implementation flow). On the routed top of
+The ECO rounds are now the last stages of the top's chain (doc/flow.rst,
+Implementation flow); in the partition their patch routing did not
+converge (runs port-r4 and port-r6), so the partition's chain ends at its
+detailed routing as before. On the routed top of
 run top-r9 they closed the top's own sign-off (run top-r10b, on port-r2's
 partition views): setup +10.7 ps at SS (top-r9: -57.1 ps on 121 endpoints),
 hold, slew, clocks, IR, DRC, LVS and every other check pass; the verdict
 is FAIL only on four pending rows that nothing fails under any more (now
 removed), and open on `levels` (no partition run has passed) and `record`.
 A clean run of the chain has not been made: the rounds changed after
-top-r10 (placement estimates for nets without wires, registers kept), and
-the partition's rounds are still being run (run port-r6).
+top-r10 (placement estimates for nets without wires, registers kept).
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
@@ -105,9 +106,11 @@ Open, with the reason:
   endpoints (`cfg_request` behind three fanout buffers in series) and slew
   on 71 pins (x1 scan flops and one gate driving long routed nets). The ECO
   rounds repair both on the round's timing (+16.7 ps), but their patch
-  routing of the partition converges slowly (run port-r4 was stopped after
-  five passes at 8,596 violations; run port-r6, with 311 changed cells, is
-  the partition's next result).
+  routing of the partition did not converge (runs port-r4 and port-r6 were
+  stopped after five passes at 8,596 and 6,514 violations). A setup repair
+  in the slew stage left `cfg_request` where it was (-29.0 ps in the func
+  estimate before and after, run port-r7). These misses stand with four
+  attempts recorded (runs/closure.rst).
 - The top's clk_cfg insertion is 473.1 ps against 420 (413.0 in top-r6): the
   cfg divider's gate takes its clock from the second level of the top's
   clk_core tree, which now hangs after the partition trunk. Hanging it on
@@ -183,10 +186,10 @@ line counts the steps that passed and names any that failed or were not
 reached.
 
 Sign-off: `make signoff` builds both levels from RTL to GDS, with the ECO
-rounds as the last stages of each (14 threads a tool; the release run of
+rounds as the last stages of the top's (14 threads a tool; the release run of
 4cf440a, without the rounds, took about five hours on 8 threads beside other
-runs, and each patch routing of the rounds adds from half an hour to two
-hours; a top's detailed routing needs about 20 GB of memory, so no more than
+runs, and the top's two patch routings added about 45 and 30 minutes at 7
+threads in run top-r10; a top's detailed routing needs about 20 GB of memory, so no more than
 two may run on a 47 GB machine). It runs `signoff run` on `mru_port` beside
 the top's stages and then on `mru_top`, both modes and every corner, and
 then the project checks (`make project-checks`: `timing`, `timing-negative`,
