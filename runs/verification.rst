@@ -290,3 +290,8 @@ floorplan check, the scan flush of the placed partition, the RTL four-state
 run and the early runs of both levels. The first rehearsal, of commit
 482d873, failed the top's early run on the derate override described in
 the timing manual.
+
+``.ci/run`` on fresh clones with an empty HOME, of commit 274dbf6 (14
+minutes of wall time) and of commit 12edf79 (14.5 minutes), each ended
+``ci: 8 of 8 steps passed``; CI now runs the flow's stages at 8 threads
+(``FLOW_THREADS=8``), where ``make signoff`` runs them at 14.

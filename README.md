@@ -37,7 +37,10 @@ hold, slew, clocks, IR, DRC, LVS and every other check pass; the verdict
 is FAIL only on four pending rows that nothing fails under any more (now
 removed), and open on `levels` (no partition run has passed) and `record`.
 A clean run of the chain has not been made: the rounds changed after
-top-r10 (placement estimates for nets without wires, registers kept).
+top-r10 (placement estimates for nets without wires, registers kept). A
+`make signoff` of a clean checkout of 12edf79 was begun (run full-12edf79)
+and had reached the partition's detailed routing when this was written; it
+has no result yet.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
