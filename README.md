@@ -39,8 +39,10 @@ removed), and open on `levels` (no partition run has passed) and `record`.
 A clean run of the chain has not been made: the rounds changed after
 top-r10 (placement estimates for nets without wires, registers kept). A
 `make signoff` of a clean checkout of 12edf79 was begun (run full-12edf79)
-and had reached the partition's detailed routing when this was written; it
-has no result yet.
+and had built the partition to its GDS and views (its detailed routing
+repeated port-r3's pass for pass, 51 minutes at 14 threads) and was running
+the partition's sign-off beside the top's first stages when this was
+written; it has no result yet.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
