@@ -13,10 +13,13 @@ set trunk_segment 100.0
 set trunk_height 3.0
 
 # the tree builder puts the clk_cfg gate on a macro tree of its own as well, which it delayed with the
-# partitions; the gate takes the second level of the register tree nearest to it instead, so that the clk_cfg
-# registers one gate and three buffer levels further down arrive with the clk_core registers
+# partitions; the gate takes the register tree's root net instead. On the tree's second level (run top-r10b)
+# the clk_cfg registers, one gate and two buffers below it, arrived at 473.1 ps at SS against the
+# specification's 420, level with the clk_core registers; from the root they come two buffers (about 80 ps at
+# SS) earlier, inside both the 420 ps insertion and the 100 ps crossing arrival difference to the clk_core
+# registers of the bridge (478.6 ps in top-r10b)
 set gate_clock_pin {u_cfg_divider.u_clock_gate.u_icg CLK}
-set gate_tree_level clkbuf_2_*
+set gate_tree_level clkbuf_0_*
 
 # A memory's two clock pins are 50 fF, several times a leaf's flops: on a register leaf they slowed its slew
 # to 180 ps and the memory's clock by 80 ps against the flops that write it. Each memory takes a buffer of its
