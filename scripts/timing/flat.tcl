@@ -112,6 +112,21 @@ foreach {delay check} {max setup min hold} {
   judge ${check}_violations_${mode}_$corner [sta::endpoint_violation_count $delay] == 0 endpoints
   set text [capture_report {report_tns -digits 1}]
   lappend details [string trim $text]
+  # the violating endpoints themselves, at most 20, and the worst path in full
+  set violating [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -slack_max 0]
+  if {[llength $violating]} {
+    lappend details "" "worst $check endpoints under 0 ps"
+    foreach path $violating {
+      lappend details [format "  %.1f ps from %s to %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    set text [capture_report {
+      report_checks -path_delay $delay -to [get_property [lindex $violating 0] endpoint] -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1
+    }]
+    lappend details [string trim $text]
+  }
 }
 
 # paths through the partition boundary
