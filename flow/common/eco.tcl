@@ -6,15 +6,17 @@ source [file join [file dirname [info script]] level.tcl]
 # wires of every net whose pins changed or moved, and routes those nets globally. Until the last round a
 # changed net carries no wire parasitics; the others keep theirs, so that a later round times them as routed.
 # The last round either routes the changed nets in detail into the routed database ('patch', the chain's), or
-# ('route') removes every signal and clock wire, routes globally and in detail from scratch and puts the fillers
+# ('reroute') removes every signal and clock wire and routes every net in detail again along the kept global
+# route, or ('route') removes every wire, routes globally and in detail from scratch and puts the fillers
 # back (its fresh global route of port-r1's changed database overflowed on 404 edges). The changed cells pass
 # from round to round in OUTPUT.changed_cells beside the database.
 #   ECO_INPUT, ECO_OUTPUT  stage names of the databases read and written
 #   ECO_MODE, ECO_SDC      the sign-off mode and its constraints
 #   ECO_CORNER             SS or FF
 #   ECO_ACTIONS            any of: ports (a buffer at each port that meets logic), design (slew, capacitance and
-#                          fanout), setup, hold, and last either patch (the changed nets are routed in detail
-#                          into the routed database) or route (every net is routed again)
+#                          fanout), setup, hold, and last one of patch (the changed nets are routed in detail
+#                          into the routed database), reroute (every net is routed in detail again along the
+#                          global route) or route (every net is routed globally and in detail again)
 
 # a buffer, delay cell or inverter stands between a port and the logic
 proc is_buffer_master {name} {
@@ -157,12 +159,18 @@ set eco_mode [require_env ECO_MODE]
 set eco_corner [require_env ECO_CORNER]
 set eco_actions [require_env ECO_ACTIONS]
 foreach action $eco_actions {
-  if {$action ni {ports design setup hold patch route}} {
+  if {$action ni {ports design setup hold patch reroute route}} {
     error "unknown ECO action $action"
   }
 }
-if {"patch" in $eco_actions && "route" in $eco_actions} {
-  error "ECO actions patch and route exclude each other"
+set routing_actions 0
+foreach action {patch reroute route} {
+  if {$action in $eco_actions} {
+    incr routing_actions
+  }
+}
+if {$routing_actions > 1} {
+  error "ECO actions patch, reroute and route exclude each other"
 }
 
 stage_begin $eco_output
@@ -293,6 +301,18 @@ if {"patch" in $eco_actions} {
   } else {
     utl::info FLW 978 "ECO patch routing of $unrouted nets without wires leaves [route_in_detail] violations"
   }
+} elseif {"reroute" in $eco_actions} {
+  # every signal and clock net is routed again in detail along the global route's guides, which the routed
+  # database keeps and the incremental global route above brought up to date for the changed nets
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 982 "wires of all $destroyed routed nets removed, their global route's guides kept"
+  utl::info FLW 983 "ECO detailed routing of every net leaves [route_in_detail] violations"
 } elseif {"route" in $eco_actions} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
