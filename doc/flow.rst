@@ -175,6 +175,16 @@ stopped in its legalizer (a segmentation fault in ``pointOffMacro``). A
 buffer, delay cell or inverter between a port and the logic counts as its
 buffer, as at sign-off.
 
+The ``reroute`` action removes every wire and routes every net in detail
+again along the guides that the database keeps; those are the guides that
+the detailed router saved, which follow the old routes, and on the
+partition (run port-r8) it cleared violations far more slowly than a first
+routing (30,534, 13,799, 12,399 after three passes) and was stopped. The
+``route`` action on the same rounds (run port-r9) routed the partition
+globally without overflow and in detail clean in 13 passes, and its
+sign-off passes setup with slew open; neither is in the partition's chain
+yet.
+
 The rounds are in the top's chain only. In the partition their patch
 routing did not converge: run port-r4 (1,208 changed cells) counted 42,425
 violations after the router's first pass and 8,596 after its fifth, and run
@@ -197,11 +207,22 @@ clock them apart from the registers around them.
 At the top, ``flow/mru_top/clock_tree.tcl`` takes the tree stage's place.
 The tree builder put the four partitions' clock pins and the ``clk_cfg``
 gate on a macro tree of their own and delayed it by 420 ps against the
-registers. The stage therefore takes those pins off the tree as well: each
-partition's clock pin gets a BUFx12f beside it, fed from the net below the
-register tree's root buffer, so that the partition's own insertion of about
-200 ps at SS runs alongside the top's lower levels, and the ``clk_cfg`` gate
-joins the second level of the register tree nearest to it. The top stitches
+registers. The stage therefore takes those pins off the tree as well. A
+trunk of BUFx16f repeaters, at most 100 um apart, runs from the clock mux
+to the middle of the row of partitions, with one buffer for each pair of
+partitions placed symmetrically between their pins, so that every pin sees
+the same wires and buffers at every corner; the register tree's root hangs
+on the trunk's middle in place of the repeaters that the tree builder put
+ahead of it, so that the partitions' registers, about 200 ps below their
+pins at SS, land with the top's. The ``clk_cfg`` gate hangs on the register
+tree's root net: on the tree's second level (run top-r10b) its registers
+arrived with the ``clk_core`` registers, 53 ps over the specification's
+420 ps. From the root (run full-ce8cae4) they arrive at 430.8 ps, still
+10.8 ps over: the gate stands by the AXI block, 133 um from the root
+buffer, and that wire loads the root buffer, which delays the whole top
+``clk_core`` tree by about 22 ps. Each memory takes
+a BUFx12f of its own beside its clock pins, fed from the net above the
+nearest register leaf. The top stitches
 its own six chains, from ``scan_in[16]`` on, by the same procedure as the
 partition (``stitch_by_clock_branch``): five chains of about 1,040 flops on
 ``clk_core`` and one of 164 on ``clk_cfg``, with no lockup latch.

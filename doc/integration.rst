@@ -62,19 +62,19 @@ output.
      - 1.25 ns
      - 40 / 10 ps
      - insertion 600 ps from the pin, every flop within 420 to 520 ps, skew 100 ps, a partition's own insertion 220 ps
-     - top's flops 315 ps and partitions' clock pins 218 to 245 ps (run top-r1), partition's own 239 ps (run port-r1), skew over both levels 148.1 ps (run top-r5)
+     - top's registers 473.5 to 511.4 ps, partition's own 219.5 ps, over both levels 535.7 ps with 62.3 ps of skew (run full-ce8cae4)
    * - ``clk_cfg``
      - divide-by-2 at the top (``u_cfg_divider``)
      - 2.5 ns
      - 75 / 10 ps
      - insertion 420 ps, skew 80 ps
-     - 244 ps, bridge flops by 252 ps (run top-r1)
+     - 430.8 ps (a miss), skew 6.9 ps; the bridge's clk_core registers by 505.3 ps (run full-ce8cae4)
    * - ``clk_cell``
      - divide-by-4 in each partition (``u_cell_divider``)
      - 5.0 ns
      - 150 / 10 ps
      - insertion 700 ps, skew 100 ps, a partition's own insertion 320 ps
-     - partition's own 290 ps (run port-r1), skew over both levels 155.1 ps (run top-r5)
+     - partition's own 257.4 ps, over both levels 573.5 ps with 44.6 ps of skew (run full-ce8cae4)
    * - ``scan_clk``
      - pin ``scan_clk``, through the mux, shift mode only
      - 10 ns
@@ -82,12 +82,12 @@ output.
      - none
      - not measured
 
-The skew over both levels and a partition's own insertion miss their
-targets. Clock arrivals between the launch and capture flops of every
+The ``clk_cfg`` insertion misses its target by 10.8 ps; the others are
+met. Clock arrivals between the launch and capture flops of every
 crossing between ``clk_core`` and a divided clock must differ by at most
-100 ps at SS and FF. They differ by 74 ps at SS and 47 ps at FF in the
-partition (run port-r1) and by 8 ps and 9 ps between ``clk_core`` and
-``clk_cfg`` at the top (run top-r1).
+100 ps at SS and FF. They differ by 62.7 ps at SS and 38.0 ps at FF in the
+partition and by 76.5 ps and 48.2 ps between ``clk_core`` and ``clk_cfg``
+at the top (run full-ce8cae4).
 
 Dividers
 ~~~~~~~~

@@ -608,3 +608,106 @@ The partition's setup and slew misses thus have four recorded attempts
 stage of port-r3, the ECO rounds of port-r4 and port-r6, the slew stage's
 setup repair of port-r7) and stay in ``signoff/pending`` with port-r3's
 figures.
+
+Run port-r8 ran the ECO rounds of commit 1178289 on the routed partition of
+the release run (whose detailed routing repeated port-r3's pass for pass)
+with a new last action, ``reroute``: the func FF round removed every wire
+and routed every net in detail again along the guides that the database
+keeps. The routed database keeps the guides that the detailed router saved
+(``-save_guide_updates``): 214,821 of them, against the 265,605 that the
+global route gave the partition's own detailed routing, and an incremental
+global route in a new session starts from those. The router found 30,534
+violations after its first pass, then 13,799 and 12,399 (the partition's
+own routing: 15,910, 4,941 and 4,701, then 567), and the run was stopped in
+its fourth pass, after about 80 minutes at 10 threads beside the release
+run, to leave memory for the release run's detailed routing of the top.
+The saved guides follow the old routes, so the router has little room
+round the new cells; whether the same holds the patch routings back was
+not shown.
+
+Run port-r9 took the other last action, ``route``, on the same rounds
+(port-r8's shift round): every wire removed, the partition routed globally
+from scratch with the settings of its own global-route stage (0 overflow,
+57.5% of capacity used against 55.7% in its first routing, 293,871 um
+against 284,532 um of global-route wire) and in detail in 13 passes
+(16,234, 5,050, 4,940, 517 ... 0; 84 minutes at 6 threads beside the
+release run), then the final stage and the GDS. Sign-off of that database
+(from the experiment's checkout, the ``signoff`` command unchanged) is OPEN
+on slew alone: setup +17.3 ps at SS (the release run's partition: -18.7 ps
+on 10 endpoints), hold +6.4 ps at worst in every mode and corner, DRC, LVS,
+IR and every other group pass; the pending setup row then has nothing
+under it. Slew is over the limit on 94 pins at SS (worst 0.414 ns at
+``u_egress1.staging[0][179]`` SI) and 3 at TT, against 71 and 14 before:
+the round repaired slew on the old routes, and the new routes load other
+nets. A fourth round (func SS, electrical repair on the extracted new
+routes, then the patch routing of what it changed) was started on it as
+run port-r9b.
+
+Run full-ce8cae4 is the ``make signoff`` of a clean checkout (``git
+clone``, an empty build folder), begun at 12edf79 at 14 threads. The session
+that began it ended while the partition's sign-off and the top's global
+placement ran; the next session ran the same command again in the same
+checkout after pulling three commits: f3bc34e (documents), a282807 (the
+top's clock tree stage: the clk_cfg gate on the tree's root net) and
+ce8cae4 (the flat timing report's detail), while the top was still at
+global placement. Every stage that was not run again was reported up to
+date by its content stamp at ce8cae4 (its command and the content of every
+input unchanged), so the run stands for a clean run of ce8cae4 at 14
+threads; the partition's sign-off ran again in full. The partition's
+stages repeated port-r3 pass for pass. The top's detailed routing took
+7,895 s (93 violations after the sixth pass, then 58, 52, 43, 2 and 0 in
+the slow passes that followed, round y = 88 to 96 um above the middle of
+the row of partitions), the four ECO rounds 228, 189, 2,197 and 1,956 s.
+
+- ``mru_port``: SIGNOFF OPEN, 25 groups pass; open on slack (setup -18.7 ps
+  on 10 endpoints) and electrical (slew 71 pins at SS, 14 at TT), as
+  port-r3, and on record. ``signoff run --record`` then wrote the
+  partition's figures to runs/signoff.csv, and its pending record row is
+  removed.
+- ``mru_top``: SIGNOFF FAIL. Setup misses by 281.8 ps on 14 endpoints at SS
+  and slew by up to 1.572 ns on 77 pins, with one pin over capacitance. The
+  first ECO round had brought setup from -23.6 ps (5 endpoints) to +14.4 ps;
+  the func FF round's patch routing (752 nets, clean) then took
+  ``net17977``, a net of the first round with its two pins 66 um apart in
+  the strip, round the partitions along the die's south edge (its global
+  route runs on M2 at y = 3 to 5 um), which gives it 75.8 fF and 662 ps; the
+  fourth round read setup -326.0 ps on 44 endpoints and 109 electrical
+  misses before its electrical repair, and it repairs no setup. In top-r10
+  the patch routings detoured nets by tens of fF, not hundreds of um; here
+  the strip was congested where the router had been slow, and the
+  ``clk_cfg`` gate's clock wire (133 um, on the root net's double-spaced
+  rule) now crosses the strip. The other 26 groups pass, DRC, LVS, IR,
+  hold (+8.8 ps worst), clocks, bench, coverage and mutants among them;
+  ``levels`` and ``record`` are open. Power reads 177.5 mW against 120.8 mW
+  in top-r10b; the cause has not been examined.
+- Project checks: ``clk_cfg`` insertion 430.8 ps against 420 (473.1 ps in
+  top-r10b): the gate on the root net took 42.3 ps off, but its wire loads
+  the root buffer (79.9 ps against 46 to 52 ps), which delays the top's
+  whole ``clk_core`` tree by about 22 ps (insertion 511.4 ps, bridge
+  registers 505.3 ps against 520, crossings 67.5 and 76.5 ps). Chip skew
+  62.3 / 44.6 ps, chip insertion 535.7 / 573.5 ps, partition insertion
+  219.5 / 257.4 ps, SLVT 0.3%, 137,401 placed cell instances, utilization
+  54.22%, 2.2 points from 52% (the partition grew with scan-flop sizing and
+  the SS slew stage). Flat timing: func SS setup -281.8 ps (the top's miss);
+  func FF hold +5.2 ps, so the 2.3 ps miss of top-r10 with port-r2's
+  partition is gone; shift passes at SS and FF.
+
+Release 1.0 is not declared from this run: the top's setup and electrical
+misses are new, and no attempt at them has been made.
+
+Run port-r9b added the fourth round to port-r9 (func SS, electrical repair
+on the extracted new routes, then the patch routing of what it changed):
+94 electrical misses before it, 49 on its own timing after (the nets it
+made carry no wire parasitics until routed); the patch routing of 511 nets
+went 8,606, 1,436, 922 ... 19, 0, clean, where port-r6's of a similar change
+had gone 38,289 and 6,514 after five passes: on a database routed from a
+fresh global route the patch routing converges. Sign-off of its final
+database: setup met at SS, slew 17 pins over at SS (worst 0.364 ns at the
+``scan_out`` gates' B pins) and 2 at TT, and a new hold miss of 4.6 ps at
+FF on 2 endpoints in func and shift (``u_egress0.staging[2][178]`` into
+``tx_data[114]``), which no round after the fourth repairs. Each full
+routing or patch routing leaves fewer misses than the one before (slew
+71, 94, 17 pins); the chain that these runs point to is the rounds with a
+fresh routing of every net in the func FF round, then a round of
+electrical and hold repair with the patch routing, repeated while it
+changes anything. It has not been run as the partition's chain.

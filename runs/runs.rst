@@ -341,6 +341,61 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not routed
      - n/a
      - n/a
+   * - port-r8
+     - 1178289's ECO rounds with ``reroute`` last, on the release run's routed partition
+     - mru_port
+     - func SS, shift FF and func FF rounds; every net routed in detail again along the kept guides; stopped in the fourth pass
+     - setup +16.7 after the func SS round (round's timing)
+     - n/a
+     - FF +15.0 after the func FF round (round's timing)
+     - n/a
+     - 30,534 after the first pass, 12,399 after the third; not routed
+     - 23,658 plus 311 changed
+     - n/a
+   * - port-r9
+     - 1178289's ECO rounds with ``route`` in the func FF round, on port-r8's shift round
+     - mru_port
+     - every wire removed, fresh global route (0 overflow, 57.5% of capacity), detailed routing in 13 passes (16,234 after the first, 84 minutes at 6 threads beside other runs), final stage, GDS; sign-off OPEN on slew only
+     - func SS setup +17.3 (sign-off; the release run's partition: -18.7 on 10 endpoints)
+     - +17.3
+     - +6.4 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 94 pins over at SS, worst 0.414 ns (release run: 71, 0.469 ns)
+     - 23,658 plus 311 changed
+     - 3,788
+   * - port-r9b
+     - 1178289's rounds: a fourth round (func SS, electrical repair, patch routing) on port-r9
+     - mru_port
+     - 226 nets changed, patch routing of 511 nets clean in about 80 minutes beside other runs; final stage, GDS, sign-off
+     - func SS setup met (sign-off)
+     - met
+     - FF -4.6 ps on 2 endpoints in func and shift (miss; no hold round after the fourth)
+     - 0
+     - 0 router violations; slew 17 pins over at SS, worst 0.364 ns at scan_out_gate_3/B
+     - 23,658 plus 421 changed
+     - n/a
+   * - full-ce8cae4
+     - ce8cae4 (``make signoff`` of a clean checkout, begun at 12edf79 and resumed; runs/closure.rst)
+     - mru_port
+     - GDS and views; sign-off OPEN (slack, electrical; record written)
+     - func SS setup -18.7 on 10 endpoints (sign-off), as port-r3
+     - -18.7
+     - +5.2 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 71 pins over at SS
+     - 23,658
+     - 3,762
+   * - full-ce8cae4
+     - ce8cae4, as above
+     - mru_top
+     - GDS after four ECO rounds; sign-off FAIL (setup, electrical)
+     - func SS setup -281.8 on 14 endpoints (sign-off; +14.4 after the first ECO round)
+     - -281.8
+     - see runs/closure.rst
+     - 0
+     - 0 router violations; slew 77 pins over at SS, worst 1.572 ns
+     - 42,769
+     - 5,840 with taps
 
 Records
 -------

@@ -153,6 +153,18 @@ proc report_round {label corner} {
   utl::info FLW 972 "$label: [string map {\n "; "} [exec cat [stage_report $label.corner_timing.txt]]]; $lines electrical violations"
 }
 
+# removes the wires of every signal and clock net and returns how many nets had wires
+proc remove_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
 set eco_input [require_env ECO_INPUT]
 set eco_output [require_env ECO_OUTPUT]
 set eco_mode [require_env ECO_MODE]
@@ -304,24 +316,10 @@ if {"patch" in $eco_actions} {
 } elseif {"reroute" in $eco_actions} {
   # every signal and clock net is routed again in detail along the global route's guides, which the routed
   # database keeps and the incremental global route above brought up to date for the changed nets
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  utl::info FLW 982 "wires of all $destroyed routed nets removed, their global route's guides kept"
+  utl::info FLW 982 "wires of all [remove_signal_wires] routed nets removed, their global route's guides kept"
   utl::info FLW 983 "ECO detailed routing of every net leaves [route_in_detail] violations"
 } elseif {"route" in $eco_actions} {
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  utl::info FLW 979 "wires of all $destroyed routed nets removed"
+  utl::info FLW 979 "wires of all [remove_signal_wires] routed nets removed"
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.18
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file [stage_report congestion_full.rpt] -verbose

@@ -11,38 +11,50 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 
 ![mru_top routed](runs/mru_top_final.png)
 
-The routed top `mru_top`, M2 to M7 (run top-r10b): the four partitions in a
+The routed top `mru_top`, M2 to M7 (run full-ce8cae4): the four partitions in a
 row on the south edge, the 16 memories on the north edge, the PLL keep-out
 at the northeast corner. The routed partition is in
-runs/mru_port_final.png (run port-r1).
+runs/mru_port_final.png (run full-ce8cae4).
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been declared.
-The first full pass (`make signoff` on a clean checkout of 4cf440a, runs
-port-r1 and top-r5) left every miss in `signoff/pending`, and the closure
-pass takes them class by class (runs/closure.rst). No `make signoff` of a
-clean checkout has run since d2b98da (run full-d2b98da, which signed off
-nothing: the partition failed on slew and the top's routing was killed for
-memory). The figures since come from experimental runs on copies of routed
-databases, each named in the table with its commit.
 
-The ECO rounds are now the last stages of the top's chain (doc/flow.rst,
-Implementation flow); in the partition their patch routing did not
-converge (runs port-r4 and port-r6), so the partition's chain ends at its
-detailed routing as before. On the routed top of
-run top-r9 they closed the top's own sign-off (run top-r10b, on port-r2's
-partition views): setup +10.7 ps at SS (top-r9: -57.1 ps on 121 endpoints),
-hold, slew, clocks, IR, DRC, LVS and every other check pass; the verdict
-is FAIL only on four pending rows that nothing fails under any more (now
-removed), and open on `levels` (no partition run has passed) and `record`.
-A clean run of the chain has not been made: the rounds changed after
-top-r10 (placement estimates for nets without wires, registers kept). A
-`make signoff` of a clean checkout of 12edf79 was begun (run full-12edf79)
-and had built the partition to its GDS and views (its detailed routing
-repeated port-r3's pass for pass, 51 minutes at 14 threads) and was running
-the partition's sign-off beside the top's first stages when this was
-written; it has no result yet.
+The latest complete `make signoff` of a clean checkout is run
+full-ce8cae4 (begun at 12edf79 and resumed at ce8cae4 in the same checkout;
+every stage that was not run again was up to date by its content stamp, so
+it stands for a clean run of ce8cae4; runs/closure.rst):
+
+- `mru_port`: SIGNOFF OPEN. Every group passes but setup (-18.7 ps at SS on
+  10 endpoints, `cfg_request` into the group table) and slew (71 pins over
+  at SS), both pending with their attempts; its figures are now the
+  partition's row in runs/signoff.csv.
+- `mru_top`: SIGNOFF FAIL. After the first ECO round setup stood at
+  +14.4 ps, but the patch routing of the func FF round took a net of that
+  round round the partitions along the die's south edge (75.8 fF), and the
+  top misses setup by 281.8 ps on 14 endpoints and slew on 77 pins (worst
+  1.572 ns). No round repairs setup after the patch routings.
+- Project checks: the top's clk_cfg insertion is 430.8 ps against 420
+  (473.1 ps before its gate moved to the clk_core tree's root net, which
+  also delays the top's clk_core tree by about 22 ps); utilization 54.22%,
+  2.2 points from 52% (band 2); flat func SS setup carries the top's miss;
+  flat func FF hold now passes (+5.2 ps). Chip skew, insertion, crossings,
+  SLVT and the netsim checks pass.
+
+Release 1.0 waits: the top's setup and electrical misses are new and have
+had no attempt.
+
+The partition's own misses have had five attempts. In the last two the ECO
+rounds ran with every net routed again at the end: along the guides that
+the routed database keeps (run port-r8) the router cleared violations far
+more slowly than in a first routing and was stopped; from a fresh global
+route (run port-r9) it routed clean in 13 passes, and sign-off of that
+partition passes setup (+17.3 ps) and every group but slew (94 pins over,
+the new routes loading other nets). A fourth round on it (electrical repair
+and the patch routing of 511 nets, which ended clean; run port-r9b) brought
+slew to 17 pins over (worst 0.364 ns) with setup met, and left a new hold
+miss of 4.6 ps at FF on 2 endpoints. These rounds are not yet in the
+partition's chain (runs/closure.rst).
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
@@ -106,34 +118,27 @@ top-r10 and top-r10b, runs/closure.rst):
   both netlists (`scan_out` known in func mode) (project scripts, with
   port-r2's partition).
 
-Open, with the reason:
-- Partition slew and setup: run port-r3 misses setup by 18.7 ps on 10
-  endpoints (`cfg_request` behind three fanout buffers in series) and slew
-  on 71 pins (x1 scan flops and one gate driving long routed nets). The ECO
-  rounds repair both on the round's timing (+16.7 ps), but their patch
-  routing of the partition did not converge (runs port-r4 and port-r6 were
-  stopped after five passes at 8,596 and 6,514 violations). A setup repair
-  in the slew stage left `cfg_request` where it was (-29.0 ps in the func
-  estimate before and after, run port-r7). These misses stand with four
-  attempts recorded (runs/closure.rst).
-- The top's clk_cfg insertion is 473.1 ps against 420 (413.0 in top-r6): the
-  cfg divider's gate takes its clock from the second level of the top's
-  clk_core tree, which now hangs after the partition trunk. Hanging it on
-  the tree's root net gave 48.7 ps less at the tree stage, with crossing
-  arrivals of 56 ps (run top-clkcfg1); not yet routed.
-- Flat timing: func FF hold -2.3 ps on 8 endpoints away from the partition
-  pins, with port-r2's partition netlist.
-- `levels` and `record` at the top until a partition run passes and a
-  release run writes the rows; no clean `make signoff` of the present chain
-  has run, so release 1.0 waits.
+Open, with the reason (signoff/pending):
+- Partition slew and setup, as above.
+- The top's setup and slew after the patch routings (run full-ce8cae4), as
+  above; the first remedy to try is a setup and electrical round after the
+  last patch routing, and a patch routing that cannot take a net far round
+  the strip.
+- The top's clk_cfg insertion, 430.8 ps against 420: a clock buffer of the
+  gate's own, or the gate placed beside the root buffer, is the next
+  attempt.
+- Utilization 2.2 points from the 52% target.
+- `levels` and `record` at the top until the partition passes and the top's
+  run has only pending misses.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run` on the routed partition of run
-full-d2b98da (`make signoff` on a clean checkout of d2b98da) or port-r3, and
-on the routed top of run top-r10b (the ECO rounds on top-r9's routed
-database, on port-r2's partition views); "script" figures from the
-project's own checks. Runs are listed in
+Sign-off figures are from `signoff run` on the routed databases of run
+full-ce8cae4 (`make signoff` of a clean checkout, the latest) where the
+row names it, and otherwise on the partition of run full-d2b98da or the
+experimental runs named (port-r3, port-r9, and top-r10b: the ECO rounds on
+top-r9's routed database with port-r2's partition views); "script" figures
+are from the project's own checks. Runs are listed in
 [runs/runs.rst](runs/runs.rst) and recorded in
 [runs/first_pass.rst](runs/first_pass.rst) and
 [runs/closure.rst](runs/closure.rst).
@@ -146,6 +151,8 @@ project's own checks. Runs are listed in
 | mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | top-r10b sign-off |
 | mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | d2b98da, full-d2b98da sign-off |
 | partition setup, func, SS / TT / FF | no violation | +7.6 / +133.5 / +200.7 ps | d2b98da, full-d2b98da sign-off |
+| partition setup and hold, func, SS, latest clean run | no violation | setup -18.7 ps, 10 endpoints (miss); hold +5.2 ps worst over modes and corners | ce8cae4, full-ce8cae4 sign-off |
+| partition setup and slew with the ECO rounds and a full reroute | no violation; 0.32 ns | setup +17.3 ps, hold +6.4 ps; slew 0.414 ns, 94 pins over (miss) | 1178289's rounds, port-r9 sign-off |
 | partition hold, func, SS / TT / FF | no violation | +32.4 / +22.7 / +12.1 ps | d2b98da, full-d2b98da sign-off |
 | partition hold, shift, SS / TT / FF | no violation | +32.4 / +21.1 / +3.5 ps | d2b98da, full-d2b98da sign-off |
 | partition routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS pass | d2b98da, full-d2b98da sign-off |
@@ -153,28 +160,29 @@ project's own checks. Runs are listed in
 | partition slew at SS and setup, with scan-flop sizing and the SS slew stage | 0.32 ns; no violation | 0.469 ns, 71 pins over (miss); setup -18.7 ps, 10 endpoints (miss) | 939718c, port-r3 sign-off |
 | partition static IR drop | at most 0.8% | 0.42% | d2b98da, full-d2b98da sign-off |
 | partition power (workload) | no limit | 14.1 mW | d2b98da, full-d2b98da sign-off |
-| partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 218.9 / 256.0 ps | d2b98da, full-d2b98da, script |
-| partition skew, clk_core / clk_cell | 100 ps | 26.5 / 29.5 ps | d2b98da, full-d2b98da, script |
-| crossing arrival difference, partition, SS / FF | at most 100 ps | 59.9 / 40.0 ps | d2b98da, full-d2b98da, script |
-| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 489.0 / 473.1 ps (miss in clk_cfg); bridge registers 478.6 ps against 520 | top-r10b, script |
-| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 66.7 / 34.3 ps; the top's own clk_core skew 42.7 ps | top-r10b with port-r2, script |
-| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 513.1 / 539.1 ps | top-r10b with port-r2, script |
-| crossing arrival difference, top, SS / FF | at most 100 ps | 20.3 / 16.6 ps | top-r10b, script |
+| partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 219.5 / 257.4 ps | ce8cae4, full-ce8cae4, script |
+| partition skew, clk_core / clk_cell | 100 ps | 28.1 / 38.2 ps | ce8cae4, full-ce8cae4, script |
+| crossing arrival difference, partition, SS / FF | at most 100 ps | 62.7 / 38.0 ps | ce8cae4, full-ce8cae4, script |
+| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 511.4 / 430.8 ps (miss in clk_cfg); bridge registers 505.3 ps against 520 (top-r10b, gate on the second level: 489.0 / 473.1) | ce8cae4, full-ce8cae4, script |
+| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 62.3 / 44.6 ps; the top's own clk_core skew 37.9 ps | ce8cae4, full-ce8cae4, script |
+| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 535.7 / 573.5 ps | ce8cae4, full-ce8cae4, script |
+| crossing arrival difference, top, SS / FF | at most 100 ps | 76.5 / 48.2 ps | ce8cae4, full-ce8cae4, script |
 | scan flush | every chain | pass: partition 4 chains (port-r1 netlist), top 22 chains, routed | top-r6, netsim |
 | dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | top-r6, netsim |
 | four-state, no control output unknown after reset | shown | RTL pass; netlists of top-r10b and port-r2 pass (34 control outputs and 2 data buses known over 366 core cycles) | top-r10b with port-r2, netsim |
-| SLVT share | at most 28% of instances | 0.5% (714 of 135,274) | top-r10b with port-r2, script |
-| utilization of the top's core, all levels | 52% | 53.59% (1.6 points, within the 2-point band) | top-r10b with port-r2, script |
-| placed instances, all levels | about 121,000 | 135,274 (partition 23,176 x 4 from port-r2, top 42,570) | top-r10b with port-r2, script |
+| SLVT share | at most 28% of instances | 0.3% (471 of 137,401) | ce8cae4, full-ce8cae4, script |
+| utilization of the top's core, all levels | 52% | 54.22% (2.2 points, outside the 2-point band: miss); 53.59% in top-r10b with port-r2 | ce8cae4, full-ce8cae4, script |
+| placed instances, all levels | about 121,000 | 137,401 (partition 23,658 x 4, top 42,769) | ce8cae4, full-ce8cae4, script |
 | top die area | at most 49,500 um2 | 47,978 um2 | top-r10b sign-off |
 | top setup, func, SS | no violation | +10.7 ps (top-r9: -57.1 ps, 121 endpoints) | 1a34158's ECO rounds (before estimates), top-r10b sign-off |
-| top hold, func and shift, SS / TT / FF | no violation | met, +8.7 ps worst | top-r10b sign-off |
-| top slew at SS | at most 0.32 ns | 0.306 ns, 0 pins over | top-r10b sign-off |
-| top routing, DRC and LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | top-r10b sign-off |
-| top static IR drop | at most 1.7% | 0.85% VDD, 0.74% VSS | top-r10b sign-off |
-| top clock slew at register pins, TT | at most 60 ps | 31.2 ps, 0 of 5,425 pins over | top-r10b sign-off |
-| top power (workload) | no limit | 120.75 mW | top-r10b sign-off |
-| flat timing, both levels | no violation | func SS setup +10.7, hold +15.8 ps; shift pass; func FF hold -2.3 ps, 8 endpoints (miss) | top-r10b with port-r2, script |
+| top setup, func, SS, latest clean run | no violation | -281.8 ps, 14 endpoints (miss: a patch routing's detour) | ce8cae4, full-ce8cae4 sign-off |
+| top hold, func and shift, SS / TT / FF | no violation | met, +8.8 ps worst (top-r10b: +8.7) | ce8cae4, full-ce8cae4 sign-off |
+| top slew at SS | at most 0.32 ns | 0.306 ns, 0 pins over (top-r10b); 1.572 ns, 77 pins over (miss) in full-ce8cae4 | top-r10b and full-ce8cae4 sign-off |
+| top routing, DRC and LVS | no violation | 0 router violations, deck and LVS pass | ce8cae4, full-ce8cae4 sign-off (also top-r10b) |
+| top static IR drop | at most 1.7% | 0.85% VDD, 0.87% VSS (top-r10b: 0.85 / 0.74%) | ce8cae4, full-ce8cae4 sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 25.8 ps, 0 of 5,425 pins over (top-r10b: 31.2 ps) | ce8cae4, full-ce8cae4 sign-off |
+| top power (workload) | no limit | 177.52 mW, cause of the rise not examined (top-r10b: 120.75 mW) | ce8cae4, full-ce8cae4 sign-off |
+| flat timing, both levels | no violation | func SS setup -281.8 ps (the top's miss); func SS hold +23.3, func FF setup +188.4, hold +5.2 ps; shift pass | ce8cae4, full-ce8cae4, script |
 
 ## Use
 
