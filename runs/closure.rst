@@ -692,6 +692,12 @@ the row of partitions), the four ECO rounds 228, 189, 2,197 and 1,956 s.
   func FF hold +5.2 ps, so the 2.3 ps miss of top-r10 with port-r2's
   partition is gone; shift passes at SS and FF.
 
+The project checks ran twice on the finished databases, once beside the
+top's sign-off and once as the last step of ``make signoff``, with the same
+verdicts: ``timing`` fails (clk_cfg insertion, utilization, flat func SS
+setup) and the seven others pass. ``make signoff`` ended with ``signoff:
+mru_port exit 0, mru_top exit 2, project checks exit 2``.
+
 Release 1.0 is not declared from this run: the top's setup and electrical
 misses are new, and no attempt at them has been made.
 

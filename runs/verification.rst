@@ -294,4 +294,6 @@ the timing manual.
 ``.ci/run`` on fresh clones with an empty HOME, of commit 274dbf6 (14
 minutes of wall time) and of commit 12edf79 (14.5 minutes), each ended
 ``ci: 8 of 8 steps passed``; CI now runs the flow's stages at 8 threads
-(``FLOW_THREADS=8``), where ``make signoff`` runs them at 14.
+(``FLOW_THREADS=8``), where ``make signoff`` runs them at 14. The same
+rehearsal of commit 950c5ba took 11.6 minutes and ended ``ci: 8 of 8 steps
+passed``.

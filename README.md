@@ -44,8 +44,8 @@ it stands for a clean run of ce8cae4; runs/closure.rst):
 Release 1.0 waits: the top's setup and electrical misses are new and have
 had no attempt.
 
-The partition's own misses have had five attempts. In the last two the ECO
-rounds ran with every net routed again at the end: along the guides that
+The partition's own misses have had seven attempts. In the last three the
+ECO rounds ran with every net routed again at the end: along the guides that
 the routed database keeps (run port-r8) the router cleared violations far
 more slowly than in a first routing and was stopped; from a fresh global
 route (run port-r9) it routed clean in 13 passes, and sign-off of that
@@ -199,11 +199,12 @@ line counts the steps that passed and names any that failed or were not
 reached.
 
 Sign-off: `make signoff` builds both levels from RTL to GDS, with the ECO
-rounds as the last stages of the top's (14 threads a tool; the release run of
-4cf440a, without the rounds, took about five hours on 8 threads beside other
-runs, and the top's two patch routings added about 45 and 30 minutes at 7
-threads in run top-r10; a top's detailed routing needs about 20 GB of memory, so no more than
-two may run on a 47 GB machine). It runs `signoff run` on `mru_port` beside
+rounds as the last stages of the top's (14 threads a tool; in run
+full-ce8cae4, beside experiments, the partition took about 1 h 50 min from
+RTL to its views, the top's stages about 4 h 40 min, of which 2 h 12 min
+detailed routing and 1 h 16 min the four ECO rounds, and the top's sign-off
+35 minutes; a top's detailed routing needs about 20 GB of memory, so no
+more than two may run on a 47 GB machine). It runs `signoff run` on `mru_port` beside
 the top's stages and then on `mru_top`, both modes and every corner, and
 then the project checks (`make project-checks`: `timing`, `timing-negative`,
 the `netsim-*` runs and their negative tests). It stops with a failure while
