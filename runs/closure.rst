@@ -717,3 +717,99 @@ routing or patch routing leaves fewer misses than the one before (slew
 fresh routing of every net in the func FF round, then a round of
 electrical and hold repair with the patch routing, repeated while it
 changes anything. It has not been run as the partition's chain.
+
+The top's ECO nets round the strip (run top-grt1)
+-------------------------------------------------
+
+Run top-grt1 repeated the top's first ECO round (func SS: port buffers,
+electrical and setup repair) on full-ce8cae4's routed database in an
+experiment's checkout, and measured each net's global route against its
+pins' bounding box (a net counts as detoured when its guides reach more
+than 15 um outside that box). The round changes 190 nets and strips the
+wires of 113. On the routed database before the round 155 nets are
+detoured, the worst by 36.6 um (``egr_source[23]``), all of them nets of
+the first global route. After the round 206 are: 57 of the round's own
+changed nets, 30 of them by 50 to 107 um (``net17977`` by 106.6 um, the net
+whose detour along the die's south edge gave full-ce8cae4's setup miss).
+The same round with a variation each, on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - incremental global route
+     - nets over 15 um outside their pins' box
+     - worst of the round's nets
+   * - as in the chain (full-ce8cae4)
+     - 206
+     - 106.6 um
+   * - layer adjustment 0.18, as the stage's first global route
+     - 206
+     - 106.6 um
+   * - ``-allow_congestion`` at its end
+     - 206
+     - 106.6 um
+   * - ``-infinite_cap`` at its end
+     - 206
+     - 106.6 um
+   * - every routed wire removed before it (a probe, not a usable database)
+     - 155
+     - none over 15 um
+   * - ``-infinite_cap`` at its start
+     - 155
+     - 25.6 um (6 nets over 15 um)
+
+The incremental router counts the routed wires of the other nets as used
+capacity; over the strip, whose upper layers the routing fills, it finds
+room for a new net only on M2 and M3 in the gaps between the partitions and
+along the die's south edge. With ``-infinite_cap`` given when the
+incremental route starts, the round's nets follow their pins' box as the
+first global route's do, and the detailed router has to fit them in.
+Commit 726af1e gives it in every round (``flow/common/eco.tcl``); setup and
+the round's other figures are unchanged (+14.4 ps after the round, on the
+placement estimate of the changed nets).
+
+Run port-r9c added two rounds to port-r9b in the experiment's checkout: a
+func FF hold round (the 2 endpoints at -4.6 ps repaired, +15.0 ps on the
+round's timing, 65 cells) and a func SS electrical round (32 slew misses
+found, 21 buffers in 31 nets, 14 misses left on the round's timing) with
+the patch routing of 177 nets (1,873, 358, 241, 46, 18, 1, 1 ... 0
+violations, clean). Sign-off of its final database: setup +17.0 ps at SS,
+hold +4.3 ps at worst in every mode and corner, DRC, LVS, IR and every
+group but electrical pass; slew is over on 14 pins at SS and 2 at TT, the
+worst 0.366 ns at ``scan_out_gate_3/B``. Those pins are the loads of one
+net: the port buffer of ``scan_mode`` (a BUFx3 at x = 38 um, y = 76 um)
+drives seven pins spread over the partition, the four ``scan_out`` gates
+among them at y = 3 to 73 um. Both sign-off modes hold ``scan_mode`` at a
+constant, and the electrical repair, which works from the timing graph,
+leaves that net alone in every round. The verdict there was FAIL only
+because the experiment's checkout still carries the pending setup row, under
+which nothing fails any more. What the partition's chain still needs: the
+``scan_mode`` net buffered or its driver sized by its wire and loads (for
+example with the port buffers), then the rounds of port-r9 to port-r9c.
+
+The clk_cfg gate on a buffer of its own (run top-clkcfg2)
+----------------------------------------------------------
+
+The third attempt at the ``clk_cfg`` insertion: the cfg gate's clock pin
+taken off the root net ``clknet_0_core_clk`` and put on a BUFx16f of its
+own, fed from the trunk net that feeds the root buffer and placed 2 um
+below it, with the root net's double-spaced rule. At the tree stage, on
+the placement estimate, it reads the same as the chain's tree
+(``clk_cfg`` 223.3 against 220.9 ps, ``clk_core`` 278.3 against 278.6 ps):
+the estimate does not see the routed wire that loads the root buffer, so
+the trial was made on routed wires instead, as an ECO on full-ce8cae4's
+routed database before its rounds (experiment checkout; the buffer, the
+reconnection and the patch routing of the 3 changed nets, clean), then the
+final stage and the project's clock script.
+
+Routed, the root net falls from 25.4 to 16.8 fF and the gate's new net is
+21.1 fF, but the patch routing routes the trunk net again (it gained the new
+buffer's pin), and its resistance rose by a third (8,782 against 6,520 ohm
+summed over its segments): ``clk_cfg`` insertion 471.9 ps (430.8 in
+full-ce8cae4), the top's ``clk_core`` 515.9 ps (511.4), the bridge's
+registers 509.9 ps, and through the partitions' pins the chip's
+``clk_core`` insertion 608.0 ps and skew 128.4 ps, both over their limits.
+The trial therefore does not separate the gate's own buffer from the
+rerouted trunk, and is worse as made; a change of the clock tree has to be
+made in the tree stage and routed with the tree, in a full run of the top,
+which has not been made. The miss stands with three attempts.

@@ -396,6 +396,39 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; slew 77 pins over at SS, worst 1.572 ns
      - 42,769
      - 5,840 with taps
+   * - top-grt1
+     - 3684135 with variations of the ECO rounds' incremental global route
+     - mru_top
+     - the first ECO round (func SS) six times on full-ce8cae4's routed database; global route of the changed nets measured against their pins' box (runs/closure.rst)
+     - setup +14.4 after the round (round's timing, each variation)
+     - n/a
+     - n/a
+     - 206 nets over 15 um outside their pins' box (155 before the round); 155 with ``-infinite_cap`` at the start
+     - not routed
+     - 42,481 plus 96 changed
+     - n/a
+   * - top-clkcfg2
+     - 3684135 with the clk_cfg gate on a clock buffer of its own
+     - mru_top
+     - tree stage on the release run's placement (estimate); then the same change as an ECO on full-ce8cae4's routed database, patch routing of 3 nets (clean), final stage, project clock script
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations; clk_cfg insertion 471.9 ps (430.8 before), chip clk_core skew 128.4 ps: worse, with the trunk net routed again
+     - n/a
+     - n/a
+   * - port-r9c
+     - 1178289's rounds: a func FF hold round and a func SS electrical round with patch routing on port-r9b
+     - mru_port
+     - 65 hold cells, 21 buffers, patch routing of 177 nets clean; final stage, GDS, sign-off (OPEN on electrical; FAIL only from the experiment's stale pending setup row)
+     - func SS setup +17.0 (sign-off)
+     - +17.0
+     - +4.3 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 14 pins over at SS (worst 0.366 ns, the scan_mode port buffer's net) and 2 at TT
+     - 23,658 plus 509 changed
+     - 3,804
 
 Records
 -------
@@ -413,5 +446,5 @@ Records
   full-d2b98da, top-r8, top-r9 and port-r3).
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
-top-place), mru_port_final.png (run port-r1, the routed GDS), mru_top_place.png (run top-r4),
-mru_top_final.png (run top-r5, the routed top's GDS).
+top-r4), mru_port_final.png and mru_top_final.png (run full-ce8cae4, the
+routed GDS of each level).
