@@ -150,7 +150,16 @@ that condition (``build/LEVEL/liberty``).
 A round removes the fillers, opens the global route incrementally, edits,
 legalizes only new and resized cells (every other cell is locked), removes
 the wires of each net whose pins changed or moved and routes those nets
-globally. The changed cells pass to the next round in
+globally. That global route ignores capacity (``-infinite_cap`` when the
+incremental route starts): counting the other nets' routed wires as used
+capacity, it took 57 of the top's first-round nets more than 15 um outside
+their pins' box, 30 of them by 50 to 107 um on M2 and M3 round the
+partitions, and one of them cost full-ce8cae4 281.8 ps of setup (run
+top-grt1); with it none goes past 25.6 um, and the detailed router fits the
+nets into the strip (in full-726af1e the func FF round's patch routing took
+17 passes, against 5 with the detours). The fresh global route of the
+``route`` action keeps its capacity (57.55% used, as in port-r9; run
+port-r10). The changed cells pass to the next round in
 ``STAGE.changed_cells``. The electrical repair uses the level's 20% slew and
 capacitance margins and may change a delay cell's master: holding the delay
 cells stopped the buffering of any net that one of them loads (RSZ-3006), and

@@ -813,3 +813,28 @@ The trial therefore does not separate the gate's own buffer from the
 rerouted trunk, and is worse as made; a change of the clock tree has to be
 made in the tree stage and routed with the tree, in a full run of the top,
 which has not been made. The miss stands with three attempts.
+
+Run full-726af1e
+----------------
+
+Run full-726af1e is full-ce8cae4's checkout and build folder brought to
+commit 726af1e (the ECO rounds' global route with ``-infinite_cap``) and
+``make signoff`` run again at 14 threads. Every stage up to the top's
+detailed routing, and the partition's whole chain, was up to date by its
+content stamp; the partition's sign-off ran again (SIGNOFF OPEN, the same
+26 groups passing), and the top's four ECO rounds, final stage, GDS and
+sign-off ran anew. So the run stands for a clean run of 726af1e.
+
+The first round repaired as in full-ce8cae4 (190 nets changed, setup +14.4
+ps on its own timing); the shift round changed 564 nets. The func FF
+round's patch routing of 752 nets now runs the round's nets straight through
+the strip, and the router took 17 passes (4,712, 1,294, 977, 499, 363, 314,
+286, 250, 209, 155, 95, 40, 33, 25, 18, 18, 0) where it had taken 5 with the
+detours: every violation after the fifth pass lay in one window at x = 180
+to 200 um, y = 85 to 96 um, between the third partition's north edge and the
+memories above it, where the top's own detailed routing had been slow too.
+The fourth round then read setup +17.1 ps at SS and no electrical miss on
+the extracted patched wires (full-ce8cae4: -326.0 ps on 44 endpoints and
+109 electrical misses); its electrical repair, working to the 20% margins,
+still buffered 53 nets (11 buffers, 21 nets changed), and their patch
+routing went 690, 245, 172, 59, 50 ...

@@ -171,8 +171,10 @@ mru_top-eco-shift: mru_top-eco-setup
 mru_top-eco-hold: mru_top-eco-shift
 	$(call TOP_ECO,7_4_eco_shift,7_5_eco,func,FF,hold patch)
 
-# the nets that the rounds made were sized without wires, and the patch routing detours some of them: electrical
-# repair at SS on the extracted patched wires, and a second patch routing
+# electrical repair at SS on the extracted patched wires, and a second patch routing; not in the chain. With the
+# detours gone, the func FF round's patched database reads setup +17.1 ps and no electrical miss at SS, and its
+# sign-off passes (run top-r11); this round's repair to the 20% margins then buffered 53 nets, whose patch routing
+# stalled at 49 violations in the strip after 7 passes (run full-726af1e)
 mru_top-eco: mru_top-eco-hold
 	$(call TOP_ECO,7_5_eco,7_6_eco,func,SS,design patch)
 
@@ -185,10 +187,10 @@ mru_top-func-setup:
 	  || { tail -20 $(TOP_BUILD)/logs/$(FUNC_SETUP_STAGE).func_setup.log; exit 1; }
 	head -n 2 $(TOP_BUILD)/reports/$(FUNC_SETUP_STAGE).func_setup.txt
 
-mru_top-final: mru_top-eco
+mru_top-final: mru_top-eco-hold
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \
-	  $(TOP_BUILD)/stamps/7_6_eco $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  env FINAL_INPUT=7_6_eco $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
+	  $(TOP_BUILD)/stamps/7_5_eco $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  env FINAL_INPUT=7_5_eco $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
 
 mru_top-gds: mru_top-final
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/logs/8_gds.log \
