@@ -107,11 +107,11 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
    * - ``eco``
      - ``eco.tcl``
      - ``7_6_eco.odb``
-     - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); at the top the last stage before ``final``
+     - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); in neither chain since commit 0153951 (``make mru_top-eco``): at the top the func FF round's patched database meets every limit (run top-r11), and this round's repair to the margins made a patch routing that stalled (run full-726af1e)
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - from ``7_6_eco.odb`` at the top and ``7_2_route.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+     - from ``7_5_eco.odb`` at the top and ``7_2_route.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
    * - ``gds``
      - ORFS ``do-gds``
      - ``final.gds``
@@ -174,8 +174,9 @@ the nets that the rounds left without wires on their global routes; it skips
 the router when no net is without wires. The patch routing detours some new
 nets through the routed neighbourhood (in run top-r10 a buffer of the first
 round drove 47 fF and 7.3 kOhm where the placement estimate had its loads at
-0.14 ns), so the fourth round repairs slew again on the extracted patched
-wires and patches what it changed. The
+0.14 ns), so a fourth round repaired slew again on the extracted patched
+wires and patched what it changed, until the changed nets' global route
+kept to their pins' box (above); it is no longer in the top's chain. The
 other last action, ``route``, removes every wire and routes globally and in
 detail from scratch; it is not used in the chain, since on port-r1's
 database its fresh global route overflowed on 404 edges (run port-eco1). Port

@@ -837,4 +837,41 @@ The fourth round then read setup +17.1 ps at SS and no electrical miss on
 the extracted patched wires (full-ce8cae4: -326.0 ps on 44 endpoints and
 109 electrical misses); its electrical repair, working to the 20% margins,
 still buffered 53 nets (11 buffers, 21 nets changed), and their patch
-routing went 690, 245, 172, 59, 50 ...
+routing went 690, 245, 172, 59, 50, 49, 49, 49 in the same window, about
+ten minutes a pass on one thread. The run was stopped there.
+
+Run top-r11 took full-726af1e's database after the func FF round (its
+``7_5_eco.odb``) through the final stage and the GDS in the experiment's
+checkout, with the commands of the chain, and ran ``signoff run`` on it and
+the project's timing scripts with the release run's partition:
+
+- ``signoff``: SIGNOFF FAIL only because nothing fails under the pending
+  rows for the top's setup and electrical misses any more (``remove the
+  row``); every other group passes but ``levels`` (the partition has no
+  signed-off run of its own) and ``record``. Setup +17.1 ps at SS (timed
+  endpoints 33,806), hold +7.5 ps at worst in both modes and every corner,
+  no slew or capacitance miss, DRC and LVS pass.
+- Project scripts: flat timing passes in both modes at SS and FF (func SS
+  setup +17.1 ps, func FF hold +5.2 ps, shift FF hold +7.5 ps); chip skew
+  63.5 / 44.6 ps, chip insertion 534.3 / 572.2 ps, crossings 68.1 / 77.0
+  ps, bridge registers 503.8 ps; ``clk_cfg`` insertion 428.8 ps against 420
+  and utilization 54.22% stay the two misses; 137,396 placed cell
+  instances.
+
+Commit 0153951 therefore ends the top's chain at the func FF round: the
+final stage reads ``7_5_eco``, and the fourth round stands apart (``make
+mru_top-eco``). The pending rows for the top's setup, electrical misses and
+flat timing are removed. ``make signoff`` was started again in the same
+checkout at 0153951; at the time of this record its top sign-off had not
+ended (its databases are top-r11's: every stage up to ``7_5_eco`` is the
+same by content stamp, and the final stage and the GDS run the same
+commands on the same database).
+
+Power: full-ce8cae4's 177.5 mW against top-r10b's 120.8 mW is the
+partitions counted with their own run's 14.15 mW each: sign-off counts a
+partition with its own run when that run is on record (``each mru_port
+counts with the 14.15 mW of its own run``), and otherwise with what its
+Liberty states. Macro power rose by 56.6 mW (4 x 14.15); the top's internal,
+switching and leakage power did not change (79.4, 7.5 and 2.1 mW against
+79.3, 7.3 and 2.1 mW). Top-r11, signed off without the partition's report
+beside it, reads 120.85 mW the same way.

@@ -429,6 +429,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass; slew 14 pins over at SS (worst 0.366 ns, the scan_mode port buffer's net) and 2 at TT
      - 23,658 plus 509 changed
      - 3,804
+   * - full-726af1e
+     - 726af1e (full-ce8cae4's clean checkout and build, brought to 726af1e; runs/closure.rst)
+     - mru_top
+     - the four ECO rounds again; the fourth round's patch routing stalled at 49 violations and was stopped
+     - setup +17.1 before the fourth round (round's timing; full-ce8cae4: -326.0)
+     - +17.1
+     - n/a
+     - n/a
+     - func FF round's patch routing clean in 17 passes; fourth round's not routed
+     - 42,481 plus 379 changed
+     - n/a
+   * - top-r11
+     - 726af1e's chain to the func FF round (full-726af1e's database), final stage and GDS in an experiment's checkout
+     - mru_top
+     - sign-off: every group passes but levels and record (and the two pending rows with nothing under them); project timing scripts
+     - func SS setup +17.1 (sign-off)
+     - +17.1
+     - +7.5 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 0 pins over
+     - 42,764
+     - 5,840 with taps
 
 Records
 -------

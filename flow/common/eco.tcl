@@ -239,11 +239,12 @@ foreach file [list $estimate_spef $spef] {
 }
 remove_fillers
 # The changed nets' global route ignores capacity: the incremental router counts the routed wires of every other
-# net as used capacity, so that in the top's strip, whose upper layers the routing fills, it took 49 of the
-# first round's new nets 50 to 107 um outside their pins' box, on M2 and M3 through the gaps between the
-# partitions and along the die's south edge (release run full-ce8cae4: net17977, 66 um between its pins,
-# routed to 75.8 fF and 1.57 ns of slew, 281.8 ps of setup). With -infinite_cap the same round's nets follow
-# their pins' box as the first global route's do (run top-grt1), and the detailed router fits them in.
+# net as used capacity, so that in the top's strip, whose upper layers the routing fills, it took 57 of the
+# first round's changed nets more than 15 um outside their pins' box, 30 of them by 50 to 107 um, on M2 and M3
+# through the gaps between the partitions and along the die's south edge (release run full-ce8cae4:
+# net17977, 66 um between its pins, routed to 75.8 fF and 1.57 ns of slew, 281.8 ps of setup). With
+# -infinite_cap the same round's nets follow their pins' box as the first global route's do (6 over 15 um,
+# none over 25.6 um; run top-grt1), and the detailed router fits them in.
 global_route -start_incremental -infinite_cap
 read_spef $estimate_spef
 read_spef $spef

@@ -19,42 +19,74 @@ runs/mru_port_final.png (run full-ce8cae4).
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been declared.
+The closure lets a miss stand once it has three recorded attempts; the
+top's utilization miss has had one, and the change that answers it (an
+outline grown to the areas that the chain now gives) needs a full run of the
+top, which did not fit in this pass. The same full run is to carry the
+partition's new chain and the cfg gate's buffer in the tree stage (Next
+run, below).
 
-The latest complete `make signoff` of a clean checkout is run
-full-ce8cae4 (begun at 12edf79 and resumed at ce8cae4 in the same checkout;
-every stage that was not run again was up to date by its content stamp, so
-it stands for a clean run of ce8cae4; runs/closure.rst):
+The latest `make signoff` runs in the clean checkout and build folder of
+run full-ce8cae4 (a `git clone` with an empty build folder at 12edf79,
+resumed at ce8cae4), brought to 726af1e (run full-726af1e, stopped in the
+top's fourth ECO round) and then to 0153951. Every stage up to the top's
+func FF round, and the partition's whole chain, is up to date by its content
+stamp; at 0153951 the top's final stage, GDS and both sign-offs run again.
+That run had not ended when these figures were written; they come from run
+top-r11 on the same databases (runs/closure.rst).
 
-- `mru_port`: SIGNOFF OPEN. Every group passes but setup (-18.7 ps at SS on
-  10 endpoints, `cfg_request` into the group table) and slew (71 pins over
-  at SS), both pending with their attempts; its figures are now the
-  partition's row in runs/signoff.csv.
-- `mru_top`: SIGNOFF FAIL. After the first ECO round setup stood at
-  +14.4 ps, but the patch routing of the func FF round took a net of that
-  round round the partitions along the die's south edge (75.8 fF), and the
-  top misses setup by 281.8 ps on 14 endpoints and slew on 77 pins (worst
-  1.572 ns). No round repairs setup after the patch routings.
-- Project checks: the top's clk_cfg insertion is 430.8 ps against 420
-  (473.1 ps before its gate moved to the clk_core tree's root net, which
-  also delays the top's clk_core tree by about 22 ps); utilization 54.22%,
-  2.2 points from 52% (band 2); flat func SS setup carries the top's miss;
-  flat func FF hold now passes (+5.2 ps). Chip skew, insertion, crossings,
-  SLVT and the netsim checks pass.
+- `mru_top` (run top-r11: the same database by content stamp, taken
+  through `signoff run` in an experiment's checkout while the make's own
+  top sign-off ran): every
+  group passes but `levels` (the partition has no signed-off run) and
+  `record`; setup +17.1 ps at SS, hold +7.5 ps at worst, no slew miss, DRC
+  and LVS pass. full-ce8cae4 had missed setup by 281.8 ps and slew on 77
+  pins.
+- `mru_port`: SIGNOFF OPEN as in full-ce8cae4 (its stages did not change):
+  setup -18.7 ps at SS on 10 endpoints and slew over on 71 pins, both
+  pending with their attempts; every other group passes.
+- Project checks (top-r11 with the release run's partition): flat timing
+  passes in both modes at SS and FF; chip skew, insertion, crossings and
+  SLVT pass (the netsim checks were not run on top-r11; they passed on
+  full-ce8cae4's netlists); the top's `clk_cfg` insertion (428.8 ps
+  against 420, three attempts) and utilization (54.22%, 2.2 points from 52%,
+  one attempt) miss.
 
-Release 1.0 waits: the top's setup and electrical misses are new and have
-had no attempt.
+The chain now ends at the func FF round (commit 0153951): with the ECO
+nets kept to their pins' box that round's patched database already meets
+every limit, and the fourth round's repair to the 20% margins only made a
+patch routing that stalled at 49 violations (full-726af1e).
 
-The partition's own misses have had seven attempts. In the last three the
-ECO rounds ran with every net routed again at the end: along the guides that
-the routed database keeps (run port-r8) the router cleared violations far
-more slowly than in a first routing and was stopped; from a fresh global
-route (run port-r9) it routed clean in 13 passes, and sign-off of that
-partition passes setup (+17.3 ps) and every group but slew (94 pins over,
-the new routes loading other nets). A fourth round on it (electrical repair
-and the patch routing of 511 nets, which ended clean; run port-r9b) brought
-slew to 17 pins over (worst 0.364 ns) with setup met, and left a new hold
-miss of 4.6 ps at FF on 2 endpoints. These rounds are not yet in the
-partition's chain (runs/closure.rst).
+The top's setup miss of full-ce8cae4 had one cause: the ECO rounds'
+incremental global route counted the routed wires of every other net as used
+capacity and took 57 of the first round's nets more than 15 um outside their
+pins' box, 30 of them 50 to 107 um round the partitions (run top-grt1). With
+`-infinite_cap` the nets keep to their pins' box and the router fits them
+into the strip, more slowly (17 passes in the func FF round's patch
+routing). Power: the top's 177.5 mW of full-ce8cae4 against 120.8 mW in
+top-r10b is the partitions counted with their own run's 14.15 mW each (4 x
+14.15 = 56.6 mW more macro power), where top-r10b counted only what the
+partition's timing model states; the top's own internal, switching and
+leakage power did not change (79.4 / 7.5 / 2.1 against 79.3 / 7.3 / 2.1 mW).
+
+The partition's own misses have had seven attempts, and the way to close
+them is known from runs port-r9 to port-r9c on copies of its routed
+database: after the hold rounds every net routed again from a fresh global
+route, then electrical repair with a patch routing, a hold round and a
+second electrical round with a patch routing. Run port-r9c's sign-off meets
+setup (+17.0 ps) and hold (+4.3 ps) and leaves slew over on 14 pins at SS,
+on the loads of the `scan_mode` port buffer's net, which the electrical
+repair leaves alone because both modes hold `scan_mode` at a constant. That
+chain, with the constant ports released for the electrical repair, runs as
+run port-r10 (not finished in this pass).
+
+Next run (one full `make signoff`, then the release): the partition's chain
+of port-r10; the top's outline from a growth factor measured on
+full-726af1e, to about 53% and within the die limit; the cfg gate on a
+clock buffer of its own, built in the tree stage (run top-clkcfg2 could not
+show it on routed wires without routing the trunk again). At the measured
+times (partition about 3 h with the new chain, top about 5 h 20 min) the
+run spans more than one working session and resumes from its content stamps.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
@@ -119,24 +151,21 @@ top-r10 and top-r10b, runs/closure.rst):
   port-r2's partition).
 
 Open, with the reason (signoff/pending):
-- Partition slew and setup, as above.
-- The top's setup and slew after the patch routings (run full-ce8cae4), as
-  above; the first remedy to try is a setup and electrical round after the
-  last patch routing, and a patch routing that cannot take a net far round
-  the strip.
-- The top's clk_cfg insertion, 430.8 ps against 420: a clock buffer of the
-  gate's own, or the gate placed beside the root buffer, is the next
-  attempt.
-- Utilization 2.2 points from the 52% target.
+- Partition setup and slew: the chain of port-r9 to port-r10 (above).
+- The top's clk_cfg insertion, 428.8 ps against 420 (three attempts; the
+  gate's own buffer is to be tried in the tree stage of the next run).
+- Utilization, 2.2 points from the 52% target (one attempt).
 - `levels` and `record` at the top until the partition passes and the top's
-  run has only pending misses.
+  run has only pending misses with three attempts.
+- Release 1.0, after the next full run.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run` on the routed databases of run
-full-ce8cae4 (`make signoff` of a clean checkout, the latest) where the
-row names it, and otherwise on the partition of run full-d2b98da or the
-experimental runs named (port-r3, port-r9, and top-r10b: the ECO rounds on
+Sign-off figures are from `signoff run` on the routed databases of the runs
+named: top-r11 (the latest chain's top database, from the clean checkout of
+full-ce8cae4 brought to 0153951), full-ce8cae4 (`make signoff` of a clean
+checkout), the partition of run full-d2b98da, or the experimental runs
+named (port-r3, port-r9, and top-r10b: the ECO rounds on
 top-r9's routed database with port-r2's partition views); "script" figures
 are from the project's own checks. Runs are listed in
 [runs/runs.rst](runs/runs.rst) and recorded in
@@ -163,26 +192,26 @@ are from the project's own checks. Runs are listed in
 | partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 219.5 / 257.4 ps | ce8cae4, full-ce8cae4, script |
 | partition skew, clk_core / clk_cell | 100 ps | 28.1 / 38.2 ps | ce8cae4, full-ce8cae4, script |
 | crossing arrival difference, partition, SS / FF | at most 100 ps | 62.7 / 38.0 ps | ce8cae4, full-ce8cae4, script |
-| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 511.4 / 430.8 ps (miss in clk_cfg); bridge registers 505.3 ps against 520 (top-r10b, gate on the second level: 489.0 / 473.1) | ce8cae4, full-ce8cae4, script |
-| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 62.3 / 44.6 ps; the top's own clk_core skew 37.9 ps | ce8cae4, full-ce8cae4, script |
-| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 535.7 / 573.5 ps | ce8cae4, full-ce8cae4, script |
-| crossing arrival difference, top, SS / FF | at most 100 ps | 76.5 / 48.2 ps | ce8cae4, full-ce8cae4, script |
+| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 509.8 / 428.8 ps (miss in clk_cfg); bridge registers 503.8 ps against 520 (full-ce8cae4: 511.4 / 430.8) | 0153951's chain, top-r11, script |
+| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 63.5 / 44.6 ps; the top's own clk_core skew 39.0 ps | 0153951's chain, top-r11, script |
+| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 534.3 / 572.2 ps | 0153951's chain, top-r11, script |
+| crossing arrival difference, top, SS | at most 100 ps | 77.0 ps (full-ce8cae4 at FF: 48.2 ps) | 0153951's chain, top-r11, script |
 | scan flush | every chain | pass: partition 4 chains (port-r1 netlist), top 22 chains, routed | top-r6, netsim |
 | dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | top-r6, netsim |
 | four-state, no control output unknown after reset | shown | RTL pass; netlists of top-r10b and port-r2 pass (34 control outputs and 2 data buses known over 366 core cycles) | top-r10b with port-r2, netsim |
 | SLVT share | at most 28% of instances | 0.3% (471 of 137,401) | ce8cae4, full-ce8cae4, script |
 | utilization of the top's core, all levels | 52% | 54.22% (2.2 points, outside the 2-point band: miss); 53.59% in top-r10b with port-r2 | ce8cae4, full-ce8cae4, script |
-| placed instances, all levels | about 121,000 | 137,401 (partition 23,658 x 4, top 42,769) | ce8cae4, full-ce8cae4, script |
+| placed instances, all levels | about 121,000 | 137,396 (partition 23,658 x 4, top 42,764) | 0153951's chain, top-r11, script |
 | top die area | at most 49,500 um2 | 47,978 um2 | top-r10b sign-off |
 | top setup, func, SS | no violation | +10.7 ps (top-r9: -57.1 ps, 121 endpoints) | 1a34158's ECO rounds (before estimates), top-r10b sign-off |
-| top setup, func, SS, latest clean run | no violation | -281.8 ps, 14 endpoints (miss: a patch routing's detour) | ce8cae4, full-ce8cae4 sign-off |
-| top hold, func and shift, SS / TT / FF | no violation | met, +8.8 ps worst (top-r10b: +8.7) | ce8cae4, full-ce8cae4 sign-off |
-| top slew at SS | at most 0.32 ns | 0.306 ns, 0 pins over (top-r10b); 1.572 ns, 77 pins over (miss) in full-ce8cae4 | top-r10b and full-ce8cae4 sign-off |
-| top routing, DRC and LVS | no violation | 0 router violations, deck and LVS pass | ce8cae4, full-ce8cae4 sign-off (also top-r10b) |
-| top static IR drop | at most 1.7% | 0.85% VDD, 0.87% VSS (top-r10b: 0.85 / 0.74%) | ce8cae4, full-ce8cae4 sign-off |
-| top clock slew at register pins, TT | at most 60 ps | 25.8 ps, 0 of 5,425 pins over (top-r10b: 31.2 ps) | ce8cae4, full-ce8cae4 sign-off |
-| top power (workload) | no limit | 177.52 mW, cause of the rise not examined (top-r10b: 120.75 mW) | ce8cae4, full-ce8cae4 sign-off |
-| flat timing, both levels | no violation | func SS setup -281.8 ps (the top's miss); func SS hold +23.3, func FF setup +188.4, hold +5.2 ps; shift pass | ce8cae4, full-ce8cae4, script |
+| top setup, func, SS, latest chain | no violation | +17.1 ps (full-ce8cae4: -281.8 ps, 14 endpoints, a patch routing's detour) | 0153951's chain, top-r11 sign-off |
+| top hold, func and shift, SS / TT / FF | no violation | +22.8 / +14.0 / +7.5 ps | 0153951's chain, top-r11 sign-off |
+| top slew at SS | at most 0.32 ns | 0.295 ns, 0 pins over (full-ce8cae4: 1.572 ns, 77 pins over) | 0153951's chain, top-r11 sign-off |
+| top routing, DRC and LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | 0153951's chain, top-r11 sign-off |
+| top static IR drop | at most 1.7% | 0.85% VDD, 0.87% VSS | 0153951's chain, top-r11 sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 25.9 ps, 0 of 5,425 pins over | 0153951's chain, top-r11 sign-off |
+| top power (workload) | no limit | 177.52 mW with each partition at its own run's 14.15 mW (full-ce8cae4); 120.85 mW with the partitions at their Liberty's figure (top-r11, as top-r10b); the top's own power unchanged | ce8cae4, full-ce8cae4 and top-r11 sign-off |
+| flat timing, both levels | no violation | pass: func SS setup +17.1, hold +22.6; func FF hold +5.2; shift SS hold +17.4, FF hold +7.5 ps | 0153951's chain, top-r11, script |
 
 ## Use
 
@@ -202,7 +231,7 @@ Sign-off: `make signoff` builds both levels from RTL to GDS, with the ECO
 rounds as the last stages of the top's (14 threads a tool; in run
 full-ce8cae4, beside experiments, the partition took about 1 h 50 min from
 RTL to its views, the top's stages about 4 h 40 min, of which 2 h 12 min
-detailed routing and 1 h 16 min the four ECO rounds, and the top's sign-off
+detailed routing and 1 h 16 min the four ECO rounds of that chain (three since 0153951), and the top's sign-off
 35 minutes; a top's detailed routing needs about 20 GB of memory, so no
 more than two may run on a 47 GB machine). It runs `signoff run` on `mru_port` beside
 the top's stages and then on `mru_top`, both modes and every corner, and
