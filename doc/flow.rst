@@ -103,15 +103,15 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
    * - ``eco-hold``
      - ``eco.tcl``
      - ``7_5_eco.odb``
-     - ECO round in the func mode at FF: hold repair; then the changed nets of every round are routed in detail into the routed database
+     - ECO round in the func mode at FF: hold repair; then the changed nets of every round are routed in detail into the routed database (the top's last round)
    * - ``eco``
      - ``eco.tcl``
      - ``7_6_eco.odb``
-     - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); in neither chain since commit 0153951 (``make mru_top-eco``): at the top the func FF round's patched database meets every limit (run top-r11), and this round's repair to the margins made a patch routing that stalled (run full-726af1e)
+     - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); at the top not in the chain since commit 0153951 (``make mru_top-eco``), and the partition's rounds differ (below): at the top the func FF round's patched database meets every limit (run top-r11), and this round's repair to the margins made a patch routing that stalled (run full-726af1e)
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - from ``7_5_eco.odb`` at the top and ``7_2_route.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+     - from ``7_5_eco.odb`` at the top and ``7_8_eco.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
    * - ``gds``
      - ORFS ``do-gds``
      - ``final.gds``
@@ -195,15 +195,24 @@ globally without overflow and in detail clean in 13 passes, and its
 sign-off passes setup with slew open; neither is in the partition's chain
 yet.
 
-The rounds are in the top's chain only. In the partition their patch
-routing did not converge: run port-r4 (1,208 changed cells) counted 42,425
-violations after the router's first pass and 8,596 after its fifth, and run
-port-r6 (311 changed cells, with the placement estimates and the kept
-registers) 38,289 and 6,514, about two hours each at 7 and 8 threads, where
-the partition's own routing had gone from 15,910 to 567 in four passes. The
-partition's final stage therefore reads ``7_2_route.odb``, and its ECO
-targets (``make mru_port-eco``) stand apart until the routing of its changes
-is solved.
+In the partition the rounds' patch routing into its first routing did not
+converge: run port-r4 (1,208 changed cells) counted 42,425 violations after
+the router's first pass and 8,596 after its fifth, and run port-r6 (311
+changed cells) 38,289 and 6,514, about two hours each, where the
+partition's own routing had gone from 15,910 to 567 in four passes. The
+partition's chain therefore routes every net again, from a fresh global
+route, in its func FF round (``route``), then repairs electrical misses at
+SS on the new routes with a patch routing, hold at FF, and electrical
+misses again with a second patch routing; the final stage reads
+``7_8_eco.odb``. On the release run's routed partition this chain (run
+port-r10) routed clean at each step and its sign-off meets setup (+12.7
+ps) and hold (+14.9 ps), with slew over on 4 scan-input pins at SS. Since
+both modes hold ``scan_mode`` and ``scan_en`` at constants, and the
+electrical repair leaves a net under a constant alone, each electrical
+repair releases the mode's constant ports for its run (run port-r9c kept
+0.366 ns on the ``scan_mode`` net's loads without it). The chain was
+committed after full-726af1e's run had begun, and no ``make signoff`` has
+run it yet.
 
 Hold is repaired one corner a session. With the slow and fast libraries in
 one session, OpenSTA gives a divided clock the slow corner's latency up to

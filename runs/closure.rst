@@ -875,3 +875,20 @@ Liberty states. Macro power rose by 56.6 mW (4 x 14.15); the top's internal,
 switching and leakage power did not change (79.4, 7.5 and 2.1 mW against
 79.3, 7.3 and 2.1 mW). Top-r11, signed off without the partition's report
 beside it, reads 120.85 mW the same way.
+
+Run port-r10 ran the partition's chain as the next run is to have it, from
+the release run's routed partition in an experiment's checkout: the first
+three rounds as before, the func FF round with every net routed again from a
+fresh global route (0 overflow, 57.55% of capacity, as in port-r9: the
+``-infinite_cap`` of the rounds' incremental route does not reach it;
+detailed routing clean), an electrical round at SS with patch routing (119
+misses before, 194 nets changed, patch routing clean in 13 passes), a hold
+round at FF (one endpoint at -3.4 ps repaired) and a second electrical
+round with patch routing (4 misses before; 101 nets routed, clean), with
+the modes' constant ports released for each electrical repair. Sign-off of
+its final database: setup +12.7 ps at SS, hold +14.9 ps at worst, DRC, LVS
+and every other group pass; slew is over on 4 pins at SS (worst 0.338 ns at
+``u_egress0.staging[1][17]`` SI), none at TT. The ``scan_mode`` net's
+misses are gone. The four pins that remain are scan inputs, which the last
+round found and did not repair; the FAIL verdict there comes only from the
+experiment's pending setup row, with nothing under it, and its record row.

@@ -451,6 +451,17 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass; slew 0 pins over
      - 42,764
      - 5,840 with taps
+   * - port-r10
+     - 726af1e with the next run's partition chain (fresh routing in the func FF round, two electrical rounds and a hold round after it, constant ports released for the electrical repair), on the release run's routed partition
+     - mru_port
+     - six rounds, two patch routings clean; final stage, GDS, sign-off (OPEN on electrical; FAIL only from the experiment's stale pending setup row and record)
+     - func SS setup +12.7 (sign-off)
+     - +12.7
+     - +14.9 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 4 pins over at SS (worst 0.338 ns), 0 at TT
+     - 23,658 plus 393 changed
+     - 3,793
 
 Records
 -------

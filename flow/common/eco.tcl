@@ -269,7 +269,19 @@ foreach action $eco_actions {
     design {
       # the delay cells may change master here (keeping them stops the buffering of a net that one of them loads,
       # RSZ-3006); the hold rounds that follow restore what that takes from hold
+      # the mode's constant ports (scan_mode, scan_en) are released for the repair, which leaves a net under a
+      # constant alone: in run port-r9c the scan_mode port buffer's net kept 0.366 ns at the scan_out gates;
+      # released, the net is repaired (run port-r10)
+      set constants [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_ports\s+([^\]\s]+)\s*\]} \
+        [exec cat [require_env ECO_SDC]]]
+      foreach {line value port} $constants {
+        unset_case_analysis [get_ports $port]
+      }
+      utl::info FLW 984 "[expr {[llength $constants] / 3}] constant ports released for the electrical repair"
       repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+      foreach {line value port} $constants {
+        set_case_analysis $value [get_ports $port]
+      }
     }
     setup {
       unset_dont_use [require_env SETUP_REPAIR_CELLS]

@@ -133,36 +133,41 @@ mru_port-route: mru_port-global-route-slew
 	  $(PORT_BUILD)/stamps/7_1_slew $(COMMON)/detail_route.tcl $(LEVEL_TCL) -- \
 	  $(OPENROAD_STAGE) $(COMMON)/detail_route.tcl
 
-# ECO rounds on the routed database, one sign-off mode and corner each; not in the partition's chain, whose
-# final stage reads the routed database: their patch routing of the partition did not converge (runs port-r4
-# and port-r6 were stopped at 8,596 and 6,514 violations after five passes, about two hours each):
+# ECO rounds on the routed database, one sign-off mode and corner each, the last stages of the chain:
 # electrical, port buffers and setup in func at SS, on parasitics extracted from the routed wires; hold in shift
-# at FF, whose port budgets count from scan_clk; hold in func at FF last, then the changed nets are routed in
-# detail into the routed database (doc/flow.rst).
+# at FF, whose port budgets count from scan_clk; hold in func at FF, after which every net is routed again from a
+# fresh global route (a patch routing of the rounds' nets into the first routing did not converge in the
+# partition, runs port-r4, port-r6 and port-r8; the fresh routing did, run port-r9); then electrical repair at SS
+# on the new routes with a patch routing, hold at FF and electrical repair with a second patch routing
+# (runs port-r9b, port-r9c and port-r10; doc/flow.rst).
 PORT_ECO = $(PORT_STAGE) $(PORT_BUILD)/stamps/$(2) $(PORT_BUILD)/$(2).odb $(PORT_BUILD)/logs/$(2).log \
 	  $(PORT_BUILD)/stamps/$(1) $(COMMON)/eco.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
 	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_SDC=$(MRU_ROOT)/constraints/mru_port.$(3).sdc \
 	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" $(OPENROAD_STAGE) $(COMMON)/eco.tcl
 
-.PHONY: mru_port-eco-setup mru_port-eco-shift mru_port-eco-hold mru_port-eco
+.PHONY: mru_port-eco-setup mru_port-eco-shift mru_port-eco-route mru_port-eco-slew mru_port-eco-hold mru_port-eco
 mru_port-eco-setup: mru_port-route
 	$(call PORT_ECO,7_2_route,7_3_eco_setup,func,SS,ports design setup)
 
 mru_port-eco-shift: mru_port-eco-setup
 	$(call PORT_ECO,7_3_eco_setup,7_4_eco_shift,shift,FF,hold)
 
-mru_port-eco-hold: mru_port-eco-shift
-	$(call PORT_ECO,7_4_eco_shift,7_5_eco,func,FF,hold patch)
+mru_port-eco-route: mru_port-eco-shift
+	$(call PORT_ECO,7_4_eco_shift,7_5_eco,func,FF,hold route)
 
-# the nets that the rounds made were sized without wires, and the patch routing detours some of them: electrical
-# repair at SS on the extracted patched wires, and a second patch routing
-mru_port-eco: mru_port-eco-hold
+mru_port-eco-slew: mru_port-eco-route
 	$(call PORT_ECO,7_5_eco,7_6_eco,func,SS,design patch)
 
-mru_port-final: mru_port-route
+mru_port-eco-hold: mru_port-eco-slew
+	$(call PORT_ECO,7_6_eco,7_7_eco,func,FF,hold)
+
+mru_port-eco: mru_port-eco-hold
+	$(call PORT_ECO,7_7_eco,7_8_eco,func,SS,design patch)
+
+mru_port-final: mru_port-eco
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/8_final $(PORT_BUILD)/8_final.odb $(PORT_BUILD)/logs/8_final.log \
-	  $(PORT_BUILD)/stamps/7_2_route $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
-	  env FINAL_INPUT=7_2_route $(OPENROAD_STAGE) $(COMMON)/final.tcl
+	  $(PORT_BUILD)/stamps/7_8_eco $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
+	  env FINAL_INPUT=7_8_eco $(OPENROAD_STAGE) $(COMMON)/final.tcl
 
 # the flow's own merge streams the DEF beside the kit's cells; the kit's memories have no GDS
 PORT_GDS_MAKE = $(ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*'

@@ -69,19 +69,18 @@ top-r10b is the partitions counted with their own run's 14.15 mW each (4 x
 partition's timing model states; the top's own internal, switching and
 leakage power did not change (79.4 / 7.5 / 2.1 against 79.3 / 7.3 / 2.1 mW).
 
-The partition's own misses have had seven attempts, and the way to close
-them is known from runs port-r9 to port-r9c on copies of its routed
+The partition's own misses have had nine attempts, and the way to close
+them is known from runs port-r9 to port-r10 on copies of its routed
 database: after the hold rounds every net routed again from a fresh global
 route, then electrical repair with a patch routing, a hold round and a
-second electrical round with a patch routing. Run port-r9c's sign-off meets
-setup (+17.0 ps) and hold (+4.3 ps) and leaves slew over on 14 pins at SS,
-on the loads of the `scan_mode` port buffer's net, which the electrical
-repair leaves alone because both modes hold `scan_mode` at a constant. That
-chain, with the constant ports released for the electrical repair, runs as
-run port-r10 (not finished in this pass).
+second electrical round with a patch routing, with the modes' constant
+ports (`scan_mode`, `scan_en`) released for the electrical repair. Run
+port-r10's sign-off of that chain meets setup (+12.7 ps) and hold (+14.9
+ps) and leaves slew over on 4 scan-input pins at SS (worst 0.338 ns, none
+at TT), which the last round found and did not repair.
 
 Next run (one full `make signoff`, then the release): the partition's chain
-of port-r10; the top's outline from a growth factor measured on
+of port-r10 (committed after the run above had begun, not yet run by `make signoff`); the top's outline from a growth factor measured on
 full-726af1e, to about 53% and within the die limit; the cfg gate on a
 clock buffer of its own, built in the tree stage (run top-clkcfg2 could not
 show it on routed wires without routing the trunk again). At the measured
@@ -151,7 +150,8 @@ top-r10 and top-r10b, runs/closure.rst):
   port-r2's partition).
 
 Open, with the reason (signoff/pending):
-- Partition setup and slew: the chain of port-r9 to port-r10 (above).
+- Partition setup and slew: the chain of port-r10 (above), with 4 slew pins
+  still to be repaired.
 - The top's clk_cfg insertion, 428.8 ps against 420 (three attempts; the
   gate's own buffer is to be tried in the tree stage of the next run).
 - Utilization, 2.2 points from the 52% target (one attempt).
