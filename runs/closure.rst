@@ -862,10 +862,14 @@ Commit 0153951 therefore ends the top's chain at the func FF round: the
 final stage reads ``7_5_eco``, and the fourth round stands apart (``make
 mru_top-eco``). The pending rows for the top's setup, electrical misses and
 flat timing are removed. ``make signoff`` was started again in the same
-checkout at 0153951; at the time of this record its top sign-off had not
-ended (its databases are top-r11's: every stage up to ``7_5_eco`` is the
-same by content stamp, and the final stage and the GDS run the same
-commands on the same database).
+checkout at 0153951 (run full-0153951): every stage up to ``7_5_eco`` was
+up to date by its content stamp, and the final stage and the GDS ran the
+same commands on the same database as top-r11 (the same GDS size to the
+byte). The partition's sign-off: SIGNOFF OPEN, 26 groups pass, open on its
+pending slack and electrical rows. The top's: ``SIGNOFF OPEN mru_top (not
+signed off): 28 passed; open: levels, record``, setup +17.1 ps, hold +7.5
+ps, power 177.44 mW (the partitions at their own run's figure). Its project
+checks were still running when this record was written.
 
 Power: full-ce8cae4's 177.5 mW against top-r10b's 120.8 mW is the
 partitions counted with their own run's 14.15 mW each: sign-off counts a

@@ -462,6 +462,17 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass; slew 4 pins over at SS (worst 0.338 ns), 0 at TT
      - 23,658 plus 393 changed
      - 3,793
+   * - full-0153951
+     - 0153951 (the same checkout and build as full-726af1e, the chain ending at the func FF round)
+     - mru_top
+     - final stage, GDS, sign-off of both levels; top SIGNOFF OPEN (levels, record); project checks not ended when recorded
+     - func SS setup +17.1 (sign-off)
+     - +17.1
+     - +7.5 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 0 pins over
+     - 42,764
+     - 5,840 with taps
 
 Records
 -------

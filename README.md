@@ -26,22 +26,20 @@ top, which did not fit in this pass. The same full run is to carry the
 partition's new chain and the cfg gate's buffer in the tree stage (Next
 run, below).
 
-The latest `make signoff` runs in the clean checkout and build folder of
+The latest `make signoff` ran in the clean checkout and build folder of
 run full-ce8cae4 (a `git clone` with an empty build folder at 12edf79,
 resumed at ce8cae4), brought to 726af1e (run full-726af1e, stopped in the
-top's fourth ECO round) and then to 0153951. Every stage up to the top's
-func FF round, and the partition's whole chain, is up to date by its content
-stamp; at 0153951 the top's final stage, GDS and both sign-offs run again.
-That run had not ended when these figures were written; they come from run
-top-r11 on the same databases (runs/closure.rst).
+top's fourth ECO round) and then to 0153951 (run full-0153951). Every stage
+up to the top's func FF round, and the partition's whole chain, was up to
+date by its content stamp; at 0153951 the top's final stage, GDS and both
+sign-offs ran again (runs/closure.rst). Its project checks had not ended
+when this was written; their figures below are from run top-r11, the same
+databases.
 
-- `mru_top` (run top-r11: the same database by content stamp, taken
-  through `signoff run` in an experiment's checkout while the make's own
-  top sign-off ran): every
-  group passes but `levels` (the partition has no signed-off run) and
-  `record`; setup +17.1 ps at SS, hold +7.5 ps at worst, no slew miss, DRC
-  and LVS pass. full-ce8cae4 had missed setup by 281.8 ps and slew on 77
-  pins.
+- `mru_top`: SIGNOFF OPEN, 28 groups pass, open only on `levels` (the
+  partition is not signed off) and `record`; setup +17.1 ps at SS, hold
+  +7.5 ps at worst, no slew miss, DRC and LVS pass (run full-0153951, as
+  top-r11). full-ce8cae4 had missed setup by 281.8 ps and slew on 77 pins.
 - `mru_port`: SIGNOFF OPEN as in full-ce8cae4 (its stages did not change):
   setup -18.7 ps at SS on 10 endpoints and slew over on 71 pins, both
   pending with their attempts; every other group passes.
@@ -162,8 +160,8 @@ Open, with the reason (signoff/pending):
 ## Targets and results
 
 Sign-off figures are from `signoff run` on the routed databases of the runs
-named: top-r11 (the latest chain's top database, from the clean checkout of
-full-ce8cae4 brought to 0153951), full-ce8cae4 (`make signoff` of a clean
+named: full-0153951 and top-r11 (the same top database, from the clean
+checkout of full-ce8cae4 brought to 0153951), full-ce8cae4 (`make signoff` of a clean
 checkout), the partition of run full-d2b98da, or the experimental runs
 named (port-r3, port-r9, and top-r10b: the ECO rounds on
 top-r9's routed database with port-r2's partition views); "script" figures
@@ -204,12 +202,12 @@ are from the project's own checks. Runs are listed in
 | placed instances, all levels | about 121,000 | 137,396 (partition 23,658 x 4, top 42,764) | 0153951's chain, top-r11, script |
 | top die area | at most 49,500 um2 | 47,978 um2 | top-r10b sign-off |
 | top setup, func, SS | no violation | +10.7 ps (top-r9: -57.1 ps, 121 endpoints) | 1a34158's ECO rounds (before estimates), top-r10b sign-off |
-| top setup, func, SS, latest chain | no violation | +17.1 ps (full-ce8cae4: -281.8 ps, 14 endpoints, a patch routing's detour) | 0153951's chain, top-r11 sign-off |
-| top hold, func and shift, SS / TT / FF | no violation | +22.8 / +14.0 / +7.5 ps | 0153951's chain, top-r11 sign-off |
-| top slew at SS | at most 0.32 ns | 0.295 ns, 0 pins over (full-ce8cae4: 1.572 ns, 77 pins over) | 0153951's chain, top-r11 sign-off |
-| top routing, DRC and LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | 0153951's chain, top-r11 sign-off |
-| top static IR drop | at most 1.7% | 0.85% VDD, 0.87% VSS | 0153951's chain, top-r11 sign-off |
-| top clock slew at register pins, TT | at most 60 ps | 25.9 ps, 0 of 5,425 pins over | 0153951's chain, top-r11 sign-off |
+| top setup, func, SS, latest chain | no violation | +17.1 ps (full-ce8cae4: -281.8 ps, 14 endpoints, a patch routing's detour) | 0153951, full-0153951 and top-r11 sign-off |
+| top hold, func and shift, SS / TT / FF | no violation | +22.8 / +14.0 / +7.5 ps | 0153951, full-0153951 and top-r11 sign-off |
+| top slew at SS | at most 0.32 ns | 0.295 ns, 0 pins over (full-ce8cae4: 1.572 ns, 77 pins over) | 0153951, full-0153951 and top-r11 sign-off |
+| top routing, DRC and LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | 0153951, full-0153951 and top-r11 sign-off |
+| top static IR drop | at most 1.7% | 0.85% VDD, 0.87% VSS | 0153951, full-0153951 and top-r11 sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 25.9 ps, 0 of 5,425 pins over | 0153951, full-0153951 and top-r11 sign-off |
 | top power (workload) | no limit | 177.52 mW with each partition at its own run's 14.15 mW (full-ce8cae4); 120.85 mW with the partitions at their Liberty's figure (top-r11, as top-r10b); the top's own power unchanged | ce8cae4, full-ce8cae4 and top-r11 sign-off |
 | flat timing, both levels | no violation | pass: func SS setup +17.1, hold +22.6; func FF hold +5.2; shift SS hold +17.4, FF hold +7.5 ps | 0153951's chain, top-r11, script |
 
