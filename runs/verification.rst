@@ -297,3 +297,6 @@ minutes of wall time) and of commit 12edf79 (14.5 minutes), each ended
 (``FLOW_THREADS=8``), where ``make signoff`` runs them at 14. The same
 rehearsal of commit 950c5ba took 11.6 minutes and ended ``ci: 8 of 8 steps
 passed``.
+The rehearsal of commit 2dea129 (a fresh clone, an empty HOME, beside the
+release checkout's project checks) took about 12 minutes and ended ``ci: 8
+of 8 steps passed``.
