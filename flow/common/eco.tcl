@@ -74,6 +74,70 @@ proc eco_buffer_bare_ports {clock_port buffer_master} {
   utl::info FLW 971 "$inserted port buffers inserted"
 }
 
+# Nets that still break the slew or capacitance limit after repair_design get one buffer beside their driver,
+# which then drives the buffer's input alone. In an ECO round repair_design sizes its buffering without wire
+# estimates (EST-0027), and in run port-r10 it left the scan hop net of a x1 scan flop, whose master is kept,
+# at 0.325 ns of slew at SS (u_egress0.staging[1][122] to staging[1][17]/SI and two gates), 4 pins over the
+# limit at sign-off. A net that a port drives is left to the port buffers.
+proc eco_buffer_slow_drivers {buffer_master round} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "no master $buffer_master"
+  }
+  set report [stage_report after_repair_design.electrical.rpt]
+  tee -file $report -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set text [exec cat $report]
+  set violations [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $text]
+  if {[llength $violations] / 2 != [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]} {
+    error "unparsed violation lines in $report"
+  }
+  set nets [dict create]
+  foreach {line name} $violations {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      utl::info FLW 986 "$name is over its limit after repair_design and is a port: left to the port buffers"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set inserted 0
+  dict for {name net} $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::info FLW 986 "net $name is over its limit after repair_design and a port drives it: left to the port buffers"
+      continue
+    }
+    incr inserted
+    set buffer [odb::dbInst_create $block $master ${round}_slow_driver_buffer_$inserted]
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${round}_slow_driver_net_$inserted]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    utl::info FLW 987 "net $name of [[$driver getInst] getName]/[[$driver getMTerm] getName]: ${round}_slow_driver_buffer_$inserted inserted"
+  }
+  utl::info FLW 988 "$inserted buffers inserted beside drivers that repair_design left over a limit"
+}
+
 proc instance_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -279,6 +343,7 @@ foreach action $eco_actions {
       }
       utl::info FLW 984 "[expr {[llength $constants] / 3}] constant ports released for the electrical repair"
       repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+      eco_buffer_slow_drivers BUFx4f_ASAP7_75t_$flavour $eco_output
       foreach {line value port} $constants {
         set_case_analysis $value [get_ports $port]
       }
