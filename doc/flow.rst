@@ -249,8 +249,13 @@ partition (``stitch_by_clock_branch``): five chains of about 1,040 flops on
 The partition's outline is fixed by its own floorplan. The top's outline is
 drawn at the specification's 52% from the synthesized areas of both levels
 and the memories, with every level's cell area grown by ``repair_growth``
-(1.13), the growth that the partition showed from its scan netlist to
-routing.
+(1.165). The first factor, 1.13, was the growth that the partition showed
+from its scan netlist to routing in its first run; on that outline the
+routed levels (25,454.5 um2 of cells and memories, release run
+full-ce8cae4) filled 54.22% of the core, a growth of 1.19 over the
+synthesized estimate. A factor of 1.19 would draw a die over the 49,500 um2
+limit, so the outline is drawn with 1.165: a core of 48,040 um2 and a
+die of 49,084 um2, 53.0% at those areas.
 
 The fragment ``flow/mru_port/flow.mk`` holds the targets, named
 ``mru_port-synth`` to ``mru_port-gds``, ``mru_port-views`` and ``mru_port-ci-place``. Run on

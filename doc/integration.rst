@@ -24,7 +24,7 @@ yet is stated as such.
      - supply pins
      - contents
    * - ``mru_top``
-     - 337.392 x 141.750 um (core 335.232 x 139.590 um, 1.08 um margins)
+     - 341.712 x 143.640 um (core 339.552 x 141.480 um, 1.08 um margins)
      - M1 to M7, signal routing M2 to M7, clock M4 to M7
      - ``VDD``, ``VSS`` on M7
      - four partitions, 16 memories, scheduler, crossbar, AXI4-Lite slave, clock mux, ``clk_cfg`` divider, reset synchronizers
@@ -38,7 +38,7 @@ Clocks
 ------
 
 The chip supplies one clock, ``clk_core`` at 800 MHz. Its pin stands on the
-north die edge at x = 304.812 um, on M5, in a cell-free column 3 um wide
+north die edge at x = 309.132 um, on M5, in a cell-free column 3 um wide
 west of the PLL keep-out. The clock mux (``mru_clock_mux``) sits at the
 north end of that column beside the pin. It is one ``AO22x2_ASAP7_75t_R``
 cell on the clock path with an inverter on its select, and it passes
@@ -473,11 +473,11 @@ PLL keep-out
 ------------
 
 A keep-out of 30 x 30 um at the northeast corner of the core is reserved for
-the fabric-core PLL. It runs from (306.312, 110.670) um out to the die corner
-(337.392, 141.750) um. It holds no rows or cells, and an obstruction covers
+the fabric-core PLL. It runs from (310.632, 112.560) um out to the die corner
+(341.712, 143.640) um. It holds no rows or cells, and an obstruction covers
 it on every routing and cut layer. The column 3 um wide west of it holds no
 rows except a pocket at its north end, where the clock mux cells stand
-(``u_clock_mux.u_mux`` at (305.046, 140.400) um) with filler cells beside
+(``u_clock_mux.u_mux`` at (309.366, 142.290) um) with filler cells beside
 them. The memory group over partition 3 ends at that column. The floorplan
 check holds the keep-out for the top, but no run of it on the top is
 recorded.
@@ -528,11 +528,12 @@ top's core. At RTL freeze it was derived from measured areas.
 The top's limits hold the die to at most 49,500 um2, which is this figure
 less 19 um2 (0.04%). The routed top of run top-r5 holds 6,004 um2 of cells,
 and the same derivation with that figure gives 49,455 um2. The floorplan
-stage still draws the outline from the synthesized areas grown by the
-partition's repair growth of 1.13 (24,380 um2), which gives the die of the
-table at the head of this manual, 47,825 um2. It meets the goal, but the
-routed levels fill 54.0% of its core against the 52% (run top-r5, pending).
-An outline drawn from the measured areas has not been built.
+stage draws the outline from the synthesized areas grown by a repair growth
+of 1.165 (25,009 um2), for a core of 48,040 um2 and a die of
+49,084 um2 inside the goal. With the earlier growth of 1.13 (24,392
+um2, a die of 47,978 um2) the routed levels filled 54.22% of the core
+against the 52% (release run full-ce8cae4, pending); the grown outline has
+not yet been measured routed.
 
 Hand-off views
 --------------

@@ -977,7 +977,9 @@ top 6,036.9 um2 after its tree and hold repair (run top-r1), which with the
 48,500 um2, and at 2.4:1 with the die margins for a die of about 49,500 um2,
 which the specification sets as the goal for the top's die area. The second
 outline, 335.232 x 139.590 um of core in a die of 337.392 x 141.750 um
-(47,825 um2), meets it.
+(47,825 um2), meets it, and so does the third, drawn with a repair growth of
+1.165 after the levels filled 54.22% of the second's core: 339.552 x 141.480
+um of core in a die of 341.712 x 143.640 um (49,084 um2).
 
 Static IR drop
 ~~~~~~~~~~~~~~

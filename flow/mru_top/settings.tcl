@@ -14,9 +14,12 @@ if {[info exists ::env(PORT_LIB)] && $::env(PORT_LIB) ne ""} {
 # outline
 # utilization counts the standard cells of both levels after the scan swap and all 20 memories
 set target_utilization 0.52
-# the clock tree, hold and electrical repair grew the partition's cell area by 12.6% from its scan netlist to
-# routing (run port-r1, 3,263 to 3,675 um2), so the outline counts every level's cells with that growth
-set repair_growth 1.13
+# the outline counts every level's cells with the growth from the scan netlist to the routed chain: 1.13 (the
+# partition's 12.6% in run port-r1) left the routed levels at 54.22% of the core (25,454.5 um2 of cells and
+# memories in 46,946 um2, release run full-ce8cae4), 1.19 over the synthesized estimate; 1.165 draws a core of
+# 48,040 um2 (53.0% at those areas) and a die of 49,084 um2, inside the 49,500 um2 limit, which
+# a growth of 1.19 would pass
+set repair_growth 1.165
 set aspect_ratio 2.4
 set core_margin 1.08
 set placement_grid_x 0.432
