@@ -78,7 +78,8 @@ proc eco_buffer_bare_ports {clock_port buffer_master} {
 # which then drives the buffer's input alone. In an ECO round repair_design sizes its buffering without wire
 # estimates (EST-0027), and in run port-r10 it left the scan hop net of a x1 scan flop, whose master is kept,
 # at 0.325 ns of slew at SS (u_egress0.staging[1][122] to staging[1][17]/SI and two gates), 4 pins over the
-# limit at sign-off. A net that a port drives is left to the port buffers.
+# limit at sign-off. A net that a port drives is left to the port buffers. The names start with a letter, since
+# write_verilog does not escape a name that starts with the round's number.
 proc eco_buffer_slow_drivers {buffer_master round} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -117,14 +118,14 @@ proc eco_buffer_slow_drivers {buffer_master round} {
       continue
     }
     incr inserted
-    set buffer [odb::dbInst_create $block $master ${round}_slow_driver_buffer_$inserted]
+    set buffer [odb::dbInst_create $block $master slow_driver_buffer_${round}_$inserted]
     lassign [$driver getAvgXY] found x y
     if {!$found} {
       lassign [[$driver getInst] getLocation] x y
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block ${round}_slow_driver_net_$inserted]
+    set inner [odb::dbNet_create $block slow_driver_net_${round}_$inserted]
     foreach iterm [$net getITerms] {
       if {$iterm ne $driver} {
         $iterm disconnect
@@ -133,7 +134,7 @@ proc eco_buffer_slow_drivers {buffer_master round} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
-    utl::info FLW 987 "net $name of [[$driver getInst] getName]/[[$driver getMTerm] getName]: ${round}_slow_driver_buffer_$inserted inserted"
+    utl::info FLW 987 "net $name of [[$driver getInst] getName]/[[$driver getMTerm] getName]: slow_driver_buffer_${round}_$inserted inserted"
   }
   utl::info FLW 988 "$inserted buffers inserted beside drivers that repair_design left over a limit"
 }
