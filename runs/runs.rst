@@ -465,7 +465,7 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - full-0153951
      - 0153951 (the same checkout and build as full-726af1e, the chain ending at the func FF round)
      - mru_top
-     - final stage, GDS, sign-off of both levels; top SIGNOFF OPEN (levels, record); project checks not ended when recorded
+     - final stage, GDS, sign-off of both levels; top SIGNOFF OPEN (levels, record); project checks stopped by the end of the working session inside the timing check, after its clock part (clk_cfg 428.8 ps), cells part (54.22%) and flat func SS and FF (pass)
      - func SS setup +17.1 (sign-off)
      - +17.1
      - +7.5 worst, every mode and corner (sign-off)
@@ -473,6 +473,50 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass; slew 0 pins over
      - 42,764
      - 5,840 with taps
+   * - port-r10c
+     - fce1910's last electrical round on port-r10's 7_7_eco (experiment checkout)
+     - mru_port
+     - ECO round with patch routing, final stage, GDS; sign-off stopped at the netlist (a name starting with a digit)
+     - func SS setup +12.6 (round's own timing)
+     - +12.6
+     - n/a
+     - n/a
+     - 0 router violations; 0 electrical misses on the round's timing (4 before)
+     - n/a
+     - n/a
+   * - port-r10d
+     - port-r10c with the buffer renamed as cd83ea4 names it
+     - mru_port
+     - final stage, GDS, sign-off: every group passes but slack and electrical (nothing under their pending rows) and record
+     - func SS setup +12.7 (sign-off)
+     - +12.7
+     - +14.9 worst, every mode and corner (sign-off)
+     - 0
+     - deck and LVS pass; slew 0 pins over at SS, TT and FF
+     - n/a
+     - 3,793
+   * - top-clkcfg3
+     - fce1910 with the clk_cfg gate on a BUFx6f of its own on the trunk (experiment checkout)
+     - mru_top
+     - tree stage to global route on top-r11's placement; project clock script on global-route parasitics
+     - func SS setup -134.3 (estimate; -127.4 for the chain's own database)
+     - n/a
+     - n/a
+     - 0
+     - not routed; clk_cfg 470.3 ps against 449.8 ps for the chain's database on the same estimate: worse
+     - n/a
+     - n/a
+   * - top-trunk1
+     - 0153951's routed top (top-r11) with trunk buffers resized or trunk resistance halved in its extracted parasitics; then 6b60fcd's tree stage to global route on top-r11's placement
+     - mru_top
+     - project clock script on extracted wires: clk_cfg 433.5 / 436.3 / 442.9 ps with larger buffers, 398.5 ps with the trunk's resistance halved (428.8 as routed); tree stage to global route with the trunk rule
+     - func SS setup -159.5 at global route (estimate)
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - n/a
+     - n/a
 
 Records
 -------

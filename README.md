@@ -19,71 +19,55 @@ runs/mru_port_final.png (run full-ce8cae4).
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been declared.
-The closure lets a miss stand once it has three recorded attempts; the
-top's utilization miss has had one, and the change that answers it (an
-outline grown to the areas that the chain now gives) needs a full run of the
-top, which did not fit in this pass. The same full run is to carry the
-partition's new chain and the cfg gate's buffer in the tree stage (Next
-run, below).
+The closure lets a miss stand once it has three recorded attempts.
 
-The latest `make signoff` ran in the clean checkout and build folder of
-run full-ce8cae4 (a `git clone` with an empty build folder at 12edf79,
-resumed at ce8cae4), brought to 726af1e (run full-726af1e, stopped in the
-top's fourth ECO round) and then to 0153951 (run full-0153951). Every stage
-up to the top's func FF round, and the partition's whole chain, was up to
-date by its content stamp; at 0153951 the top's final stage, GDS and both
-sign-offs ran again (runs/closure.rst). Its project checks had not ended
-when this was written; their figures below are from run top-r11, the same
-databases.
+A full `make signoff` of commit cd83ea4 onwards is under way in a clean
+checkout and build folder (run full-s9, the checkout and build of
+full-ce8cae4 brought forward): the partition's new chain first, then the
+top on the new outline and clock trunk. Its stages up to the partition's
+routing were up to date by their content stamps. At the measured times
+(partition about 3 h, top about 5 h 20 min) it spans more than one working
+session and resumes from its content stamps; its results are not yet on
+record. It carries three changes, each measured on copies of the last
+release run's databases (runs/closure.rst):
+
+- The partition's chain of run port-r10 (every net routed again from a
+  fresh global route in the func FF round, then electrical repair with
+  patch routing, a hold round and a second electrical round, the modes'
+  constant ports released for each electrical repair), and in each
+  electrical round one buffer beside the driver of every net that
+  `repair_design` leaves over the limit. On port-r10's database the last
+  four slew pins were one net of a x1 scan flop, which that step repairs:
+  sign-off of the result (run port-r10d) has no slew miss, setup +12.7 ps
+  and hold +14.9 ps, and fails only on its stale pending rows and record.
+- The top's outline drawn with a repair growth of 1.165 (339.552 x
+  141.480 um of core, die 49,084 um2 within the 49,500 um2 limit; about
+  53.0% at the last run's areas) against the 54.22% of the last run.
+- The top's clock trunk, the partitions' pair nets and the root net routed
+  at twice the width and spacing. The trunk is limited by its wires: larger
+  buffers made `clk_cfg` later on top-r11's extracted wires, and with the
+  trunk's resistance halved the same wires read `clk_cfg` 398.5 ps against
+  420, crossings 83.1 ps and chip skew 45.2 ps (run top-trunk1). It has
+  been run to global route (no overflow), not yet routed.
+
+The last complete `make signoff` (run full-0153951, commit 0153951) gave:
 
 - `mru_top`: SIGNOFF OPEN, 28 groups pass, open only on `levels` (the
   partition is not signed off) and `record`; setup +17.1 ps at SS, hold
-  +7.5 ps at worst, no slew miss, DRC and LVS pass (run full-0153951, as
-  top-r11). full-ce8cae4 had missed setup by 281.8 ps and slew on 77 pins.
-- `mru_port`: SIGNOFF OPEN as in full-ce8cae4 (its stages did not change):
-  setup -18.7 ps at SS on 10 endpoints and slew over on 71 pins, both
-  pending with their attempts; every other group passes.
-- Project checks (top-r11 with the release run's partition): flat timing
-  passes in both modes at SS and FF; chip skew, insertion, crossings and
-  SLVT pass (the netsim checks were not run on top-r11; they passed on
-  full-ce8cae4's netlists); the top's `clk_cfg` insertion (428.8 ps
-  against 420, three attempts) and utilization (54.22%, 2.2 points from 52%,
-  one attempt) miss.
+  +7.5 ps at worst, no slew miss, DRC and LVS pass.
+- `mru_port`: SIGNOFF OPEN: setup -18.7 ps at SS on 10 endpoints and slew
+  over on 71 pins, both pending with their attempts; every other group
+  passes.
+- Project checks (stopped by the end of that working session inside the
+  timing check; the same databases as run top-r11): flat timing passes in
+  func mode at SS and FF (top-r11: in shift mode too); chip skew,
+  insertion, crossings and SLVT pass; the top's `clk_cfg` insertion (428.8
+  ps against 420) and utilization (54.22%, 2.2 points from 52%) miss.
 
-The chain now ends at the func FF round (commit 0153951): with the ECO
-nets kept to their pins' box that round's patched database already meets
-every limit, and the fourth round's repair to the 20% margins only made a
-patch routing that stalled at 49 violations (full-726af1e).
-
-The top's setup miss of full-ce8cae4 had one cause: the ECO rounds'
-incremental global route counted the routed wires of every other net as used
-capacity and took 57 of the first round's nets more than 15 um outside their
-pins' box, 30 of them 50 to 107 um round the partitions (run top-grt1). With
-`-infinite_cap` the nets keep to their pins' box and the router fits them
-into the strip, more slowly (17 passes in the func FF round's patch
-routing). Power: the top's 177.5 mW of full-ce8cae4 against 120.8 mW in
-top-r10b is the partitions counted with their own run's 14.15 mW each (4 x
-14.15 = 56.6 mW more macro power), where top-r10b counted only what the
-partition's timing model states; the top's own internal, switching and
-leakage power did not change (79.4 / 7.5 / 2.1 against 79.3 / 7.3 / 2.1 mW).
-
-The partition's own misses have had nine attempts, and the way to close
-them is known from runs port-r9 to port-r10 on copies of its routed
-database: after the hold rounds every net routed again from a fresh global
-route, then electrical repair with a patch routing, a hold round and a
-second electrical round with a patch routing, with the modes' constant
-ports (`scan_mode`, `scan_en`) released for the electrical repair. Run
-port-r10's sign-off of that chain meets setup (+12.7 ps) and hold (+14.9
-ps) and leaves slew over on 4 scan-input pins at SS (worst 0.338 ns, none
-at TT), which the last round found and did not repair.
-
-Next run (one full `make signoff`, then the release): the partition's chain
-of port-r10 (committed after the run above had begun, not yet run by `make signoff`); the top's outline from a growth factor measured on
-full-726af1e, to about 53% and within the die limit; the cfg gate on a
-clock buffer of its own, built in the tree stage (run top-clkcfg2 could not
-show it on routed wires without routing the trunk again). At the measured
-times (partition about 3 h with the new chain, top about 5 h 20 min) the
-run spans more than one working session and resumes from its content stamps.
+The top's chain ends at the func FF round (commit 0153951): with the ECO
+nets kept to their pins' box (`-infinite_cap`, run top-grt1) that round's
+patched database meets every limit. Power: 177.5 mW with each partition
+counted at its own run's 14.15 mW; the top's own power did not change.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then the
@@ -148,14 +132,15 @@ top-r10 and top-r10b, runs/closure.rst):
   port-r2's partition).
 
 Open, with the reason (signoff/pending):
-- Partition setup and slew: the chain of port-r10 (above), with 4 slew pins
-  still to be repaired.
+- Partition setup and slew: closed on port-r10's database (run
+  port-r10d); the rows stay until the full run's own chain shows it.
 - The top's clk_cfg insertion, 428.8 ps against 420 (three attempts; the
-  gate's own buffer is to be tried in the tree stage of the next run).
-- Utilization, 2.2 points from the 52% target (one attempt).
+  fourth, the trunk at twice the width, is in the full run).
+- Utilization, 2.2 points from the 52% target (the second attempt, the
+  grown outline, is in the full run).
 - `levels` and `record` at the top until the partition passes and the top's
   run has only pending misses with three attempts.
-- Release 1.0, after the next full run.
+- Release 1.0, after the full run.
 
 ## Targets and results
 
@@ -184,6 +169,7 @@ are from the project's own checks. Runs are listed in
 | partition hold, shift, SS / TT / FF | no violation | +32.4 / +21.1 / +3.5 ps | d2b98da, full-d2b98da sign-off |
 | partition routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS pass | d2b98da, full-d2b98da sign-off |
 | partition slew at SS | at most 0.32 ns | 0.496 ns, 185 pins over; 12 at TT (miss) | d2b98da, full-d2b98da sign-off |
+| partition setup, hold and slew with the chain of port-r10 and the slow-driver buffers | no violation; 0.32 ns | setup +12.7 ps, hold +14.9 ps; slew 0 pins over at SS, TT and FF | port-r10's rounds with cd83ea4's last round, port-r10d sign-off |
 | partition slew at SS and setup, with scan-flop sizing and the SS slew stage | 0.32 ns; no violation | 0.469 ns, 71 pins over (miss); setup -18.7 ps, 10 endpoints (miss) | 939718c, port-r3 sign-off |
 | partition static IR drop | at most 0.8% | 0.42% | d2b98da, full-d2b98da sign-off |
 | partition power (workload) | no limit | 14.1 mW | d2b98da, full-d2b98da sign-off |
