@@ -21,11 +21,13 @@ runs/mru_port_final.png (run full-ce8cae4).
 The design is **not signed off**, and release 1.0 has not been declared.
 The closure lets a miss stand once it has three recorded attempts.
 
-A full `make signoff` of commit cd83ea4 onwards is under way in a clean
-checkout and build folder (run full-s9, the checkout and build of
-full-ce8cae4 brought forward): the partition's new chain first, then the
-top on the new outline and clock trunk. Its stages up to the partition's
-routing were up to date by their content stamps. At the measured times
+A full `make signoff` of commit 61e60e5 is under way in a clean checkout
+and build folder (run full-61e60e5, the checkout and build of
+full-ce8cae4 brought forward): the partition's new chain ran first at
+cd83ea4 (`make mru_port-views`; the stages' inputs are the same at
+61e60e5, and `make signoff` found them up to date), then the top on the new
+outline and clock trunk. The partition's stages up to its routing were up
+to date by their content stamps. At the measured times
 (partition about 3 h, top about 5 h 20 min) it spans more than one working
 session and resumes from its content stamps; its results are not yet on
 record. It carries three changes, each measured on copies of the last
