@@ -111,7 +111,7 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - from ``7_5_eco.odb`` at the top and ``7_8_eco.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+     - from ``7_5_eco.odb`` at the top and ``7_9_eco.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
    * - ``gds``
      - ORFS ``do-gds``
      - ``final.gds``
@@ -202,17 +202,24 @@ changed cells) 38,289 and 6,514, about two hours each, where the
 partition's own routing had gone from 15,910 to 567 in four passes. The
 partition's chain therefore routes every net again, from a fresh global
 route, in its func FF round (``route``), then repairs electrical misses at
-SS on the new routes with a patch routing, hold at FF, and electrical
-misses again with a second patch routing; the final stage reads
-``7_8_eco.odb``. On the release run's routed partition this chain (run
-port-r10) routed clean at each step and its sign-off meets setup (+12.7
-ps) and hold (+14.9 ps), with slew over on 4 scan-input pins at SS. Since
-both modes hold ``scan_mode`` and ``scan_en`` at constants, and the
-electrical repair leaves a net under a constant alone, each electrical
-repair releases the mode's constant ports for its run (run port-r9c kept
-0.366 ns on the ``scan_mode`` net's loads without it). The chain was
-committed after full-726af1e's run had begun, and no ``make signoff`` has
-run it yet.
+SS on the new routes with a patch routing, hold at FF, electrical misses
+again with a second patch routing, and last electrical misses in shift mode
+at SS with a third; the final stage reads ``7_9_eco.odb``. On the release
+run's routed partition the chain to ``7_8_eco`` (run port-r10) routed clean
+at each step and its sign-off meets setup (+12.7 ps) and hold (+14.9 ps),
+with slew over on 4 scan-input pins at SS. Since both modes hold
+``scan_mode`` and ``scan_en`` at constants, and the electrical repair
+leaves a net under a constant alone, each electrical repair releases the
+mode's constant ports for its run (run port-r9c kept 0.366 ns on the
+``scan_mode`` net's loads without it). ``repair_design`` has no wire
+estimate in an ECO round and leaves some nets over the limit (port-r10's
+four pins were one net of a x1 scan flop), so each electrical round then
+buffers the driver of every net still over (runs port-r10c, port-r10d).
+The shift round is there because the shift constraints load the link
+outputs with the environment's 10 fF, where the func constraints give them
+3 fF: after the func rounds an x1 inverter at ``link0_tx_data[46]`` drove
+10 fF at 0.332 ns in shift at SS, the partition's one miss in run
+full-61e60e5.
 
 Hold is repaired one corner a session. With the slow and fast libraries in
 one session, OpenSTA gives a divided clock the slow corner's latency up to

@@ -139,13 +139,16 @@ mru_port-route: mru_port-global-route-slew
 # fresh global route (a patch routing of the rounds' nets into the first routing did not converge in the
 # partition, runs port-r4, port-r6 and port-r8; the fresh routing did, run port-r9); then electrical repair at SS
 # on the new routes with a patch routing, hold at FF and electrical repair with a second patch routing
-# (runs port-r9b, port-r9c and port-r10; doc/flow.rst).
+# (runs port-r9b, port-r9c and port-r10; doc/flow.rst); last, electrical repair in shift at SS with a patch
+# routing, since shift mode loads the link outputs with the environment's 10 fF where func gives them 3 fF: after
+# the func rounds an x1 inverter at link0_tx_data[46] drove 10 fF at 0.332 ns in shift at SS (run full-61e60e5).
 PORT_ECO = $(PORT_STAGE) $(PORT_BUILD)/stamps/$(2) $(PORT_BUILD)/$(2).odb $(PORT_BUILD)/logs/$(2).log \
 	  $(PORT_BUILD)/stamps/$(1) $(COMMON)/eco.tcl $(LEVEL_TCL) $(PORT_SDC_FILES) -- \
 	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_SDC=$(MRU_ROOT)/constraints/mru_port.$(3).sdc \
 	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" $(OPENROAD_STAGE) $(COMMON)/eco.tcl
 
-.PHONY: mru_port-eco-setup mru_port-eco-shift mru_port-eco-route mru_port-eco-slew mru_port-eco-hold mru_port-eco
+.PHONY: mru_port-eco-setup mru_port-eco-shift mru_port-eco-route mru_port-eco-slew mru_port-eco-hold mru_port-eco-func \
+  mru_port-eco
 mru_port-eco-setup: mru_port-route
 	$(call PORT_ECO,7_2_route,7_3_eco_setup,func,SS,ports design setup)
 
@@ -161,13 +164,16 @@ mru_port-eco-slew: mru_port-eco-route
 mru_port-eco-hold: mru_port-eco-slew
 	$(call PORT_ECO,7_6_eco,7_7_eco,func,FF,hold)
 
-mru_port-eco: mru_port-eco-hold
+mru_port-eco-func: mru_port-eco-hold
 	$(call PORT_ECO,7_7_eco,7_8_eco,func,SS,design patch)
+
+mru_port-eco: mru_port-eco-func
+	$(call PORT_ECO,7_8_eco,7_9_eco,shift,SS,design patch)
 
 mru_port-final: mru_port-eco
 	$(PORT_STAGE) $(PORT_BUILD)/stamps/8_final $(PORT_BUILD)/8_final.odb $(PORT_BUILD)/logs/8_final.log \
-	  $(PORT_BUILD)/stamps/7_8_eco $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
-	  env FINAL_INPUT=7_8_eco $(OPENROAD_STAGE) $(COMMON)/final.tcl
+	  $(PORT_BUILD)/stamps/7_9_eco $(COMMON)/final.tcl $(LEVEL_TCL) $(COMMON)/layout_image.py $(PORT_SDC_FILES) -- \
+	  env FINAL_INPUT=7_9_eco $(OPENROAD_STAGE) $(COMMON)/final.tcl
 
 # the flow's own merge streams the DEF beside the kit's cells; the kit's memories have no GDS
 PORT_GDS_MAKE = $(ORFS_MAKE) GDS_ALLOW_EMPTY='fake.*'
