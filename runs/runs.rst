@@ -517,6 +517,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - not routed
      - n/a
      - n/a
+   * - full-61e60e5
+     - cd83ea4's partition chain, run by ``make mru_port-views`` and found up to date by ``make signoff`` at 61e60e5 (full-ce8cae4's checkout and build brought forward)
+     - mru_port
+     - ECO rounds 7_3 to 7_8, final stage, GDS, views, sign-off: every group passes but record and the stale pending slack row; slew over on 1 pin in shift at SS (``link0_tx_data[46]``, an x1 inverter driving the shift mode's 10 fF, 0.332 ns)
+     - func SS setup +15.7 (sign-off)
+     - +15.7
+     - +14.6 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations in every patch; deck and LVS pass
+     - n/a
+     - 3,802
+   * - full-531c6c9
+     - 531c6c9 in the same checkout and build: the chain ends with an electrical round in shift at SS (7_9_eco)
+     - mru_port
+     - 7_9_eco (1 miss repaired, 4 nets patch-routed clean), final stage, GDS, views, sign-off: every group passes but record and the two stale pending rows (nothing fails under them)
+     - func SS setup +15.3 (sign-off)
+     - +15.3
+     - +14.6 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 0 pins over at SS, TT and FF
+     - n/a
+     - 3,802
 
 Records
 -------
