@@ -556,5 +556,6 @@ Records
   full-d2b98da, top-r8, top-r9 and port-r3).
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
-top-r4), mru_port_final.png and mru_top_final.png (run full-ce8cae4, the
-routed GDS of each level).
+top-r4), mru_top_final.png (run full-ce8cae4, the routed GDS) and
+mru_port_final.png (run full-531c6c9, the routed GDS of the signed-off
+partition).

@@ -14,43 +14,47 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 The routed top `mru_top`, M2 to M7 (run full-ce8cae4): the four partitions in a
 row on the south edge, the 16 memories on the north edge, the PLL keep-out
 at the northeast corner. The routed partition is in
-runs/mru_port_final.png (run full-ce8cae4).
+runs/mru_port_final.png (run full-531c6c9, signed off).
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been declared.
+The design is **not signed off** as a whole, and release 1.0 has not been
+declared. The partition `mru_port` is signed off: **SIGNOFF PASS mru_port**
+(27 groups pass, the rest not applicable), recorded with `signoff run
+--record` on the databases of run full-531c6c9: setup +15.3 ps at SS, hold
++14.6 ps at worst over both modes and every corner, no slew miss, DRC and
+LVS pass, power 14.17 mW. The top is being built again on that partition.
 The closure lets a miss stand once it has three recorded attempts.
 
-A full `make signoff` of commit 61e60e5 is under way in a clean checkout
-and build folder (run full-61e60e5, the checkout and build of
-full-ce8cae4 brought forward): the partition's new chain ran first at
-cd83ea4 (`make mru_port-views`; the stages' inputs are the same at
-61e60e5, and `make signoff` found them up to date), then the top on the new
-outline and clock trunk. The partition's stages up to its routing were up
-to date by their content stamps. At the measured times
-(partition about 3 h, top about 5 h 20 min) it spans more than one working
-session and resumes from its content stamps; its results are not yet on
-record. It carries three changes, each measured on copies of the last
-release run's databases (runs/closure.rst):
+Run full-531c6c9 is a `make signoff` in a clean checkout and build folder
+(the checkout and build of full-ce8cae4 brought forward), which resumes
+from its content stamps. The partition's chain ran at cd83ea4 and then
+gained a last electrical round in shift mode (commit 531c6c9); the top runs
+on the new outline and clock trunk, and at the measured times (about 5 h
+20 min) spans more than one working session; its results are not yet on
+record. The run carries three changes (runs/closure.rst):
 
 - The partition's chain of run port-r10 (every net routed again from a
   fresh global route in the func FF round, then electrical repair with
   patch routing, a hold round and a second electrical round, the modes'
-  constant ports released for each electrical repair), and in each
-  electrical round one buffer beside the driver of every net that
-  `repair_design` leaves over the limit. On port-r10's database the last
-  four slew pins were one net of a x1 scan flop, which that step repairs:
-  sign-off of the result (run port-r10d) has no slew miss, setup +12.7 ps
-  and hold +14.9 ps, and fails only on its stale pending rows and record.
+  constant ports released for each electrical repair); in each electrical
+  round one buffer beside the driver of every net that `repair_design`
+  leaves over the limit (the last four slew pins of port-r10 were one net
+  of a x1 scan flop, runs port-r10c and port-r10d); and an electrical round
+  in shift mode at SS, since the shift constraints load the link outputs
+  with 10 fF where the func constraints give them 3 fF (the one miss of run
+  full-61e60e5). This chain signs off the partition (above).
 - The top's outline drawn with a repair growth of 1.165 (339.552 x
   141.480 um of core, die 49,084 um2 within the 49,500 um2 limit; about
-  53.0% at the last run's areas) against the 54.22% of the last run.
+  53.0% at the last run's areas) against the 54.22% of the last run. The
+  top's floorplan check passes its 30 items on the new placement.
 - The top's clock trunk, the partitions' pair nets and the root net routed
   at twice the width and spacing. The trunk is limited by its wires: larger
   buffers made `clk_cfg` later on top-r11's extracted wires, and with the
   trunk's resistance halved the same wires read `clk_cfg` 398.5 ps against
-  420, crossings 83.1 ps and chip skew 45.2 ps (run top-trunk1). It has
-  been run to global route (no overflow), not yet routed.
+  420, crossings 83.1 ps and chip skew 45.2 ps (run top-trunk1). On
+  top-r11's placement it has been run to global route (no overflow); its
+  detailed routing there had not ended when this was written.
 
 The last complete `make signoff` (run full-0153951, commit 0153951) gave:
 
@@ -134,20 +138,25 @@ top-r10 and top-r10b, runs/closure.rst):
   port-r2's partition).
 
 Open, with the reason (signoff/pending):
-- Partition setup and slew: closed on port-r10's database (run
-  port-r10d); the rows stay until the full run's own chain shows it.
 - The top's clk_cfg insertion, 428.8 ps against 420 (three attempts; the
-  fourth, the trunk at twice the width, is in the full run).
+  fourth, the trunk at twice the width, is in the run under way).
 - Utilization, 2.2 points from the 52% target (the second attempt, the
-  grown outline, is in the full run).
-- `levels` and `record` at the top until the partition passes and the top's
-  run has only pending misses with three attempts.
-- Release 1.0, after the full run.
+  grown outline, is in the run under way).
+- `record` at the top until its run has only pending misses with three
+  attempts.
+- Release 1.0, after the top's run.
+
+Listed weaknesses:
+- The shift constraints of both levels give the link outputs the
+  environment's 10 fF where the func constraints give them 3 fF; a port's
+  load does not change with the mode. The partition meets the stricter
+  figure; moving the 3 fF into the environment file changes an input of
+  every stage of both levels and waits for a run from synthesis.
 
 ## Targets and results
 
 Sign-off figures are from `signoff run` on the routed databases of the runs
-named: full-0153951 and top-r11 (the same top database, from the clean
+named: full-531c6c9 (the signed-off partition, `make signoff` of a clean checkout resumed by content stamps), full-0153951 and top-r11 (the same top database, from the clean
 checkout of full-ce8cae4 brought to 0153951), full-ce8cae4 (`make signoff` of a clean
 checkout), the partition of run full-d2b98da, or the experimental runs
 named (port-r3, port-r9, and top-r10b: the ECO rounds on
@@ -163,18 +172,15 @@ are from the project's own checks. Runs are listed in
 | latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 865de6a, bench `test=workload` |
 | coverage, lines / branches (top) | 90% / 90% | 99.8% / 99.4% | top-r10b sign-off |
 | mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | top-r10b sign-off |
-| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | d2b98da, full-d2b98da sign-off |
-| partition setup, func, SS / TT / FF | no violation | +7.6 / +133.5 / +200.7 ps | d2b98da, full-d2b98da sign-off |
-| partition setup and hold, func, SS, latest clean run | no violation | setup -18.7 ps, 10 endpoints (miss); hold +5.2 ps worst over modes and corners | ce8cae4, full-ce8cae4 sign-off |
-| partition setup and slew with the ECO rounds and a full reroute | no violation; 0.32 ns | setup +17.3 ps, hold +6.4 ps; slew 0.414 ns, 94 pins over (miss) | 1178289's rounds, port-r9 sign-off |
-| partition hold, func, SS / TT / FF | no violation | +32.4 / +22.7 / +12.1 ps | d2b98da, full-d2b98da sign-off |
-| partition hold, shift, SS / TT / FF | no violation | +32.4 / +21.1 / +3.5 ps | d2b98da, full-d2b98da sign-off |
-| partition routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS pass | d2b98da, full-d2b98da sign-off |
-| partition slew at SS | at most 0.32 ns | 0.496 ns, 185 pins over; 12 at TT (miss) | d2b98da, full-d2b98da sign-off |
-| partition setup, hold and slew with the chain of port-r10 and the slow-driver buffers | no violation; 0.32 ns | setup +12.7 ps, hold +14.9 ps; slew 0 pins over at SS, TT and FF | port-r10's rounds with cd83ea4's last round, port-r10d sign-off |
-| partition slew at SS and setup, with scan-flop sizing and the SS slew stage | 0.32 ns; no violation | 0.469 ns, 71 pins over (miss); setup -18.7 ps, 10 endpoints (miss) | 939718c, port-r3 sign-off |
-| partition static IR drop | at most 0.8% | 0.42% | d2b98da, full-d2b98da sign-off |
-| partition power (workload) | no limit | 14.1 mW | d2b98da, full-d2b98da sign-off |
+| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | 531c6c9, full-531c6c9 sign-off |
+| partition setup, func, SS / TT / FF | no violation | +15.3 / +137.5 / +201.8 ps | 531c6c9, full-531c6c9 sign-off |
+| partition hold, func, SS / TT / FF | no violation | +31.2 / +22.2 / +14.6 ps | 531c6c9, full-531c6c9 sign-off |
+| partition hold, shift, SS / TT / FF | no violation | +31.2 / +22.2 / +14.6 ps | 531c6c9, full-531c6c9 sign-off |
+| partition routing, DRC, LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | 531c6c9, full-531c6c9 sign-off |
+| partition slew, SS / TT / FF, both modes | at most 0.32 ns | 0.309 / 0.236 / 0.222 ns, 0 pins over | 531c6c9, full-531c6c9 sign-off |
+| partition sign-off, latest run | SIGNOFF PASS | PASS, 27 groups: setup +15.3 ps at SS, hold +14.6 ps worst, slew 0 pins over, DRC and LVS pass, 14.17 mW | 531c6c9, full-531c6c9 sign-off with `--record` |
+| partition static IR drop | at most 0.8% | 0.42% VDD, 0.43% VSS | 531c6c9, full-531c6c9 sign-off |
+| partition power (workload) | no limit | 14.17 mW | 531c6c9, full-531c6c9 sign-off |
 | partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 219.5 / 257.4 ps | ce8cae4, full-ce8cae4, script |
 | partition skew, clk_core / clk_cell | 100 ps | 28.1 / 38.2 ps | ce8cae4, full-ce8cae4, script |
 | crossing arrival difference, partition, SS / FF | at most 100 ps | 62.7 / 38.0 ps | ce8cae4, full-ce8cae4, script |
