@@ -531,7 +531,7 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - full-531c6c9
      - 531c6c9 in the same checkout and build: the chain ends with an electrical round in shift at SS (7_9_eco)
      - mru_port
-     - 7_9_eco (1 miss repaired, 4 nets patch-routed clean), final stage, GDS, views, sign-off: every group passes but record and the two stale pending rows (nothing fails under them)
+     - 7_9_eco (1 miss repaired, 4 nets patch-routed clean), final stage, GDS, views, sign-off: every group passes but record and the two stale pending rows (nothing fails under them); with the rows removed, signoff run --record: SIGNOFF PASS, 27 groups
      - func SS setup +15.3 (sign-off)
      - +15.3
      - +14.6 worst, every mode and corner (sign-off)
