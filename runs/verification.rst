@@ -300,3 +300,6 @@ passed``.
 The rehearsal of commit 2dea129 (a fresh clone, an empty HOME, beside the
 release checkout's project checks) took about 12 minutes and ended ``ci: 8
 of 8 steps passed``.
+The rehearsal of commit 9e2e21d (a fresh clone, an empty HOME, beside the
+release checkout's top stages and an experiment's detailed routing) took
+15.7 minutes and ended ``ci: 8 of 8 steps passed``.

@@ -23,7 +23,10 @@ declared. The partition `mru_port` is signed off: **SIGNOFF PASS mru_port**
 (27 groups pass, the rest not applicable), recorded with `signoff run
 --record` on the databases of run full-531c6c9: setup +15.3 ps at SS, hold
 +14.6 ps at worst over both modes and every corner, no slew miss, DRC and
-LVS pass, power 14.17 mW. The top is being built again on that partition.
+LVS pass, power 14.17 mW. Its release bars pass as well: `signoff run
+--release` on the same databases ends `SIGNOFF PASS mru_port: 28 passed`
+(runs/mru_port_release.txt). The top is being built again on that
+partition.
 The closure lets a miss stand once it has three recorded attempts.
 
 Run full-531c6c9 is a `make signoff` in a clean checkout and build folder
