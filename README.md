@@ -57,7 +57,11 @@ record. The run carries three changes (runs/closure.rst):
   trunk's resistance halved the same wires read `clk_cfg` 398.5 ps against
   420, crossings 83.1 ps and chip skew 45.2 ps (run top-trunk1). On
   top-r11's placement it has been run to global route (no overflow); its
-  detailed routing there had not ended when this was written.
+  detailed routing there stood at 28 to 41 violations after 18 passes
+  when this was written, where the same placement without the rule had
+  reached 0 after 14 (run top-trunk1). Whether the violations lie on the
+  trunk's nets has not been read; it is the first thing to read in the
+  full run's routing.
 
 The last complete `make signoff` (run full-0153951, commit 0153951) gave:
 
