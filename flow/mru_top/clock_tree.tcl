@@ -11,8 +11,6 @@ set partition_clock_pins [dict create $port_master_name $clock_port]
 set trunk_segment 100.0
 # height of the trunk's taps above the partitions' clock pins
 set trunk_height 3.0
-# non-default rule of the trunk's nets
-set trunk_rule clock_trunk_2w2s
 
 # the tree builder puts the clk_cfg gate on a macro tree of its own as well, which it delayed with the
 # partitions; the gate takes the register tree's root net instead. On the tree's second level (run top-r10b)
@@ -248,25 +246,11 @@ utl::info FLW 945 "$gate_name/$gate_pin hangs on [$gate_net getName]"
 # The trunk's wires, not its buffers, set the latency that every clk_core and clk_cfg register and every
 # partition pin shares (the routed path to the clk_cfg registers of run top-r11: 183 ps to the last trunk
 # repeater's output, 80 ps more through the register tree's root buffer, 83 ps more to the clk_cfg gate's
-# output across 133 um). Larger trunk and root buffers made it slower (a BUFx24 last repeater and a BUFx16f or
-# BUFx24 root: clk_cfg 433.5 to 442.9 ps against 428.8 on top-r11's extracted wires), and half the resistance
-# on these nets (their extracted resistance halved, capacitance raised by 30%) read clk_cfg 398.5 ps, the
-# bridge's clk_core registers 479.6 ps, crossing arrivals 74.3 / 83.1 ps and chip clk_core skew 45.2 ps (run
-# top-trunk1). The trunk, the partitions' pair nets and the root net are routed at twice the width and
-# spacing.
-create_ndr -name $trunk_rule -width *2 -spacing *2
-set trunk_nets [list $root]
-for {set step 0} {[set net [$block findNet partition_clock_trunk_${step}_net]] ne "NULL"} {incr step} {
-  lappend trunk_nets $net
-}
-for {set index 0} {[set net [$block findNet partition_clock_buffer_${index}_net]] ne "NULL"} {incr index} {
-  lappend trunk_nets $net
-}
-lappend trunk_nets [[$tree_root findITerm Y] getNet]
-foreach net $trunk_nets {
-  assign_ndr -ndr $trunk_rule -net [$net getName]
-}
-utl::info FLW 948 "[llength $trunk_nets] trunk nets routed at twice the width and spacing: [join [lmap net $trunk_nets {$net getName}] {, }]"
+# output across 133 um). Larger trunk and root buffers made it slower (clk_cfg 433.5 to 442.9 ps against
+# 428.8 on top-r11's extracted wires). A rule of twice the width and spacing on the trunk's nets read 398.5 ps
+# on those wires with their resistance halved, but did not route clean: after 18 passes detailed routing
+# stood at 31 violations, all on those nets (run top-trunk1: 24 rect-only shapes where the wide M4 and M5
+# wires meet vias, 7 spacings to supply shapes on M4). The trunk's nets are routed at the default rule.
 detailed_placement
 check_placement_legal
 
