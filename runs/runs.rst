@@ -514,7 +514,7 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - n/a
      - n/a
      - 0
-     - not routed
+     - detailed routing stopped at 28 to 41 violations after 18 passes, every one of the last report's 31 on the rule's nets (24 rect-only at vias on M4/M5, 7 spacings to supply shapes on M4): rule taken out (0f855e6)
      - n/a
      - n/a
    * - full-61e60e5

@@ -35,7 +35,7 @@ from its content stamps. The partition's chain ran at cd83ea4 and then
 gained a last electrical round in shift mode (commit 531c6c9); the top runs
 on the new outline and clock trunk, and at the measured times (about 5 h
 20 min) spans more than one working session; its results are not yet on
-record. The run carries three changes (runs/closure.rst):
+record. The run carries these changes (runs/closure.rst):
 
 - The partition's chain of run port-r10 (every net routed again from a
   fresh global route in the func FF round, then electrical repair with
@@ -51,17 +51,13 @@ record. The run carries three changes (runs/closure.rst):
   141.480 um of core, die 49,084 um2 within the 49,500 um2 limit; about
   53.0% at the last run's areas) against the 54.22% of the last run. The
   top's floorplan check passes its 30 items on the new placement.
-- The top's clock trunk, the partitions' pair nets and the root net routed
-  at twice the width and spacing. The trunk is limited by its wires: larger
-  buffers made `clk_cfg` later on top-r11's extracted wires, and with the
-  trunk's resistance halved the same wires read `clk_cfg` 398.5 ps against
-  420, crossings 83.1 ps and chip skew 45.2 ps (run top-trunk1). On
-  top-r11's placement it has been run to global route (no overflow); its
-  detailed routing there stood at 28 to 41 violations after 18 passes
-  when this was written, where the same placement without the rule had
-  reached 0 after 14 (run top-trunk1). Whether the violations lie on the
-  trunk's nets has not been read; it is the first thing to read in the
-  full run's routing.
+- The top's clock trunk at the default routing rule. A rule of twice the
+  width and spacing on the trunk's seven nets read `clk_cfg` 398.5 ps
+  against 420 on top-r11's extracted wires with their resistance halved,
+  but its detailed routing stood at 31 violations after 15 passes, every
+  one on those nets (rect-only shapes at vias, spacings to supply shapes;
+  run top-trunk1), so it was taken out again (commit 0f855e6) and the
+  `clk_cfg` miss stands after four attempts.
 
 The last complete `make signoff` (run full-0153951, commit 0153951) gave:
 
