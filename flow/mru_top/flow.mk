@@ -155,12 +155,14 @@ mru_top-route: mru_top-global-route-slew
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
 
 # ECO rounds on the routed database, as at the partition: func at SS, shift at FF, func at FF and the patch
-# routing; the last stage of the chain. The top's round script reroutes the nets of pins that the patch routing
-# finds without access point (DRT-1231) and routes again.
+# routing; the last stage of the chain. A round whose patch routing stops on pins without access point (DRT-1231)
+# runs again in a fresh session with those pins' nets unrouted (flow/mru_top/eco_round.sh and eco.tcl).
 TOP_ECO = $(RUN_STAGE) $(TOP_BUILD)/stamps/$(2) $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/logs/$(2).log \
-	  $(TOP_BUILD)/stamps/$(1) $(TOP_FLOW)/eco.tcl $(MRU_ROOT)/flow/common/eco.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_BUILD)/stamps/$(1) $(TOP_FLOW)/eco_round.sh $(TOP_FLOW)/eco.tcl $(MRU_ROOT)/flow/common/eco.tcl \
+	  $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
 	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_SDC=$(MRU_ROOT)/constraints/mru_top.$(3).sdc \
-	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl
+	  ECO_CORNER=$(4) ECO_ACTIONS="$(5)" ECO_ACCESS_NETS=$(TOP_BUILD)/$(2).access_nets \
+	  $(TOP_FLOW)/eco_round.sh $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl
 
 .PHONY: mru_top-eco-setup mru_top-eco-shift mru_top-eco-hold mru_top-eco
 mru_top-eco-setup: mru_top-route
