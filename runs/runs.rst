@@ -539,6 +539,17 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass; slew 0 pins over at SS, TT and FF
      - n/a
      - 3,802
+   * - top-eco75
+     - f4a20bb's round by hand on full-531c6c9's top shift-round database, with an experiment script that removes in_beat[38]'s SI net's wires before the first routing, as 8f88420's second session does (experiment build)
+     - mru_top
+     - func FF round (7 hold buffers) with in_beat[38]'s SI net unrouted before the first routing: no DRT-1231; stopped after 7 passes to leave memory to the release run
+     - n/a
+     - n/a
+     - FF hold +10.0 (round's own estimate)
+     - n/a
+     - 5,065 / 1,551 / 686 / 241 / 116 / 108 / 75 router violations over the first 7 passes (the same-session retry of full-531c6c9: stalled at 1,154)
+     - n/a
+     - n/a
 
 Records
 -------
