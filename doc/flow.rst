@@ -93,7 +93,7 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
      - ``7_2_route.odb``
      - fillers and decaps of every flavour, detailed routing
    * - ``eco-setup``
-     - ``eco.tcl``
+     - ``eco.tcl`` (at the top through ``eco_round.sh``)
      - ``7_3_eco_setup.odb``
      - ECO round in the func mode at SS on the extracted routed wires: a buffer at each port that meets logic, electrical repair, setup repair
    * - ``eco-shift``
@@ -184,6 +184,16 @@ buffers are made and wired by the database: the resizer's ``insert_buffer``
 stopped in its legalizer (a segmentation fault in ``pointOffMacro``). A
 buffer, delay cell or inverter between a port and the logic counts as its
 buffer, as at sign-off.
+
+At the top, the rounds run through ``flow/mru_top/eco_round.sh`` and
+``flow/mru_top/eco.tcl``. The patch routing can stop with DRT-1231, a pin
+without access point, on a net that no round touched (run full-531c6c9:
+the SI pin of ``gen_input[6].u_input.in_beat[38]`` in the func FF round).
+The session then lists that pin's net in ``STAGE.access_nets`` and stops,
+and the round runs again in a fresh session that removes the listed nets'
+wires before routing, at most four sessions. Routing again in the same
+session after the error stalled at 1,154 violations for 64 passes, while
+the fresh session converged (run top-eco75).
 
 The ``reroute`` action removes every wire and routes every net in detail
 again along the guides that the database keeps; those are the guides that

@@ -32,10 +32,12 @@ The closure lets a miss stand once it has three recorded attempts.
 Run full-531c6c9 is a `make signoff` in a clean checkout and build folder
 (the checkout and build of full-ce8cae4 brought forward), which resumes
 from its content stamps. The partition's chain ran at cd83ea4 and then
-gained a last electrical round in shift mode (commit 531c6c9); the top runs
-on the new outline and clock trunk, and at the measured times (about 5 h
-20 min) spans more than one working session; its results are not yet on
-record. The run carries these changes (runs/closure.rst):
+gained a last electrical round in shift mode (commit 531c6c9). The top
+runs on the grown outline with the trunk at the default rule: its detailed
+routing reached 0 violations (53 minutes), and the run is in the top's
+func FF ECO round, whose patch routing is run again in a fresh session
+after the router's DRT-1231 (below). The top's sign-off figures of this run
+are not yet on record. The run carries these changes (runs/closure.rst):
 
 - The partition's chain of run port-r10 (every net routed again from a
   fresh global route in the func FF round, then electrical repair with
@@ -58,6 +60,13 @@ record. The run carries these changes (runs/closure.rst):
   one on those nets (rect-only shapes at vias, spacings to supply shapes;
   run top-trunk1), so it was taken out again (commit 0f855e6) and the
   `clk_cfg` miss stands after four attempts.
+- The top's ECO rounds after DRT-1231. The func FF round's patch routing
+  stopped on a pin without access point (`in_beat[38]`'s SI, a net no
+  round had touched). Routing again in the same session stalled at 1,154
+  violations; a fresh session with that net unrouted converged (run
+  top-eco75: 75 after 7 passes). A round that stops on DRT-1231 now runs
+  again in a fresh session with the named pins' nets unrouted (commit
+  8f88420).
 
 The last complete `make signoff` (run full-0153951, commit 0153951) gave:
 
@@ -141,8 +150,9 @@ top-r10 and top-r10b, runs/closure.rst):
   port-r2's partition).
 
 Open, with the reason (signoff/pending):
-- The top's clk_cfg insertion, 428.8 ps against 420 (three attempts; the
-  fourth, the trunk at twice the width, is in the run under way).
+- The top's clk_cfg insertion, 428.8 ps against 420 (four attempts; the
+  fourth, the trunk at twice the width and spacing, did not route clean
+  and was taken out).
 - Utilization, 2.2 points from the 52% target (the second attempt, the
   grown outline, is in the run under way).
 - `record` at the top until its run has only pending misses with three
