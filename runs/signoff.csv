@@ -17,3 +17,22 @@ mru_port,setup_slack_ns,0.015343
 mru_port,synth_cells,19802
 mru_port,timed_endpoints,16535
 mru_port,wire_length_um,242672
+mru_top,bench_cycles,12362
+mru_top,bench_latency_cell_clocks,7
+mru_top,bench_link_rate_permille,1000
+mru_top,bench_sustained_from_ns,1866
+mru_top,bench_sustained_until_ns,11746
+mru_top,cell_area_um2,5685.16
+mru_top,core_area_um2,48039.8
+mru_top,die_area_um2,49083.5
+mru_top,excepted_endpoints,8358
+mru_top,exceptions,22
+mru_top,hold_slack_ns,0.009548
+mru_top,max_delays_ns,6.735
+mru_top,multicycles,7
+mru_top,period_ns,1.25
+mru_top,power_mw,177.463
+mru_top,setup_slack_ns,0.0201
+mru_top,synth_cells,34381
+mru_top,timed_endpoints,33806
+mru_top,wire_length_um,516103

@@ -11,7 +11,7 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 
 ![mru_top routed](runs/mru_top_final.png)
 
-The routed top `mru_top`, M2 to M7 (run full-ce8cae4): the four partitions in a
+The routed top `mru_top`, M2 to M7 (run full-531c6c9): the four partitions in a
 row on the south edge, the 16 memories on the north edge, the PLL keep-out
 at the northeast corner. The routed partition is in
 runs/mru_port_final.png (run full-531c6c9, signed off).
@@ -25,19 +25,31 @@ declared. The partition `mru_port` is signed off: **SIGNOFF PASS mru_port**
 +14.6 ps at worst over both modes and every corner, no slew miss, DRC and
 LVS pass, power 14.17 mW. Its release bars pass as well: `signoff run
 --release` on the same databases ends `SIGNOFF PASS mru_port: 28 passed`
-(runs/mru_port_release.txt). The top is being built again on that
-partition.
+(runs/mru_port_release.txt).
+
+The top `mru_top` of the same run (a `make signoff` of a clean checkout,
+resumed by content stamps, at commit 8f88420's flow) is open only on its
+record: `SIGNOFF OPEN mru_top (not signed off): 29 passed; open: record`,
+with setup +20.1 ps at SS, hold +9.5 ps at worst, DRC and LVS pass, die
+49,084 um2, 177.46 mW (runs/mru_top_signoff.txt). Its `--record` run on the
+same databases wrote the top's row of runs/signoff.csv and failed only
+because nothing failed any more under the pending row `mru_top:record`;
+that row is removed. A sign-off run of the top with the row removed (the
+expected SIGNOFF PASS) and the release bars (`--release`) have not been
+run yet, so the top is not yet signed off. The project checks
+of that run pass but one: the top's `clk_cfg` insertion, 425.3 ps against
+420 (pending after four attempts). Utilization is 53.28% against 52% (1.3
+points, inside the 2-point band), so its pending row is removed.
 The closure lets a miss stand once it has three recorded attempts.
 
 Run full-531c6c9 is a `make signoff` in a clean checkout and build folder
 (the checkout and build of full-ce8cae4 brought forward), which resumes
 from its content stamps. The partition's chain ran at cd83ea4 and then
 gained a last electrical round in shift mode (commit 531c6c9). The top
-runs on the grown outline with the trunk at the default rule: its detailed
-routing reached 0 violations (53 minutes), and the run is in the top's
-func FF ECO round, whose patch routing is run again in a fresh session
-after the router's DRT-1231 (below). The top's sign-off figures of this run
-are not yet on record. The run carries these changes (runs/closure.rst):
+ran on the grown outline with the trunk at the default rule: its detailed
+routing reached 0 violations (53 minutes), and the func FF ECO round's
+patch routing, run again in a fresh session after the router's DRT-1231,
+left 0 (below). The run carries these changes (runs/closure.rst):
 
 - The partition's chain of run port-r10 (every net routed again from a
   fresh global route in the func FF round, then electrical repair with
@@ -150,13 +162,10 @@ top-r10 and top-r10b, runs/closure.rst):
   port-r2's partition).
 
 Open, with the reason (signoff/pending):
-- The top's clk_cfg insertion, 428.8 ps against 420 (four attempts; the
-  fourth, the trunk at twice the width and spacing, did not route clean
-  and was taken out).
-- Utilization, 2.2 points from the 52% target (the second attempt, the
-  grown outline, is in the run under way).
-- `record` at the top until its run has only pending misses with three
-  attempts.
+- The top's clk_cfg insertion, 425.3 ps against 420 (run full-531c6c9;
+  four attempts; the fourth, the trunk at twice the width and spacing, did
+  not route clean and was taken out).
+- The top's sign-off with its record row (not yet run; see above).
 - Release 1.0, after the top's run.
 
 Listed weaknesses:
@@ -169,7 +178,7 @@ Listed weaknesses:
 ## Targets and results
 
 Sign-off figures are from `signoff run` on the routed databases of the runs
-named: full-531c6c9 (the signed-off partition, `make signoff` of a clean checkout resumed by content stamps), full-0153951 and top-r11 (the same top database, from the clean
+named: full-531c6c9 (the signed-off partition and the top of commit 8f88420's flow, `make signoff` of a clean checkout resumed by content stamps), full-0153951 and top-r11 (the same top database, from the clean
 checkout of full-ce8cae4 brought to 0153951), full-ce8cae4 (`make signoff` of a clean
 checkout), the partition of run full-d2b98da, or the experimental runs
 named (port-r3, port-r9, and top-r10b: the ECO rounds on
@@ -194,29 +203,29 @@ are from the project's own checks. Runs are listed in
 | partition sign-off, latest run | SIGNOFF PASS | PASS, 27 groups: setup +15.3 ps at SS, hold +14.6 ps worst, slew 0 pins over, DRC and LVS pass, 14.17 mW | 531c6c9, full-531c6c9 sign-off with `--record` |
 | partition static IR drop | at most 0.8% | 0.42% VDD, 0.43% VSS | 531c6c9, full-531c6c9 sign-off |
 | partition power (workload) | no limit | 14.17 mW | 531c6c9, full-531c6c9 sign-off |
-| partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 219.5 / 257.4 ps | ce8cae4, full-ce8cae4, script |
-| partition skew, clk_core / clk_cell | 100 ps | 28.1 / 38.2 ps | ce8cae4, full-ce8cae4, script |
-| crossing arrival difference, partition, SS / FF | at most 100 ps | 62.7 / 38.0 ps | ce8cae4, full-ce8cae4, script |
-| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 509.8 / 428.8 ps (miss in clk_cfg); bridge registers 503.8 ps against 520 (full-ce8cae4: 511.4 / 430.8) | 0153951's chain, top-r11, script |
-| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 63.5 / 44.6 ps; the top's own clk_core skew 39.0 ps | 0153951's chain, top-r11, script |
-| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 534.3 / 572.2 ps | 0153951's chain, top-r11, script |
-| crossing arrival difference, top, SS | at most 100 ps | 77.0 ps (full-ce8cae4 at FF: 48.2 ps) | 0153951's chain, top-r11, script |
+| partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 218.2 / 258.5 ps | 8f88420, full-531c6c9, script |
+| partition skew, clk_core / clk_cell | 100 ps | 26.7 / 34.3 ps | 8f88420, full-531c6c9, script |
+| crossing arrival difference, partition, SS / FF | at most 100 ps | 61.2 / 39.4 ps | 8f88420, full-531c6c9, script |
+| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 504.7 / 425.3 ps (miss in clk_cfg, pending after four attempts); bridge registers 496.3 ps against 520 (top-r11: 509.8 / 428.8) | 8f88420, full-531c6c9, script |
+| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 66.1 / 38.4 ps; the top's own clk_core skew 41.8 ps | 8f88420, full-531c6c9, script |
+| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 529.0 / 569.3 ps | 8f88420, full-531c6c9, script |
+| crossing arrival difference, top, SS / FF | at most 100 ps | 75.1 / 49.0 ps | 8f88420, full-531c6c9, script |
 | scan flush | every chain | pass: partition 4 chains (port-r1 netlist), top 22 chains, routed | top-r6, netsim |
 | dividers in phase after reset and shift (netlist) | shown | pass, 7 resets and 6 shifts | top-r6, netsim |
 | four-state, no control output unknown after reset | shown | RTL pass; netlists of top-r10b and port-r2 pass (34 control outputs and 2 data buses known over 366 core cycles) | top-r10b with port-r2, netsim |
-| SLVT share | at most 28% of instances | 0.3% (471 of 137,401) | ce8cae4, full-ce8cae4, script |
-| utilization of the top's core, all levels | 52% | 54.22% (2.2 points, outside the 2-point band: miss); 53.59% in top-r10b with port-r2 | ce8cae4, full-ce8cae4, script |
-| placed instances, all levels | about 121,000 | 137,396 (partition 23,658 x 4, top 42,764) | 0153951's chain, top-r11, script |
-| top die area | at most 49,500 um2 | 47,978 um2 | top-r10b sign-off |
+| SLVT share | at most 28% of instances | 0.4% (550 of 139,064) | 8f88420, full-531c6c9, script |
+| utilization of the top's core, all levels | 52% | 53.28% (1.3 points, inside the 2-point band; 54.22% in full-ce8cae4) | 8f88420, full-531c6c9, script |
+| placed instances, all levels | about 121,000 | 139,064 cell instances, partitions and top | 8f88420, full-531c6c9, script |
+| top die area | at most 49,500 um2 | 49,084 um2 | 8f88420, full-531c6c9 sign-off |
 | top setup, func, SS | no violation | +10.7 ps (top-r9: -57.1 ps, 121 endpoints) | 1a34158's ECO rounds (before estimates), top-r10b sign-off |
-| top setup, func, SS, latest chain | no violation | +17.1 ps (full-ce8cae4: -281.8 ps, 14 endpoints, a patch routing's detour) | 0153951, full-0153951 and top-r11 sign-off |
-| top hold, func and shift, SS / TT / FF | no violation | +22.8 / +14.0 / +7.5 ps | 0153951, full-0153951 and top-r11 sign-off |
-| top slew at SS | at most 0.32 ns | 0.295 ns, 0 pins over (full-ce8cae4: 1.572 ns, 77 pins over) | 0153951, full-0153951 and top-r11 sign-off |
-| top routing, DRC and LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | 0153951, full-0153951 and top-r11 sign-off |
-| top static IR drop | at most 1.7% | 0.85% VDD, 0.87% VSS | 0153951, full-0153951 and top-r11 sign-off |
-| top clock slew at register pins, TT | at most 60 ps | 25.9 ps, 0 of 5,425 pins over | 0153951, full-0153951 and top-r11 sign-off |
-| top power (workload) | no limit | 177.52 mW with each partition at its own run's 14.15 mW (full-ce8cae4); 120.85 mW with the partitions at their Liberty's figure (top-r11, as top-r10b); the top's own power unchanged | ce8cae4, full-ce8cae4 and top-r11 sign-off |
-| flat timing, both levels | no violation | pass: func SS setup +17.1, hold +22.6; func FF hold +5.2; shift SS hold +17.4, FF hold +7.5 ps | 0153951's chain, top-r11, script |
+| top setup, func, SS, latest chain | no violation | +20.1 ps | 8f88420, full-531c6c9 sign-off |
+| top hold, func and shift, worst over SS / TT / FF | no violation | +9.5 ps (func SS +31.0 ps) | 8f88420, full-531c6c9 sign-off |
+| top slew at SS | at most 0.32 ns | 0.300 ns, 0 pins over | 8f88420, full-531c6c9 sign-off |
+| top routing, DRC and LVS | no violation | 0 router violations (detailed routing and the ECO patch routing), deck and LVS pass | 8f88420, full-531c6c9 sign-off |
+| top static IR drop | at most 1.7% | 0.65% VDD, 0.73% VSS | 8f88420, full-531c6c9 sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 30.1 ps, 0 of 5,425 pins over | 8f88420, full-531c6c9 sign-off |
+| top power (workload) | no limit | 177.46 mW | 8f88420, full-531c6c9 sign-off |
+| flat timing, both levels | no violation | pass: func SS setup +20.1, hold +26.9; func FF hold +9.5; shift SS hold +19.3 ps | 8f88420, full-531c6c9, script |
 
 ## Use
 
