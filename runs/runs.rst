@@ -539,6 +539,17 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass; slew 0 pins over at SS, TT and FF
      - n/a
      - 3,802
+   * - full-531c6c9 (top)
+     - 8f88420's top flow in the same checkout and build: outline growth 1.165, trunk at the default rule, fresh-session patch routing after DRT-1231
+     - mru_top
+     - tree to detailed routing (0 violations in 53 min), ECO rounds 7_3 to 7_5 (the func FF round in a second session after DRT-1231, 0 violations), final, GDS, sign-off: SIGNOFF OPEN, 29 passed, open only on record; --record wrote the row and failed only on the stale record pending row
+     - func SS setup +20.1 (sign-off)
+     - +20.1
+     - +9.5 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass; slew 0 pins over
+     - 139,064 cell instances, all levels (script)
+     - 5,685.2 (top's own cells, sign-off)
    * - top-eco75
      - f4a20bb's round by hand on full-531c6c9's top shift-round database, with an experiment script that removes in_beat[38]'s SI net's wires before the first routing, as 8f88420's second session does (experiment build)
      - mru_top
