@@ -10,10 +10,12 @@ north edge beside the fabric-core PLL. The behaviour at the pins and
 registers is specified in the Interface manual and the cycle-level reset
 rules in the Specification (Resets).
 
-The design is not signed off. Every measured figure below names the run
-that produced it, and the open misses stand in the sign-off pending list
-(``signoff/pending``). A view or figure that has not been built or measured
-yet is stated as such.
+This manual describes release 1.0 (commit e77ea2f, run full-531c6c9).
+Both levels are signed off (``SIGNOFF PASS`` on ``mru_port`` and
+``mru_top``). One project check misses: the top's ``clk_cfg`` insertion,
+which stands in the sign-off pending list (``signoff/pending``). Every
+measured figure below names the run that produced it. A view or figure that
+has not been built or measured is stated as such.
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +64,19 @@ output.
      - 1.25 ns
      - 40 / 10 ps
      - insertion 600 ps from the pin, every flop within 420 to 520 ps, skew 100 ps, a partition's own insertion 220 ps
-     - top's registers 473.5 to 511.4 ps, partition's own 219.5 ps, over both levels 535.7 ps with 62.3 ps of skew (run full-ce8cae4)
+     - top's registers 504.7 ps with 41.8 ps of skew, partition's own 218.2 ps, over both levels 529.0 ps with 66.1 ps of skew (run full-531c6c9)
    * - ``clk_cfg``
      - divide-by-2 at the top (``u_cfg_divider``)
      - 2.5 ns
      - 75 / 10 ps
      - insertion 420 ps, skew 80 ps
-     - 430.8 ps (a miss), skew 6.9 ps; the bridge's clk_core registers by 505.3 ps (run full-ce8cae4)
+     - 425.3 ps (a miss), skew 8.5 ps; the bridge's clk_core registers by 496.3 ps (run full-531c6c9)
    * - ``clk_cell``
      - divide-by-4 in each partition (``u_cell_divider``)
      - 5.0 ns
      - 150 / 10 ps
      - insertion 700 ps, skew 100 ps, a partition's own insertion 320 ps
-     - partition's own 257.4 ps, over both levels 573.5 ps with 44.6 ps of skew (run full-ce8cae4)
+     - partition's own 258.5 ps, over both levels 569.3 ps with 38.4 ps of skew (run full-531c6c9)
    * - ``scan_clk``
      - pin ``scan_clk``, through the mux, shift mode only
      - 10 ns
@@ -82,12 +84,12 @@ output.
      - none
      - not measured
 
-The ``clk_cfg`` insertion misses its target by 10.8 ps; the others are
+The ``clk_cfg`` insertion misses its target by 5.3 ps; the others are
 met. Clock arrivals between the launch and capture flops of every
 crossing between ``clk_core`` and a divided clock must differ by at most
-100 ps at SS and FF. They differ by 62.7 ps at SS and 38.0 ps at FF in the
-partition and by 76.5 ps and 48.2 ps between ``clk_core`` and ``clk_cfg``
-at the top (run full-ce8cae4).
+100 ps at SS and FF. They differ by up to 61.2 ps at SS and 39.4 ps at FF
+in the partition, and by up to 75.1 ps and 49.0 ps between ``clk_core`` and
+``clk_cfg`` at the top (run full-531c6c9).
 
 Dividers
 ~~~~~~~~
@@ -342,13 +344,12 @@ The partitions stand in orientation R0, so all four present their pins in
 one order. Link data is launched just after a ``clk_cell`` edge that
 ``cell_phase`` marks and sampled at the next. Data from the neighbour must
 not change earlier than the mean clock arrival at the partition's link
-registers, since the minimum input delay counts from there. That mean
-arrival is 251 ps after the partition's clock pin at SS (run port-r1), and
-the clock pins arrive 218 to 245 ps after the ``clk_core`` pin (run top-r1).
-No figure from the ``clk_core`` pin to the link registers of the routed top
-has been recorded. In the functional mode the routed partition meets hold at
-its link inputs at every corner (+2 ps at FF, run port-r1). In shift mode
-286 link inputs miss hold by up to 17 ps at FF (pending).
+registers, since the minimum input delay counts from there. At SS that mean
+arrival is 219.1 ps after the partition's clock pin, over its 1,082
+``clk_cell`` port registers (121.9 ps at FF), and the four clock pins
+arrive 306.7 to 310.8 ps after the ``clk_core`` pin (run full-531c6c9).
+The routed partition meets hold at every input in both modes at every
+corner (+14.6 ps at worst, at FF, run full-531c6c9).
 
 West pins
 ~~~~~~~~~
@@ -377,13 +378,13 @@ by clock branch, and none needs a lockup latch.
      - chains
    * - 4p to 4p+3
      - partition p
-     - three on ``clk_core`` (888, 888 and 886 flops) and one on ``clk_cell`` (1,082), run port-r1
+     - three on ``clk_core`` (888, 888 and 886 flops) and one on ``clk_cell`` (1,082), run full-531c6c9
    * - 16 to 21
      - top
-     - five on ``clk_core`` of about 1,040 flops and one on ``clk_cfg`` of 164
+     - five on ``clk_core`` of 1,046 or 1,047 flops and one on ``clk_cfg`` of 164
 
-The 22 chains hold 20,352 flops. A scan flush simulation passes every chain
-of the routed top (run top-r5).
+The 22 chains hold 20,374 flops. A scan flush simulation passes every chain
+of the routed top and of the routed partition (run full-531c6c9).
 
 .. list-table::
    :header-rows: 1
@@ -413,15 +414,15 @@ off, and a capture mode (``scan_mode`` high, ``scan_en`` low) is not.
 The SDFH cell gives the inverted bit on QN, which feeds the next SI, so a
 chain inverts its data at every flop. Each ``scan_out`` is driven by an AND
 of the chain's last flop with ``scan_mode``, so it is low in the functional
-mode, as the RTL ties it. The netlists have not been simulated again since
-this gate was added, and the last four-state run on them, which found
-``scan_out`` unknown in the functional mode, stands in the pending list.
+mode, as the RTL ties it. The four-state run of the routed netlists shows
+every ``scan_out`` known in the functional mode after reset (run
+full-531c6c9).
 
 When ``scan_mode`` falls, the pin stage of the divider-reset pipeline
 releases all dividers on one edge, as after ``div_rst_n``. The other flops keep shifted data, so functional operation
 starts again only after ``core_rst_n``, ``cfg_rst_n`` and ``cell_rst_n``, the
-last together with the link layer. Shift-mode hold misses at both levels
-(pending).
+last together with the link layer. Both levels meet hold in shift mode at
+SS, TT and FF (run full-531c6c9).
 
 Supplies
 --------
@@ -456,15 +457,14 @@ partition, from its pins to its cells (Specification, Static IR drop).
      - run
    * - ``mru_top``
      - 1.7%
-     - 1.52% on VDD, 1.77% on VSS (VSS misses)
-     - top-r5
+     - 0.65% on VDD, 0.73% on VSS
+     - full-531c6c9
    * - ``mru_port``
      - 0.8%
-     - 0.44%
-     - port-r1
+     - 0.42% on VDD, 0.43% on VSS
+     - full-531c6c9
 
-Both runs were judged against the split in force before RTL freeze (1.5%
-and 1.0%) and have not been repeated. The analysis takes the memories at the
+The analysis takes the memories at the
 specification's fixed powers (3.0 mW per ``fakeregfile_128x64``, 1.0 mW per
 ``fakeregfile_32x46``, 1.5 mW per ``fakeram7_256x32``), not from a power
 model, so both figures are estimates.
@@ -479,19 +479,19 @@ it on every routing and cut layer. The column 3 um wide west of it holds no
 rows except a pocket at its north end, where the clock mux cells stand
 (``u_clock_mux.u_mux`` at (309.366, 142.290) um) with filler cells beside
 them. The memory group over partition 3 ends at that column. The floorplan
-check holds the keep-out for the top, but no run of it on the top is
-recorded.
+check holds the keep-out for the top; it passed on run full-531c6c9's
+placement.
 
 Outline
 -------
 
 The four partitions stand in a row in orientation R0 at y = 5.4 um, above a
 band of rows 4.32 um tall that holds the link port buffers. The channels
-between them are 6 um, and the ends 10.01 um. The strip above them, 58.05 um
+between them are 6 um, and the ends 12.17 um. The strip above them, 59.94 um
 tall, holds the top's logic and its 16 memories, in four groups on the north
-edge that start at x = 23.952, 104.304, 184.224 and 258.432 um. These are the
-figures that the floorplan stage reports for the outline of runs top-r4 and
-top-r5.
+edge that start at x = 26.112, 106.464, 186.384 and 262.752 um. These are the
+figures that the floorplan stage reports for release 1.0's outline (run
+full-531c6c9).
 
 The outline is a rectangle of about 2.4:1 at 52% utilization, which counts
 the standard cells and taps of every level and all 20 memories over the
@@ -526,14 +526,12 @@ top's core. At RTL freeze it was derived from measured areas.
      - 343.2 x 144.3 um
 
 The top's limits hold the die to at most 49,500 um2, which is this figure
-less 19 um2 (0.04%). The routed top of run top-r5 holds 6,004 um2 of cells,
-and the same derivation with that figure gives 49,455 um2. The floorplan
-stage draws the outline from the synthesized areas grown by a repair growth
-of 1.165 (25,009 um2), for a core of 48,040 um2 and a die of
-49,084 um2 inside the goal. With the earlier growth of 1.13 (24,392
-um2, a die of 47,978 um2) the routed levels filled 54.22% of the core
-against the 52% (release run full-ce8cae4, pending); the grown outline has
-not yet been measured routed.
+less 19 um2 (0.04%). The floorplan stage draws the outline from the
+synthesized areas grown by a repair growth of 1.165 (25,009 um2), for a
+core of 48,040 um2 and a die of 49,084 um2 inside the goal. The routed
+levels fill 53.28% of that core against the 52%, inside the 2-point band
+(run full-531c6c9). With the earlier growth of 1.13 (a die of 47,978 um2)
+they filled 54.22% (run full-ce8cae4).
 
 Hand-off views
 --------------
@@ -554,7 +552,7 @@ SS, TT and FF are equal.
    * - GDS with the partitions merged
      - top
      - all
-     - The kit has no GDS for its memories, so their cells stay empty in every GDS. With every flavour's cell LEF in the merge, the GDS matches the database, and DRC and LVS pass (run top-r6).
+     - The kit has no GDS for its memories, so their cells stay empty in every GDS. With every flavour's cell LEF in the merge, the GDS matches the database, and DRC and LVS pass (run full-531c6c9).
    * - netlist
      - top
      - all
@@ -580,9 +578,8 @@ SS, TT and FF are equal.
      - all
      - ``flow/mru_port/pin_order.txt`` and ``flow/mru_top/pin_order.txt``, which the floorplan stages read and the floorplan check holds the placed pins to
 
-The script was run on the release build of 4cf440a and wrote 28 files; a
-``make handoff`` from the final stages of the present commit has not yet
-run.
+``make handoff`` ran on release 1.0's build (commit e77ea2f, run
+full-531c6c9) and wrote 28 files.
 
 The SDC files are the block's sign-off constraints. They source the shared
 clock, environment and port files beside them and the sign-off command's
@@ -603,8 +600,7 @@ that view with a 10% derate (0.90 early, 1.10 late). The following figures
 therefore rest on typical-only views and are estimates:
 
 - every setup and hold slack of a path that starts or ends at a memory pin,
-  at any corner, such as the top's hold miss of 28 ps at FF into the
-  descriptor stores (run top-r5)
+  at any corner
 - the clock arrivals at the memories' clock pins
 - the static IR drops and the power figures, which take the memories at the
   specification's fixed powers

@@ -562,6 +562,18 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - n/a
      - n/a
 
+   * - release-1.0
+     - e77ea2f in run full-531c6c9's checkout and build (every stage up to date by its content stamps)
+     - both
+     - make signoff: SIGNOFF PASS mru_port (28 groups) and SIGNOFF PASS mru_top (30 groups); project checks fail only on the top's clk_cfg insertion (425.3 ps, pending); signoff run --release: PASS on both levels; make handoff: 28 files (runs/release_1.0.rst)
+     - func SS setup +15.3 (mru_port), +20.1 (mru_top) (sign-off)
+     - +15.3 / +20.1
+     - +14.6 / +9.5 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass on both levels
+     - 139,064 cell instances, all levels (script)
+     - 3,801.8 / 5,685.2 (own cells, sign-off)
+
 Records
 -------
 
@@ -576,8 +588,12 @@ Records
 - closure.rst: the misses of the first pass taken class by class (runs
   top-r5-gds, rtl-packed and the closure runs that follow, up to
   full-d2b98da, top-r8, top-r9 and port-r3).
+- release_1.0.rst: release 1.0 (commit e77ea2f, run full-531c6c9), its
+  verdicts, figures, time taken and what failed or went unchecked; the
+  output of each level's ``signoff run --release`` is in
+  mru_port_release.txt and mru_top_release.txt.
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
-top-r4), mru_top_final.png (run full-ce8cae4, the routed GDS) and
+top-r4), mru_top_final.png (run full-531c6c9, the routed GDS) and
 mru_port_final.png (run full-531c6c9, the routed GDS of the signed-off
 partition).
