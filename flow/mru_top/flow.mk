@@ -37,7 +37,7 @@ PORT_GDS ?= $(PORT_BUILD)/final.gds
 TOP_STAGES := mru_top-synth mru_top-floorplan mru_top-pdn mru_top-scan mru_top-global-place mru_top-scan-stitch \
   mru_top-place mru_top-cts-tree mru_top-cts mru_top-cts-hold mru_top-cts-shift-slow mru_top-cts-shift \
   mru_top-global-route mru_top-global-route-hold mru_top-global-route-slew mru_top-route mru_top-eco-setup mru_top-eco-shift mru_top-eco-hold mru_top-eco \
-  mru_top-final mru_top-gds mru_top-func-setup
+  mru_top-trunk-layers mru_top-final mru_top-gds mru_top-func-setup
 $(TOP_STAGES): private export BUILD_DIR = $(TOP_BUILD)
 $(TOP_STAGES): private export SDC_FILE = $(TOP_SDC)
 $(TOP_STAGES): private export SYNTH_RESULTS = $(TOP_SYNTH_RESULTS)
@@ -155,7 +155,7 @@ mru_top-route: mru_top-global-route-slew
 	  $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/detail_route.tcl
 
 # ECO rounds on the routed database, as at the partition: func at SS, shift at FF, func at FF and the patch
-# routing; the last stage of the chain. A round whose patch routing stops on pins without access point (DRT-1231)
+# routing, before the trunk stage below. A round whose patch routing stops on pins without access point (DRT-1231)
 # runs again in a fresh session with those pins' nets unrouted (flow/mru_top/eco_round.sh and eco.tcl).
 TOP_ECO = $(RUN_STAGE) $(TOP_BUILD)/stamps/$(2) $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/logs/$(2).log \
 	  $(TOP_BUILD)/stamps/$(1) $(TOP_FLOW)/eco_round.sh $(TOP_FLOW)/eco.tcl $(MRU_ROOT)/flow/common/eco.tcl \
@@ -190,10 +190,18 @@ mru_top-func-setup:
 	  || { tail -20 $(TOP_BUILD)/logs/$(FUNC_SETUP_STAGE).func_setup.log; exit 1; }
 	head -n 2 $(TOP_BUILD)/reports/$(FUNC_SETUP_STAGE).func_setup.txt
 
-mru_top-final: mru_top-eco-hold
+# the clock trunk's nets routed again on M6 and M7 on the patched database; the last stage of the chain
+# (flow/mru_top/trunk_layers.tcl)
+mru_top-trunk-layers: mru_top-eco-hold
+	$(RUN_STAGE) $(TOP_BUILD)/stamps/7_7_trunk_layers $(TOP_BUILD)/7_7_trunk_layers.odb \
+	  $(TOP_BUILD)/logs/7_7_trunk_layers.log \
+	  $(TOP_BUILD)/stamps/7_5_eco $(TOP_FLOW)/trunk_layers.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/trunk_layers.tcl
+
+mru_top-final: mru_top-trunk-layers
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_final $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/logs/8_final.log \
-	  $(TOP_BUILD)/stamps/7_5_eco $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  env FINAL_INPUT=7_5_eco $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
+	  $(TOP_BUILD)/stamps/7_7_trunk_layers $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  env FINAL_INPUT=7_7_trunk_layers $(TOP_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
 
 mru_top-gds: mru_top-final
 	$(RUN_STAGE) $(TOP_BUILD)/stamps/8_gds $(TOP_BUILD)/final.gds $(TOP_BUILD)/logs/8_gds.log \
