@@ -46,7 +46,7 @@ covering test is in the runs table (runs/runs.rst).
      - The stock tree builder balances gated branches coarsely, which can break the 100 ps crossing-arrival limit; in shift, OpenSTA passes no clock through a gate whose test enable is 1, so the flow repairs no hold on hops into gated branches.
      - serious
      - Crossing arrivals are measured after every tree build and gated branches are balanced by hand where they miss; the flow SDC leaves ``scan_en`` and ``scan_mode`` free; chains are stitched by clock branch with lockup latches.
-     - ``make timing-clocks`` after every tree: the routed partition's clk_core and clk_cell registers arrive within 74 ps of each other at SS and 47 ps at FF, so no branch needed balancing by hand; sign-off in shift mode on the routed partition (run port-r1) finds 286 hold misses at FF on the link inputs, whose shift budgets count from the scan clock's earlier mean arrival (listed in signoff/pending)
+     - ``make timing-clocks`` after every tree: the routed partition's clk_core and clk_cell registers arrive within 74 ps of each other at SS and 47 ps at FF, so no branch needed balancing by hand; sign-off in shift mode on the routed partition (run port-r1) finds 286 hold misses at FF on the link inputs, whose shift budgets count from the scan clock's earlier mean arrival (then listed in signoff/pending; closed since: both levels meet shift hold at SS, TT and FF in run full-531c6c9)
    * - R6
      - With an age shift of 9 and an output withheld for 4,200 slots, a head's 12-bit age wraps to weight 0 and younger cells overtake it.
      - moderate
@@ -96,7 +96,7 @@ covering test is in the runs table (runs/runs.rst).
      - With a minimum input delay of 0.0 ns from the clock at the pin, each of the 2,048 link data inputs would need 0.4 to 0.5 ns of hold delay.
      - none as stated
      - The port budgets count from the mean clock arrival at the port registers (the specification's port-budget rule), not from the pin, so the clock insertion does not enter the hold requirement. The remaining need is the spread of register arrivals around the mean.
-     - run port-r1: in func mode the routed partition's hold holds at every corner (+2 ps at FF) after 2,513 hold buffers over the whole partition, most of them one HB4 delay cell on a link input against the spread of about 40 ps around the mean; in shift mode 286 link inputs miss by up to 17 ps at FF (signoff/pending)
+     - run port-r1: in func mode the routed partition's hold holds at every corner (+2 ps at FF) after 2,513 hold buffers over the whole partition, most of them one HB4 delay cell on a link input against the spread of about 40 ps around the mean; in shift mode 286 link inputs missed by up to 17 ps at FF (then in signoff/pending; closed since: shift hold passes at every corner in run full-531c6c9)
    * - D1
      - The egress writes the global output link number into the header, but the four partitions are one master with no parameter, so none knows its own number.
      - serious

@@ -108,10 +108,14 @@ each with its level's settings (``LEVEL_FLOW`` names the level's folder).
      - ``eco.tcl``
      - ``7_6_eco.odb``
      - ECO round in the func mode at SS on the patched wires: electrical repair, and the patch routing of what it changed (none when nothing changed); at the top not in the chain since commit 0153951 (``make mru_top-eco``), and the partition's rounds differ (below): at the top the func FF round's patched database meets every limit (run top-r11), and this round's repair to the margins made a patch routing that stalled (run full-726af1e)
+   * - ``trunk-layers`` (top only)
+     - ``flow/mru_top/trunk_layers.tcl``
+     - ``7_7_trunk_layers.odb``
+     - the wires of the clock trunk's seven nets (the mux output, the three trunk repeaters' nets, the two partition pair buffers' nets and the register tree's root net) removed, a full global route with the clock layer range M6-M7, and patch routing of the nets without wires; every other net keeps its wires
    * - ``final``
      - ``final.tcl``
      - ``8_final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - from ``7_5_eco.odb`` at the top and ``7_9_eco.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
+     - from ``7_7_trunk_layers.odb`` at the top and ``7_9_eco.odb`` in the partition: database and DEF before extraction, netlist without fillers, extraction with the platform's rules, SS timing
    * - ``gds``
      - ORFS ``do-gds``
      - ``final.gds``
@@ -256,7 +260,16 @@ arrived with the ``clk_core`` registers, 53 ps over the specification's
 420 ps. From the root (run full-ce8cae4) they arrive at 430.8 ps, still
 10.8 ps over: the gate stands by the AXI block, 133 um from the root
 buffer, and that wire loads the root buffer, which delays the whole top
-``clk_core`` tree by about 22 ps. Each memory takes
+``clk_core`` tree by about 22 ps. The trunk's wires set that latency, and
+the clock layer range M4-M7 let the global route lay them low: in run
+full-531c6c9 the root net ran 165.6 um on M4 and the last trunk net 107 um
+on M2 (425.3 ps). The chain's last stage (``trunk-layers``) therefore
+routes the trunk's nets again with the clock range M6-M7, whose wires have
+about 0.58 times M4's resistance per um; on the same databases ``clk_cfg``
+then arrives at 411.4 ps (run top-clklayer1). The range is applied in a
+stage of its own because the incremental global route of an ECO round does
+not apply it (run top-clklayer1), and a range set before the tree would
+make every stage of the top run again. Each memory takes
 a BUFx12f of its own beside its clock pins, fed from the net above the
 nearest register leaf. The top stitches
 its own six chains, from ``scan_in[16]`` on, by the same procedure as the

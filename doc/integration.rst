@@ -10,11 +10,11 @@ north edge beside the fabric-core PLL. The behaviour at the pins and
 registers is specified in the Interface manual and the cycle-level reset
 rules in the Specification (Resets).
 
-This manual describes release 1.0 (commit e77ea2f, run full-531c6c9).
+This manual describes release 1.1 (commit 77008cd, run full-531c6c9).
 Both levels are signed off (``SIGNOFF PASS`` on ``mru_port`` and
-``mru_top``). One project check misses: the top's ``clk_cfg`` insertion,
-which stands in the sign-off pending list (``signoff/pending``). Every
-measured figure below names the run that produced it. A view or figure that
+``mru_top``), and every project check passes; the sign-off pending list
+(``signoff/pending``) is empty. Every measured figure below names the run
+that produced it; "run full-531c6c9" means release 1.1's databases. A view or figure that
 has not been built or measured is stated as such.
 
 .. list-table::
@@ -64,19 +64,19 @@ output.
      - 1.25 ns
      - 40 / 10 ps
      - insertion 600 ps from the pin, every flop within 420 to 520 ps, skew 100 ps, a partition's own insertion 220 ps
-     - top's registers 504.7 ps with 41.8 ps of skew, partition's own 218.2 ps, over both levels 529.0 ps with 66.1 ps of skew (run full-531c6c9)
+     - top's registers 495.9 ps with 40.7 ps of skew, partition's own 218.2 ps, over both levels 517.2 ps with 62.1 ps of skew (run full-531c6c9)
    * - ``clk_cfg``
      - divide-by-2 at the top (``u_cfg_divider``)
      - 2.5 ns
      - 75 / 10 ps
      - insertion 420 ps, skew 80 ps
-     - 425.3 ps (a miss), skew 8.5 ps; the bridge's clk_core registers by 496.3 ps (run full-531c6c9)
+     - 411.4 ps, skew 8.5 ps; the bridge's clk_core registers by 488.4 ps (run full-531c6c9)
    * - ``clk_cell``
      - divide-by-4 in each partition (``u_cell_divider``)
      - 5.0 ns
      - 150 / 10 ps
      - insertion 700 ps, skew 100 ps, a partition's own insertion 320 ps
-     - partition's own 258.5 ps, over both levels 569.3 ps with 38.4 ps of skew (run full-531c6c9)
+     - partition's own 258.5 ps, over both levels 557.5 ps with 44.4 ps of skew (run full-531c6c9)
    * - ``scan_clk``
      - pin ``scan_clk``, through the mux, shift mode only
      - 10 ns
@@ -84,11 +84,11 @@ output.
      - none
      - not measured
 
-The ``clk_cfg`` insertion misses its target by 5.3 ps; the others are
-met. Clock arrivals between the launch and capture flops of every
+Every insertion and skew target is met; ``clk_cfg`` has 8.6 ps to spare,
+since the top's last stage routes the clock trunk on M6 and M7. Clock arrivals between the launch and capture flops of every
 crossing between ``clk_core`` and a divided clock must differ by at most
 100 ps at SS and FF. They differ by up to 61.2 ps at SS and 39.4 ps at FF
-in the partition, and by up to 75.1 ps and 49.0 ps between ``clk_core`` and
+in the partition, and by up to 80.2 ps and 53.4 ps between ``clk_core`` and
 ``clk_cfg`` at the top (run full-531c6c9).
 
 Dividers
@@ -347,7 +347,7 @@ not change earlier than the mean clock arrival at the partition's link
 registers, since the minimum input delay counts from there. At SS that mean
 arrival is 219.1 ps after the partition's clock pin, over its 1,082
 ``clk_cell`` port registers (121.9 ps at FF), and the four clock pins
-arrive 306.7 to 310.8 ps after the ``clk_core`` pin (run full-531c6c9).
+arrive 289.0 to 299.1 ps after the ``clk_core`` pin (run full-531c6c9).
 The routed partition meets hold at every input in both modes at every
 corner (+14.6 ps at worst, at FF, run full-531c6c9).
 
@@ -578,7 +578,7 @@ SS, TT and FF are equal.
      - all
      - ``flow/mru_port/pin_order.txt`` and ``flow/mru_top/pin_order.txt``, which the floorplan stages read and the floorplan check holds the placed pins to
 
-``make handoff`` ran on release 1.0's build (commit e77ea2f, run
+``make handoff`` ran on release 1.1's build (commit 77008cd, run
 full-531c6c9) and wrote 28 files.
 
 The SDC files are the block's sign-off constraints. They source the shared

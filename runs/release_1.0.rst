@@ -28,7 +28,7 @@ Verdicts
     SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``signoff run --release`` (runs/mru_port_release.txt, runs/mru_top_release.txt)::
+``signoff run --release`` (runs/mru_port_release_1.0.txt, runs/mru_top_release_1.0.txt)::
 
     SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -148,7 +148,7 @@ What failed or went unchecked
   (no rebuilt view is listed), ``faults`` (no fault is listed). At the
   partition, also ``levels`` and ``goals``.
 - Left out or only estimated, as the sign-off notes state
-  (runs/mru_top_release.txt, runs/mru_port_release.txt):
+  (runs/mru_top_release_1.0.txt, runs/mru_port_release_1.0.txt):
 
   - The memories have typical-only timing views (paths through them are
     estimates) and no layout (black boxes in DRC and LVS). Their power

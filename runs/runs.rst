@@ -574,6 +574,30 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 139,064 cell instances, all levels (script)
      - 3,801.8 / 5,685.2 (own cells, sign-off)
 
+   * - top-clklayer1
+     - experiment build on full-531c6c9's top 7_5_eco and partition (the script became flow/mru_top/trunk_layers.tcl, commit 77008cd)
+     - mru_top
+     - the trunk's seven nets unrouted, full global route with the clock range M6-M7, patch routing (0 violations after 7 passes), final stage; project clock and flat timing scripts: clk_cfg 411.4 ps (425.3 before), every clock figure inside its limit
+     - flat func SS setup +20.0 (script)
+     - +20.0
+     - flat +4.7 at FF (script)
+     - 0
+     - 0 router violations; no sign-off run
+     - n/a
+     - n/a
+
+   * - release-1.1
+     - 77008cd in run full-531c6c9's checkout and build (every other stage up to date by its content stamps)
+     - both
+     - top stage 7_7_trunk_layers (patch routing 0 violations), final, GDS; make signoff: SIGNOFF PASS mru_port (28 groups) and mru_top (30 groups), project checks exit 0; signoff run --release: PASS on both levels; make handoff (runs/release_1.1.rst)
+     - func SS setup +15.3 (mru_port), +20.0 (mru_top) (sign-off)
+     - +15.3 / +20.0
+     - +14.6 / +5.0 worst, every mode and corner (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass on both levels
+     - 139,064 cell instances, all levels (script)
+     - 3,801.8 / 5,685.2 (own cells, sign-off)
+
 Records
 -------
 
@@ -591,9 +615,12 @@ Records
 - release_1.0.rst: release 1.0 (commit e77ea2f, run full-531c6c9), its
   verdicts, figures, time taken and what failed or went unchecked; the
   output of each level's ``signoff run --release`` is in
-  mru_port_release.txt and mru_top_release.txt.
+  mru_port_release_1.0.txt and mru_top_release_1.0.txt.
+- release_1.1.rst: release 1.1 (commit 77008cd, the same run with the
+  top's trunk stage), in the same form, with mru_port_release_1.1.txt and
+  mru_top_release_1.1.txt.
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
-top-r4), mru_top_final.png (run full-531c6c9, the routed GDS) and
+top-r4), mru_top_final.png (run full-531c6c9, release 1.1, the routed GDS) and
 mru_port_final.png (run full-531c6c9, the routed GDS of the signed-off
 partition).

@@ -11,57 +11,60 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 
 ![mru_top routed](runs/mru_top_final.png)
 
-The routed top `mru_top`, M2 to M7 (run full-531c6c9): the four partitions in a
+The routed top `mru_top`, M2 to M7 (run full-531c6c9, release 1.1): the four partitions in a
 row on the south edge, the 16 memories on the north edge, the PLL keep-out
 at the northeast corner. The routed partition is in
 runs/mru_port_final.png (run full-531c6c9, signed off).
 
 ## Status
 
-**Release 1.0 is declared, built from commit e77ea2f** (run full-531c6c9,
-runs/release_1.0.rst). Both levels are signed off:
+**Release 1.1 is declared, built from commit 77008cd** (run full-531c6c9,
+runs/release_1.1.rst). Both levels are signed off and every project check
+passes:
 
     SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: mru_port exit 0, mru_top exit 0, project checks exit 0
 
-Both lines came from `make signoff` and again from `signoff run --release`
-on each level, on the same databases (runs/mru_port_release.txt,
-runs/mru_top_release.txt). `make handoff` then wrote the 28 hand-off views
-(build/handoff/MANIFEST). Run full-531c6c9 is a `make signoff` in a clean
-checkout and build folder, brought forward commit by commit and resumed by
-the stages' content stamps. At e77ea2f every stage of both levels is up to
-date, so its databases are what e77ea2f's committed files build. The
-partition's chain last changed at 531c6c9 and the top's flow at 8f88420.
+These lines came from `make signoff`, and the same verdicts from `signoff
+run --release` on each level, on the same databases
+(runs/mru_port_release_1.1.txt, runs/mru_top_release_1.1.txt). `make handoff` then
+wrote the 28 hand-off views (build/handoff/MANIFEST). Run full-531c6c9 is a
+`make signoff` in a clean checkout and build folder, brought forward commit
+by commit and resumed by the stages' content stamps. At 77008cd every stage
+of both levels is up to date, so its databases are what 77008cd's committed
+files build.
 
-The top: setup +20.1 ps at SS, hold +9.5 ps at worst over both modes and
+Release 1.1 adds one stage to release 1.0 (commit e77ea2f,
+runs/release_1.0.rst). The top's chain now ends with `trunk-layers`, which
+routes the clock trunk's seven nets again on M6 and M7. This takes the
+top's `clk_cfg` insertion from 425.3 ps, release 1.0's one miss, to 411.4 ps
+against 420. Its pending row is removed, and signoff/pending is empty.
+
+The top: setup +20.0 ps at SS, hold +5.0 ps at worst over both modes and
 every corner, no slew pin over, 0 router violations, DRC and LVS pass, IR
-0.65% VDD / 0.73% VSS, die 49,084 um2, 177.46 mW. The partition: setup
-+15.3 ps at SS, hold +14.6 ps at worst, no slew pin over, DRC and LVS pass,
-IR 0.43%, 14.17 mW.
+0.65% VDD / 0.73% VSS, die 49,084 um2, 177.46 mW. The partition, unchanged
+since release 1.0: setup +15.3 ps at SS, hold +14.6 ps at worst, no slew
+pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
-The project checks of the release pass but one. The timing check fails on
-the top's `clk_cfg` insertion, 425.3 ps against 420, and that is the one
-row in signoff/pending. It has four recorded attempts: the gate on the
-tree's root, the gate on a buffer of its own, larger trunk and root
-buffers, and the trunk at twice the width and spacing, which did not route
-clean. The closure lets a miss stand once it has three. `make signoff`
-therefore ends with `project checks exit 2`.
-
-Open:
-- The top's `clk_cfg` insertion, 425.3 ps against 420 (signoff/pending,
-  runs/closure.rst).
+Open (no sign-off group or project check fails):
 - Listed weakness: the shift constraints of both levels give the link
   outputs the environment's 10 fF, where the func constraints give them 3
   fF; a port's load does not change with the mode. The partition meets the
   stricter figure. Moving the 3 fF into the environment file changes an
   input of every stage of both levels, so it waits for a run from
   synthesis.
+- Listed weakness: the trunk stage runs after the hold repair of the ECO
+  rounds, which timed the trunk on its earlier, slower wires. With the
+  faster trunk the top's worst hold slack fell from +9.5 ps to +5.0 ps
+  (shift mode, FF). Setting the clock range before the tree would need a
+  run of every stage of the top.
 - Listed weakness: four mutants survive at the top and one at the
   partition, with no better test yet (runs/verification.rst).
 - What sign-off does not check, or only estimates: the memories' timing
   views are typical only and the memories have no layout; the kit has no
   LVS deck and no antenna rules; DRC runs on a sample of windows. The full
-  list is in runs/release_1.0.rst.
+  list is in runs/release_1.1.rst.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then:
@@ -99,6 +102,11 @@ Closed in closure (runs/closure.rst, runs/runs.rst):
   extracted routed wires took it from -72.8 ps to +20.1 ps.
 - Static IR at the top: from 1.52% / 1.77% to 0.65% / 0.73%.
 - Utilization: 53.28% against 52%, inside the 2-point band.
+- The top's `clk_cfg` insertion: 411.4 ps against 420 (425.3 ps in release
+  1.0, 430.8 ps in full-ce8cae4), the fifth attempt. The trunk stage routes
+  the clock trunk's nets on M6 and M7, where the clock layer range M4-M7 had
+  let the global route put the root net on M4 and the last trunk net partly
+  on M2 (run top-clklayer1, commit 77008cd).
 - The ECO rounds are the scripted last stages of both levels' chains in
   `make signoff`. After the router's DRT-1231, the top's rounds run again
   in a fresh session with the named pins' nets unrouted (commit 8f88420).
@@ -111,12 +119,14 @@ Closed in closure (runs/closure.rst, runs/runs.rst):
 
 ## Targets and results
 
-Every figure is from release 1.0: commit e77ea2f, run full-531c6c9 (a
-`make signoff` of a clean checkout, resumed by content stamps). "sign-off"
+Every figure is from release 1.1: commit 77008cd, run full-531c6c9 (a
+`make signoff` of a clean checkout, resumed by content stamps; the partition
+is unchanged since release 1.0 and measured again in this run). "sign-off"
 figures are from `signoff run` on both levels' routed databases, both
 modes, SS, TT and FF; `signoff run --release` gave the same verdict on
 every group. "script" figures are from the project's own checks (`make
 project-checks`) in the same run. The release is recorded in
+[runs/release_1.1.rst](runs/release_1.1.rst), release 1.0 in
 [runs/release_1.0.rst](runs/release_1.0.rst); earlier runs are listed in
 [runs/runs.rst](runs/runs.rst) and recorded in
 [runs/first_pass.rst](runs/first_pass.rst) and
@@ -124,43 +134,43 @@ project-checks`) in the same run. The release is recorded in
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| top sign-off | SIGNOFF PASS | PASS, 30 groups; the same with `--release` | e77ea2f, full-531c6c9, sign-off |
-| partition sign-off | SIGNOFF PASS | PASS, 28 groups; the same with `--release` | e77ea2f, full-531c6c9, sign-off |
-| link rate, copies per output per cell clock | at least 1000 per mille | 1000 | e77ea2f, full-531c6c9, sign-off bench |
-| latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | e77ea2f, full-531c6c9, sign-off bench |
-| coverage, lines / branches, top | 90% / 90% | 99.8% / 99.4% | e77ea2f, full-531c6c9, sign-off |
-| coverage, lines / branches, partition | 90% / 90% | 100% / 100% | e77ea2f, full-531c6c9, sign-off |
-| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | e77ea2f, full-531c6c9, sign-off |
-| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | e77ea2f, full-531c6c9, sign-off |
-| partition setup, func, SS / TT / FF | no violation | +15.3 / +137.5 / +201.8 ps | e77ea2f, full-531c6c9, sign-off |
-| partition hold, func and shift, SS / TT / FF | no violation | +31.2 / +22.2 / +14.6 ps | e77ea2f, full-531c6c9, sign-off |
-| partition routing, DRC, LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | e77ea2f, full-531c6c9, sign-off |
-| partition slew, SS / TT / FF, both modes | at most 0.32 ns | 0.309 / 0.236 / 0.222 ns, 0 pins over | e77ea2f, full-531c6c9, sign-off |
-| partition static IR drop | at most 0.8% | 0.42% VDD, 0.43% VSS | e77ea2f, full-531c6c9, sign-off |
-| partition power (workload) | no limit | 14.17 mW | e77ea2f, full-531c6c9, sign-off |
-| partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 218.2 / 258.5 ps | e77ea2f, full-531c6c9, script |
-| partition skew, clk_core / clk_cell | 100 ps | 26.7 / 34.3 ps | e77ea2f, full-531c6c9, script |
-| crossing arrival difference, partition, SS / FF | at most 100 ps | 61.2 / 39.4 ps | e77ea2f, full-531c6c9, script |
-| top setup, func, SS / TT / FF | no violation | +20.1 / +309.2 / +386.3 ps | e77ea2f, full-531c6c9, sign-off |
-| top hold, func, SS / TT / FF | no violation | +31.0 / +17.4 / +9.5 ps | e77ea2f, full-531c6c9, sign-off |
-| top hold, shift, SS / TT / FF | no violation | +26.0 / +17.4 / +9.5 ps | e77ea2f, full-531c6c9, sign-off |
-| top slew, SS / TT / FF, both modes | at most 0.32 ns | 0.300 / 0.278 / 0.273 ns, 0 pins over | e77ea2f, full-531c6c9, sign-off |
-| top routing, DRC and LVS | no violation | 0 router violations (detailed routing and the ECO patch routing), deck (258 rules) and LVS pass | e77ea2f, full-531c6c9, sign-off |
-| top static IR drop | at most 1.7% | 0.65% VDD, 0.73% VSS | e77ea2f, full-531c6c9, sign-off |
-| top clock slew at register pins, TT | at most 60 ps | 30.1 ps, 0 of 5,425 pins over | e77ea2f, full-531c6c9, sign-off |
-| top die area | at most 49,500 um2 | 49,084 um2 | e77ea2f, full-531c6c9, sign-off |
-| top power (workload) | no limit | 177.46 mW, each partition at its own 14.17 mW | e77ea2f, full-531c6c9, sign-off |
-| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 504.7 / 425.3 ps (**miss** in clk_cfg, pending after four attempts); bridge registers 496.3 ps against 520 | e77ea2f, full-531c6c9, script |
-| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 66.1 / 38.4 ps; the top's own clk_core skew 41.8 ps, clk_cfg 8.5 ps | e77ea2f, full-531c6c9, script |
-| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 529.0 / 569.3 ps | e77ea2f, full-531c6c9, script |
-| crossing arrival difference, top, SS / FF | at most 100 ps | 75.1 / 49.0 ps | e77ea2f, full-531c6c9, script |
-| flat timing, both levels | no violation | pass: func SS setup +20.1, hold +26.9; func FF hold +9.5; shift SS hold +19.3 ps | e77ea2f, full-531c6c9, script |
-| SLVT share | at most 28% of instances | 0.4% (550 of 139,064) | e77ea2f, full-531c6c9, script |
-| utilization of the top's core, all levels | 52% | 53.28% (1.3 points, inside the 2-point band) | e77ea2f, full-531c6c9, script |
-| placed instances, all levels | about 121,000 | 139,064 cell instances, partitions and top | e77ea2f, full-531c6c9, script |
-| scan flush, routed netlists | every chain | pass: partition 4 chains (3,744 flops), top 22 chains (20,374 flops) | e77ea2f, full-531c6c9, netsim |
-| dividers in phase after reset and shift (netlist) | shown | pass, 7 divider resets and 6 scan shifts | e77ea2f, full-531c6c9, netsim |
-| four-state, no control output unknown after reset | shown | pass on the RTL and on the routed netlists (34 control outputs and 2 data buses known over 366 core cycles) | e77ea2f, full-531c6c9, netsim |
+| top sign-off | SIGNOFF PASS | PASS, 30 groups; the same with `--release` | 77008cd, full-531c6c9, sign-off |
+| partition sign-off | SIGNOFF PASS | PASS, 28 groups; the same with `--release` | 77008cd, full-531c6c9, sign-off |
+| link rate, copies per output per cell clock | at least 1000 per mille | 1000 | 77008cd, full-531c6c9, sign-off bench |
+| latency, rx port to first copy, uncontended | at most 9 cell clocks | 7 | 77008cd, full-531c6c9, sign-off bench |
+| coverage, lines / branches, top | 90% / 90% | 99.8% / 99.4% | 77008cd, full-531c6c9, sign-off |
+| coverage, lines / branches, partition | 90% / 90% | 100% / 100% | 77008cd, full-531c6c9, sign-off |
+| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 77008cd, full-531c6c9, sign-off |
+| mutants caught, partition | 26 of 30 / 14 of 20 | 29 / 20 | 77008cd, full-531c6c9, sign-off |
+| partition setup, func, SS / TT / FF | no violation | +15.3 / +137.5 / +201.8 ps | 77008cd, full-531c6c9, sign-off |
+| partition hold, func and shift, SS / TT / FF | no violation | +31.2 / +22.2 / +14.6 ps | 77008cd, full-531c6c9, sign-off |
+| partition routing, DRC, LVS | no violation | 0 router violations, deck (258 rules) and LVS pass | 77008cd, full-531c6c9, sign-off |
+| partition slew, SS / TT / FF, both modes | at most 0.32 ns | 0.309 / 0.236 / 0.222 ns, 0 pins over | 77008cd, full-531c6c9, sign-off |
+| partition static IR drop | at most 0.8% | 0.42% VDD, 0.43% VSS | 77008cd, full-531c6c9, sign-off |
+| partition power (workload) | no limit | 14.17 mW | 77008cd, full-531c6c9, sign-off |
+| partition insertion at SS, own | 220 ps clk_core, 320 ps clk_cell (derived share) | 218.2 / 258.5 ps | 77008cd, full-531c6c9, script |
+| partition skew, clk_core / clk_cell | 100 ps | 26.7 / 34.3 ps | 77008cd, full-531c6c9, script |
+| crossing arrival difference, partition, SS / FF | at most 100 ps | 61.2 / 39.4 ps | 77008cd, full-531c6c9, script |
+| top setup, func, SS / TT / FF | no violation | +20.0 / +309.9 / +387.0 ps | 77008cd, full-531c6c9, sign-off |
+| top hold, func, SS / TT / FF | no violation | +24.3 / +17.4 / +6.5 ps | 77008cd, full-531c6c9, sign-off |
+| top hold, shift, SS / TT / FF | no violation | +24.2 / +17.4 / +5.0 ps | 77008cd, full-531c6c9, sign-off |
+| top slew, SS / TT / FF, both modes | at most 0.32 ns | 0.300 / 0.278 / 0.273 ns, 0 pins over | 77008cd, full-531c6c9, sign-off |
+| top routing, DRC and LVS | no violation | 0 router violations (detailed routing, the ECO patch routing and the trunk stage), deck (258 rules) and LVS pass | 77008cd, full-531c6c9, sign-off |
+| top static IR drop | at most 1.7% | 0.65% VDD, 0.73% VSS | 77008cd, full-531c6c9, sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 30.1 ps, 0 of 5,425 pins over | 77008cd, full-531c6c9, sign-off |
+| top die area | at most 49,500 um2 | 49,084 um2 | 77008cd, full-531c6c9, sign-off |
+| top power (workload) | no limit | 177.46 mW, each partition at its own 14.17 mW | 77008cd, full-531c6c9, sign-off |
+| top insertion clk_core / clk_cfg, SS | 600 / 420 ps | 495.9 / 411.4 ps (release 1.0: 504.7 / 425.3, a miss); bridge registers 488.4 ps against 520 | 77008cd, full-531c6c9, script |
+| chip skew clk_core / clk_cell (top plus partition), SS | 100 ps | 62.1 / 44.4 ps; the top's own clk_core skew 40.7 ps, clk_cfg 8.5 ps | 77008cd, full-531c6c9, script |
+| chip insertion clk_core / clk_cell, SS | 600 / 700 ps | 517.2 / 557.5 ps | 77008cd, full-531c6c9, script |
+| crossing arrival difference, top, SS / FF | at most 100 ps | 80.2 / 53.4 ps | 77008cd, full-531c6c9, script |
+| flat timing, both levels | no violation | pass: func SS setup +20.0, hold +19.5; func FF hold +4.7; shift SS hold +15.2 ps | 77008cd, full-531c6c9, script |
+| SLVT share | at most 28% of instances | 0.4% (550 of 139,064) | 77008cd, full-531c6c9, script |
+| utilization of the top's core, all levels | 52% | 53.28% (1.3 points, inside the 2-point band) | 77008cd, full-531c6c9, script |
+| placed instances, all levels | about 121,000 | 139,064 cell instances, partitions and top | 77008cd, full-531c6c9, script |
+| scan flush, routed netlists | every chain | pass: partition 4 chains (3,744 flops), top 22 chains (20,374 flops) | 77008cd, full-531c6c9, netsim |
+| dividers in phase after reset and shift (netlist) | shown | pass, 7 divider resets and 6 scan shifts | 77008cd, full-531c6c9, netsim |
+| four-state, no control output unknown after reset | shown | pass on the RTL and on the routed netlists (34 control outputs and 2 data buses known over 366 core cycles) | 77008cd, full-531c6c9, netsim |
 
 ## Use
 
@@ -177,17 +187,18 @@ line counts the steps that passed and names any that failed or were not
 reached.
 
 Sign-off: `make signoff` builds both levels from RTL to GDS, with the ECO
-rounds as the last stages of each level's chain, at 14 threads a tool. It
+rounds as the last stages of each level's chain (at the top followed by the
+trunk stage, `trunk-layers`), at 14 threads a tool. It
 runs `signoff run` on `mru_port` beside the top's stages and then on
 `mru_top`, both modes and every corner, and then the project checks (`make
 project-checks`: `timing`, `timing-negative`, the `netsim-*` runs and their
-negative tests). It stops with a failure while any of them fails. In
-release 1.0 it ends with `project checks exit 2`, for the pending `clk_cfg`
-insertion miss. Step times in release 1.0's run (runs/release_1.0.rst):
+negative tests). It stops with a failure while any of them fails; in
+release 1.1 none fails. Step times in the releases' run
+(runs/release_1.0.rst, runs/release_1.1.rst):
 - the partition's detailed routing took 48.5 min, and its ECO rounds' patch
   routing about 2 h;
-- the top's detailed routing took 51 min, and its ECO rounds about 1 h 40
-  min;
+- the top's detailed routing took 51 min, its ECO rounds about 1 h 40
+  min, and the trunk stage 31 min;
 - sign-off took 14 min for the partition and 37 min for the top.
 
 A top's detailed routing needs about 20 GB of memory, so no more than two
