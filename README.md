@@ -233,7 +233,7 @@ The installed `signoff` command is the project's sign-off; only its
 |---|---|
 | rtl/ | SystemVerilog: `mru_pkg`, common wrappers, `port/` (partition), `top/`, `models/` (register-file simulation models) |
 | tb/ | top-level testbench |
-| model/, tests/model/ | reference model and its tests |
+| model/, tests/model/ | reference model and its tests; the bench and these tests make their inputs in code, so no test input file exists (no tests/cases/ or tests/fixtures/) |
 | constraints/ | SDC by level and mode (`func`, `shift`, flow, views) |
 | flow/ | synthesis settings and the project's OpenROAD stages for both levels |
 | scripts/ | floorplan and scan check; `timing/` (insertion, skew, crossings, SLVT, utilization, flat timing); `sim/` (scan flush, divider phase, four-state) |
