@@ -4,6 +4,8 @@ include flow/mru_port/flow.mk
 include flow/mru_top/flow.mk
 include scripts/timing/timing.mk
 include scripts/sim/sim.mk
+include scripts/units/units.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES := 4
@@ -20,7 +22,8 @@ top-place:
 
 # the test command: function checks and the placement flow run side by side; each step that passes adds its
 # line to build/ci/steps.txt, and the count is taken from there
-CI_STEPS := model-test bench coverage mutants mru_port-check-floorplan early-port early-top ci-netsim
+CI_STEPS := model-test unit-tests bench coverage mutants eco-model-test eco-bench eco-coverage eco-mutants \
+  mru_port-check-floorplan early-port early-top ci-netsim
 CI_RECORD = @mkdir -p build/ci && echo "PASS $@" >> build/ci/steps.txt
 ci:
 	@rm -f build/ci/steps.txt
@@ -30,7 +33,7 @@ ci:
 	  echo "ci: $${passed:-0} of $(words $(CI_STEPS)) steps passed$${missing:+, failed or not reached:$$missing}"; \
 	  test $$status -eq 0 -a -z "$$missing"
 
-ci-function: model-test coverage mutants
+ci-function: model-test unit-tests coverage mutants eco-mutants
 
 ci-flow: mru_port-check-floorplan early-port early-top ci-netsim
 
@@ -94,19 +97,22 @@ signoff-top:
 # the project's own checks on the final databases, each in turn, every one run whatever the others give
 PROJECT_CHECKS := timing timing-negative netsim-flush-port netsim-flush-top netsim-divider netsim-four-state \
   netsim-four-state-netlist netsim-negative
+CHECKS_DIR ?= build/checks
 project-checks:
-	@mkdir -p build/checks; status=0; \
+	@mkdir -p $(CHECKS_DIR); status=0; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then echo "PASS $$check"; \
-	  else echo "FAIL $$check (build/checks/$$check.log)"; status=1; fi; \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check ($(CHECKS_DIR)/$$check.log)"; status=1; fi; \
 	done; exit $$status
 
 # The top's synthesis runs beside the partition's stages, and the partition's sign-off beside the top's stages,
-# which need the partition's views first.
+# which need the partition's views first. Release 1.2's change follows on release 1.1's databases (eco/eco.mk).
 signoff:
 	$(MAKE) -j 2 mru_port-views mru_top-synth
 	$(MAKE) signoff-port & job=$$!; $(MAKE) mru_top-gds; gds=$$?; wait $$job; port=$$?; \
 	  if [ $$gds -eq 0 ]; then $(MAKE) signoff-top; top=$$?; else top=$$gds; fi; \
 	  $(MAKE) project-checks; checks=$$?; \
 	  echo "signoff: mru_port exit $$port, mru_top exit $$top, project checks exit $$checks"; \
-	  test $$port -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+	  $(MAKE) signoff-change; change=$$?; \
+	  echo "signoff: release 1.1 exit $$((port | top | checks)), release 1.2 exit $$change"; \
+	  test $$port -eq 0 -a $$top -eq 0 -a $$checks -eq 0 -a $$change -eq 0

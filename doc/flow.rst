@@ -389,6 +389,111 @@ so the ``clk_cfg`` and ``clk_cell`` registers are reached through their
 dividers' gates. The shift view leaves ``scan_mode`` free, since OpenSTA
 passes no rising edge through a clock gate whose test enable is held at 1.
 
+Release 1.2: a change by ECO
+----------------------------
+
+Release 1.2 changes the top's function (``STATUS`` and the ``ID`` revision,
+Interface manual) as an ECO on release 1.1's final databases, the
+``8_final.odb`` of each level as its chain builds them. The released RTL,
+testbench, constraints, stage scripts and sign-off configurations stay as
+they are, so ``make signoff`` builds and signs off release 1.1 first and
+then runs the change (``signoff-change``). The next change follows the same
+procedure.
+
+Sources. The RTL change is ``eco/rtl.patch`` and the bench and model change
+``eco/bench.patch``. ``make eco-sources`` copies ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` to ``build/eco/src`` and applies both, and
+``eco/design.json`` names the copy. ``make eco-bench``, ``eco-coverage`` and
+``eco-mutants`` run the patched bench, and ``eco-model-test`` the patched
+model's tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - database
+     - what it does
+   * - ``mru_top-change-synth``
+     - ``build/mru_top_eco/orfs``
+     - synthesis of the changed RTL with the released settings (``eco/mru_top_synth.mk``)
+   * - ``mru_top-change-patch``
+     - ``9_1_patch``
+     - the functional patch and the spare cells, placed with every base cell locked
+   * - ``mru_top-change-hold-func``
+     - ``9_2_hold_func``
+     - hold repair at FF in func on the extracted routed wires
+   * - ``mru_top-change-hold-shift``
+     - ``9_3_hold_shift``
+     - the same in shift
+   * - ``mru_top-change-repair``
+     - ``9_4_repair``
+     - electrical and setup repair at SS on the patch's nets, then one patch routing and the fillers
+   * - ``mru_top-change-final``, ``-gds``
+     - ``8_final``, ``final.gds``
+     - the final stage and GDS of the released chain, in ``build/mru_top_eco``
+   * - ``mru_port-change-spares``
+     - ``9_1_spares``
+     - the partition's spare cells
+   * - ``mru_port-change-route``
+     - ``9_2_route``
+     - patch routing of the spares' nets
+   * - ``mru_port-change-final``, ``-gds``, ``-views``
+     - ``8_final``, ``final.gds``, views
+     - as released, in ``build/mru_port_eco``
+
+The patch. ``eco/cone_patch.py`` reads release 1.1's synthesized netlist and
+the new one. Cone ends are register, clock-gate and macro inputs and output
+ports, whose names are the same in both netlists and in the database. An
+end whose cone differs in structure is simulated in both netlists over
+32,768 random patterns (uniform, and biased to 0 and to 1, so that decoders
+of small constants are met), and the ends whose values differ are the
+changed ones. Their cones are copied from the new netlist as ``eco_*`` cells,
+passing through buffers and reading a gate output of the base wherever the
+new structure equals the old one, since the database keeps the synthesized
+cell names. Cells named by ``--keep`` (the revision's tie pairs) are copied
+whole. ``flow/eco/patch.tcl`` makes the cells and nets, moves each changed
+end onto its new cone, and removes the old cone's cells that then drive
+nothing, hold and repair buffers included. The simulation only selects the
+ends. The proof is sign-off's ``equiv`` of the final netlist against the new
+synthesis and ``rtl`` against the patched RTL.
+
+Spare cells. ``flow/eco/spares.tcl`` adds clusters of two NAND2, two NOR2,
+two INV, an AO22, an XOR2, a BUF, a scan flop, a tie-high and a tie-low, about
+0.5% of a level's logic cells, until no logic cell is more than 40 um from a
+cluster. They go into free sites with every other cell locked, their inputs
+on the cluster's tie-low and their outputs open. Each spare flop is clocked
+from the nearest ``clk_core`` leaf and joins no chain. A cluster more than 20
+um from every ``clk_core`` register gets no flop, since its clock would be a
+long stub on a signed-off leaf. The gates and ties are dont_touch; the flops
+are not, since a dont_touch flop stops the tree builder. The stage writes the
+spares' names, masters and places to ``spares.txt`` in the level's ECO build
+folder, and ``eco/spares_mru_top.txt`` and ``eco/spares_mru_port.txt`` are
+committed copies for the next change. A metal-only change must clear the
+dont_touch of the spares that it uses.
+
+The repair round. The rounds run the released round (``flow/mru_top/eco.tcl``
+and ``eco_round.sh``, with the retry after DRT-1231) through
+``flow/eco/round.tcl``, which keeps electrical and setup repair to the
+patch's nets. While those run, every other net and every base cell but the
+registers is dont_touch, so that repair only adds cells or changes patch
+cells. Hold repair is not limited. The top's rounds read release 1.1's
+partition views; sign-off reads the partition's ECO views.
+
+Sign-off. ``signoff/mru_top_eco.toml`` and ``signoff/mru_port_eco.toml``
+include the same locked limits as the released configurations. Their
+``[frozen]`` table starts from release 1.1's ``8_final.odb``. The top keeps
+ports, pins, pin order, outline, placement and clock tree, with the patch's
+cells, the spares and the cells that the patch removes under ``except``; the
+partition keeps its logic too, with the spares under ``except``. Goals bound
+the cells moved (0) and added. ``make signoff-change`` runs the partition's
+stages and sign-off beside the top's stages, then the top's sign-off and
+``project-checks-change``, the project's checks on the ECO databases.
+``make handoff-change`` writes the ECO's views to ``build/handoff_eco``.
+
+The ECO stages' thread count is ``ECO_THREADS`` (14), apart from
+``FLOW_THREADS``, so that the two levels' stages can run side by side
+without changing a released stage's command, which would rebuild it.
+
 Synthesis settings
 ------------------
 

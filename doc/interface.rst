@@ -215,13 +215,18 @@ group table.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D525501
-     - identification
+     - 0x4D525502
+     - identification: [31:8] product 0x4D5255, [7:0] revision 0x02
    * - 0x004
      - ``SLOT``
      - RO
      - 0
      - [11:0] the current slot number, which counts cell clocks modulo 4,096
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - which error counters are not 0; see below
    * - 0x010
      - ``AGE_SHIFT``
      - RW
@@ -256,6 +261,27 @@ group table.
 The counters and ``SLOT`` are cleared by the core reset. ``AGE_SHIFT``,
 ``ECC_INJECT`` and ``GT_SELECT`` are cleared by ``cfg_rst_n``. The group
 table is a memory and keeps its contents through every reset.
+
+This manual describes release 1.2. Release 1.1 reads ``ID`` revision 0x01 and
+answers SLVERR at 0x008.
+
+Error status. ``STATUS`` shows which counters to read. It holds no state of its
+own: each bit is the OR of every bit of the counters that it names, so it
+reads 1 while any field of them is not 0, including a saturated field, and 0
+again once a clear leaves all of them at 0. It follows the counters through
+the resets, so it reads 0 after a core reset and is kept through the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - value
+   * - n (0 to 7)
+     - 1 while any field of ``LINK_ERRORS[n]`` is not 0
+   * - 8
+     - 1 while either field of ``ECC_COUNT`` is not 0
+   * - 31:9
+     - 0
 
 Descriptor error injection. While ``ECC_INJECT`` is armed, the next
 descriptor written for the selected input is stored with the selected bit (and
@@ -338,6 +364,12 @@ are rising edges of ``clk_core``.
    * - a read of ``SLOT``, ``ECC_INJECT`` or a counter while its value changes
      - The read returns the value in the core cycle in which the bridge executes it.
      - ``mru_cfg_bridge``
+   * - a ``STATUS`` read and a counter event in the same core cycle
+     - ``STATUS`` is formed from the counters in the core cycle in which the bridge executes the read, so it agrees with a read of the counters in that cycle. An event that the counter adds at the core edge that ends this cycle is not seen and shows in the next read. Between two clears, a counter that reads not 0 before a ``STATUS`` read therefore has its bit set in that read, and a counter whose bit reads 1 reads not 0 after it. ``STATUS`` and the counters are separate operations, so the counters can have grown by the time that they are read.
+     - ``mru_cfg_bridge``
+   * - a write clear of ``LINK_ERRORS[n]`` or ``ECC_COUNT`` and a ``STATUS`` read
+     - The bridge executes one operation at a time, so they never meet in one core cycle, and waiting together the clear is executed first. A ``STATUS`` read executed after the clear sees the cleared bytes and every event counted in or after the cycle of the clear, so a bit can read 1 straight after a clear of all of its fields.
+     - ``mru_axi_slave``, ``mru_cfg_bridge``
    * - a write clear of ``LINK_ERRORS[n]`` or ``ECC_COUNT`` and an event for a cleared field in the same core cycle
      - The strobed bytes are cleared first and the events of that cycle are then added, so no event is lost or counted twice.
      - ``mru_cfg_bridge``

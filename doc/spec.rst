@@ -758,6 +758,13 @@ The register map is in the Interface manual. The following rules complete it.
 - ``ECC_INJECT`` positions 46 to 63 invert no bit. The armed bit is still used
   up by the next descriptor written for the selected input, and nothing is
   counted. With [9] set, position 45 pairs with position 0.
+- ``STATUS`` (release 1.2) is a core-side word. The AXI slave sends word 2 to
+  the bridge, and the bridge's read multiplexer forms it as the OR of the
+  counter registers, so it adds no register and no crossing. A write to it
+  passes through the bridge and changes no register.
+- The ``ID`` revision bits [7:0] come from tie cells (``mru_tie_pair``), a
+  TIEHI and a TIELO for each bit, both kept, so that a later revision needs a
+  metal change only.
 
 Scan
 ----
@@ -779,11 +786,14 @@ chains.
 
 Chains are stitched after placement by clock branch, so that a hop between a
 core flop and a gated flop is rare and takes a lockup latch. A partition has
-four chains on two branches (``clk_core`` and ``clk_cell``). The top is to
-have six on its own flops, on ``clk_core`` and ``clk_cfg``, and its stitching
-stage is not written yet. The partitions' chains are
-``scan_in[4p+3:4p]`` at the top and the top's are ``scan_in[21:16]``. Clock
-gates take ``scan_mode`` on their test enable.
+four chains on two branches (``clk_core`` and ``clk_cell``). The top has six
+chains on its own flops, on ``clk_core`` and ``clk_cfg``, stitched by the
+same method after its global placement. The partitions' chains are
+``scan_in[4p+3:4p]`` at the top and the top's are ``scan_in[21:16]``, so the
+top's netlist carries 22 chains. On release 1.1's routed netlists the
+project's scan flush passes all 22 (20,374 flops, of which 3,744 in each
+partition; run full-531c6c9). Clock gates take ``scan_mode`` on their test
+enable. Spare flops (Release 1.2) join no chain.
 
 Sizes and margins
 -----------------
@@ -1017,6 +1027,11 @@ the eight links at a time, with a link-layer model and a scoreboard in
 
    python3 model/mru_model.py --scenario NAME
    python3 -m pytest -q tests/model
+
+Release 1.2's model is this one with the ECO's patch applied, and ``make
+eco-model-test`` applies it under ``build/eco/src`` and runs its tests. It adds
+``ID`` and ``STATUS``, and leaves ``STATUS`` bit 8 at 0 since it has no
+descriptor ECC.
 
 NAME is one of ``line-rate``, ``credit-loop``, ``r2``, ``r6``, ``resets`` and
 ``fanout-zero``. The model differs from the RTL in three points. It checks a

@@ -126,11 +126,12 @@ The constraint also states the outside contract: data from the neighbour
 must not change earlier than the mean clock arrival at these registers. The
 chip's clock distribution must make that true for the abutting link layer.
 
-Whether the link inputs meet hold without added delay is not known yet.
-After clock tree synthesis, and again on the routed database, two figures
-must be read with the reference pins in place: the hold slack at every link
-input at FF (and at SS), and the number of hold buffers that repair inserts
-on paths from link inputs.
+The link inputs do not meet hold without added delay. In run port-r1, the
+first routed partition, hold repair inserted 2,513 hold buffers, most of
+them one HB4 delay cell on a link input, and 286 link inputs still missed
+by up to 17 ps at FF in shift mode. Release 1.1's routed partition holds
+3,206 HB4 delay cells and meets hold at every link input in both modes at
+SS, TT and FF (run full-531c6c9).
 
 Exceptions
 ----------

@@ -165,6 +165,173 @@ Not run on this commit: coverage's own figures beyond its pass in the
 mutants step, a second mutant draw, and gate-level simulation, which the
 next sign-off run makes.
 
+Survivors and unit tests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three draws were run on commit c07d1d3, each with ``--only mutants`` at four
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration and draw
+     - whole draw
+     - control logic
+     - time
+   * - ``mru_top``, default
+     - 29 of 30
+     - 17 of 20
+     - 465 s
+   * - ``mru_top``, ``--seed 2``
+     - 27 of 30
+     - 17 of 20
+     - 500 s
+   * - ``mru_port``, default
+     - 29 of 30
+     - 20 of 20
+     - 73 s
+
+Each of the eleven survivors is answered below, by a unit bench in
+tests/units where the top's ports do not show the change, or by an argument
+where no input can. A unit bench is not a bench of the top, so the draws
+still list every survivor.
+
+``make unit-tests`` (scripts/units/units.tcl, run by CI) runs the six unit
+benches on the released RTL. Then, for each patch in tests/units/mutants, it
+copies rtl/ under build/units, applies the patch and requires the bench that
+the patch names to fail. Each patch says in its first line that it is a
+deliberate test mutant, and makes the draw's change in the module, where the
+draw made it in one instance. The decoder's bench runs on Verilator and the others
+on Icarus; the group table uses the run-time copy of the kit's memory model
+that the netlist simulations use. A bench without ``UNIT PASS``, a patch that
+does not apply, a build error or a mutant that passes fails the target. It
+took 36 to 42 s in three runs, of which the three Verilator builds took 8 to
+10 s each. With two more
+patches, one that changes only a comment and one that no longer applies, it
+failed (``FAIL zz_comment_only: mru_reset_sync_tb passes on the mutant``,
+``UNIT TESTS FAIL: 2 failed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - survivor
+     - draw
+     - answer, and the first failing line of the bench on the mutant
+   * - ``mru_secded_decode``: ``corrected`` with its syndrome range held true
+     - top, default
+     - ``mru_secded_decode_tb``, patch ``secded_corrected_any_syndrome``: ``flips 000200000003 (syndrome 46, 3 inverted): corrected 1 uncorrectable 1 ..., expected 0 1``
+   * - ``mru_group_table``: write data loaded in every cycle without a request
+     - top, default
+     - ``mru_group_table_tb``, ``group_table_wdata_capture``: ``lookup of word 3 returned 5a6ebab4, expected 0531340a``
+   * - ``mru_input``: walker check held true
+     - top, default
+     - ``mru_input_tb``, ``input_walk_check_always``: ``class 1 head of arrival 2253 (age 1, shift 8) has weight 7, expected 0``
+   * - ``mru_egress``: bit 1 of ``next_beat`` held at 1 on edges without an allocation
+     - top, default
+     - equivalent, argument A
+   * - ``mru_input``: bit 0 of class 1's ``head_arrival`` held at 1 outside reset
+     - top, seed 2
+     - ``mru_input_tb``, ``input_head_arrival_bit``: ``class 1 head of arrival 56 (age 2, shift 0) has weight 1, expected 2``
+   * - ``mru_egress``: ``write_index`` taken from ``next_beat`` for beat 0 too
+     - top, seed 2
+     - equivalent, argument B
+   * - ``mru_reset_sync``: second stage without its reset
+     - top, seed 2
+     - ``mru_reset_sync_tb``, ``reset_sync_second_stage``: ``output x with the input low at the start``, then ``output 1 0.1 ns after the input fell``
+   * - ``mru_axi_slave``: ``s_axi_awready`` without ``aw_full_next``
+     - top, seed 2
+     - ``mru_axi_slave_tb``, ``axi_slave_awready``: ``write address taken while a write is held``
+   * - ``mru_secded_decode``: ``odd`` held false in the second term of ``uncorrectable``
+     - top, seed 2
+     - ``mru_secded_decode_tb``, ``secded_uncorrectable_even_only``: ``flips 000200000003 (syndrome 46, 3 inverted): corrected 0 uncorrectable 0 ..., expected 0 1``
+   * - ``mru_cfg_bridge``: capture condition of ``operation_word`` inverted
+     - top, seed 2
+     - ``mru_cfg_bridge_tb``, ``cfg_bridge_operation_word``: ``partition 0 saw write word 91 ..., expected write word 164``
+   * - ``mru_group_table``: ``write_q`` never loaded
+     - partition
+     - ``mru_group_table_tb``, ``group_table_write_held_low`` and ``group_table_write_held_high`` (the register keeps its start value, which the draw leaves random): ``lookup of word 3 returned xxxxxxxx`` and ``lookup of word 104 returned a9623f7b, expected bde7c57b``
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit bench
+     - checks
+   * - ``mru_secded_decode_tb``
+     - Encoder words are codewords. Flags and data against the extended Hamming rule (data at the positions from 3 to 45 that are not powers of two, check bit k at 2\ :sup:`k`, overall parity at 0) for every pattern of one to three inverted bits on four words, every pattern of four on one word and 20,000 random patterns of five or more, 248,233 words; every syndrome is reached with either parity.
+   * - ``mru_group_table_tb``
+     - Every word written, then 600 random accesses with partial strobes, each write read back. Request fields are valid only in the request cycle, and reads carry random strobes and data. Lookups in c0 and c1 are checked in the next cycle, each access is done within six cycles and for one cycle, and an access cut by the reset in the cycle after its request writes nothing.
+   * - ``mru_input_tb``
+     - Head validity and weight in every slot against ``min(7, age >> AGE_SHIFT)``: new heads at shift 0 over nine slots, arrival slots even and odd in both classes; two young cells of class 1 at shift 8 while the walker passes 32 entries whose stored arrivals are 2,048 slots old and no longer queued; a head held 4,200 slots, past the age's wrap.
+   * - ``mru_reset_sync_tb``
+     - Output low at once when the input falls, at nine offsets in the clock period and with the clock stopped; release at the second edge; shift mode holds it high.
+   * - ``mru_axi_slave_tb``
+     - Reset values, ``AGE_SHIFT`` and ``GT_SELECT`` under strobes, the clamp at 8, SLVERR words, the bridge's words through a bridge model, a master that offers its next write address while a write is held, a write and a read that start waiting together, no ready in either reset.
+   * - ``mru_cfg_bridge_tb``
+     - Group-table writes to the partitions that ``GT_SELECT[3:0]`` names and reads from the one that ``GT_SELECT[5:4]`` names, the access repeated after a data-path reset with the same word and strobes (in half the cases the slave is reset meanwhile and starts its next operation), and a core reset that executes the operation again.
+
+Argument A (``u_port0.u_egress0.next_beat``). The mutant changes ``next_beat``
+only on an edge with neither an allocation nor a beat of the copy being
+filled: there 0 becomes 2 and 1 becomes 3. Through a copy it still counts 1,
+2, 3 and ends at 2 instead of 0. An idle value is never used, because with
+``filling`` low a write needs beat 0, whose index is 0 by ``first_q``, and the
+running CRC restarts at beat 0. A gap inside a copy does not occur. An input
+reads an accepted cell as four beats in four consecutive core cycles, and the
+crossbar holds its select for those four beats, so each copy reaches an
+egress back to back. A data-path reset that cuts a copy at the top also
+resets every partition's data path within two core edges, because each source
+of the top's ``rst`` is a source of the partitions' ``rst``, and each of these
+resets lasts longer than that. ``filling`` is then low, and no beat can come
+before a new cell has passed ingress, since the reset emptied the queues.
+
+Argument B (``u_port2.u_egress1.write_index``). ``next_beat`` is 0 whenever
+``filling`` is low: a reset clears both, an allocation sets ``filling`` with
+``next_beat`` at 1, and beat 3 clears ``filling`` as ``next_beat`` wraps to 0.
+By the delivery in argument A, beat 0 reaches the pin registers only while
+``filling`` is low, which the egress assertion "beat 0 before the previous
+copy is complete" also checks in every run. The index of every beat 0 is
+therefore 0 with or without ``first_q``, and the CRC start is the same.
+
+Reach from the ports. The group-table survivors are not visible at the top,
+since the bridge holds the request fields until its next access and every
+read carries zero strobes. Both decoder survivors need three or more
+inverted bits, and ``ECC_INJECT`` inverts at most two. The bridge's survivor
+shows only when a configuration reset meets a data-path reset during a
+group-table access (below). The other four are visible at the ports, and the
+top bench does not show them:
+
+- ``mru_reset_sync``: port 3's ``tx_valid`` can stay high for one cell clock
+  after the first ``clk_cell`` edge in a cell reset. A bench copy (not kept)
+  that fails on ``tx_valid`` or ``rx_credit`` after that edge passed all
+  twelve runs on the released RTL and failed ``reset_cell`` and
+  ``reset_min`` on the mutant (``link7: tx_valid 1, rx_credit 00 after a
+  clk_cell edge with cell_rst_n low``).
+- ``mru_axi_slave``: the bench never offers a write address while a write is
+  held. A bench copy (not kept) that offers the next queued write's address
+  once the current one is taken, and fails on a second address handshake
+  before the response, passed all twelve runs on the released RTL and failed
+  ``axi`` on the mutant (``a write address was taken while a write is
+  held``).
+- ``mru_input`` walker check: the draw holds the whole condition true, not
+  only its uncorrectable term, so fetch and idle cycles judge the entry at
+  the fetch address against the last word read. A young queued entry is then
+  marked aged when an entry 2,048 slots old was read last. The earlier
+  reading in this record, an uncorrectable entry only, was incomplete.
+- ``mru_input`` head arrival: the weight of input 5's class-1 heads is one
+  lower for even arrival slots while the age is small. Both ``mru_input``
+  survivors change weights that the scheduler compares, so a weight contest
+  could show them at the top; the bench's contests do not.
+
+The bridge after two resets. When a configuration reset and a cell reset
+overlap a group-table access, the bridge waits to repeat the access until the
+data-path reset ends. The slave, out of its own reset, can start its next
+operation and raise the request before that. The bridge then acknowledges
+the repeated access, the slave takes that acknowledge as the new operation's
+response, and the new operation reaches no partition. A variant of
+``mru_cfg_bridge_tb`` (not kept) showed this in each of its four passes. The
+specification's argument for ``cfg_rst_n`` (Minimum lengths) covers that
+reset alone. This case is open.
+
 Checks seen to fail on a bad input
 ----------------------------------
 

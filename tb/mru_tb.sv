@@ -139,6 +139,7 @@ module mru_tb;
   bit cfg_edge;
   bit previous_cfg_edge;
   bit judging;
+  int cell_reset_edges [PARTITIONS];
   event ticked;
   int unsigned random_state;
   int verbose;
@@ -409,6 +410,17 @@ module mru_tb;
         cell_clock_housekeeping();
         generate_traffic();
       end
+      // after the first clk_cell edge in a cell reset, every tx and rx credit register of the partition is clear
+      for (int p = 0; p < PARTITIONS; p++)
+        if (cell_rst_n)
+          cell_reset_edges[p] = 0;
+        else if (cell_edge[p]) begin
+          if (judging && cell_reset_edges[p] > 0)
+            for (int l = 2 * p; l < 2 * p + 2; l++)
+              if (tx_valid[l] !== 1'b0 || rx_credit[l] !== 2'b00)
+                fail($sformatf("link%0d: tx_valid %b, rx_credit %b after a clk_cell edge with cell_rst_n low", l, tx_valid[l], rx_credit[l]));
+          cell_reset_edges[p]++;
+        end
       for (int p = 0; p < PARTITIONS; p++)
         if (cell_edge[p]) begin
           link_edge(2 * p);
@@ -1224,6 +1236,11 @@ module mru_tb;
         data_go = data_go && aw_done && write_gap_count >= write_now.gap;
       next_awvalid = address_go;
       next_awaddr = address_go ? write_now.address : 12'(random32());
+      // the next write's address is offered as soon as this one's is taken, and stays valid until it is taken
+      if (write_now != null && aw_done && write_queue.size() > 0 && write_queue[0].order != DATA_FIRST) begin
+        next_awvalid = 1'b1;
+        next_awaddr = write_queue[0].address;
+      end
       next_wvalid = data_go;
       next_wdata = data_go ? write_now.data : random32();
       next_wstrb = data_go ? write_now.strobe : 4'(random32());
@@ -1290,6 +1307,8 @@ module mru_tb;
       end else if (r_waiting)
         fail("RVALID fell before RREADY");
 
+      if (aw_handshake && aw_done)
+        fail("a write address was taken while a write is held");
       if (aw_handshake) begin
         aw_done = 1;
         note(2, $sformatf("AW %h", s_axi_awaddr));
@@ -3485,6 +3504,7 @@ module mru_tb;
 
     task test_axi();
       write_request w;
+      write_request second;
       read_request r;
       cell_record c;
       logic [31:0] value;
@@ -3532,6 +3552,16 @@ module mru_tb;
       write_expect(12'h018, 32'h0000_0025);
       read_expect(12'h018, "GT_SELECT");
       write_expect(12'h018, 32'h0000_000F);
+
+      // a write queued behind an address-first write: its address is offered at once and must wait for the first response
+      for (int k = 0; k < 4; k++) begin
+        w = post_write(12'(12'h900 + 4 * k), random32(), 4'hF, ADDRESS_FIRST, 3);
+        second = post_write(12'(12'h980 + 4 * k), random32());
+        wait_write(w);
+        wait_write(second);
+        read_expect(12'(12'h900 + 4 * k), "group table word written with a second write queued");
+        read_expect(12'(12'h980 + 4 * k), "group table word of the queued write");
+      end
 
       // unmapped addresses
       foreach (unmapped[k]) begin

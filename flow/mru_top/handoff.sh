@@ -116,6 +116,9 @@ done
 
 {
   echo "# Araucaria-MRU hand-off views from commit $(git -C "$root" describe --always --dirty 2>/dev/null || echo unknown)"
+  if [[ -n ${HANDOFF_RELEASE:-} ]]; then
+    echo "# $HANDOFF_RELEASE"
+  fi
   echo "# top from $top, partition from $port"
   echo "# The three SPEF files of a level carry the same parasitics, since the kit has one extraction rule set."
   echo "# The timing models count from their mode's clock pin (clk_core, or scan_clk in shift), reach the clk_cfg and"

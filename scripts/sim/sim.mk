@@ -141,7 +141,12 @@ netsim-divider: $(NETSIM_MODELS) $(NETSIM_BOTH)
 # four-state run of the top's RTL
 # Icarus cannot compile the scheduler's variable indices into two-dimensional packed arrays, so that module is
 # read by yosys and simulated as its elaborated netlist, where if and case become multiplexers.
-NETSIM_RTL := $(shell cd $(NETSIM_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the design file's sources, named from NETSIM_RTL_ROOT: a copy of the sources under build/ drops its prefix
+NETSIM_DESIGN ?= design.json
+NETSIM_DESIGN_PREFIX ?=
+NETSIM_RTL := $(shell cd $(NETSIM_ROOT) && python3 -c 'import json, sys; prefix = sys.argv[2]; \
+  print(" ".join(name[len(prefix):] if prefix and name.startswith(prefix) else name \
+  for name in json.load(open(sys.argv[1]))["files"]))' $(NETSIM_DESIGN) "$(NETSIM_DESIGN_PREFIX)")
 NETSIM_ELABORATED := rtl/top/mru_sched_grant.sv rtl/top/mru_sched_accept.sv rtl/top/mru_scheduler.sv
 NETSIM_FOUR_STATE_DIR ?= $(NETSIM_BUILD)/four_state
 NETSIM_FOUR_STATE := $(abspath $(NETSIM_FOUR_STATE_DIR))

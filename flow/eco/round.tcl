@@ -1,0 +1,67 @@
+# A repair round of the ECO: the released round (flow/mru_top/eco.tcl) with its electrical and setup repair kept
+# to the nets of the patch. Every other net and every cell of the base but the registers is dont_touch while the
+# repair runs, so that it only adds cells or changes patch cells; registers keep their masters in any round.
+
+proc patch_cell {inst} {
+  return [regexp {^(eco_|u_axi\.gen_revision)} [$inst getName]]
+}
+
+# spare cells keep the dont_touch of their own stage
+proc spare_name {name} {
+  return [string match spare_* $name]
+}
+
+proc patch_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![patch_cell $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc hold_base {hold} {
+  set block [ord::get_db_block]
+  set nets [patch_nets]
+  set insts 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[patch_cell $inst] || [spare_name [$inst getName]] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    $inst setDoNotTouch $hold
+    incr insts
+  }
+  set held 0
+  foreach net [$block getNets] {
+    if {![dict exists $nets [$net getName]] && ![spare_name [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch $hold
+      incr held
+    }
+  }
+  utl::info FLW 1040 "[expr {$hold ? "held" : "released"}]: $insts cells and $held nets of the base; [dict size $nets] patch nets"
+}
+
+foreach command {repair_design repair_timing} {
+  rename $command ${command}_everywhere
+  proc $command {args} [format {
+    set hold [expr {"-hold" ni $args}]
+    if {$hold} {
+      hold_base 1
+    }
+    set failed [catch {%s_everywhere {*}$args} result options]
+    if {$hold} {
+      hold_base 0
+    }
+    return -options $options $result
+  } $command]
+}
+
+source [file join [file dirname [file normalize [info script]]] .. mru_top eco.tcl]

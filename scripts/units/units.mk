@@ -1,0 +1,11 @@
+UNITS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+UNITS_ROOT := $(abspath $(UNITS_DIR)/../..)
+UNITS_BUILD ?= $(UNITS_ROOT)/build/units
+
+.PHONY: unit-tests
+
+# unit benches on the released RTL, then each test mutant of tests/units/mutants, which must fail its bench;
+# the group table runs on the run-time copy of the kit's memory model that the netlist simulations use
+unit-tests: $(NETSIM_BUILD)/models/fakeram7_256x32.v
+	nice tclsh $(UNITS_DIR)/units.tcl $(UNITS_ROOT) $(UNITS_BUILD) $<
+	$(CI_RECORD)
