@@ -201,3 +201,13 @@ handoff-change:
 	HANDOFF_DIR=build/handoff_eco TOP_BUILD=$(TOP_ECO_BUILD) PORT_BUILD=$(PORT_ECO_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	  ASAP7_USE_VT="$(MRU_USE_VT)" HANDOFF_RELEASE="release 1.2, an ECO on release 1.1's databases" \
 	  flow/mru_top/handoff.sh
+
+# the spare cells' lists that the next change reads, copied from the spare stages into eco/ to be committed
+.PHONY: eco-spare-lists
+eco-spare-lists: mru_top-change-patch mru_port-change-spares
+	{ echo "# spare cells of mru_top (name, master, x and y of the origin in um, cluster), written by"; \
+	  echo "# flow/eco/spares.tcl in the stage mru_top-change-patch and copied by make eco-spare-lists"; \
+	  cat $(TOP_ECO_BUILD)/spares.txt; } > $(MRU_ROOT)/eco/spares_mru_top.txt
+	{ echo "# spare cells of mru_port (name, master, x and y of the origin in um, cluster), written by"; \
+	  echo "# flow/eco/spares.tcl in the stage mru_port-change-spares and copied by make eco-spare-lists"; \
+	  cat $(PORT_ECO_BUILD)/spares.txt; } > $(MRU_ROOT)/eco/spares_mru_port.txt
