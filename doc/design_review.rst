@@ -10,8 +10,11 @@ D1 to D4 from the implementation of the specification. Rows E1 to E6 come
 from a review of one RTL change of the closure pass (commit 482409b: the
 slot-phase counters beside the scheduler and in each input, and the
 scheduler's registered class preference), made by a reviewer who had no
-part in the change, from the specification and the RTL. The result of each
-covering test is in the runs table (runs/runs.rst).
+part in the change, from the specification and the RTL. Rows G1 to G5 come
+from a review of the plan for release 1.2, a change made as an ECO on
+release 1.1's routed databases. The result of each covering test is in the
+runs table (runs/runs.rst), and for rows G1 to G5 in the release 1.2 record
+(runs/release_1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +150,28 @@ covering test is in the runs table (runs/runs.rst).
      - none today
      - The comment at the register states the condition.
      - none
+   * - G1
+     - The patch was limited to the read-data registers. Word 2 (0x008) goes to no target in the AXI slave's decode, which answers SLVERR at once and never requests the bridge, so a ``STATUS`` read would still return SLVERR, and equivalence against the new netlist would fail on the response, valid, busy and request registers.
+     - serious
+     - The patch is the cones of every register whose next state differs between release 1.1's synthesized netlist and the new one, listed by comparing the two first (``eco/cone_patch.py``): 94 register inputs, the AXI slave's read data, responses, valid, busy, request and request fields, and the bridge's read data bits 0 to 8.
+     - the ECO configuration's ``equiv`` and ``rtl`` groups; the patched bench's ``axi`` run, which reads ``STATUS`` with OKAY and writes it with OKAY and no effect
+   * - G2
+     - With the new RTL in ``rtl/`` and ``[frozen]`` in the released configurations, the released bench fails (it expects SLVERR at 0x008), the base can only be built from history that a shallow checkout lacks, and release 1.1 can no longer be signed off.
+     - serious
+     - ``rtl/``, ``tb/`` and the released configurations stay; the RTL and bench changes are patches in ``eco/``, applied to a copy under ``build/eco/src``; each level has its own ECO configuration with the same locked limits.
+     - CI runs the released bench and the patched bench (``bench``, ``eco-bench``); ``make signoff`` signs off the released and the ECO configurations
+   * - G3
+     - Spare flops with their clock pins tied low are unclocked registers to the timing checks, and the top's ``clock_tree`` keep counts every added flop, while only the partition listed its spares under ``except``.
+     - serious
+     - Each spare flop is clocked from the nearest ``clk_core`` leaf net; every spare at both levels is listed under ``except``.
+     - the ECO configurations' ``constrained``, ``clocks`` and ``frozen`` groups at both levels
+   * - G4
+     - Running the existing ECO rounds again on the finished database repairs to margins on patched wires (the one earlier run of that stalled at 49 routing violations) and lets resized base cells move, which ``[frozen]`` placement forbids.
+     - serious
+     - One round after the patch: hold at FF in func and in shift, electrical and setup repair at SS on the patch's nets only with the base cells dont_touch, one patch routing with the DRT-1231 retry (``flow/eco/round.tcl``).
+     - the frozen figures (cells moved 0) and the patch routing's violations by pass in the release 1.2 record
+   * - G5
+     - Release 1.1's sequential steps already take about seven hours, and the plan added all three ECO rounds and a second top sign-off in series, so a clean build of base and change cannot finish in one eight-hour session.
+     - serious
+     - A single short round; the partition's spare stages and sign-off run beside the top's ECO stages (``make signoff-change``); a clean build resumes by the stages' content stamps.
+     - the stage times of the ECO stages in the release 1.2 record

@@ -140,7 +140,7 @@ PORT_ECO_GDS_MAKE = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 mru_port-change-gds: mru_port-change-final
 	$(RUN_STAGE) $(PORT_ECO_BUILD)/stamps/8_gds $(PORT_ECO_BUILD)/final.gds $(PORT_ECO_BUILD)/logs/8_gds.log \
 	  $(PORT_ECO_BUILD)/stamps/8_final $(COMMON)/gds_image.py -- \
-	  sh -c 'mkdir -p $(PORT_ECO_ORFS)/results/asap7/mru_port/base \
+	  sh -c 'mkdir -p $(PORT_ECO_ORFS)/results/asap7/mru_port/base $(PORT_ECO_ORFS)/logs/asap7/mru_port/base \
 	    && cp $(PORT_ECO_BUILD)/final.def $(PORT_ECO_ORFS)/results/asap7/mru_port/base/6_final.def \
 	    && $(PORT_ECO_GDS_MAKE) do-gds \
 	    && ! grep -q "Macro not found in LEF" $(PORT_ECO_ORFS)/logs/asap7/mru_port/base/6_1_merge.log \
