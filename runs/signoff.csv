@@ -17,6 +17,24 @@ mru_port,setup_slack_ns,0.015343
 mru_port,synth_cells,19802
 mru_port,timed_endpoints,16535
 mru_port,wire_length_um,242672
+mru_port-eco,bench_cycles,12362
+mru_port-eco,bench_latency_cell_clocks,7
+mru_port-eco,bench_link_rate_permille,1000
+mru_port-eco,bench_sustained_from_ns,1866
+mru_port-eco,bench_sustained_until_ns,11746
+mru_port-eco,cell_area_um2,3814.75
+mru_port-eco,core_area_um2,5447.55
+mru_port-eco,die_area_um2,5737.75
+mru_port-eco,excepted_endpoints,20
+mru_port-eco,exceptions,13
+mru_port-eco,hold_slack_ns,0.014632
+mru_port-eco,max_delays_ns,3
+mru_port-eco,period_ns,1.25
+mru_port-eco,power_mw,14.1884
+mru_port-eco,setup_slack_ns,0.015225
+mru_port-eco,synth_cells,19802
+mru_port-eco,timed_endpoints,16535
+mru_port-eco,wire_length_um,242863
 mru_top,bench_cycles,12362
 mru_top,bench_latency_cell_clocks,7
 mru_top,bench_link_rate_permille,1000
