@@ -33,7 +33,7 @@ ci:
 	  echo "ci: $${passed:-0} of $(words $(CI_STEPS)) steps passed$${missing:+, failed or not reached:$$missing}"; \
 	  test $$status -eq 0 -a -z "$$missing"
 
-ci-function: model-test unit-tests coverage mutants eco-mutants
+ci-function: model-test unit-tests coverage mutants eco-model-test eco-mutants
 
 ci-flow: mru_port-check-floorplan early-port early-top ci-netsim
 

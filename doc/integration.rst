@@ -10,12 +10,14 @@ north edge beside the fabric-core PLL. The behaviour at the pins and
 registers is specified in the Interface manual and the cycle-level reset
 rules in the Specification (Resets).
 
-This manual describes release 1.1 (commit 77008cd, run full-531c6c9).
-Both levels are signed off (``SIGNOFF PASS`` on ``mru_port`` and
-``mru_top``), and every project check passes; the sign-off pending list
-(``signoff/pending``) is empty. Every measured figure below names the run
-that produced it; "run full-531c6c9" means release 1.1's databases. A view or figure that
-has not been built or measured is stated as such.
+This manual describes release 1.1 (commit 77008cd, run full-531c6c9) and
+the change of release 1.2 on it (Release 1.2 below). Both levels of release
+1.1 are signed off (``SIGNOFF PASS`` on ``mru_port`` and ``mru_top``), and
+every project check passes; the sign-off pending list (``signoff/pending``)
+is empty. Every measured figure below names the run that produced it; "run
+full-531c6c9" means release 1.1's databases and "run eco-1.2" release
+1.2's. A view or figure that has not been built or measured is stated as
+such.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +592,48 @@ propagated clocks and with that procedure loaded. The driving cells and
 loads in them stand for the block's own sign-off. The partition's Liberty
 views carry the partition's own 5% derates in their arcs, and the top's
 derates apply to them again (Timing constraints, Project timing scripts).
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change at the top, made as
+an ECO on release 1.1's routed databases (Implementation flow, Release
+1.2), and spare cells at both levels. Ports, pins, pin order, outline,
+supplies and the clock structure are release 1.1's, and no cell of release
+1.1 moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``ID`` (0x000)
+     - 0x4D525501
+     - 0x4D525502; the revision bits [7:0] come from a kept tie-high and tie-low pair for each bit (``u_axi.gen_revision[n].u_tie``), so that the next revision needs metal only
+   * - ``STATUS`` (0x008)
+     - unmapped, SLVERR
+     - read-only: bit n (0 to 7) is 1 while any field of ``LINK_ERRORS[n]`` is not 0, bit 8 while either field of ``ECC_COUNT`` is not 0; a write is ignored with OKAY (Interface manual, Registers)
+   * - spare cells, top
+     - none
+     - 245 cells in 21 clusters, every logic cell within 36.2 um of one (eco/spares_mru_top.txt)
+   * - spare cells, partition
+     - none
+     - 120 cells in 10 clusters, every logic cell within 20.6 um of one (eco/spares_mru_port.txt)
+
+A cluster holds two NAND2x1, two NOR2x1, two INVx2, an AO22x1, an XOR2x1, a
+BUFx2, an SDFHx1, a TIEHIx1 and a TIELOx1, all LVT. Gate inputs are on the
+cluster's tie-low and outputs are open; the gates and ties are dont_touch in
+the database, and a change that uses them must clear that first. Each spare
+flop is clocked from the nearest ``clk_core`` leaf, has its data, scan and
+scan-enable inputs on the tie-low and joins no scan chain. The seven
+clusters of the top along the south band of port buffers have no flop,
+because no ``clk_core`` register stands within 20 um of them.
+
+``make handoff-change`` writes release 1.2's views to ``build/handoff_eco``,
+with the same files as release 1.1 and a ``MANIFEST`` that names the release.
+The partition's views change only by the spare cells (its timing models by
+the spare flops' clock pins), and the top's timing models by the patch.
 
 Estimates
 ---------

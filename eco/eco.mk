@@ -13,6 +13,7 @@ eco-sources:
 .PHONY: eco-model-test
 eco-model-test: eco-sources
 	cd $(ECO_SOURCES) && python3 -m pytest -q -p no:cacheprovider tests/model
+	$(CI_RECORD)
 
 # the top's ECO: synthesis of the changed RTL, then stages on release 1.1's final database
 TOP_ECO_BUILD := $(MRU_ROOT)/build/mru_top_eco

@@ -178,36 +178,49 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference-model tests, `signoff run --only lock,design,bench`,
-coverage and mutants on `mru_top`, the partition's flow through placement
-with its floorplan and scan check, the scan flush of the placed partition,
-the four-state run of the RTL, and `signoff run --early` on the stitched
+It runs the reference-model tests, the unit benches with their test
+mutants (`make unit-tests`), `signoff run --only lock,design,bench`,
+coverage and mutants on `mru_top`, the same on the release 1.2 sources
+(`eco-model-test`, `eco-bench`, `eco-coverage`, `eco-mutants` on
+signoff/mru_top_eco.toml), the partition's flow through placement with its
+floorplan and scan check, the scan flush of the placed partition, the
+four-state run of the RTL, and `signoff run --early` on the stitched
 placement of the partition and on the top's synthesized netlist. Its last
 line counts the steps that passed and names any that failed or were not
 reached.
 
 Sign-off: `make signoff` builds both levels from RTL to GDS, with the ECO
 rounds as the last stages of each level's chain (at the top followed by the
-trunk stage, `trunk-layers`), at 14 threads a tool. It
-runs `signoff run` on `mru_port` beside the top's stages and then on
-`mru_top`, both modes and every corner, and then the project checks (`make
-project-checks`: `timing`, `timing-negative`, the `netsim-*` runs and their
-negative tests). It stops with a failure while any of them fails; in
-release 1.1 none fails. Step times in the releases' run
-(runs/release_1.0.rst, runs/release_1.1.rst):
+trunk stage, `trunk-layers`), at 14 threads a tool. It runs `signoff run`
+on `mru_port` beside the top's stages and then on `mru_top`, both modes and
+every corner, and then the project checks (`make project-checks`:
+`timing`, `timing-negative`, the `netsim-*` runs and their negative tests).
+It then makes release 1.2 (`make signoff-change`): the change stages of
+both levels on release 1.1's final databases, `signoff run` on
+signoff/mru_port_eco.toml beside the top's change stages and then on
+signoff/mru_top_eco.toml, and the project checks on the ECO databases
+(`make project-checks-change`). It fails while any of them fails. Step
+times are in the release records (runs/release_1.0.rst,
+runs/release_1.1.rst, runs/release_1.2.rst):
 - the partition's detailed routing took 48.5 min, and its ECO rounds' patch
   routing about 2 h;
 - the top's detailed routing took 51 min, its ECO rounds about 1 h 40
   min, and the trunk stage 31 min;
-- sign-off took 14 min for the partition and 37 min for the top.
+- sign-off took 14 min for the partition and 37 to 46 min for the top;
+- release 1.2's change stages: STAGE_TIMES.
 
 A top's detailed routing needs about 20 GB of memory, so no more than two
 may run on a 47 GB machine.
 
-Hand-off: `make handoff` writes the views for chip integration (GDS, netlists,
-SPEF, abstracts, timing models, the constraints of both modes and the pin
-order files) to build/handoff, with a manifest of each file's mode and
-corner (Implementation flow, Hand-off views).
+Hand-off: `make handoff` writes release 1.1's views for chip integration
+(GDS, netlists, SPEF, abstracts, timing models, the constraints of both
+modes and the pin order files) to build/handoff, with a manifest of each
+file's mode and corner (Implementation flow, Hand-off views). `make
+handoff-change` writes release 1.2's to build/handoff_eco.
+
+The next change by ECO follows Implementation flow, Release 1.2: RTL and
+bench changes as patches in eco/, the change stages of eco/eco.mk, and the
+spare cells listed in eco/spares_mru_top.txt and eco/spares_mru_port.txt.
 
 Comparing runs before detailed routing: `make mru_top-func-setup`
 (`FUNC_SETUP_STAGE`, default `7_1_hold`) times the func constraints at SS on
@@ -216,8 +229,8 @@ a fresh global route of a stage database; it is an estimate.
 Other targets: the ECO rounds alone, `make mru_port-eco` and `make
 mru_top-eco` (doc/flow.rst), `make mru_port-gds`, `make mru_port-views`, `make
 mru_top-gds`, `make mru_port-check-floorplan`, `make mru_top-check-floorplan`,
-`make timing`, `make netsim`, `python3 model/mru_model.py --scenario
-line-rate`.
+`make timing`, `make netsim`, `make eco-sources`, `make eco-spare-lists`,
+`python3 model/mru_model.py --scenario line-rate`.
 
 ## Tools
 
@@ -234,8 +247,10 @@ The installed `signoff` command is the project's sign-off; only its
 | rtl/ | SystemVerilog: `mru_pkg`, common wrappers, `port/` (partition), `top/`, `models/` (register-file simulation models) |
 | tb/ | top-level testbench |
 | model/, tests/model/ | reference model and its tests; the bench and these tests make their inputs in code, so no test input file exists (no tests/cases/ or tests/fixtures/) |
+| tests/units/ | unit benches of six modules, and test mutants (`tests/units/mutants`) that each must fail its bench (`make unit-tests`, scripts/units/) |
+| eco/ | release 1.2: the RTL and bench patches, the patched sources' design file, the patch finder (`cone_patch.py`), the change stages (`eco.mk`), the spare cells' lists |
 | constraints/ | SDC by level and mode (`func`, `shift`, flow, views) |
-| flow/ | synthesis settings and the project's OpenROAD stages for both levels |
+| flow/ | synthesis settings and the project's OpenROAD stages for both levels; `flow/eco/` the change stages' scripts (patch, spare cells, repair round) |
 | scripts/ | floorplan and scan check; `timing/` (insertion, skew, crossings, SLVT, utilization, flat timing); `sim/` (scan flush, divider phase, four-state) |
 | signoff/ | sign-off configurations and the specification's locked limits |
 | doc/ | specification, interface manual, timing, flow, design review |
