@@ -174,16 +174,45 @@ if {$failures > 0} {
   error "$failures chains of $design cannot be traced, see $output_dir/chains.rpt"
 }
 
-# with every chain required, every scan flop must be on one
+# the driver of an instance pin's net, or NULL
+proc pin_driver {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# With every chain required, every scan flop must be on one, but the spare flops, which join no chain: each
+# must have its data, scan input and scan enable on a tie-low.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  incr scan_flops [regexp {^SDF} [master_name $inst]]
+  if {![regexp {^SDF} [master_name $inst]]} {
+    continue
+  }
+  if {[string match spare_* [plain_name $inst]]} {
+    foreach pin {D SI SE} {
+      set driver [pin_driver $inst $pin]
+      if {$driver eq "NULL" || ![string match TIELO* [master_name $driver]]} {
+        error "spare flop [plain_name $inst] has its $pin on no tie-low"
+      }
+    }
+    incr spare_flops
+    continue
+  }
+  incr scan_flops
 }
 set chained [::tcl::mathop::+ 0 {*}$lengths]
 if {$required_chains == $chain_count && $scan_flops != $chained} {
   error "$design has $scan_flops scan flops, $chained of them on its chains"
 }
-utl::info FLW 1104 "$scan_flops scan flops, $chained on the chains"
+utl::info FLW 1104 "$scan_flops scan flops, $chained on the chains; $spare_flops spare flops off the chains"
 
 set file [open $output_dir/chains.svh w]
 puts $file "localparam int CHAINS = $chain_count;"
