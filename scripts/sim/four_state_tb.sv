@@ -30,6 +30,7 @@ module four_state_tb;
   logic s_axi_awvalid = 1'b0;
   wire s_axi_awready;
   logic [31:0] s_axi_wdata;
+  logic [31:0] expected_id;
   logic [3:0] s_axi_wstrb;
   logic s_axi_wvalid = 1'b0;
   wire s_axi_wready;
@@ -414,7 +415,11 @@ module four_state_tb;
     axi_write(12'h800, 32'h0000_0003, response);
     $display("write 0x800: response %b", response);
     other_errors += response !== 2'b00;
-    expect_read(12'h000, 32'h4D52_5501, 2'b00);
+    // release 1.2 reads revision 02 (+id=4D525502)
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      expected_id = 32'h4D52_5501;
+    end
+    expect_read(12'h000, expected_id, 2'b00);
     expect_read(12'h800, 32'h0000_0003, 2'b00);
     expect_read(12'h0FC, 32'h0000_0000, 2'b10);
     fork

@@ -143,6 +143,8 @@ netsim-divider: $(NETSIM_MODELS) $(NETSIM_BOTH)
 # read by yosys and simulated as its elaborated netlist, where if and case become multiplexers.
 # the design file's sources, named from NETSIM_RTL_ROOT: a copy of the sources under build/ drops its prefix
 NETSIM_DESIGN ?= design.json
+# the ID register's value that the four-state runs expect
+NETSIM_ID ?= 4D525501
 NETSIM_DESIGN_PREFIX ?=
 NETSIM_RTL := $(shell cd $(NETSIM_ROOT) && python3 -c 'import json, sys; prefix = sys.argv[2]; \
   print(" ".join(name[len(prefix):] if prefix and name.startswith(prefix) else name \
@@ -162,7 +164,7 @@ netsim-four-state: $(NETSIM_MODELS)
 	  $(filter-out $(NETSIM_ELABORATED),$(NETSIM_RTL)) $(NETSIM_FOUR_STATE)/mru_scheduler.v $(NETSIM_MODELS) \
 	  $(NETSIM_DIR)/four_state_tb.sv > $(NETSIM_FOUR_STATE)/build.log 2>&1 \
 	  || { grep -v 'sorry: constant selects' $(NETSIM_FOUR_STATE)/build.log | tail -30; exit 1; }
-	cd $(NETSIM_FOUR_STATE) && timeout 600 vvp -n four_state.vvp > run.log 2>&1; status=$$?; \
+	cd $(NETSIM_FOUR_STATE) && timeout 600 vvp -n four_state.vvp +id=$(NETSIM_ID) > run.log 2>&1; status=$$?; \
 	  tail -40 run.log; test $$status -eq 0 && grep -q '^FOUR STATE PASS' run.log
 
 # The same run on the netlists. Idle inputs carry a known pattern here, because the gates resolve no
@@ -175,7 +177,8 @@ netsim-four-state-netlist: $(NETSIM_MODELS) $(NETSIM_BOTH)
 	iverilog -g2012 -s four_state_tb -o $(NETSIM_FOUR_STATE_NETLIST)/four_state.vvp $(NETSIM_MODELS) $(NETSIM_BOTH) \
 	  $(NETSIM_DIR)/four_state_tb.sv > $(NETSIM_FOUR_STATE_NETLIST)/build.log 2>&1 \
 	  || { tail -30 $(NETSIM_FOUR_STATE_NETLIST)/build.log; exit 1; }
-	cd $(NETSIM_FOUR_STATE_NETLIST) && timeout 1200 vvp -n four_state.vvp +idle_data_known > run.log 2>&1; status=$$?; \
+	cd $(NETSIM_FOUR_STATE_NETLIST) && timeout 1200 vvp -n four_state.vvp +idle_data_known +id=$(NETSIM_ID) > run.log 2>&1; \
+	  status=$$?; \
 	  tail -40 run.log; test $$status -eq 0 && grep -q '^FOUR STATE PASS' run.log
 
 # negative tests
