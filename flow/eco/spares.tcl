@@ -126,16 +126,63 @@ proc balance_centres {bins centres} {
   return $centres
 }
 
-# each centre moves onto the centre of the logic cell nearest to it, so that it stands in the rows
+# Each centre moves onto a logic cell, so that it stands in the rows: of the cells within spare_snap_radius,
+# the one with the fewest logic cells around it. Packed into the crossbar's muxes, where cells stood 1.7 times
+# as dense as on average, the top's cluster 9 and its rerouted clock leaf left the router 54 violations after
+# 13 passes (run eco-1.2).
+set spare_snap_radius 6.0
+set spare_density_bin 2.0
+set spare_density_reach 2
+
+proc cell_density_bins {cells} {
+  set bins [dict create]
+  foreach cell $cells {
+    lassign $cell name x y
+    dict incr bins [expr {int(floor($x / $::spare_density_bin))}],[expr {int(floor($y / $::spare_density_bin))}]
+  }
+  return $bins
+}
+
+proc cell_density {bins x y} {
+  set column [expr {int(floor($x / $::spare_density_bin))}]
+  set row [expr {int(floor($y / $::spare_density_bin))}]
+  set count 0
+  for {set i [expr {$column - $::spare_density_reach}]} {$i <= $column + $::spare_density_reach} {incr i} {
+    for {set j [expr {$row - $::spare_density_reach}]} {$j <= $row + $::spare_density_reach} {incr j} {
+      if {[dict exists $bins $i,$j]} {
+        incr count [dict get $bins $i,$j]
+      }
+    }
+  }
+  return $count
+}
+
 proc centres_on_cells {cells centres} {
+  if {![info exists ::spare_density_bins]} {
+    set ::spare_density_bins [cell_density_bins $cells]
+  }
+  set radius2 [expr {$::spare_snap_radius ** 2}]
   set snapped {}
   foreach {cx cy} $centres {
     set nearest 1e30
+    set candidates {}
     foreach cell $cells {
       lassign $cell name x y
       set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
       if {$distance < $nearest} {
         set nearest $distance
+        set best [list $x $y]
+      }
+      if {$distance <= $radius2} {
+        lappend candidates [list $x $y $distance]
+      }
+    }
+    set lowest 1e30
+    foreach candidate $candidates {
+      lassign $candidate x y distance
+      set score [expr {[cell_density $::spare_density_bins $x $y] + 0.01 * sqrt($distance)}]
+      if {$score < $lowest} {
+        set lowest $score
         set best [list $x $y]
       }
     }
