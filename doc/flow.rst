@@ -460,7 +460,9 @@ synthesis and ``rtl`` against the patched RTL.
 Spare cells. ``flow/eco/spares.tcl`` adds clusters of two NAND2, two NOR2,
 two INV, an AO22, an XOR2, a BUF, a scan flop, a tie-high and a tie-low, about
 0.5% of a level's logic cells, until no logic cell is more than 40 um from a
-cluster. They go into free sites with every other cell locked, their inputs
+cluster. Each cluster stands on the least crowded logic cell within 6 um of
+its balanced centre, since one packed among the top's crossbar multiplexers
+held the patch routing at 54 violations (run eco-1.2a). They go into free sites with every other cell locked, their inputs
 on the cluster's tie-low and their outputs open. Each spare flop is clocked
 from the nearest ``clk_core`` leaf and joins no chain. A cluster more than 20
 um from every ``clk_core`` register gets no flop, since its clock would be a

@@ -600,7 +600,9 @@ Release 1.2 is release 1.1 with one functional change at the top, made as
 an ECO on release 1.1's routed databases (Implementation flow, Release
 1.2), and spare cells at both levels. Ports, pins, pin order, outline,
 supplies and the clock structure are release 1.1's, and no cell of release
-1.1 moved.
+1.1 moves. Release 1.2 is not yet signed off: the partition's ECO is
+(``SIGNOFF PASS mru_port-eco``, run eco-1.2), and the top's ECO has not
+finished its patch routing (runs/release_1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -616,10 +618,10 @@ supplies and the clock structure are release 1.1's, and no cell of release
      - read-only: bit n (0 to 7) is 1 while any field of ``LINK_ERRORS[n]`` is not 0, bit 8 while either field of ``ECC_COUNT`` is not 0; a write is ignored with OKAY (Interface manual, Registers)
    * - spare cells, top
      - none
-     - 245 cells in 21 clusters, every logic cell within 36.2 um of one (eco/spares_mru_top.txt)
+     - 245 cells in 21 clusters, every logic cell within 36.5 um of one (eco/spares_mru_top.txt, run eco-1.2)
    * - spare cells, partition
      - none
-     - 120 cells in 10 clusters, every logic cell within 20.6 um of one (eco/spares_mru_port.txt)
+     - 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt, run eco-1.2)
 
 A cluster holds two NAND2x1, two NOR2x1, two INVx2, an AO22x1, an XOR2x1, a
 BUFx2, an SDFHx1, a TIEHIx1 and a TIELOx1, all LVT. Gate inputs are on the
@@ -631,7 +633,8 @@ clusters of the top along the south band of port buffers have no flop,
 because no ``clk_core`` register stands within 20 um of them.
 
 ``make handoff-change`` writes release 1.2's views to ``build/handoff_eco``,
-with the same files as release 1.1 and a ``MANIFEST`` that names the release.
+with the same files as release 1.1 and a ``MANIFEST`` that names the
+release; it has not run yet.
 The partition's views change only by the spare cells (its timing models by
 the spare flops' clock pins), and the top's timing models by the patch.
 

@@ -597,6 +597,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass on both levels
      - 139,064 cell instances, all levels (script)
      - 3,801.8 / 5,685.2 (own cells, sign-off)
+   * - eco-1.2a
+     - 02cc0e4 to b869942 in run full-531c6c9's checkout and build (release 1.1 up to date by its stamps)
+     - both
+     - release 1.2's change stages; partition: spares, patch routing 0 violations, SIGNOFF PASS mru_port-eco (29 groups, 30 with --release); top: patch, hold rounds, repair round, patch routing stopped at 54 violations after 13 passes (runs/release_1.2.rst)
+     - partition +15.2 (sign-off); top +23.0 before routing (flow)
+     - +15.2 / +23.0
+     - partition +14.6 (sign-off); top +10.0 at FF before routing (flow)
+     - 0
+     - partition 0; top 54 router violations, stopped
+     - partition 120 spares; top 557 patch cells, 414 removed, 245 spares
+     - n/a
+   * - eco-1.2
+     - 6a2b7ea in the same checkout and build (spare clusters off the most crowded cells)
+     - both
+     - the change stages again; partition: patch routing 0 violations, SIGNOFF PASS mru_port-eco (29 groups, 30 with --release), frozen cells moved 0; top: patch routing 85 violations after 8 passes, still running when recorded (runs/release_1.2.rst)
+     - partition +15.4 (sign-off); top +23.0 before routing (flow)
+     - +15.4 / +23.0
+     - partition +14.6 (sign-off); top +10.0 at FF before routing (flow)
+     - 0
+     - partition 0; top routing not ended
+     - partition 120 spares; top 557 patch cells, 414 removed, 245 spares
+     - n/a
 
 Records
 -------
@@ -619,6 +641,9 @@ Records
 - release_1.1.rst: release 1.1 (commit 77008cd, the same run with the
   top's trunk stage), in the same form, with mru_port_release_1.1.txt and
   mru_top_release_1.1.txt.
+- release_1.2.rst: release 1.2 in progress (runs eco-1.2a and eco-1.2),
+  the ECO on release 1.1's databases, with release_1.2_patch.txt (the
+  changed registers and the patch's cells) and mru_port_eco_release_1.2.txt.
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
 top-r4), mru_top_final.png (run full-531c6c9, release 1.1, the routed GDS) and

@@ -30,11 +30,11 @@ mru_port-eco,exceptions,13
 mru_port-eco,hold_slack_ns,0.014632
 mru_port-eco,max_delays_ns,3
 mru_port-eco,period_ns,1.25
-mru_port-eco,power_mw,14.1884
-mru_port-eco,setup_slack_ns,0.015225
+mru_port-eco,power_mw,14.1879
+mru_port-eco,setup_slack_ns,0.015441
 mru_port-eco,synth_cells,19802
 mru_port-eco,timed_endpoints,16535
-mru_port-eco,wire_length_um,242863
+mru_port-eco,wire_length_um,242837
 mru_top,bench_cycles,12362
 mru_top,bench_latency_cell_clocks,7
 mru_top,bench_link_rate_permille,1000

@@ -341,6 +341,18 @@ Checks seen to fail on a bad input
    * - check
      - bad input
      - message
+   * - release 1.2 bench (eco/bench.patch)
+     - the patched bench on the released RTL
+     - ``BENCH FAIL read of 008 (STATUS) answered 10, expected 00`` (errors run) and ``read of 000 (ID) returned 4d525501, expected 4d525502`` (axi run); 9 of the 12 runs fail
+   * - release 1.2 bench
+     - copies of the patched bridge with ``STATUS`` bit 8 dropped, with sticky bits, sampled every 64 slots, and set 16 core cycles late
+     - ``STATUS reads 000000ff, and the counters read just before it give 000001ff``; ``... give 000000f7``; ``STATUS reads 00000000, and the counters read just before it give 00000024``; ``STATUS reads 00000000 after LINK_ERRORS[0] read 00010000``
+   * - scan flush (scripts/sim/netlist_chains.tcl), spare flops
+     - the partition's ECO database with ``spare_1_flop1/SE`` moved onto ``scan_en``
+     - ``spare flop spare_1_flop1 has its SE on no tie-low``
+   * - unit tests (``make unit-tests``)
+     - a test mutant that changes only a comment, and one that no longer applies
+     - ``FAIL zz_comment_only: mru_reset_sync_tb passes on the mutant``, ``UNIT TESTS FAIL: 2 failed``
    * - floorplan check (scripts/check_floorplan.tcl)
      - a copy of the placed partition with two link pins swapped
      - ``FAIL pin_order: link0_rx_data[4] (1.068) not east of link0_rx_data[3] (1.548)``
@@ -470,3 +482,31 @@ of 8 steps passed``.
 The rehearsal of commit 9e2e21d (a fresh clone, an empty HOME, beside the
 release checkout's top stages and an experiment's detailed routing) took
 15.7 minutes and ended ``ci: 8 of 8 steps passed``.
+
+Release 1.2's bench
+-------------------
+
+The change's bench is ``eco/bench.patch`` on the released bench
+(Interface manual, Registers, for what it checks). On the patched sources
+(``make eco-sources``) ``signoff run signoff/mru_top_eco.toml --only
+lock,design,bench`` passes 16 of 16 items (12 runs, 2.4 s of simulation in
+all), coverage passes (99.8% of lines, 99.4% of branches) and mutants
+passes (29 of 30, 17 of 20, the same four survivors as the released draw).
+The draw holds no mutant of the new logic. The patched model's tests pass
+(36, ``make eco-model-test``). The released bench, with the two checks of
+Survivors and unit tests, passes on the released RTL (16 of 16), and the
+released model's tests pass (29).
+
+The two new checks of the released bench are: after a partition's first
+``clk_cell`` edge in a cell reset, its links' ``tx_valid`` and rx credits
+are 0 (the reset synchronizer's survivor of the second draw), and no write
+address is taken while a write is held, with a master that offers its next
+write's address as soon as the current one is taken (the slave's
+``aw_full_next`` survivor). On scratch copies of the RTL with those
+mutants, the first fails ``reset_cell`` and ``reset_min`` and the second
+fails ``axi``.
+
+The ``.ci/run`` rehearsal of commit 6a2b7ea (a fresh clone, an empty HOME,
+beside the release checkout's ECO stages) ended ``ci: 13 of 13 steps
+passed``.
+

@@ -33,7 +33,30 @@ wrote the 28 hand-off views (build/handoff/MANIFEST). Run full-531c6c9 is a
 `make signoff` in a clean checkout and build folder, brought forward commit
 by commit and resumed by the stages' content stamps. At 77008cd every stage
 of both levels is up to date, so its databases are what 77008cd's committed
-files build.
+files build. With the two bench checks added since (runs/verification.rst),
+`signoff run` on `mru_port` again gives SIGNOFF PASS (28 groups), and the
+function groups of `mru_top` (lock, design, bench, gatesim, coverage,
+mutants) pass on release 1.1's unchanged databases.
+
+**Release 1.2 is in progress, not declared** (runs/release_1.2.rst). It
+adds the `STATUS` register at 0x008 and moves the `ID` revision to 02
+(doc/interface.rst), as an ECO on release 1.1's routed databases, and puts
+spare cells into both levels (Implementation flow, Release 1.2). The
+patch: 94 register inputs whose next state differs between release 1.1's
+synthesized netlist and the new one (the AXI slave's read data, responses,
+valid, busy and request fields, and bits 0 to 8 of the bridge's read
+data), 557 cells in their place and 414 old cells removed. Spares: 245
+cells in 21 clusters at the top and 120 in 10 clusters in each partition.
+- The partition's ECO is signed off: `SIGNOFF PASS mru_port-eco` (29
+  groups), and 30 with `--release` (runs/mru_port_eco_release_1.2.txt),
+  with cells moved 0, removed 0 and resized 0 (`[frozen]`, run eco-1.2).
+- The top's ECO has run through its hold and repair rounds. Its patch
+  routing has not yet ended: in the first run (eco-1.2a) it held at 54
+  violations after 13 passes, all in one 8 x 4 um window among the
+  crossbar's multiplexers, and was stopped; the second (eco-1.2), with
+  spare clusters kept off the most crowded cells, had 85 after 8 passes in
+  the same window and was still running. The top's ECO sign-off, its
+  project checks and `make handoff-change` have not run.
 
 Release 1.1 adds one stage to release 1.0 (commit e77ea2f,
 runs/release_1.0.rst). The top's chain now ends with `trunk-layers`, which
@@ -47,24 +70,41 @@ every corner, no slew pin over, 0 router violations, DRC and LVS pass, IR
 since release 1.0: setup +15.3 ps at SS, hold +14.6 ps at worst, no slew
 pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
-Open (no sign-off group or project check fails):
+Open (no sign-off group or project check of release 1.1 fails):
+- Release 1.2's top: the patch routing, then the ECO sign-off, the project
+  checks on the ECO databases and the hand-off (above).
+- The patch is 557 cells where the plan expected 100 to 300: the bridge's
+  nine read-data bits take the whole read multiplexer of their bit, and
+  each request field bit its own capture multiplexer.
+- Seven of the top's 21 spare clusters, in the band of port buffers along
+  the south edge, have no spare flop, since no `clk_core` register stands
+  within 20 um of them.
+- An open fault of the RTL, found by a unit bench and not yet seen at the
+  top: when a configuration reset and a cell reset overlap a group-table
+  access, the bridge can acknowledge the repeated access as the slave's
+  next operation, which then reaches no partition (runs/verification.rst,
+  "The bridge after two resets"). It is in release 1.1 and 1.2.
 - Listed weakness: the shift constraints of both levels give the link
   outputs the environment's 10 fF, where the func constraints give them 3
   fF; a port's load does not change with the mode. The partition meets the
   stricter figure. Moving the 3 fF into the environment file changes an
   input of every stage of both levels, so it waits for a run from
   synthesis.
-- Listed weakness: the trunk stage runs after the hold repair of the ECO
-  rounds, which timed the trunk on its earlier, slower wires. With the
-  faster trunk the top's worst hold slack fell from +9.5 ps to +5.0 ps
-  (shift mode, FF). Setting the clock range before the tree would need a
-  run of every stage of the top.
-- Listed weakness: four mutants survive at the top and one at the
-  partition, with no better test yet (runs/verification.rst).
+- Listed weakness: release 1.1's trunk stage runs after the hold repair of
+  the ECO rounds, which timed the trunk on its earlier, slower wires; the
+  top's worst hold slack fell from +9.5 ps to +5.0 ps (shift mode, FF).
+  Release 1.2's hold round times hold on the final trunk. Setting the
+  clock range before the tree waits for a run from synthesis.
+- Mutant survivors: the sign-off draws still list four at the top and one
+  at the partition (six more in a second draw of the top), since unit benches do not
+  count there. Nine of the eleven now fail a unit bench (`make
+  unit-tests`), and the two of the egress have a written argument that no
+  input shows them (runs/verification.rst).
 - What sign-off does not check, or only estimates: the memories' timing
   views are typical only and the memories have no layout; the kit has no
   LVS deck and no antenna rules; DRC runs on a sample of windows. The full
-  list is in runs/release_1.1.rst.
+  list is in runs/release_1.1.rst, and release 1.2's own in
+  runs/release_1.2.rst.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
 needs a reason from a report, a review or a failing test. Since then:
@@ -172,6 +212,20 @@ project-checks`) in the same run. The release is recorded in
 | dividers in phase after reset and shift (netlist) | shown | pass, 7 divider resets and 6 scan shifts | 77008cd, full-531c6c9, netsim |
 | four-state, no control output unknown after reset | shown | pass on the RTL and on the routed netlists (34 control outputs and 2 data buses known over 366 core cycles) | 77008cd, full-531c6c9, netsim |
 
+Release 1.2, in progress (runs/release_1.2.rst; the partition's figures
+are from `signoff run` on signoff/mru_port_eco.toml, the spares' from the
+change stages):
+
+| target | specification | measured | commit, run |
+|---|---|---|---|
+| partition ECO sign-off | SIGNOFF PASS | PASS, 29 groups; 30 with `--release` | 6a2b7ea, eco-1.2, sign-off |
+| partition ECO: cells moved / removed / resized | 0 | 0 / 0 / 0 (110 added, 347 nets rerouted) | 6a2b7ea, eco-1.2, sign-off frozen |
+| partition ECO setup / hold, worst of both modes and all corners | no violation | +15.4 / +14.6 ps | 6a2b7ea, eco-1.2, sign-off |
+| spares, partition: share of logic cells / worst distance to a cluster | about 0.5% / about 40 um | 0.50% / 21.2 um (120 cells, 10 flops) | 6a2b7ea, eco-1.2, stage report |
+| spares, top | about 0.5% / about 40 um | 0.57% / 36.5 um (245 cells, 14 flops) | 6a2b7ea, eco-1.2, stage report |
+| patch at the top | 100 to 300 cells (plan) | 557 added, 414 removed; 94 changed register inputs | 6a2b7ea, eco-1.2, stage report |
+| top ECO sign-off | SIGNOFF PASS | not run: the patch routing had not ended | eco-1.2 |
+
 ## Use
 
 The test command, which CI runs through `.ci/run`:
@@ -207,7 +261,10 @@ runs/release_1.1.rst, runs/release_1.2.rst):
 - the top's detailed routing took 51 min, its ECO rounds about 1 h 40
   min, and the trunk stage 31 min;
 - sign-off took 14 min for the partition and 37 to 46 min for the top;
-- release 1.2's change stages: STAGE_TIMES.
+- release 1.2's change stages: at the partition about 45 min with its
+  sign-off; at the top about 9 min up to the patch routing, which had run
+  for more than 1 h 55 min in each of two runs without ending (run
+  eco-1.2a, eco-1.2).
 
 A top's detailed routing needs about 20 GB of memory, so no more than two
 may run on a 47 GB machine.
