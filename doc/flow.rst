@@ -206,8 +206,8 @@ partition (run port-r8) it cleared violations far more slowly than a first
 routing (30,534, 13,799, 12,399 after three passes) and was stopped. The
 ``route`` action on the same rounds (run port-r9) routed the partition
 globally without overflow and in detail clean in 13 passes, and its
-sign-off passes setup with slew open; neither is in the partition's chain
-yet.
+sign-off passes setup with slew open. The partition's chain now takes the
+``route`` action in its func FF round (``7_5_eco``) and never ``reroute``.
 
 In the partition the rounds' patch routing into its first routing did not
 converge: run port-r4 (1,208 changed cells) counted 42,425 violations after

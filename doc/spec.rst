@@ -278,8 +278,9 @@ against their own limits.
 
 The tree builder balances gated branches only coarsely, so the crossing
 arrivals are measured after every tree build, and a gated branch that misses
-is balanced by buffers inserted on its loads. No clock tree has been built
-yet.
+is balanced by buffers inserted on its loads. On release 1.1's routed
+databases the crossing arrivals differ by 61.2 / 39.4 ps in the partition
+and 80.2 / 53.4 ps at the top, at SS / FF (run full-531c6c9).
 
 Data path and pipeline
 ----------------------
@@ -853,8 +854,9 @@ top, 121,000 in all.
 
 The depth is set from the first synthesis scaled by the growth seen at the
 first placement, to bring the total nearest 121,000, and never below L.
-Depth 4, the largest accepted, brings it nearest. The top's placement growth,
-its taps and both clock trees are not counted yet.
+Depth 4, the largest accepted, brings it nearest. The routed levels of
+release 1.1, with the top's placement growth, taps, clock trees and repair
+buffers, hold 139,064 cell instances (run full-531c6c9).
 
 Staging and the credit loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
