@@ -322,7 +322,9 @@ configurations, which were written later with the same port entries. These
 early checks ran before any clock tree was built, on the top's stand-in
 netlist, and judged no slack. The levels' own configurations now judge
 slack on the routed databases (release 1.1, run full-531c6c9). The
-testbench's check behind the link multicycle (``check_output_timing``) runs in every bench run while the bench judges outputs, outside the cycles just after an asynchronous reset falls.
+testbench's check behind the link multicycle (``check_output_timing``) runs
+in every bench run while the bench judges outputs, outside the cycles just
+after an asynchronous reset falls.
 
 Project timing scripts
 ----------------------
