@@ -224,7 +224,7 @@ change stages):
 | spares, partition: share of logic cells / worst distance to a cluster | about 0.5% / about 40 um | 0.50% / 21.2 um (120 cells, 10 flops) | 6a2b7ea, eco-1.2, stage report |
 | spares, top | about 0.5% / about 40 um | 0.57% / 36.5 um (245 cells, 14 flops) | 6a2b7ea, eco-1.2, stage report |
 | patch at the top | 100 to 300 cells (plan) | 557 added, 414 removed; 94 changed register inputs | 6a2b7ea, eco-1.2, stage report |
-| top ECO sign-off | SIGNOFF PASS | not run: the patch routing had not ended | eco-1.2 |
+| top ECO sign-off | SIGNOFF PASS | not run: the patch routing had not ended | 6a2b7ea, eco-1.2 |
 
 ## Use
 
