@@ -87,10 +87,10 @@ output_ns = [0.0, 4.0]
 [frozen]
 start = "build/mru_top/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the patch's cells (eco_*, and the revision's tie pairs), the spares and the cells that the patch removes, as the
-# patch stage lists them in build/mru_top_eco/reports/9_1_patch.patch.txt
+# the spare flops, new sinks of the clock tree, and the cells that the patch removes, as the patch stage lists
+# them in build/mru_top_eco/reports/9_1_patch.patch.txt; added cells are no change to the kept items
 except = [
-  "eco_*", "u_axi.gen_revision*", "spare_*",
+  "spare_*",
   "_41435_", "_41436_", "_41437_", "_41438_", "_41439_", "_41440_", "_41441_", "_41442_", "_41443_", "_41444_",
   "_41445_", "_41446_", "_41447_", "_41449_", "_41450_", "_41451_", "_41452_", "_41453_", "_41454_", "_41455_",
   "_41456_", "_41457_", "_41458_", "_41459_", "_41460_", "_41461_", "_41462_", "_41463_", "_41464_", "_41465_",
