@@ -185,6 +185,7 @@ signoff-change-top: mru_top-change-gds
 
 CHANGE_CHECKS = CHECKS_DIR=build/checks_eco TIMING_OUT=$(MRU_ROOT)/build/timing_eco \
   TIMING_PORT_BUILD=$(PORT_ECO_BUILD) TIMING_TOP_BUILD=$(TOP_ECO_BUILD) NETSIM_BUILD=$(MRU_ROOT)/build/netsim_eco \
+  TIMING_PORT_PLACED_DB=$(PORT_BUILD)/5_3_place.odb \
   NETSIM_PORT_ODB=$(PORT_ECO_BUILD)/8_final.odb NETSIM_TOP_ODB=$(TOP_ECO_BUILD)/8_final.odb \
   NETSIM_DESIGN=eco/design.json NETSIM_DESIGN_PREFIX=build/eco/src/ NETSIM_RTL_ROOT=$(ECO_SOURCES) NETSIM_ID=4D525502
 project-checks-change: eco-sources

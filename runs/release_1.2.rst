@@ -11,8 +11,8 @@ builds first; the change is ``eco/`` and ``flow/eco/`` with the stages of
 ``eco/eco.mk`` (Implementation flow, Release 1.2).
 
 Release 1.2 is not declared. The partition's ECO is signed off. The top's
-ECO has run to its patch routing, which had not ended when this record was
-written, so the top has no ECO sign-off yet (below).
+ECO is routed clean, and its sign-off fails one check, ``equiv``, on one
+register that the patch missed (Top, below).
 
 The runs
 --------
@@ -69,13 +69,58 @@ crowded logic cell within 6 um instead of the nearest, which moved cluster
 9 by 4.8 um out of that window. The stages of both levels ran again, in
 their own build folders (``TOP_ECO_BUILD`` and ``PORT_ECO_BUILD`` set to
 ``build/mru_top_eco_v`` and ``build/mru_port_eco_v``, with
-``build/mru_port_eco`` a link to the latter for the configuration). The
-partition is signed off again on this run. The top's patch routing took
-the same course for eight passes (11,556, 2,120, 1,719, 653, 258, 149, 101,
-85 violations), and its remaining violations stood in the same window,
-between nets that the repair round's buffers made. It was still running at
-the time of this record; the stages after it (final, GDS, sign-off,
-project checks, hand-off) are queued behind it in the same build folder.
+``build/mru_top_eco`` and ``build/mru_port_eco`` links to them for the
+configurations). The top's patch routing reached 0 violations after 14
+passes; its remaining violations had stood in the same window for five
+passes, between nets that the repair round's buffers made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - violations, eco-1.2
+     - 11,556
+     - 2,120
+     - 1,719
+     - 653
+     - 258
+     - 149
+     - 101
+     - 85
+     - 21
+     - 7
+     - 4
+     - 1
+     - 1
+     - 0
+
+Two make calls in this run used the default ``ECO_THREADS`` of 14 where the
+stages had run at 8 (top) and 6 (partition), which changes the stages'
+commands and so their stamps: ``make eco-spare-lists`` rebuilt both levels'
+spare stages, and a ``make mru_top-change-gds`` rebuilt the top's hold
+rounds and started its repair stage again, which was stopped before it
+wrote anything, but after it had removed that stage's stamp. The rebuilt
+databases are byte for byte those of the original thread counts: the
+partition's spare stage at 6 and 14 threads, and the top's patch and both
+hold rounds at 8 and 14 threads, compared equal. The stages were then run
+again at the original counts, which left every stamp as the original runs
+wrote it, and the repair stage's stamp was written again from the same hash
+that ``flow/common/run_stage.sh`` computes for its inputs, since its
+database was built from inputs equal to those.
 
 Partition
 ---------
@@ -194,8 +239,11 @@ The top's repair round
      - 109 s
      - 49 hold buffers; -0.3 ps before, +10.0 ps after
    * - ``mru_top-change-repair``
-     - running
-     - 73 buffers on 22 patch nets and 18 beside slow drivers; setup +23.0 ps at SS, no repair needed; then the patch routing above
+     - 5,140 s
+     - 73 buffers on 22 patch nets and 18 beside slow drivers; setup +23.0 ps at SS, no repair needed; then the patch routing above, 0 violations after 14 passes
+   * - ``mru_top-change-final``, ``-gds``
+     - about 2 min
+     -
    * - ``mru_port-change-spares``
      - 26 s
      -
@@ -208,10 +256,37 @@ The top's repair round
    * - sign-off, ``mru_port-eco``
      - about 15 min, and as long with ``--release``
      -
+   * - sign-off, ``mru_top-eco``
+     - TOP_SIGNOFF_TIME
+     - beside its ``--release`` run and the project checks
 
 The plan asked for the ECO stages with sign-off in under two hours. The
-partition's took about 45 minutes with sign-off. The top's patch routing
-alone has taken longer than that in both runs.
+partition's took about 45 minutes with sign-off. The top's took about 1 h
+36 min to GDS in run eco-1.2, 1 h 26 min of it in the repair stage's
+patch routing, and its sign-off TOP_SIGNOFF_TIME more, so G5 is not met at
+the top.
+
+Top
+---
+
+``signoff run signoff/mru_top_eco.toml`` (run eco-1.2, with ``--record``)::
+
+    TOP_VERDICT_LINE
+
+Every group but ``equiv`` passes, ``rtl`` among them: the final netlist
+matches the patched RTL. ``equiv`` compares it with the new synthesized
+netlist, and 1 of its 5,425 registers differs there:
+``u_axi.s_axi_bresp[0]``. In both netlists that register's next state is
+its own value ANDed with a hold condition, and the hold condition changed
+with the new decode of word 2. The two netlists therefore differ only where
+the register is 1, which no reachable state has, since it resets to 0 and is
+only ever loaded with 0. The patch finder's 32,768 random patterns found no
+difference at that end, so its cone stayed release 1.1's. The miss stands
+in signoff/pending. The fix is a finder that proves each end that differs
+in structure and shows no difference in value, or that copies every such
+end's cone, and then the top's change stages again.
+
+TOP_FIGURES
 
 Release 1.1's configurations
 ----------------------------
@@ -227,27 +302,76 @@ file and was not run again.
 Project checks
 --------------
 
-On the ECO databases of the partition, the scan flush passes (4 chains,
-3,744 flops, and the 10 spare flops off the chains, each with its data,
-scan input and scan enable on a tie-low). The flush check failed as it
-should on a copy with one spare flop's scan enable moved to ``scan_en``
-(``spare flop spare_1_flop1 has its SE on no tie-low``). The four-state run
-of the patched RTL passes (34 control outputs and 2 data buses known over
-366 core cycles, ``ID`` read as 0x4D525502). The other project checks need
-the top's ECO database and have not run.
+``make project-checks-change`` on the ECO databases of both levels (run
+eco-1.2). ``timing`` passes, with release 1.1's figures beside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless stated)
+     - limit
+     - release 1.1
+     - release 1.2
+   * - top insertion ``clk_core`` / ``clk_cfg``
+     - 600 / 420 ps
+     - 495.9 / 411.4 ps
+     - 495.6 / 412.1 ps
+   * - bridge registers' insertion
+     - 520 ps
+     - 488.4 ps
+     - 487.9 ps
+   * - crossing arrival difference, top, SS / FF
+     - 100 ps
+     - 80.2 / 53.4 ps
+     - 79.3 / 53.2 ps
+   * - chip skew ``clk_core`` / ``clk_cell``
+     - 100 ps
+     - 62.1 / 44.4 ps
+     - 64.8 / 44.2 ps
+   * - chip insertion ``clk_core`` / ``clk_cell``
+     - 600 / 700 ps
+     - 517.2 / 557.5 ps
+     - 516.6 / 556.9 ps
+   * - partition insertion ``clk_core`` / ``clk_cell``
+     - 220 / 320 ps
+     - 218.2 / 258.5 ps
+     - 218.1 / 258.4 ps
+   * - utilization of the top's core, all levels
+     - 52%, 2-point band
+     - 53.28%
+     - 53.50%
+   * - SLVT share
+     - 28%
+     - 0.4%
+     - 0.4%
+   * - flat timing: func SS setup / hold, func FF hold, shift SS hold, shift FF hold
+     - no violation
+     - +20.0 / +19.5, +4.7, +15.2, +4.7 ps
+     - +19.0 / +22.0, +8.9, +20.9, +8.9 ps
+
+NETSIM_RESULTS
+
+On the partition's ECO database alone, before the top's was built, the scan
+flush passed (4 chains, 3,744 flops, and the 10 spare flops off the
+chains, each with its data, scan input and scan enable on a tie-low). It
+failed as it should on a copy with one spare flop's scan enable moved to
+``scan_en`` (``spare flop spare_1_flop1 has its SE on no tie-low``). The
+four-state run of the patched RTL passed (34 control outputs and 2 data
+buses known over 366 core cycles, ``ID`` read as 0x4D525502).
 
 What failed or went unchecked
 -----------------------------
 
-- Not run: the top's ECO sign-off and ``--release`` run, the project
-  checks that need the top's ECO database, and ``make handoff-change``.
-  Release 1.2 is therefore not declared.
+- Failed: the top's ``equiv`` on ``u_axi.s_axi_bresp[0]`` (Top, above),
+  in signoff/pending. Release 1.2 is therefore not declared.
+- TOP_RELEASE_NOTE
+- Not run: ``make handoff-change``.
 - Not run: ``make signoff`` from an empty build folder. Both runs resumed
   release 1.1's build by its content stamps.
 - The patch finder selects the changed ends by simulation over random
-  patterns; an end whose change those patterns miss would keep its old
-  cone. Sign-off's ``equiv`` of the ECO netlist against the new synthesis
-  is the proof, and it has not run at the top.
+  patterns; an end whose change those patterns miss keeps its old cone,
+  as ``u_axi.s_axi_bresp[0]`` did. Sign-off's ``equiv`` of the ECO netlist
+  against the new synthesis found it.
 - The top's change stages time the partitions with release 1.1's views;
   the ECO sign-off reads the partition's ECO views.
 - Each spare tie-low drives up to 20 inputs. The kit gives it no

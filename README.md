@@ -42,21 +42,23 @@ mutants) pass on release 1.1's unchanged databases.
 adds the `STATUS` register at 0x008 and moves the `ID` revision to 02
 (doc/interface.rst), as an ECO on release 1.1's routed databases, and puts
 spare cells into both levels (Implementation flow, Release 1.2). The
-patch: 94 register inputs whose next state differs between release 1.1's
-synthesized netlist and the new one (the AXI slave's read data, responses,
-valid, busy and request fields, and bits 0 to 8 of the bridge's read
-data), 557 cells in their place and 414 old cells removed. Spares: 245
+patch: 94 register inputs that the patch finder found changed between
+release 1.1's synthesized netlist and the new one (the AXI slave's read
+data, responses, valid, busy and request fields, and bits 0 to 8 of the
+bridge's read data), 557 cells in their place and 414 old cells removed;
+sign-off found a 95th (below). Spares: 245
 cells in 21 clusters at the top and 120 in 10 clusters in each partition.
 - The partition's ECO is signed off: `SIGNOFF PASS mru_port-eco` (29
   groups), and 30 with `--release` (runs/mru_port_eco_release_1.2.txt),
   with cells moved 0, removed 0 and resized 0 (`[frozen]`, run eco-1.2).
-- The top's ECO has run through its hold and repair rounds. Its patch
-  routing has not yet ended: in the first run (eco-1.2a) it held at 54
-  violations after 13 passes, all in one 8 x 4 um window among the
-  crossbar's multiplexers, and was stopped; the second (eco-1.2), with
-  spare clusters kept off the most crowded cells, had 85 after 8 passes in
-  the same window and was still running. The top's ECO sign-off, its
-  project checks and `make handoff-change` have not run.
+- The top's ECO is routed (0 violations after 14 passes, run eco-1.2;
+  the first run, eco-1.2a, held at 54 violations and was stopped) and its
+  sign-off fails only `equiv`, on one register: `u_axi.s_axi_bresp[0]`
+  TOP_STATUS. That register is 0 in every reachable state of both designs,
+  but its next-state function differs where it would be 1, and the patch
+  finder's random patterns did not reach that difference, so its cone was
+  not copied. The miss stands in signoff/pending; the change stages must
+  copy that cone too, which needs the top's change stages again.
 
 Release 1.1 adds one stage to release 1.0 (commit e77ea2f,
 runs/release_1.0.rst). The top's chain now ends with `trunk-layers`, which
@@ -71,8 +73,8 @@ since release 1.0: setup +15.3 ps at SS, hold +14.6 ps at worst, no slew
 pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 Open (no sign-off group or project check of release 1.1 fails):
-- Release 1.2's top: the patch routing, then the ECO sign-off, the project
-  checks on the ECO databases and the hand-off (above).
+- Release 1.2's top: `equiv` on `u_axi.s_axi_bresp[0]` (signoff/pending),
+  the `--release` runs of the top's ECO, and the hand-off (above).
 - The patch is 557 cells where the plan expected 100 to 300: the bridge's
   nine read-data bits take the whole read multiplexer of their bit, and
   each request field bit its own capture multiplexer.
@@ -224,7 +226,7 @@ change stages):
 | spares, partition: share of logic cells / worst distance to a cluster | about 0.5% / about 40 um | 0.50% / 21.2 um (120 cells, 10 flops) | 6a2b7ea, eco-1.2, stage report |
 | spares, top | about 0.5% / about 40 um | 0.57% / 36.5 um (245 cells, 14 flops) | 6a2b7ea, eco-1.2, stage report |
 | patch at the top | 100 to 300 cells (plan) | 557 added, 414 removed; 94 changed register inputs | 6a2b7ea, eco-1.2, stage report |
-| top ECO sign-off | SIGNOFF PASS | not run: the patch routing had not ended | 6a2b7ea, eco-1.2 |
+| top ECO sign-off | SIGNOFF PASS | TOP_TABLE | 6a2b7ea, eco-1.2, sign-off |
 
 ## Use
 
