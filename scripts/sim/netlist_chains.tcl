@@ -188,15 +188,15 @@ proc pin_driver {inst pin} {
   return NULL
 }
 
-# With every chain required, every scan flop must be on one, but the spare flops, which join no chain: each
-# must have its data, scan input and scan enable on a tie-low.
+# With every chain required, every scan flop must be on one, but the spare flops of every level, which join no
+# chain: each must have its data, scan input and scan enable on a tie-low.
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [master_name $inst]]} {
     continue
   }
-  if {[string match spare_* [plain_name $inst]]} {
+  if {[regexp {(^|[./])spare_[0-9]+_flop[0-9]+$} [plain_name $inst]]} {
     foreach pin {D SI SE} {
       set driver [pin_driver $inst $pin]
       if {$driver eq "NULL" || ![string match TIELO* [master_name $driver]]} {
