@@ -601,8 +601,9 @@ an ECO on release 1.1's routed databases (Implementation flow, Release
 1.2), and spare cells at both levels. Ports, pins, pin order, outline,
 supplies and the clock structure are release 1.1's, and no cell of release
 1.1 moves. Release 1.2 is not yet signed off: the partition's ECO is
-(``SIGNOFF PASS mru_port-eco``, run eco-1.2), and the top's ECO has not
-finished its patch routing (runs/release_1.2.rst).
+(``SIGNOFF PASS mru_port-eco``, run eco-1.2), and the top's ECO is routed
+clean but fails ``equiv`` on one register, ``u_axi.s_axi_bresp[0]``, whose
+cone the patch did not copy (runs/release_1.2.rst).
 
 .. list-table::
    :header-rows: 1

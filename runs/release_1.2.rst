@@ -257,24 +257,33 @@ The top's repair round
      - about 15 min, and as long with ``--release``
      -
    * - sign-off, ``mru_top-eco``
-     - TOP_SIGNOFF_TIME
+     - over 37 min, not ended at this record
      - beside its ``--release`` run and the project checks
 
 The plan asked for the ECO stages with sign-off in under two hours. The
 partition's took about 45 minutes with sign-off. The top's took about 1 h
 36 min to GDS in run eco-1.2, 1 h 26 min of it in the repair stage's
-patch routing, and its sign-off TOP_SIGNOFF_TIME more, so G5 is not met at
+patch routing, and its sign-off over 37 minutes more, so G5 is not met at
 the top.
 
 Top
 ---
 
-``signoff run signoff/mru_top_eco.toml`` (run eco-1.2, with ``--record``)::
+``signoff run signoff/mru_top_eco.toml`` (run eco-1.2, with
+``--record``) had not ended when this record was written. Its groups
+printed so far::
 
-    TOP_VERDICT_LINE
+    PASS  lock, placement, size, grid, structure, design, bench, parasitics, electrical,
+          slack (42 items), corners, crossings, frozen (7 items), coverage, macros,
+          gatesim (24 items), power, routing, ir, lvs, rtl
+    FAIL  equiv        5 of 6 items passed
+          fail registers: 1 of 5425 registers' next states differ from the synthesised netlist: u_axi.s_axi_bresp[0]
 
-Every group but ``equiv`` passes, ``rtl`` among them: the final netlist
-matches the patched RTL. ``equiv`` compares it with the new synthesized
+``drc``, ``mutants``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``levels``, ``goals`` and ``record`` had not ended, nor had the ``--release``
+run beside it. The frozen group allows the 414 removed cells and the 14
+spare flops on the clock tree, and no other change of a kept item. ``rtl``
+passes: the final netlist matches the patched RTL. ``equiv`` compares it with the new synthesized
 netlist, and 1 of its 5,425 registers differs there:
 ``u_axi.s_axi_bresp[0]``. In both netlists that register's next state is
 its own value ANDed with a hold condition, and the hold condition changed
@@ -285,8 +294,6 @@ difference at that end, so its cone stayed release 1.1's. The miss stands
 in signoff/pending. The fix is a finder that proves each end that differs
 in structure and shows no difference in value, or that copies every such
 end's cone, and then the top's change stages again.
-
-TOP_FIGURES
 
 Release 1.1's configurations
 ----------------------------
@@ -349,7 +356,18 @@ eco-1.2). ``timing`` passes, with release 1.1's figures beside:
      - +20.0 / +19.5, +4.7, +15.2, +4.7 ps
      - +19.0 / +22.0, +8.9, +20.9, +8.9 ps
 
-NETSIM_RESULTS
+``netsim-flush-port`` and ``netsim-flush-top`` pass (the top: 22 chains,
+20,374 flops, and 54 spare flops off the chains, the top's 14 and the
+partitions' 40), as do ``netsim-four-state`` and
+``netsim-four-state-netlist``. The first run of the flush at the top failed
+(20,414 scan flops, 20,374 on the chains): the check found the partitions'
+spare flops only by their own names, not with their instance's in front,
+and was fixed (commit 1f86819). ``timing-negative`` failed on a missing
+input, the placed partition, which the ECO build folder does not hold; it
+now reads release 1.1's (commit 0b624ed). The flush at the top ran again
+and passes. ``netsim-divider``, which traces the chains the same way, and
+``timing-negative`` ran again, and they and ``netsim-negative`` had not
+ended at this record.
 
 On the partition's ECO database alone, before the top's was built, the scan
 flush passed (4 chains, 3,744 flops, and the 10 spare flops off the
@@ -364,7 +382,10 @@ What failed or went unchecked
 
 - Failed: the top's ``equiv`` on ``u_axi.s_axi_bresp[0]`` (Top, above),
   in signoff/pending. Release 1.2 is therefore not declared.
-- TOP_RELEASE_NOTE
+- Not ended at this record: the top's groups drc, mutants, clocks, sdc,
+  constrained, exceptions, levels, goals and record, its ``--release`` run,
+  and the project checks netsim-divider, timing-negative and
+  netsim-negative on the ECO databases.
 - Not run: ``make handoff-change``.
 - Not run: ``make signoff`` from an empty build folder. Both runs resumed
   release 1.1's build by its content stamps.

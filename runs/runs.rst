@@ -611,12 +611,12 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - eco-1.2
      - 6a2b7ea in the same checkout and build (spare clusters off the most crowded cells)
      - both
-     - the change stages again; partition: patch routing 0 violations, SIGNOFF PASS mru_port-eco (29 groups, 30 with --release), frozen cells moved 0; top: patch routing 85 violations after 8 passes, still running when recorded (runs/release_1.2.rst)
-     - partition +15.4 (sign-off); top +23.0 before routing (flow)
-     - +15.4 / +23.0
-     - partition +14.6 (sign-off); top +10.0 at FF before routing (flow)
+     - the change stages again; partition: patch routing 0 violations, SIGNOFF PASS mru_port-eco (29 groups, 30 with --release), frozen cells moved 0; top: patch routing 0 violations after 14 passes, final, GDS; its sign-off fails equiv on u_axi.s_axi_bresp[0], 20 groups pass, 9 had not ended when recorded (runs/release_1.2.rst)
+     - partition +15.4 (sign-off); top +19.0 flat (script)
+     - +15.4 / +19.0
+     - partition +14.6 (sign-off); top +8.9 flat, worst of both modes (script)
      - 0
-     - partition 0; top routing not ended
+     - 0 router violations on both levels; top LVS passes, DRC not ended
      - partition 120 spares; top 557 patch cells, 414 removed, 245 spares
      - n/a
 

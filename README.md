@@ -53,8 +53,12 @@ cells in 21 clusters at the top and 120 in 10 clusters in each partition.
   with cells moved 0, removed 0 and resized 0 (`[frozen]`, run eco-1.2).
 - The top's ECO is routed (0 violations after 14 passes, run eco-1.2;
   the first run, eco-1.2a, held at 54 violations and was stopped) and its
-  sign-off fails only `equiv`, on one register: `u_axi.s_axi_bresp[0]`
-  TOP_STATUS. That register is 0 in every reachable state of both designs,
+  sign-off fails `equiv` on one register, `u_axi.s_axi_bresp[0]`. Every
+  other group that had ended when this was written passes, `rtl`,
+  `slack`, `electrical`, `frozen`, `routing`, `lvs`, `ir` and `gatesim`
+  among them; `drc`, `mutants`, `clocks`, `sdc`, `constrained`,
+  `exceptions`, `levels`, `goals` and `record` were still running, and so
+  was the `--release` run. That register is 0 in every reachable state of both designs,
   but its next-state function differs where it would be 1, and the patch
   finder's random patterns did not reach that difference, so its cone was
   not copied. The miss stands in signoff/pending; the change stages must
@@ -74,7 +78,11 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 Open (no sign-off group or project check of release 1.1 fails):
 - Release 1.2's top: `equiv` on `u_axi.s_axi_bresp[0]` (signoff/pending),
-  the `--release` runs of the top's ECO, and the hand-off (above).
+  the groups and the `--release` run that had not ended, and the hand-off
+  (above). Of the project checks on the ECO databases, `timing`, both scan
+  flushes and the four-state runs pass; `netsim-divider`, `timing-negative`
+  (run again after a fix of its placed-database input) and
+  `netsim-negative` had not ended.
 - The patch is 557 cells where the plan expected 100 to 300: the bridge's
   nine read-data bits take the whole read multiplexer of their bit, and
   each request field bit its own capture multiplexer.
@@ -226,7 +234,11 @@ change stages):
 | spares, partition: share of logic cells / worst distance to a cluster | about 0.5% / about 40 um | 0.50% / 21.2 um (120 cells, 10 flops) | 6a2b7ea, eco-1.2, stage report |
 | spares, top | about 0.5% / about 40 um | 0.57% / 36.5 um (245 cells, 14 flops) | 6a2b7ea, eco-1.2, stage report |
 | patch at the top | 100 to 300 cells (plan) | 557 added, 414 removed; 94 changed register inputs | 6a2b7ea, eco-1.2, stage report |
-| top ECO sign-off | SIGNOFF PASS | TOP_TABLE | 6a2b7ea, eco-1.2, sign-off |
+| top ECO sign-off | SIGNOFF PASS | fails `equiv` on `u_axi.s_axi_bresp[0]` (pending); 20 groups pass, 9 had not ended | 6a2b7ea, eco-1.2, sign-off |
+| top ECO: setup / hold, flat over both levels, worst of both modes | no violation | +19.0 / +8.9 ps (release 1.1: +20.0 / +4.7) | 6a2b7ea, eco-1.2, script |
+| top ECO: insertion `clk_core` / `clk_cfg`, chip skew `clk_core` / `clk_cell` | 600 / 420, 100 ps | 495.6 / 412.1, 64.8 / 44.2 ps | 6a2b7ea, eco-1.2, script |
+| top ECO: crossing arrivals SS / FF, utilization, SLVT | 100 ps, 52% within 2 points, 28% | 79.3 / 53.2 ps, 53.50%, 0.4% | 6a2b7ea, eco-1.2, script |
+| top ECO: scan flush | every chain | pass, 22 chains, 20,374 flops; 54 spare flops off the chains | 6a2b7ea, eco-1.2, netsim |
 
 ## Use
 
