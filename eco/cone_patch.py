@@ -6,6 +6,10 @@ structure between the old and the new netlist is listed, and the combinational c
 netlist are written as a Tcl patch for a routed database of the old one. Register, macro and port names are
 the same in both netlists and in the database; the patch finds its sources there by name.
 
+An end that differs in structure is copied when random patterns find a difference in value, and also when
+its next-state function, with every register, macro and port output a free input, is not proved equal by a
+SAT sweep in yosys-abc: so the patched database's next states equal the new netlist's at every register.
+
 usage: cone_patch.py OLD.v NEW.v LEF... --keep PATTERN --report FILE --tcl FILE
 """
 
@@ -15,7 +19,10 @@ import gzip
 import os
 import random
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 
@@ -347,6 +354,103 @@ def functional_differences(old, new, directions, functions, ends, rounds=8, widt
     return sorted(differs), rounds * width
 
 
+def truth_rows(expression, inputs):
+    """the on-set of a cell output over its inputs, as BLIF cover rows"""
+    rows = []
+    for index in range(1 << len(inputs)):
+        scope = {pin: (index >> position) & 1 for position, pin in enumerate(inputs)}
+        scope["ONES"] = 1
+        if eval(expression, {"__builtins__": {}}, scope) & 1:
+            rows.append("".join(str(scope[pin]) for pin in inputs) + " 1")
+    return rows
+
+
+def combinational_proof(old, new, directions, functions, ends, conflicts=20000):
+    """ends whose old and new next-state functions are proved equal, with every register, macro and port
+    output a free input: ABC's SAT sweep (fraig) of a miter with one output for each end. An end that is not
+    proved equal is returned with the rest, whatever the reason (a difference, or an undecided proof).
+    returns (proved, not proved)"""
+    abc = shutil.which("yosys-abc")
+    if abc is None:
+        sys.exit("yosys-abc not found: the cone ends that differ in structure cannot be proved")
+    names = {}
+
+    def node(key):
+        if key not in names:
+            names[key] = f"w{len(names)}"
+        return names[key]
+
+    lines = []
+    inputs = []
+    done = set()
+
+    def source_key(netlist, bit):
+        if bit in ("1'b0", "1'b1"):
+            return ("constant", bit)
+        source = netlist.driver.get(bit)
+        if source is None:
+            return ("undriven", bit)
+        if source[0] == "port":
+            return ("port", bit)
+        if netlist.is_boundary(source[1]):
+            return ("pin", source[1], source[2])
+        return None
+
+    def emit(netlist, side, start):
+        stack = [start]
+        while stack:
+            bit = stack.pop()
+            if (side, bit) in done:
+                continue
+            done.add((side, bit))
+            boundary = source_key(netlist, bit)
+            if boundary is not None:
+                if boundary[0] == "constant":
+                    lines.append(f".names {node((side, bit))}" + ("\n1" if boundary[1] == "1'b1" else ""))
+                else:
+                    if boundary not in names:
+                        inputs.append(node(boundary))
+                    lines.append(f".names {node(boundary)} {node((side, bit))}\n1 1")
+                continue
+            _, name, out_pin = netlist.driver[bit]
+            master, pins = netlist.cells[name]
+            cell_inputs = sorted(pin for pin in pins if directions[master][pin] != "OUTPUT")
+            expression = functions.get(master, {}).get(out_pin)
+            if expression is None:
+                sys.exit(f"no Liberty function for {master} {out_pin}")
+            rows = truth_rows(expression, cell_inputs)
+            wires = " ".join(node((side, pins[pin])) for pin in cell_inputs)
+            lines.append(f".names {wires} {node((side, bit))}" + "".join("\n" + row for row in rows))
+            stack.extend(pins[pin] for pin in cell_inputs)
+
+    order = sorted(ends)
+    outputs = []
+    for index, end in enumerate(order):
+        old_bit, new_bit = ends[end]
+        emit(old, "old", old_bit)
+        emit(new, "new", new_bit)
+        outputs.append(f"d{index}")
+        lines.append(f".names {node(('old', old_bit))} {node(('new', new_bit))} d{index}\n10 1\n01 1")
+    with tempfile.TemporaryDirectory() as folder:
+        blif = os.path.join(folder, "miter.blif")
+        aig = os.path.join(folder, "swept.aig")
+        with open(blif, "w") as out:
+            out.write(".model miter\n.inputs " + " ".join(inputs) + "\n.outputs " + " ".join(outputs) + "\n")
+            out.write("\n".join(lines) + "\n.end\n")
+        script = f"read_blif {blif}; strash; dc2; fraig -C {conflicts}; write_aiger {aig}"
+        result = subprocess.run([abc, "-c", script], capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(aig):
+            sys.exit(f"yosys-abc failed ({result.returncode}): {result.stdout[-2000:]} {result.stderr[-2000:]}")
+        with open(aig, "rb") as swept:
+            header = swept.readline().split()
+            if header[0] != b"aig" or int(header[4]) != len(outputs) or int(header[3]) != 0:
+                sys.exit(f"unexpected AIGER header from yosys-abc: {header}")
+            literals = [int(swept.readline()) for _ in range(len(outputs))]
+    proved = [end for end, literal in zip(order, literals) if literal == 0]
+    unproved = [end for end, literal in zip(order, literals) if literal != 0]
+    return proved, unproved
+
+
 def database_name(name):
     """the database writes an escaped identifier's brackets with backslashes"""
     if name.startswith("\\"):
@@ -393,6 +497,11 @@ def main():
     functional, patterns = functional_differences(old, new, directions, functions, both)
     changed = [(end, kind) for end, kind in structural if kind == "new"]
     changed += [(end, "differs") for end in functional]
+    # an end with no difference found is copied too unless its next state is proved equal: a difference that
+    # random patterns miss (a rare decode, or one that needs a register at 1) still changes the function
+    candidates = {end: pair for end, pair in both.items() if end not in set(functional)}
+    proved, unproved = combinational_proof(old, new, directions, functions, candidates)
+    changed += [(end, "not proved equal") for end in unproved]
     removed = sorted(end for end in old_ends if end not in new_ends)
     if removed:
         sys.exit(f"cone ends of the old netlist missing from the new one: {removed[:10]}")
@@ -510,8 +619,10 @@ def main():
         out.write(f"old netlist {options.old}: {len(old.cells)} cells\n")
         out.write(f"new netlist {options.new}: {len(new.cells)} cells\n")
         out.write(f"cone ends {len(new_ends)}: {len(structural)} differ in structure, of which "
-                  f"{len(functional)} differ in value over {patterns} random patterns and {len(changed) - len(functional)} "
-                  f"are new\n")
+                  f"{len(functional)} differ in value over {patterns} random patterns, "
+                  f"{len(changed) - len(functional) - len(unproved)} are new, {len(proved)} are proved equal "
+                  f"(registers, macro and port outputs free; SAT sweep) and {len(unproved)} are not proved "
+                  f"equal and are copied\n")
         out.write(f"patch cells {len(cone_cells)} ({len(kept)} kept by name), patch nets {len(internal)}, "
                   f"gate outputs of the base read by the patch {len(reused)}\n")
         out.write("changed cone ends:\n")
