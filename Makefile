@@ -22,7 +22,7 @@ top-place:
 
 # the test command: function checks and the placement flow run side by side; each step that passes adds its
 # line to build/ci/steps.txt, and the count is taken from there
-CI_STEPS := model-test unit-tests bench coverage mutants eco-model-test eco-bench eco-coverage eco-mutants \
+CI_STEPS := model-test unit-tests bench coverage mutants eco-model-test eco-patch-test eco-bench eco-coverage eco-mutants \
   mru_port-check-floorplan early-port early-top ci-netsim
 CI_RECORD = @mkdir -p build/ci && echo "PASS $@" >> build/ci/steps.txt
 ci:
@@ -33,7 +33,7 @@ ci:
 	  echo "ci: $${passed:-0} of $(words $(CI_STEPS)) steps passed$${missing:+, failed or not reached:$$missing}"; \
 	  test $$status -eq 0 -a -z "$$missing"
 
-ci-function: model-test unit-tests coverage mutants eco-model-test eco-mutants
+ci-function: model-test unit-tests coverage mutants eco-model-test eco-patch-test eco-mutants
 
 ci-flow: mru_port-check-floorplan early-port early-top ci-netsim
 

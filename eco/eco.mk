@@ -10,6 +10,13 @@ eco-sources:
 	for patch in $(ECO_PATCHES); do patch --quiet --forward -p1 -d $(ECO_SOURCES) -i $$patch || exit 1; done
 
 # the model tests of the change, on the patched model
+# the patch finder on a hand-written pair of small netlists: a rare difference copied, a restructured end
+# proved equal and left out, a plain difference found by simulation
+.PHONY: eco-patch-test
+eco-patch-test:
+	FLOW_HOME=$(FLOW_HOME) python3 -m pytest -q -p no:cacheprovider tests/eco_patch
+	$(CI_RECORD)
+
 .PHONY: eco-model-test
 eco-model-test: eco-sources
 	cd $(ECO_SOURCES) && python3 -m pytest -q -p no:cacheprovider tests/model
