@@ -153,8 +153,8 @@ runs table (runs/runs.rst), and for rows G1 to G5 in the release 1.2 record
    * - G1
      - The patch was limited to the read-data registers. Word 2 (0x008) goes to no target in the AXI slave's decode, which answers SLVERR at once and never requests the bridge, so a ``STATUS`` read would still return SLVERR, and equivalence against the new netlist would fail on the response, valid, busy and request registers.
      - serious
-     - The patch is the cones of every register whose next state differs between release 1.1's synthesized netlist and the new one, listed by comparing the two first (``eco/cone_patch.py``): 94 register inputs, the AXI slave's read data, responses, valid, busy, request and request fields, and the bridge's read data bits 0 to 8.
-     - the ECO configuration's ``equiv`` and ``rtl`` groups; the patched bench's ``axi`` run, which reads ``STATUS`` with OKAY and writes it with OKAY and no effect
+     - The patch is the cones of every register whose next state differs between release 1.1's synthesized netlist and the new one, listed by comparing the two first (``eco/cone_patch.py``): 94 register inputs found by random patterns, the AXI slave's read data, responses, valid, busy, request and request fields, and the bridge's read data bits 0 to 8, and every other end that differs in structure and whose next state a SAT sweep does not prove equal (one, ``u_axi.s_axi_bresp[0]``, which random patterns alone missed in run eco-1.2).
+     - the ECO configuration's ``equiv`` and ``rtl`` groups; the patched bench's ``axi`` run, which reads ``STATUS`` with OKAY and writes it with OKAY and no effect; ``make eco-patch-test``, whose first test fails with the proof's ends left out of the patch
    * - G2
      - With the new RTL in ``rtl/`` and ``[frozen]`` in the released configurations, the released bench fails (it expects SLVERR at 0x008), the base can only be built from history that a shallow checkout lacks, and release 1.1 can no longer be signed off.
      - serious

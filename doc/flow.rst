@@ -446,16 +446,25 @@ the new one. Cone ends are register, clock-gate and macro inputs and output
 ports, whose names are the same in both netlists and in the database. An
 end whose cone differs in structure is simulated in both netlists over
 32,768 random patterns (uniform, and biased to 0 and to 1, so that decoders
-of small constants are met), and the ends whose values differ are the
-changed ones. Their cones are copied from the new netlist as ``eco_*`` cells,
+of small constants are met). The ends whose values differ are changed, and
+so is every other end of those whose next state a SAT sweep does not prove
+equal: the script writes both cones of each such end, with every register,
+macro and port output a free input, as one miter with an output for each
+end, and ``yosys-abc`` sweeps it (``strash; dc2; fraig``). An output that the
+sweep reduces to constant 0 is proved equal; any other, a difference or an
+undecided proof, is copied. Random patterns alone missed
+``u_axi.s_axi_bresp[0]``, whose next state differs only where the register
+is 1 (run eco-1.2), and sign-off's ``equiv`` failed on it.
+``make eco-patch-test`` runs the finder on a hand-written pair of small
+netlists. The changed cones are copied from the new netlist as ``eco_*`` cells,
 passing through buffers and reading a gate output of the base wherever the
 new structure equals the old one, since the database keeps the synthesized
 cell names. Cells named by ``--keep`` (the revision's tie pairs) are copied
 whole. ``flow/eco/patch.tcl`` makes the cells and nets, moves each changed
 end onto its new cone, and removes the old cone's cells that then drive
-nothing, hold and repair buffers included. The simulation only selects the
-ends. The proof is sign-off's ``equiv`` of the final netlist against the new
-synthesis and ``rtl`` against the patched RTL.
+nothing, hold and repair buffers included. The finder's proof only selects
+the ends. The proof of the result is sign-off's ``equiv`` of the final netlist
+against the new synthesis and ``rtl`` against the patched RTL.
 
 Spare cells. ``flow/eco/spares.tcl`` adds clusters of two NAND2, two NOR2,
 two INV, an AO22, an XOR2, a BUF, a scan flop, a tie-high and a tie-low, about

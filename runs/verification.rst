@@ -347,6 +347,9 @@ Checks seen to fail on a bad input
    * - release 1.2 bench
      - copies of the patched bridge with ``STATUS`` bit 8 dropped, with sticky bits, sampled every 64 slots, and set 16 core cycles late
      - ``STATUS reads 000000ff, and the counters read just before it give 000001ff``; ``... give 000000f7``; ``STATUS reads 00000000, and the counters read just before it give 00000024``; ``STATUS reads 00000000 after LINK_ERRORS[0] read 00010000``
+   * - patch finder's proof (``make eco-patch-test``)
+     - a copy of ``eco/cone_patch.py`` that leaves the ends not proved equal out of the patch
+     - ``test_rare_difference_is_copied`` fails (``y`` is not among the changed ends); the other two tests pass
    * - scan flush (scripts/sim/netlist_chains.tcl), spare flops
      - the partition's ECO database with ``spare_1_flop1/SE`` moved onto ``scan_en``
      - ``spare flop spare_1_flop1 has its SE on no tie-low``

@@ -250,7 +250,8 @@ It runs the reference-model tests, the unit benches with their test
 mutants (`make unit-tests`), `signoff run --only lock,design,bench`,
 coverage and mutants on `mru_top`, the same on the release 1.2 sources
 (`eco-model-test`, `eco-bench`, `eco-coverage`, `eco-mutants` on
-signoff/mru_top_eco.toml), the partition's flow through placement with its
+signoff/mru_top_eco.toml), the patch finder's test on a hand-written
+netlist pair (`eco-patch-test`), the partition's flow through placement with its
 floorplan and scan check, the scan flush of the placed partition, the
 four-state run of the RTL, and `signoff run --early` on the stitched
 placement of the partition and on the top's synthesized netlist. Its last
