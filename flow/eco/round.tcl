@@ -64,4 +64,29 @@ foreach command {repair_design repair_timing} {
   } $command]
 }
 
+# Legalization spreads what the round places: each cell that moves (the round's new and resized cells) and
+# each patch cell (eco_*, whose nets carry no wires until the patch routing) gets one free site on each side.
+# Packed at their first places, the patch's cells and the hold rounds' buffers held the patch routing at 85
+# violations in two windows of 8 x 8 um (run eco-1.2b: 175 patch cells with 57% of the sites taken at 54 to
+# 68, 86 to 106 um, and 39 hold buffers among the crossbar's cells at 182 to 198, 86 to 98 um).
+rename detailed_placement detailed_placement_unpadded
+proc detailed_placement {args} {
+  set padded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [string match eco_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dpl::set_padding_inst $inst 1 1
+      lappend padded $inst
+    }
+  }
+  utl::info FLW 1041 "[llength $padded] cells legalized with one free site on each side"
+  set failed [catch {detailed_placement_unpadded {*}$args} result options]
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  return -options $options $result
+}
+
 source [file join [file dirname [file normalize [info script]]] .. mru_top eco.tcl]
