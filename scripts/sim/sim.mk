@@ -236,8 +236,8 @@ netsim-divider-phase-copy: $(NETSIM_MODELS) $(NETSIM_PORT) $(NETSIM_SYNTH_TOP)
 netsim-four-state-no-reset: $(NETSIM_MODELS)
 	rm -rf $(NETSIM_BAD)/rtl_no_reset
 	mkdir -p $(NETSIM_BAD)/rtl_no_reset
-	cp -r $(NETSIM_ROOT)/rtl $(NETSIM_BAD)/rtl_no_reset/
+	cp -r $(NETSIM_RTL_ROOT)/rtl $(NETSIM_BAD)/rtl_no_reset/
 	sed -i "0,/^      s_axi_bvalid <= 1'b0;$$/{//d}" $(NETSIM_BAD)/rtl_no_reset/rtl/top/mru_axi_slave.sv
-	test "$$(diff $(NETSIM_ROOT)/rtl/top/mru_axi_slave.sv $(NETSIM_BAD)/rtl_no_reset/rtl/top/mru_axi_slave.sv \
+	test "$$(diff $(NETSIM_RTL_ROOT)/rtl/top/mru_axi_slave.sv $(NETSIM_BAD)/rtl_no_reset/rtl/top/mru_axi_slave.sv \
 	  | grep -c '^<')" -eq 1
 	$(call netsim_expect_failure,netsim-four-state,$(NETSIM_NO_RESET),^FOUR STATE FAIL: [1-9][0-9]* outputs unknown)
