@@ -487,8 +487,14 @@ and ``eco_round.sh``, with the retry after DRT-1231) through
 ``flow/eco/round.tcl``, which keeps electrical and setup repair to the
 patch's nets. While those run, every other net and every base cell but the
 registers is dont_touch, so that repair only adds cells or changes patch
-cells. Hold repair is not limited. The top's rounds read release 1.1's
-partition views; sign-off reads the partition's ECO views.
+cells. Hold repair is not limited. Each round's legalization gives every
+cell that moves, and every patch cell (``eco_*``, whose nets have no wires
+until the patch routing), one free site on each side, with the base locked:
+without it, the patch's cells packed at 57% of the sites in one window and
+39 hold buffers among the crossbar's cells in another held the patch routing
+at 85 violations for three passes (run eco-1.2b, stopped). The top's rounds
+read release 1.1's partition views; sign-off reads the partition's ECO
+views.
 
 Sign-off. ``signoff/mru_top_eco.toml`` and ``signoff/mru_port_eco.toml``
 include the same locked limits as the released configurations. Their

@@ -600,10 +600,9 @@ Release 1.2 is release 1.1 with one functional change at the top, made as
 an ECO on release 1.1's routed databases (Implementation flow, Release
 1.2), and spare cells at both levels. Ports, pins, pin order, outline,
 supplies and the clock structure are release 1.1's, and no cell of release
-1.1 moves. Release 1.2 is not yet signed off: the partition's ECO is
-(``SIGNOFF PASS mru_port-eco``, run eco-1.2), and the top's ECO is routed
-clean but fails ``equiv`` on one register, ``u_axi.s_axi_bresp[0]``, whose
-cone the patch did not copy (runs/release_1.2.rst).
+1.1 moves. Release 1.2 is signed off at both levels under its ECO
+configurations (``SIGNOFF PASS mru_port-eco``, run eco-1.2;
+``SIGNOFF PASS mru_top-eco``, run eco-1.2c; runs/release_1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +618,7 @@ cone the patch did not copy (runs/release_1.2.rst).
      - read-only: bit n (0 to 7) is 1 while any field of ``LINK_ERRORS[n]`` is not 0, bit 8 while either field of ``ECC_COUNT`` is not 0; a write is ignored with OKAY (Interface manual, Registers)
    * - spare cells, top
      - none
-     - 245 cells in 21 clusters, every logic cell within 36.5 um of one (eco/spares_mru_top.txt, run eco-1.2)
+     - 245 cells in 21 clusters, every logic cell within 36.5 um of one (eco/spares_mru_top.txt, runs eco-1.2 and eco-1.2c, which placed the same spares)
    * - spare cells, partition
      - none
      - 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt, run eco-1.2)
@@ -635,7 +634,9 @@ because no ``clk_core`` register stands within 20 um of them.
 
 ``make handoff-change`` writes release 1.2's views to ``build/handoff_eco``,
 with the same files as release 1.1 and a ``MANIFEST`` that names the
-release; it has not run yet.
+release. Its views were written by ``flow/mru_top/handoff.sh`` with that
+target's settings on the ECO databases of runs eco-1.2 and eco-1.2c (28
+files).
 The partition's views change only by the spare cells (its timing models by
 the spare flops' clock pins), and the top's timing models by the patch.
 

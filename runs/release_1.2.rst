@@ -10,15 +10,18 @@ configurations stay as they were, so release 1.1 is still what ``make``
 builds first; the change is ``eco/`` and ``flow/eco/`` with the stages of
 ``eco/eco.mk`` (Implementation flow, Release 1.2).
 
-Release 1.2 is not declared. The partition's ECO is signed off. The top's
-ECO is routed clean, and its sign-off fails one check, ``equiv``, on one
-register that the patch missed (Top, below).
+Release 1.2 is declared, built from commit 3e92587 and signed off at
+commit 61f480d (run eco-1.2c for the top, run eco-1.2 for the partition,
+whose stages' inputs did not change after it). Both levels' ECO
+configurations give SIGNOFF PASS, in full and with ``--release``, and every
+project check passes on the ECO databases (Top, Partition and Project
+checks, below).
 
 The runs
 --------
 
-Both runs are release 1.1's checkout and build folder (run full-531c6c9)
-brought to a later commit. Every stage of release 1.1 was up to date by its
+All four runs are release 1.1's checkout and build folder (run
+full-531c6c9) brought to a later commit. Every stage of release 1.1 was up to date by its
 content stamps, so the ECO stages started from the ``8_final.odb`` of each
 level as 77008cd's chain builds it.
 
@@ -72,7 +75,90 @@ their own build folders (``TOP_ECO_BUILD`` and ``PORT_ECO_BUILD`` set to
 ``build/mru_top_eco`` and ``build/mru_port_eco`` links to them for the
 configurations). The top's patch routing reached 0 violations after 14
 passes; its remaining violations had stood in the same window for five
-passes, between nets that the repair round's buffers made.
+passes, between nets that the repair round's buffers made. Its sign-off
+failed ``equiv`` on ``u_axi.s_axi_bresp[0]``, whose cone the patch had not
+copied (The patch, below).
+
+Run eco-1.2b (commits 15853be to b88447d): the patch finder proves or copies
+every end that differs in structure, which added that register's cone. The
+top's change stages ran again from the patch (the partition's were up to
+date by their stamps). Its patch routing held at 85 violations after passes
+8 and 9 (93 after pass 7), with the violations of pass 5 in two windows: 94
+at 184 to 200, 88 to 96 um, among the crossbar's cells and the repair
+round's buffers, and 80 at 56 to 72, 88 to 104 um, among the patch's own
+cells, 175 of which stood in 280 um2 there with 57% of the sites taken. It
+was stopped in pass 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations, eco-1.2b
+     - 11,947
+     - 2,109
+     - 1,709
+     - 671
+     - 406
+     - 185
+     - 105
+     - 93
+     - 85
+     - 85
+
+Run eco-1.2c (commit 3e92587): each repair round's legalization gives every
+cell that moves and every patch cell one free site on each side
+(``flow/eco/round.tcl``); the patch cells moved 1.9 um at most. The top's
+change stages ran again in their own build folder (``TOP_ECO_BUILD`` set to
+``build/mru_top_eco_w``, with the ``build/mru_top_eco`` link moved to it),
+beside the end of run eco-1.2b, whose routing was stopped when this one
+reached its own. The patch routing reached 0 violations after 14 passes.
+The late violations stood in the same two windows as in run eco-1.2b, so
+whether the spacing made the difference is not shown: run eco-1.2, without
+it, also ended after 14 passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - violations, eco-1.2c
+     - 10,777
+     - 2,063
+     - 1,664
+     - 675
+     - 251
+     - 229
+     - 194
+     - 136
+     - 80
+     - 58
+     - 5
+     - 2
+     - 2
+     - 0
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +235,15 @@ The patch
 cells) with the new one (35,084 cells). Of 17,893 cone ends (register and
 macro inputs, output ports), 3,736 differ in structure, because synthesis
 ordered its multiplexer trees differently in the two, and 94 differ in
-value over 32,768 random patterns. Those 94 are the registers whose next
-state differs:
+value over 32,768 random patterns. Of the other 3,642, a SAT sweep in
+``yosys-abc`` of one miter over both netlists' cones, with every register,
+macro and port output a free input, proves 3,641 equal; the one it does not
+is ``u_axi.s_axi_bresp[0]``, which is copied too (run eco-1.2c; runs
+eco-1.2a and eco-1.2 had only the 94). That register's next state in both
+netlists is its own value ANDed with a hold condition, which changed with
+the decode of word 2, so the two differ only where the register is 1: no
+random pattern met the condition. The 95 registers whose next state
+differs:
 
 .. list-table::
    :header-rows: 1
@@ -170,22 +263,24 @@ state differs:
    * - ``u_axi.s_axi_rresp``
      - 2
    * - ``u_axi.s_axi_bresp``
-     - 1
+     - 2 (bit 0 found by the proof alone)
    * - ``u_axi.s_axi_rvalid``, ``s_axi_bvalid``, ``operation_busy``, ``request_write``
      - 1 each
 
 The request fields change because their capture condition, a start whose
 target is the bridge, now includes word 2. The full list, with the patch's
 cells by master, is runs/release_1.2_patch.txt, copied from the stage's
-report (generated by ``eco/cone_patch.py``). The patch has 557 cells (16 of
-them the revision's kept tie pairs) and 549 nets, and reads 68 gate
+report (generated by ``eco/cone_patch.py``). The patch has 558 cells (16 of
+them the revision's kept tie pairs) and 550 nets, and reads 69 gate
 outputs of the base whose structure is the same in both netlists. The
-patch stage removed 414 cells of the old cones that then drove nothing (394
-synthesized cells and 20 placement buffers). The plan expected 100 to 300
-cells: the nine bits of the bridge's read data take the whole read
-multiplexer of their bit, and each request field bit its own capture
-multiplexer. The same 414 cells stand under the top configuration's
-``except``.
+patch stage removed 438 cells of the old cones that then drove nothing
+(414 in runs eco-1.2a and eco-1.2, before ``s_axi_bresp[0]``'s cone was
+copied). The plan expected 100 to 300 cells: the nine bits of the bridge's
+read data take the whole read multiplexer of their bit, and each request
+field bit its own capture multiplexer. The same 438 cells stand under the
+top configuration's ``except``. The finder's comparison and proof take
+about 45 s. ``make eco-patch-test`` runs it on a hand-written pair of small
+netlists (verification record).
 
 Spare cells
 -----------
@@ -223,26 +318,26 @@ The top's repair round
 .. list-table::
    :header-rows: 1
 
-   * - stage (run eco-1.2)
+   * - stage (top: run eco-1.2c; partition: run eco-1.2)
      - time
      - what it did
    * - ``mru_top-change-synth``
-     - 105 s
+     - 119 s
      - four threads
    * - ``mru_top-change-patch``
-     - 87 s
-     - the patch and the spares, with the comparison of the netlists (27 s)
+     - 111 s
+     - the comparison of the netlists and its proof (about 45 s), the patch and the spares
    * - ``mru_top-change-hold-func``
-     - 120 s
+     - 140 s
      - 17 hold buffers; worst hold +3.1 ps before, +10.0 ps after, at FF (the new nets estimated)
    * - ``mru_top-change-hold-shift``
-     - 109 s
+     - 134 s
      - 49 hold buffers; -0.3 ps before, +10.0 ps after
    * - ``mru_top-change-repair``
-     - 5,140 s
-     - 73 buffers on 22 patch nets and 18 beside slow drivers; setup +23.0 ps at SS, no repair needed; then the patch routing above, 0 violations after 14 passes
+     - 5,630 s
+     - 70 buffers on 21 patch nets and 18 beside slow drivers; setup +23.0 ps at SS, no repair needed; then the patch routing of 1,434 nets above, 0 violations after 14 passes
    * - ``mru_top-change-final``, ``-gds``
-     - about 2 min
+     - 269 s (215 s and 54 s)
      -
    * - ``mru_port-change-spares``
      - 26 s
@@ -257,43 +352,53 @@ The top's repair round
      - about 15 min, and as long with ``--release``
      -
    * - sign-off, ``mru_top-eco``
-     - over 37 min, not ended at this record
+     - about 61 min (drc took 3,611 s)
      - beside its ``--release`` run and the project checks
 
 The plan asked for the ECO stages with sign-off in under two hours. The
 partition's took about 45 minutes with sign-off. The top's took about 1 h
-36 min to GDS in run eco-1.2, 1 h 26 min of it in the repair stage's
-patch routing, and its sign-off over 37 minutes more, so G5 is not met at
+47 min to GDS in run eco-1.2c, 1 h 34 min of it in the repair stage's
+patch routing, and its sign-off about 61 minutes more, so G5 is not met at
 the top.
 
 Top
 ---
 
-``signoff run signoff/mru_top_eco.toml`` (run eco-1.2, with
-``--record``) had not ended when this record was written. Its groups
-printed so far::
+``signoff run signoff/mru_top_eco.toml`` (run eco-1.2c, commit 61f480d,
+with ``--record``), beside its ``--release`` run and the project checks::
 
-    PASS  lock, placement, size, grid, structure, design, bench, parasitics, electrical,
-          slack (42 items), corners, crossings, frozen (7 items), coverage, macros,
-          gatesim (24 items), power, routing, ir, lvs, rtl
-    FAIL  equiv        5 of 6 items passed
-          fail registers: 1 of 5425 registers' next states differ from the synthesised netlist: u_axi.s_axi_bresp[0]
+    SIGNOFF PASS mru_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-``drc``, ``mutants``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``levels``, ``goals`` and ``record`` had not ended, nor had the ``--release``
-run beside it. The frozen group allows the 414 removed cells and the 14
-spare flops on the clock tree, and no other change of a kept item. ``rtl``
-passes: the final netlist matches the patched RTL. ``equiv`` compares it with the new synthesized
-netlist, and 1 of its 5,425 registers differs there:
-``u_axi.s_axi_bresp[0]``. In both netlists that register's next state is
+``signoff run --release`` on the same databases
+(runs/mru_top_eco_release_1.2.txt)::
+
+    SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every group passes: lock, placement, size, grid, structure, design,
+parasitics, electrical, slack (42 items), corners, crossings, frozen (7
+items), equiv (6 items), bench (16 items), macros, coverage, lvs, routing,
+rtl, power, gatesim (24 items), ir, exceptions, clocks, constrained, sdc,
+drc, mutants, levels and goals (5 items). The frozen group allows the 438
+removed cells and the 14 spare flops on the clock tree, and no other
+change of a kept item. Its figures: cells added 928 (the patch's cells,
+the spares and the rounds' buffers, as sign-off counts them), removed 438, resized
+0, moved 0; nets rerouted 3,421. The ceiling on cells added is 1,000.
+Setup +17.9 ps at SS and hold +9.2 ps at FF, the worst of both modes (release
+1.1: +20.0 and +5.0 ps); 0 router violations; DRC passes on 105 of the
+die's 525 windows, as sign-off samples them; IR 0.73%; power 177.59 mW
+(177.46 mW in release 1.1). ``equiv`` compares the final netlist with the
+new synthesized netlist and ``rtl`` with the patched RTL; both pass.
+``drc`` took 3,611 s of the run.
+
+In run eco-1.2 the same sign-off failed ``equiv`` on
+``u_axi.s_axi_bresp[0]`` (1 of 5,425 registers), with the 20 groups that
+had ended by then passing. In both netlists that register's next state is
 its own value ANDed with a hold condition, and the hold condition changed
-with the new decode of word 2. The two netlists therefore differ only where
-the register is 1, which no reachable state has, since it resets to 0 and is
-only ever loaded with 0. The patch finder's 32,768 random patterns found no
-difference at that end, so its cone stayed release 1.1's. The miss stands
-in signoff/pending. The fix is a finder that proves each end that differs
-in structure and shows no difference in value, or that copies every such
-end's cone, and then the top's change stages again.
+with the new decode of word 2, so the two differ only where the register
+is 1, which no reachable state has. The finder's random patterns found no
+difference there, so its cone had stayed release 1.1's; the finder now
+copies every end whose next state it does not prove equal (The patch,
+above).
 
 Release 1.1's configurations
 ----------------------------
@@ -309,8 +414,9 @@ file and was not run again.
 Project checks
 --------------
 
-``make project-checks-change`` on the ECO databases of both levels (run
-eco-1.2). ``timing`` passes, with release 1.1's figures beside:
+``make project-checks-change`` on the ECO databases of both levels (the
+partition's of run eco-1.2, the top's of run eco-1.2c). ``timing`` passes,
+with release 1.1's figures beside:
 
 .. list-table::
    :header-rows: 1
@@ -322,23 +428,23 @@ eco-1.2). ``timing`` passes, with release 1.1's figures beside:
    * - top insertion ``clk_core`` / ``clk_cfg``
      - 600 / 420 ps
      - 495.9 / 411.4 ps
-     - 495.6 / 412.1 ps
+     - 495.9 / 412.4 ps
    * - bridge registers' insertion
      - 520 ps
      - 488.4 ps
-     - 487.9 ps
+     - 487.4 ps
    * - crossing arrival difference, top, SS / FF
      - 100 ps
      - 80.2 / 53.4 ps
-     - 79.3 / 53.2 ps
+     - 79.1 / 52.7 ps
    * - chip skew ``clk_core`` / ``clk_cell``
      - 100 ps
      - 62.1 / 44.4 ps
-     - 64.8 / 44.2 ps
+     - 64.7 / 44.4 ps
    * - chip insertion ``clk_core`` / ``clk_cell``
      - 600 / 700 ps
      - 517.2 / 557.5 ps
-     - 516.6 / 556.9 ps
+     - 516.7 / 557.0 ps
    * - partition insertion ``clk_core`` / ``clk_cell``
      - 220 / 320 ps
      - 218.2 / 258.5 ps
@@ -346,7 +452,7 @@ eco-1.2). ``timing`` passes, with release 1.1's figures beside:
    * - utilization of the top's core, all levels
      - 52%, 2-point band
      - 53.28%
-     - 53.50%
+     - 53.49%
    * - SLVT share
      - 28%
      - 0.4%
@@ -354,20 +460,29 @@ eco-1.2). ``timing`` passes, with release 1.1's figures beside:
    * - flat timing: func SS setup / hold, func FF hold, shift SS hold, shift FF hold
      - no violation
      - +20.0 / +19.5, +4.7, +15.2, +4.7 ps
-     - +19.0 / +22.0, +8.9, +20.9, +8.9 ps
+     - +17.9 / +21.9, +9.0, +19.6, +9.0 ps
 
 ``netsim-flush-port`` and ``netsim-flush-top`` pass (the top: 22 chains,
 20,374 flops, and 54 spare flops off the chains, the top's 14 and the
-partitions' 40), as do ``netsim-four-state`` and
-``netsim-four-state-netlist``. The first run of the flush at the top failed
-(20,414 scan flops, 20,374 on the chains): the check found the partitions'
-spare flops only by their own names, not with their instance's in front,
-and was fixed (commit 1f86819). ``timing-negative`` failed on a missing
-input, the placed partition, which the ECO build folder does not hold; it
-now reads release 1.1's (commit 0b624ed). The flush at the top ran again
-and passes. ``netsim-divider``, which traces the chains the same way, and
-``timing-negative`` ran again, and they and ``netsim-negative`` had not
-ended at this record.
+partitions' 40), as do ``netsim-divider`` (five dividers in phase and 9
+slot-phase counters in step after 7 divider resets and 6 scan shifts, 22
+of 22 chains shifted), ``netsim-four-state`` and
+``netsim-four-state-netlist`` (34 control outputs and 2 data buses known
+over 366 core cycles, ``ID`` read as 0x4D525502), and ``timing-negative``.
+``netsim-negative`` failed in that run before its four-state test was
+judged: its copy of the RTL with one reset removed was taken from
+``rtl/`` (release 1.1's), while the file list, from ``eco/design.json``,
+names the patched ``rtl/common/mru_tie_pair.sv``. The test now copies the
+RTL under test (commit 8994533), and ``netsim-negative`` alone, run again
+on the same databases, passes: each negative input fails its check as it
+must.
+
+In run eco-1.2 the first flush at the top failed (20,414 scan flops,
+20,374 on the chains): the check found the partitions' spare flops only by
+their own names, not with their instance's in front, and was fixed (commit
+1f86819). ``timing-negative`` failed there on a missing input, the placed
+partition, which the ECO build folder does not hold; it now reads release
+1.1's (commit 0b624ed).
 
 On the partition's ECO database alone, before the top's was built, the scan
 flush passed (4 chains, 3,744 flops, and the 10 spare flops off the
@@ -380,19 +495,28 @@ buses known over 366 core cycles, ``ID`` read as 0x4D525502).
 What failed or went unchecked
 -----------------------------
 
-- Failed: the top's ``equiv`` on ``u_axi.s_axi_bresp[0]`` (Top, above),
-  in signoff/pending. Release 1.2 is therefore not declared.
-- Not ended at this record: the top's groups drc, mutants, clocks, sdc,
-  constrained, exceptions, levels, goals and record, its ``--release`` run,
-  and the project checks netsim-divider, timing-negative and
-  netsim-negative on the ECO databases.
-- Not run: ``make handoff-change``.
-- Not run: ``make signoff`` from an empty build folder. Both runs resumed
-  release 1.1's build by its content stamps.
-- The patch finder selects the changed ends by simulation over random
-  patterns; an end whose change those patterns miss keeps its old cone,
-  as ``u_axi.s_axi_bresp[0]`` did. Sign-off's ``equiv`` of the ECO netlist
-  against the new synthesis found it.
+- Failed and mended: the top's ``equiv`` in run eco-1.2 (the patch finder,
+  The patch, above); the first ``netsim-negative`` on the ECO databases (a
+  harness fault, Project checks, above); the top's patch routing of run
+  eco-1.2b, which was stopped at 85 violations.
+- ``make handoff-change`` was not called as a target: its first step,
+  ``make mru_top-change-gds``, would have rebuilt the partition's change
+  stages at the default ``ECO_THREADS`` (their stamps hold the thread
+  count of 6). ``flow/mru_top/handoff.sh`` ran with the target's settings
+  and the two ECO build folders, and wrote 28 files and the ``MANIFEST``.
+- Not run: ``make signoff`` from an empty build folder. Every run resumed
+  release 1.1's build by its content stamps, and the top's stages of run
+  eco-1.2c ran in their own build folder by ``TOP_ECO_BUILD``.
+- The spacing that the repair rounds now give at legalization (run
+  eco-1.2c) is not shown to be what let the patch routing end: run eco-1.2
+  ended in as many passes without it, and run eco-1.2b, without it, held.
+  The late violations of all three runs stood in the same two windows,
+  among the repair round's buffers by the crossbar and the patch's own
+  cells by the AXI slave.
+- The patch finder's proof is combinational, with every register output
+  free: an end whose next state differs only in unreachable states (as
+  ``u_axi.s_axi_bresp[0]``'s does) is copied, not proved equal, which can
+  only make the patch larger.
 - The top's change stages time the partitions with release 1.1's views;
   the ECO sign-off reads the partition's ECO views.
 - Each spare tie-low drives up to 20 inputs. The kit gives it no

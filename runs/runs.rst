@@ -619,6 +619,28 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations on both levels; top LVS passes, DRC not ended
      - partition 120 spares; top 557 patch cells, 414 removed, 245 spares
      - n/a
+   * - eco-1.2b
+     - 15853be to b88447d in the same checkout and build (the patch finder proves or copies every end that differs in structure)
+     - top
+     - the top's change stages again from the patch (558 cells); patch routing held at 85 violations after passes 8 and 9, stopped in pass 10 (runs/release_1.2.rst)
+     - +23.0 before routing (flow)
+     - +23.0
+     - +10.0 at FF before routing (flow)
+     - 0
+     - 85 router violations, stopped
+     - top 558 patch cells, 438 removed, 245 spares
+     - n/a
+   * - eco-1.2c
+     - 3e92587 (the repair rounds legalize with one free site beside each moving and patch cell), 61f480d for sign-off; own build folder build/mru_top_eco_w
+     - top
+     - the top's change stages again; patch routing 0 violations after 14 passes; final, GDS; SIGNOFF PASS mru_top-eco (30 groups), 31 groups with --release; frozen: moved 0, resized 0, removed 438, added 928; every project check passes (runs/release_1.2.rst)
+     - +17.9 (sign-off)
+     - +17.9
+     - +9.2 at FF (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass
+     - top 558 patch cells, 438 removed, 245 spares
+     - n/a
 
 Records
 -------
@@ -641,9 +663,10 @@ Records
 - release_1.1.rst: release 1.1 (commit 77008cd, the same run with the
   top's trunk stage), in the same form, with mru_port_release_1.1.txt and
   mru_top_release_1.1.txt.
-- release_1.2.rst: release 1.2 in progress (runs eco-1.2a and eco-1.2),
+- release_1.2.rst: release 1.2 (runs eco-1.2a, eco-1.2, eco-1.2b and eco-1.2c),
   the ECO on release 1.1's databases, with release_1.2_patch.txt (the
-  changed registers and the patch's cells) and mru_port_eco_release_1.2.txt.
+  changed registers and the patch's cells), mru_port_eco_release_1.2.txt and
+  mru_top_eco_release_1.2.txt.
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
 top-r4), mru_top_final.png (run full-531c6c9, release 1.1, the routed GDS) and

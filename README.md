@@ -14,7 +14,9 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 The routed top `mru_top`, M2 to M7 (run full-531c6c9, release 1.1): the four partitions in a
 row on the south edge, the 16 memories on the north edge, the PLL keep-out
 at the northeast corner. The routed partition is in
-runs/mru_port_final.png (run full-531c6c9, signed off).
+runs/mru_port_final.png (run full-531c6c9, signed off), and release 1.2's
+routed top, after the ECO, in runs/mru_top_eco_final.png (run eco-1.2c,
+signed off).
 
 ## Status
 
@@ -38,31 +40,42 @@ files build. With the two bench checks added since (runs/verification.rst),
 function groups of `mru_top` (lock, design, bench, gatesim, coverage,
 mutants) pass on release 1.1's unchanged databases.
 
-**Release 1.2 is in progress, not declared** (runs/release_1.2.rst). It
+**Release 1.2 is declared, built from commit 3e92587 and signed off at 61f480d** (runs/release_1.2.rst, run eco-1.2c). It
 adds the `STATUS` register at 0x008 and moves the `ID` revision to 02
 (doc/interface.rst), as an ECO on release 1.1's routed databases, and puts
-spare cells into both levels (Implementation flow, Release 1.2). The
-patch: 94 register inputs that the patch finder found changed between
-release 1.1's synthesized netlist and the new one (the AXI slave's read
-data, responses, valid, busy and request fields, and bits 0 to 8 of the
-bridge's read data), 557 cells in their place and 414 old cells removed;
-sign-off found a 95th (below). Spares: 245
-cells in 21 clusters at the top and 120 in 10 clusters in each partition.
+spare cells into both levels (Implementation flow, Release 1.2). The patch:
+95 register inputs whose next state differs between release 1.1's
+synthesized netlist and the new one (the AXI slave's read data, responses,
+valid, busy and request fields, and bits 0 to 8 of the bridge's read data),
+558 cells in their place and 438 old cells removed. The patch finder finds
+94 of them by simulation over random patterns and the 95th,
+`u_axi.s_axi_bresp[0]`, because a SAT sweep could not prove its next state
+equal; run eco-1.2, which had only the 94, failed `equiv` on it. Spares:
+245 cells in 21 clusters at the top and 120 in 10 clusters in each
+partition.
 - The partition's ECO is signed off: `SIGNOFF PASS mru_port-eco` (29
   groups), and 30 with `--release` (runs/mru_port_eco_release_1.2.txt),
-  with cells moved 0, removed 0 and resized 0 (`[frozen]`, run eco-1.2).
-- The top's ECO is routed (0 violations after 14 passes, run eco-1.2;
-  the first run, eco-1.2a, held at 54 violations and was stopped) and its
-  sign-off fails `equiv` on one register, `u_axi.s_axi_bresp[0]`. Every
-  other group that had ended when this was written passes, `rtl`,
-  `slack`, `electrical`, `frozen`, `routing`, `lvs`, `ir` and `gatesim`
-  among them; `drc`, `mutants`, `clocks`, `sdc`, `constrained`,
-  `exceptions`, `levels`, `goals` and `record` were still running, and so
-  was the `--release` run. That register is 0 in every reachable state of both designs,
-  but its next-state function differs where it would be 1, and the patch
-  finder's random patterns did not reach that difference, so its cone was
-  not copied. The miss stands in signoff/pending; the change stages must
-  copy that cone too, which needs the top's change stages again.
+  with cells moved 0, removed 0 and resized 0 (`[frozen]`, run eco-1.2,
+  commit 6a2b7ea; no input of its stages has changed since).
+- The top's ECO (stages at commit 3e92587, sign-off at 61f480d): the patch
+  routing ended with 0 violations after 14 passes, and
+  `signoff run` gives `SIGNOFF PASS mru_top-eco: 30 passed`, and
+  31 groups with `--release` (runs/mru_top_eco_release_1.2.txt). The
+  frozen group passes with cells moved 0, resized 0, removed 438 (the
+  patch's dead cells) and added 928 against a ceiling of 1,000; `equiv`
+  and `rtl` pass.
+- Project checks on the ECO databases (`make project-checks-change`): all
+  eight pass (figures in the table below). In the first run
+  `netsim-negative` failed before its four-state test was judged, on a
+  harness fault (its bad copy of the RTL was release 1.1's, which lacks the
+  patch's tie-pair file); fixed in commit 8994533, it passes when run
+  again alone.
+- `make handoff-change`'s views: 28 files in build/handoff_eco with their
+  MANIFEST, written by flow/mru_top/handoff.sh with that target's settings
+  (the target itself was not called, since its first step would have
+  rebuilt the partition's change stages at another thread count).
+- `make signoff` from an empty build folder has not run for release 1.2:
+  every run resumed release 1.1's build by its content stamps.
 
 Release 1.1 adds one stage to release 1.0 (commit e77ea2f,
 runs/release_1.0.rst). The top's chain now ends with `trunk-layers`, which
@@ -76,14 +89,14 @@ every corner, no slew pin over, 0 router violations, DRC and LVS pass, IR
 since release 1.0: setup +15.3 ps at SS, hold +14.6 ps at worst, no slew
 pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
-Open (no sign-off group or project check of release 1.1 fails):
-- Release 1.2's top: `equiv` on `u_axi.s_axi_bresp[0]` (signoff/pending),
-  the groups and the `--release` run that had not ended, and the hand-off
-  (above). Of the project checks on the ECO databases, `timing`, both scan
-  flushes and the four-state runs pass; `netsim-divider`, `timing-negative`
-  (run again after a fix of its placed-database input) and
-  `netsim-negative` had not ended.
-- The patch is 557 cells where the plan expected 100 to 300: the bridge's
+Open (no sign-off group or project check of release 1.1 or release 1.2 fails):
+- Release 1.2: `make signoff` from an empty build folder has not run;
+  `make handoff-change` was not called as a target (its views were written
+  by its script, above); the top's ECO stages with sign-off took about 2 h
+  48 min against the plan's two hours (G5). The spacing given at
+  legalization in the repair rounds is not shown to be what let the top's
+  patch routing end (runs/release_1.2.rst).
+- The patch is 558 cells where the plan expected 100 to 300: the bridge's
   nine read-data bits take the whole read multiplexer of their bit, and
   each request field bit its own capture multiplexer.
 - Seven of the top's 21 spare clusters, in the band of port buffers along
@@ -222,9 +235,10 @@ project-checks`) in the same run. The release is recorded in
 | dividers in phase after reset and shift (netlist) | shown | pass, 7 divider resets and 6 scan shifts | 77008cd, full-531c6c9, netsim |
 | four-state, no control output unknown after reset | shown | pass on the RTL and on the routed netlists (34 control outputs and 2 data buses known over 366 core cycles) | 77008cd, full-531c6c9, netsim |
 
-Release 1.2, in progress (runs/release_1.2.rst; the partition's figures
-are from `signoff run` on signoff/mru_port_eco.toml, the spares' from the
-change stages):
+Release 1.2 (runs/release_1.2.rst; the partition's figures are from
+`signoff run` on signoff/mru_port_eco.toml in run eco-1.2, the top's from
+signoff/mru_top_eco.toml and the project checks in run eco-1.2c, the
+spares' from the change stages):
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -232,13 +246,15 @@ change stages):
 | partition ECO: cells moved / removed / resized | 0 | 0 / 0 / 0 (110 added, 347 nets rerouted) | 6a2b7ea, eco-1.2, sign-off frozen |
 | partition ECO setup / hold, worst of both modes and all corners | no violation | +15.4 / +14.6 ps | 6a2b7ea, eco-1.2, sign-off |
 | spares, partition: share of logic cells / worst distance to a cluster | about 0.5% / about 40 um | 0.50% / 21.2 um (120 cells, 10 flops) | 6a2b7ea, eco-1.2, stage report |
-| spares, top | about 0.5% / about 40 um | 0.57% / 36.5 um (245 cells, 14 flops) | 6a2b7ea, eco-1.2, stage report |
-| patch at the top | 100 to 300 cells (plan) | 557 added, 414 removed; 94 changed register inputs | 6a2b7ea, eco-1.2, stage report |
-| top ECO sign-off | SIGNOFF PASS | fails `equiv` on `u_axi.s_axi_bresp[0]` (pending); 20 groups pass, 9 had not ended | 6a2b7ea, eco-1.2, sign-off |
-| top ECO: setup / hold, flat over both levels, worst of both modes | no violation | +19.0 / +8.9 ps (release 1.1: +20.0 / +4.7) | 6a2b7ea, eco-1.2, script |
-| top ECO: insertion `clk_core` / `clk_cfg`, chip skew `clk_core` / `clk_cell` | 600 / 420, 100 ps | 495.6 / 412.1, 64.8 / 44.2 ps | 6a2b7ea, eco-1.2, script |
-| top ECO: crossing arrivals SS / FF, utilization, SLVT | 100 ps, 52% within 2 points, 28% | 79.3 / 53.2 ps, 53.50%, 0.4% | 6a2b7ea, eco-1.2, script |
-| top ECO: scan flush | every chain | pass, 22 chains, 20,374 flops; 54 spare flops off the chains | 6a2b7ea, eco-1.2, netsim |
+| spares, top | about 0.5% / about 40 um | 0.57% / 36.5 um (245 cells, 14 flops) | 3e92587, eco-1.2c, stage report |
+| patch at the top | 100 to 300 cells (plan) | 558 added, 438 removed; 95 changed register inputs (94 by simulation, 1 by the proof) | 3e92587, eco-1.2c, stage report |
+| top ECO sign-off | SIGNOFF PASS | PASS, 30 groups; 31 with `--release` | 61f480d, eco-1.2c, sign-off |
+| top ECO: cells moved / removed / resized | 0 moved; removed only the patch's dead cells | 0 / 438 / 0 (928 added, 3,421 nets rerouted) | 61f480d, eco-1.2c, sign-off frozen |
+| top ECO: setup / hold at sign-off, worst of both modes and all corners | no violation | +17.9 ps (SS) / +9.2 ps (FF) | 61f480d, eco-1.2c, sign-off |
+| top ECO: setup / hold, flat over both levels, worst of both modes | no violation | func SS setup +17.9 / hold +21.9, func FF hold +9.0, shift SS hold +19.6, shift FF hold +9.0 ps (release 1.1: +20.0 / +19.5, +4.7, +15.2, +4.7) | 3e92587, eco-1.2c, script |
+| top ECO: insertion `clk_core` / `clk_cfg`, chip skew `clk_core` / `clk_cell` | 600 / 420, 100 ps | 495.9 / 412.4, 64.7 / 44.4 ps; bridge registers 487.4 ps | 3e92587, eco-1.2c, script |
+| top ECO: crossing arrivals SS / FF, utilization, SLVT | 100 ps, 52% within 2 points, 28% | 79.1 / 52.7 ps, 53.49% (1.5 points), 0.4% (547 of 140,063) | 3e92587, eco-1.2c, script |
+| top ECO: scan flush, divider phase, four-state | shown | pass: 22 chains, 20,374 flops, 54 spare flops off the chains; 7 divider resets and 6 shifts; RTL and netlists (ID 0x4D525502) | 3e92587, eco-1.2c, netsim |
 
 ## Use
 
@@ -277,12 +293,11 @@ runs/release_1.1.rst, runs/release_1.2.rst):
   min, and the trunk stage 31 min;
 - sign-off took 14 min for the partition and 37 to 46 min for the top;
 - release 1.2's change stages: at the partition about 45 min with its
-  sign-off; at the top about 9 min up to the patch routing, which had run
-  for more than 1 h 55 min in each of two runs without ending (run
-  eco-1.2a, eco-1.2).
+  sign-off; at the top about 1 h 47 min to GDS, 1 h 34 min of it in the
+  patch routing (run eco-1.2c), and about 61 min for its sign-off.
 
-A top's detailed routing needs about 20 GB of memory, so no more than two
-may run on a 47 GB machine.
+A top's detailed routing needs 21 to 23 GB of memory, so two cannot run
+side by side on a 47 GB machine with anything else.
 
 Hand-off: `make handoff` writes release 1.1's views for chip integration
 (GDS, netlists, SPEF, abstracts, timing models, the constraints of both
