@@ -504,9 +504,12 @@ What failed or went unchecked
   stages at the default ``ECO_THREADS`` (their stamps hold the thread
   count of 6). ``flow/mru_top/handoff.sh`` ran with the target's settings
   and the two ECO build folders, and wrote 28 files and the ``MANIFEST``.
-- Not run: ``make signoff`` from an empty build folder. Every run resumed
-  release 1.1's build by its content stamps, and the top's stages of run
-  eco-1.2c ran in their own build folder by ``TOP_ECO_BUILD``.
+- Not ended: ``make signoff`` from an empty build folder. Every run above
+  resumed release 1.1's build by its content stamps, and the top's stages
+  of run eco-1.2c ran in their own build folder by ``TOP_ECO_BUILD``. Run
+  clean-1.2, ``make signoff`` in a fresh clone of 43f4e07 with an empty
+  build folder, was started when this record was written and had not
+  ended; release 1.1 alone took 4 h 21 min that way.
 - The spacing that the repair rounds now give at legalization (run
   eco-1.2c) is not shown to be what let the patch routing end: run eco-1.2
   ended in as many passes without it, and run eco-1.2b, without it, held.

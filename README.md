@@ -74,8 +74,11 @@ partition.
   MANIFEST, written by flow/mru_top/handoff.sh with that target's settings
   (the target itself was not called, since its first step would have
   rebuilt the partition's change stages at another thread count).
-- `make signoff` from an empty build folder has not run for release 1.2:
-  every run resumed release 1.1's build by its content stamps.
+- `make signoff` from an empty build folder has not ended for release 1.2:
+  every run above resumed release 1.1's build by its content stamps. A
+  clean run (run clean-1.2: a fresh clone of 43f4e07, an empty build
+  folder, `make signoff`) was started as this was landed and had not
+  ended; its stages resume by their stamps.
 
 Release 1.1 adds one stage to release 1.0 (commit e77ea2f,
 runs/release_1.0.rst). The top's chain now ends with `trunk-layers`, which
@@ -90,7 +93,8 @@ since release 1.0: setup +15.3 ps at SS, hold +14.6 ps at worst, no slew
 pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 Open (no sign-off group or project check of release 1.1 or release 1.2 fails):
-- Release 1.2: `make signoff` from an empty build folder has not run;
+- Release 1.2: `make signoff` from an empty build folder has not ended
+  (run clean-1.2, started at this landing);
   `make handoff-change` was not called as a target (its views were written
   by its script, above); the top's ECO stages with sign-off took about 2 h
   48 min against the plan's two hours (G5). The spacing given at
