@@ -641,6 +641,17 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass
      - top 558 patch cells, 438 removed, 245 spares
      - n/a
+   * - clean-1.2
+     - 43f4e07, a fresh clone with an empty build folder (build/ under /var/cache/araucaria-mru-clean)
+     - both
+     - make signoff, releases 1.1 and 1.2; started at the landing of b06c7ff, not ended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
