@@ -105,14 +105,8 @@ project-checks:
 	  else echo "FAIL $$check ($(CHECKS_DIR)/$$check.log)"; status=1; fi; \
 	done; exit $$status
 
-# The top's synthesis runs beside the partition's stages, and the partition's sign-off beside the top's stages,
-# which need the partition's views first. Release 1.2's change follows on release 1.1's databases (eco/eco.mk).
+# Both releases from RTL: the top's stages, its change stages and the change's sign-off of the top run in front,
+# and the partition's stages and sign-offs, the top's release 1.1 sign-off and the project's checks beside them at
+# a lower priority (scripts/make_signoff.sh). Release 1.2's change follows on release 1.1's databases (eco/eco.mk).
 signoff:
-	$(MAKE) -j 2 mru_port-views mru_top-synth
-	$(MAKE) signoff-port & job=$$!; $(MAKE) mru_top-gds; gds=$$?; wait $$job; port=$$?; \
-	  if [ $$gds -eq 0 ]; then $(MAKE) signoff-top; top=$$?; else top=$$gds; fi; \
-	  $(MAKE) project-checks; checks=$$?; \
-	  echo "signoff: mru_port exit $$port, mru_top exit $$top, project checks exit $$checks"; \
-	  $(MAKE) signoff-change; change=$$?; \
-	  echo "signoff: release 1.1 exit $$((port | top | checks)), release 1.2 exit $$change"; \
-	  test $$port -eq 0 -a $$top -eq 0 -a $$checks -eq 0 -a $$change -eq 0
+	MAKE="$(MAKE)" scripts/make_signoff.sh

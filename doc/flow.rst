@@ -507,9 +507,26 @@ stages and sign-off beside the top's stages, then the top's sign-off and
 ``project-checks-change``, the project's checks on the ECO databases.
 ``make handoff-change`` writes the ECO's views to ``build/handoff_eco``.
 
-The ECO stages' thread count is ``ECO_THREADS`` (14), apart from
-``FLOW_THREADS``, so that the two levels' stages can run side by side
-without changing a released stage's command, which would rebuild it.
+The ECO stages' thread counts are ``TOP_ECO_THREADS`` (8) and
+``PORT_ECO_THREADS`` (6), apart from ``FLOW_THREADS``, so that the two
+levels' stages can run side by side without changing a released stage's
+command, which would rebuild it. Release 1.2 was built with these counts,
+and a stage's stamp holds its command, so the defaults rebuild none of its
+stages; ``ECO_THREADS`` on make's command line sets both.
+
+``make signoff`` (``scripts/make_signoff.sh``) runs the longest chain in
+front: the top's stages to GDS, the top's change stages, and the change's
+sign-off of the top. Two side chains run beside it, one make at a time
+each and five nice levels lower: the partition's change stages, then its
+sign-off under both configurations; and, once the top's GDS is written,
+the top's release 1.1 sign-off and the project's checks. The checks on the
+ECO databases run beside the top's change sign-off. No side chain builds a
+stage that the front builds: the front waits for the partition's change
+views before the top's change GDS. Each make's exit is kept in
+``build/signoff_status`` and each side make's output in
+``build/signoff_NAME.log``; the last line gives each release's exit.
+``make eco-sources`` writes a new copy of the patched sources only when it
+differs from the last, so that a sign-off reading them can run beside it.
 
 Synthesis settings
 ------------------

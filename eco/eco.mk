@@ -2,12 +2,15 @@ ECO_BUILD := $(MRU_ROOT)/build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard $(MRU_ROOT)/eco/*.patch)
 
-# the released sources copied under build/, with the change applied
+# the released sources copied under build/, with the change applied; the copy is made beside the last one and
+# takes its place only when it differs, so that a sign-off reading the sources can run beside another target
 .PHONY: eco-sources
 eco-sources:
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r $(MRU_ROOT)/rtl $(MRU_ROOT)/tb $(MRU_ROOT)/model $(MRU_ROOT)/tests $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch --quiet --forward -p1 -d $(ECO_SOURCES) -i $$patch || exit 1; done
+	@mkdir -p $(ECO_BUILD); new=$$(mktemp -d $(ECO_BUILD)/src.XXXXXX) || exit 1; \
+	  cp -r $(MRU_ROOT)/rtl $(MRU_ROOT)/tb $(MRU_ROOT)/model $(MRU_ROOT)/tests $$new/ || exit 1; \
+	  for patch in $(ECO_PATCHES); do patch --quiet --forward -p1 -d $$new -i $$patch || { rm -rf $$new; exit 1; }; done; \
+	  if diff -r -q $(ECO_SOURCES) $$new > /dev/null 2>&1; then rm -rf $$new; echo "eco-sources: $(ECO_SOURCES) is up to date"; \
+	  else rm -rf $(ECO_SOURCES) && mv $$new $(ECO_SOURCES) && echo "eco-sources: $(ECO_SOURCES) written"; fi
 
 # the model tests of the change, on the patched model
 # the patch finder on a hand-written pair of small netlists: a rare difference copied, a restructured end
@@ -39,9 +42,11 @@ mru_top-change-synth: eco-sources
 
 # stages of both levels' ECO: each reads release 1.1's final database and writes into a build folder of its own
 ECO_FLOW := $(MRU_ROOT)/flow/eco
-# the ECO stages' own thread count, so that the two levels' stages can run side by side without touching the
-# released stages' commands
-ECO_THREADS ?= 14
+# the ECO stages' own thread counts, so that the two levels' stages can run side by side without touching the
+# released stages' commands; release 1.2 was built with 8 at the top and 6 at the partition, and a stage's stamp
+# holds its command, so these defaults rebuild nothing of it (ECO_THREADS on the command line sets both)
+TOP_ECO_THREADS ?= 8
+PORT_ECO_THREADS ?= 6
 ECO_OPENROAD = nice openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_TCL := $(ECO_FLOW)/patch.tcl $(ECO_FLOW)/spares.tcl $(MRU_ROOT)/flow/common/eco.tcl
 ECO_LIBERTY = $(foreach vt,$(MRU_USE_VT),$(foreach group,AO INVBUF OA SIMPLE, \
@@ -61,6 +66,7 @@ $(TOP_CHANGE_STAGES): private export SETUP_REPAIR_CELLS = $(MRU_SETUP_REPAIR_CEL
 $(TOP_CHANGE_STAGES): private export STAGE_SETTINGS = SDC_FILE ASAP7_USE_VT DONT_USE_CELLS SETUP_REPAIR_CELLS PORT_LIB
 $(TOP_CHANGE_STAGES): private export FLOW_HOME := $(FLOW_HOME)
 $(TOP_CHANGE_STAGES): private export LEVEL_FLOW := $(TOP_FLOW)
+$(TOP_CHANGE_STAGES): private ECO_THREADS = $(TOP_ECO_THREADS)
 
 .PHONY: $(TOP_CHANGE_STAGES)
 
@@ -119,6 +125,7 @@ PORT_CHANGE_STAGES := mru_port-change-spares mru_port-change-route mru_port-chan
   $(PORT_ECO_BUILD)/mru_port_SS.lib $(PORT_ECO_BUILD)/mru_port_TT.lib $(PORT_ECO_BUILD)/mru_port_FF.lib
 $(PORT_CHANGE_STAGES): private export BUILD_DIR = $(PORT_ECO_BUILD)
 $(PORT_CHANGE_STAGES): private export LEVEL_FLOW := $(PORT_FLOW)
+$(PORT_CHANGE_STAGES): private ECO_THREADS = $(PORT_ECO_THREADS)
 
 .PHONY: mru_port-change-spares mru_port-change-route mru_port-change-final mru_port-change-gds mru_port-change-views
 
