@@ -3,11 +3,11 @@
 # stages on release 1.1's databases, their sign-off and the checks on the ECO databases.
 #
 # The longest chain runs in front: the top's stages, the top's change stages, and the change's sign-off of the
-# top. Everything else runs beside it, one make at a time in each of two side chains, at a lower priority
-# (nice 5 more), so that it takes the cores that the front chain leaves. A side chain builds no stage that the
-# front chain builds: the front waits for the partition's change views before the top's change GDS, which reads
-# them. Each make's exit is kept in build/signoff_status/NAME, and each side make's output in
-# build/signoff_NAME.log.
+# top. Everything else runs beside it, one make at a time in each of two side chains, at a lower priority (nice
+# 5 more), so that it takes the cores that the front chain leaves, and within the machine's memory (step 3). A
+# side chain builds no stage that the front chain builds: the front waits for the partition's change views
+# before the top's change GDS, which reads them. Each make's exit is kept in build/signoff_status/NAME, and each
+# side make's output in build/signoff_NAME.log.
 #
 # Called by the Makefile with MAKE set; the last line gives the exit of each release.
 set -u
@@ -58,16 +58,20 @@ fi
 } &
 chain_a=$!
 
-# 3. the front chain: the top's stages to GDS; then side chain B signs them off and runs the project's checks
-#    while the front runs the top's change stages
+# 3. the front chain: the top's stages to GDS, then the top's change stages. Side chain B (the top's release 1.1
+#    sign-off, then the project's checks) starts only once the change stages have ended: the change's repair
+#    stage peaks at about 23 GB in detailed routing, and beside a top sign-off and the partition's change routing
+#    it ran out of the machine's 47 GB.
 chain_b=""
 if front top_gds mru_top-gds; then
+  front top_change_final mru_top-change-final
+  final=$?
   {
     side top signoff-top
     side checks project-checks
   } &
   chain_b=$!
-  if front top_change_final mru_top-change-final; then
+  if [[ $final -eq 0 ]]; then
     while [[ ! -f $status_dir/port_change ]]; do sleep 30; done
     if [[ $(status_of port_change) -eq 0 ]] && front top_change_gds mru_top-change-gds; then
       # the checks on the ECO databases beside the top's change sign-off
