@@ -174,4 +174,4 @@ runs table (runs/runs.rst), and for rows G1 to G5 in the release 1.2 record
      - Release 1.1's sequential steps already take about seven hours, and the plan added all three ECO rounds and a second top sign-off in series, so a clean build of base and change cannot finish in one eight-hour session.
      - serious
      - A single short round; the partition's spare stages and sign-off run beside the top's ECO stages (``make signoff-change``); a clean build resumes by the stages' content stamps.
-     - the stage times of the ECO stages in the release 1.2 record
+     - the stage times of the ECO stages in the release 1.2 record, and run signoff-1.2 (``make signoff`` in a clean checkout, the change stages built again from release 1.1's databases)

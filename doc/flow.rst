@@ -518,8 +518,11 @@ stages; ``ECO_THREADS`` on make's command line sets both.
 front: the top's stages to GDS, the top's change stages, and the change's
 sign-off of the top. Two side chains run beside it, one make at a time
 each and five nice levels lower: the partition's change stages, then its
-sign-off under both configurations; and, once the top's GDS is written,
-the top's release 1.1 sign-off and the project's checks. The checks on the
+sign-off under both configurations; and, once the top's change stages
+have ended, the top's release 1.1 sign-off and the project's checks. The
+change's repair stage peaks at about 23 GB in detailed routing, and beside
+a top sign-off and the partition's change routing it ran out of the
+machine's 47 GB (run signoff-1.2a, release 1.2 record). The checks on the
 ECO databases run beside the top's change sign-off. No side chain builds a
 stage that the front builds: the front waits for the partition's change
 views before the top's change GDS. Each make's exit is kept in

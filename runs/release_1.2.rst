@@ -492,6 +492,84 @@ failed as it should on a copy with one spare flop's scan enable moved to
 four-state run of the patched RTL passed (34 control outputs and 2 data
 buses known over 366 core cycles, ``ID`` read as 0x4D525502).
 
+make signoff in a clean checkout
+--------------------------------
+
+Runs signoff-1.2a and signoff-1.2: ``make signoff`` in a clean checkout
+(``git status`` empty) of commits 0a65ff5 and ae20b0b, in release 1.1's
+build folder, with the ECO build folders (``build/mru_top_eco``,
+``build/mru_port_eco``) empty and every setting at its default. Every
+stage of release 1.1 was up to date by its content stamps. Every change
+stage of both levels was built again, from the top's synthesis of the
+patched RTL on, at the target's default thread counts (8 at the top, 6 at
+the partition), which are those that runs eco-1.2 and eco-1.2c used.
+
+Run signoff-1.2a (0a65ff5, from 07:56 UTC) ran the top's sign-off of
+release 1.1 and the partition's change routing beside the top's repair
+stage. The repair stage's detailed routing, at 10.8 GB and rising in its
+first pass (its peak in run eco-1.2c was 23.3 GB), was killed by the
+kernel for want of memory on the 47 GB machine, 673 s in; a partial run of
+clean-1.2 (below) was also on the machine. The top's sign-off and checks were then stopped;
+the partition's change stages ran to their end. Commit ae20b0b starts the
+top's release 1.1 sign-off and checks only once the top's change stages
+have ended (scripts/make_signoff.sh).
+
+Run signoff-1.2 (ae20b0b, from 08:52 UTC) resumed signoff-1.2a's finished
+stages by their stamps and ended::
+
+    SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: mru_port exit 0, mru_top exit 0, project checks exit 0
+    signoff: mru_port-eco exit 0, mru_top-eco exit 0, project checks on the ECO exit 0
+    signoff: release 1.1 exit 0, release 1.2 exit 0
+
+It took 3 h 49 min (08:52 to 12:41 UTC). The log's excerpt is
+runs/make_signoff_1.2.txt. Every sign-off figure equals the declared
+release's: at the top's ECO, setup +17.9 ps and hold +9.2 ps, 177.59 mW,
+cells added 928, removed 438, resized 0, moved 0, nets rerouted 3,421; at
+the partition's ECO, +15.4 and +14.6 ps; release 1.1's top +20.0 and +5.0
+ps, 177.46 mW. Both sets of project checks pass, 8 of 8, with the figures
+of the Project checks table (flat func SS setup +17.9 / hold +21.9 ps on
+the ECO databases, +20.0 / +19.5 ps on release 1.1's).
+
+The rebuilt databases are byte for byte those of the declared release:
+the top's ``9_1_patch.odb``, ``9_2_hold_func.odb``, ``9_3_hold_shift.odb``, ``9_4_repair.odb`` and
+``8_final.odb``, the partition's ``9_1_spares.odb``, ``9_2_route.odb`` and ``8_final.odb``,
+the three partition timing views, and both spare lists compare equal with
+those of runs eco-1.2c and eco-1.2; the GDS files differ only in the date
+in their header. The patch routing took the same 14 passes with the same
+violation counts (10,777 to 0).
+
+``make handoff-change`` was then called as a target in the same checkout.
+Every stage was up to date, and it wrote 28 files and the ``MANIFEST`` to
+``build/handoff_eco``; each equals the file written in run eco-1.2c by the
+target's script, apart from the dates in the GDS and SPEF headers, the
+views' logs, and the commit and build folders that the ``MANIFEST`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (run signoff-1.2a, then signoff-1.2)
+     - time
+   * - the top's synthesis of the patched RTL
+     - 194 s
+   * - ``mru_top-change-patch``, ``-hold-func``, ``-hold-shift``
+     - 150 s, 223 s, 198 s
+   * - ``mru_port-change-spares``, ``-route``, ``-final``, ``-gds``, views
+     - 45 s, 2,841 s, 81 s, 21 s, 141 s (beside the top's stages)
+   * - ``mru_top-change-repair``
+     - 7,335 s (5,630 s in run eco-1.2c, which had no sign-off beside its first passes)
+   * - ``mru_top-change-final``, ``-gds``
+     - 216 s, 51 s
+   * - sign-off: ``mru_port``, ``mru_port-eco``
+     - 18 min, 20 min (beside the top's repair stage)
+   * - sign-off: ``mru_top-eco``, ``mru_top``
+     - 57 min (drc 3,278 s), 70 min (drc 3,960 s), side by side
+   * - project checks on the ECO databases, on release 1.1's
+     - 61 min (beside both top sign-offs), 33 min
+
 What failed or went unchecked
 -----------------------------
 
@@ -499,17 +577,15 @@ What failed or went unchecked
   The patch, above); the first ``netsim-negative`` on the ECO databases (a
   harness fault, Project checks, above); the top's patch routing of run
   eco-1.2b, which was stopped at 85 violations.
-- ``make handoff-change`` was not called as a target: its first step,
-  ``make mru_top-change-gds``, would have rebuilt the partition's change
-  stages at the default ``ECO_THREADS`` (their stamps hold the thread
-  count of 6). ``flow/mru_top/handoff.sh`` ran with the target's settings
-  and the two ECO build folders, and wrote 28 files and the ``MANIFEST``.
-- Not ended: ``make signoff`` from an empty build folder. Every run above
-  resumed release 1.1's build by its content stamps, and the top's stages
-  of run eco-1.2c ran in their own build folder by ``TOP_ECO_BUILD``. Run
-  clean-1.2, ``make signoff`` in a fresh clone of 43f4e07 with an empty
-  build folder, was started when this record was written and had not
-  ended; release 1.1 alone took 4 h 21 min that way.
+- ``make signoff`` from an empty build folder has not ended for release
+  1.2 (run clean-1.2). Its first try ended with the session during
+  synthesis; the second, a fresh clone of 0a65ff5, was stopped after the
+  partition's global-route stages to give the machine's cores and memory to
+  run signoff-1.2. In run signoff-1.2, release 1.1's stages are those of
+  run full-531c6c9 (a clean checkout and build folder brought forward by
+  the stages' content stamps), and release 1.2's change stages were built
+  from release 1.1's databases by ``make signoff`` itself, with the same
+  databases as the declared release.
 - The spacing that the repair rounds now give at legalization (run
   eco-1.2c) is not shown to be what let the patch routing end: run eco-1.2
   ended in as many passes without it, and run eco-1.2b, without it, held.

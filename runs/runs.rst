@@ -642,15 +642,37 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - top 558 patch cells, 438 removed, 245 spares
      - n/a
    * - clean-1.2
-     - 43f4e07, a fresh clone with an empty build folder (build/ under /var/cache/araucaria-mru-clean)
+     - 43f4e07, then 0a65ff5, each a fresh clone with an empty build folder (build/ under /var/cache/araucaria-mru-clean)
      - both
-     - make signoff, releases 1.1 and 1.2; started at the landing of b06c7ff, not ended
+     - make signoff, releases 1.1 and 1.2; the first try ended with the session during synthesis; the second, from an empty folder again, was stopped after the partition's global-route stages (7_1_slew) to give the machine to run signoff-1.2; not ended
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+     - n/a
+   * - signoff-1.2a
+     - 0a65ff5, a clean checkout in release 1.1's build folder (every stage of release 1.1 up to date by its stamps), the ECO build folders empty
+     - both
+     - make signoff: the change stages from synthesis; the top's repair stage was killed for want of memory in its detailed routing, with a top sign-off and the partition's change routing beside it (runs/release_1.2.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-1.2
+     - ae20b0b (the top's sign-off and checks wait for the top's change stages), the same checkout and build, resuming signoff-1.2a's stages by their stamps
+     - both
+     - make signoff ended `release 1.1 exit 0, release 1.2 exit 0` in 3 h 49 min: SIGNOFF PASS mru_port (28), mru_top (30), mru_port-eco (30), mru_top-eco (31), both sets of project checks 8 of 8; the ECO databases byte for byte those of eco-1.2c and eco-1.2; then make handoff-change, 28 files (runs/release_1.2.rst)
+     - partition +15.4, top +17.9 (sign-off)
+     - +15.4 / +17.9
+     - partition +14.6, top +9.2 at FF (sign-off)
+     - 0
+     - 0 router violations; deck and LVS pass
+     - top 558 patch cells, 438 removed, 245 spares; partition 120 spares
      - n/a
 
 Records

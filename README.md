@@ -40,7 +40,7 @@ files build. With the two bench checks added since (runs/verification.rst),
 function groups of `mru_top` (lock, design, bench, gatesim, coverage,
 mutants) pass on release 1.1's unchanged databases.
 
-**Release 1.2 is declared, built from commit 3e92587 and signed off at 61f480d** (runs/release_1.2.rst, run eco-1.2c). It
+**Release 1.2 is declared, built from commit 3e92587 and signed off at 61f480d** (runs/release_1.2.rst, run eco-1.2c), and `make signoff` at ae20b0b builds the same databases and signs off both releases (run signoff-1.2, below). It
 adds the `STATUS` register at 0x008 and moves the `ID` revision to 02
 (doc/interface.rst), as an ECO on release 1.1's routed databases, and puts
 spare cells into both levels (Implementation flow, Release 1.2). The patch:
@@ -70,15 +70,30 @@ partition.
   harness fault (its bad copy of the RTL was release 1.1's, which lacks the
   patch's tie-pair file); fixed in commit 8994533, it passes when run
   again alone.
-- `make handoff-change`'s views: 28 files in build/handoff_eco with their
-  MANIFEST, written by flow/mru_top/handoff.sh with that target's settings
-  (the target itself was not called, since its first step would have
-  rebuilt the partition's change stages at another thread count).
-- `make signoff` from an empty build folder has not ended for release 1.2:
-  every run above resumed release 1.1's build by its content stamps. A
-  clean run (run clean-1.2: a fresh clone of 43f4e07, an empty build
-  folder, `make signoff`) was started as this was landed and had not
-  ended; its stages resume by their stamps.
+- `make signoff` in a clean checkout of ae20b0b (run signoff-1.2, in
+  release 1.1's build folder with the ECO build folders empty, every
+  setting at its default) built every change stage of both levels again
+  and ended:
+
+      SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+      SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+      SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      signoff: mru_port exit 0, mru_top exit 0, project checks exit 0
+      signoff: mru_port-eco exit 0, mru_top-eco exit 0, project checks on the ECO exit 0
+      signoff: release 1.1 exit 0, release 1.2 exit 0
+
+  The rebuilt ECO databases are byte for byte those of runs eco-1.2c and
+  eco-1.2 (runs/release_1.2.rst, make signoff in a clean checkout; excerpt
+  in runs/make_signoff_1.2.txt).
+- `make handoff-change`, called as a target after run signoff-1.2 (every
+  stage up to date): 28 files in build/handoff_eco with their MANIFEST,
+  equal to those written by its script in run eco-1.2c apart from the dates
+  in the GDS and SPEF headers, the logs, and the commit and build folders
+  that the MANIFEST names.
+- `make signoff` from an empty build folder has not been run to its end
+  for release 1.2 (run clean-1.2, stopped to give the machine to run
+  signoff-1.2).
 
 Release 1.1 adds one stage to release 1.0 (commit e77ea2f,
 runs/release_1.0.rst). The top's chain now ends with `trunk-layers`, which
@@ -93,10 +108,8 @@ since release 1.0: setup +15.3 ps at SS, hold +14.6 ps at worst, no slew
 pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 Open (no sign-off group or project check of release 1.1 or release 1.2 fails):
-- Release 1.2: `make signoff` from an empty build folder has not ended
-  (run clean-1.2, started at this landing);
-  `make handoff-change` was not called as a target (its views were written
-  by its script, above); the top's ECO stages with sign-off took about 2 h
+- Release 1.2: `make signoff` from an empty build folder has not been run
+  to its end (run clean-1.2, above); the top's ECO stages with sign-off took about 2 h
   48 min against the plan's two hours (G5). The spacing given at
   legalization in the repair rounds is not shown to be what let the top's
   patch routing end (runs/release_1.2.rst).
@@ -259,6 +272,7 @@ spares' from the change stages):
 | top ECO: insertion `clk_core` / `clk_cfg`, chip skew `clk_core` / `clk_cell` | 600 / 420, 100 ps | 495.9 / 412.4, 64.7 / 44.4 ps; bridge registers 487.4 ps | 3e92587, eco-1.2c, script |
 | top ECO: crossing arrivals SS / FF, utilization, SLVT | 100 ps, 52% within 2 points, 28% | 79.1 / 52.7 ps, 53.49% (1.5 points), 0.4% (547 of 140,063) | 3e92587, eco-1.2c, script |
 | top ECO: scan flush, divider phase, four-state | shown | pass: 22 chains, 20,374 flops, 54 spare flops off the chains; 7 divider resets and 6 shifts; RTL and netlists (ID 0x4D525502) | 3e92587, eco-1.2c, netsim |
+| `make signoff` in a clean checkout, both releases | SIGNOFF PASS at both levels under both configurations, every project check | `release 1.1 exit 0, release 1.2 exit 0`, both sets of project checks 8 of 8, every figure as above; ECO databases byte for byte those above | ae20b0b, signoff-1.2, make signoff |
 
 ## Use
 
@@ -278,17 +292,22 @@ placement of the partition and on the top's synthesized netlist. Its last
 line counts the steps that passed and names any that failed or were not
 reached.
 
-Sign-off: `make signoff` builds both levels from RTL to GDS, with the ECO
-rounds as the last stages of each level's chain (at the top followed by the
-trunk stage, `trunk-layers`), at 14 threads a tool. It runs `signoff run`
-on `mru_port` beside the top's stages and then on `mru_top`, both modes and
-every corner, and then the project checks (`make project-checks`:
-`timing`, `timing-negative`, the `netsim-*` runs and their negative tests).
-It then makes release 1.2 (`make signoff-change`): the change stages of
-both levels on release 1.1's final databases, `signoff run` on
-signoff/mru_port_eco.toml beside the top's change stages and then on
-signoff/mru_top_eco.toml, and the project checks on the ECO databases
-(`make project-checks-change`). It fails while any of them fails. Step
+Sign-off: `make signoff` (scripts/make_signoff.sh) builds both levels from
+RTL to GDS, with the ECO rounds as the last stages of each level's chain
+(at the top followed by the trunk stage, `trunk-layers`), at 14 threads a
+tool, and then release 1.2's change stages on release 1.1's final
+databases (8 threads at the top, 6 at the partition). It runs `signoff
+run` on both levels under the released configurations (signoff/mru_port.toml,
+signoff/mru_top.toml) and under the ECO configurations
+(signoff/mru_port_eco.toml, signoff/mru_top_eco.toml), both modes and every
+corner, and the project checks on both releases' databases (`make
+project-checks`, `make project-checks-change`: `timing`,
+`timing-negative`, the `netsim-*` runs and their negative tests). The top's
+chain runs in front; the partition's change stages and sign-offs, and then
+the top's release 1.1 sign-off and checks, run beside it at a lower
+priority, the latter only once the top's change stages have ended, since
+that stage's detailed routing needs about 23 GB. Its last line gives each
+release's exit. It fails while any of them fails. Step
 times are in the release records (runs/release_1.0.rst,
 runs/release_1.1.rst, runs/release_1.2.rst):
 - the partition's detailed routing took 48.5 min, and its ECO rounds' patch
@@ -298,10 +317,14 @@ runs/release_1.1.rst, runs/release_1.2.rst):
 - sign-off took 14 min for the partition and 37 to 46 min for the top;
 - release 1.2's change stages: at the partition about 45 min with its
   sign-off; at the top about 1 h 47 min to GDS, 1 h 34 min of it in the
-  patch routing (run eco-1.2c), and about 61 min for its sign-off.
+  patch routing (run eco-1.2c), and about 61 min for its sign-off;
+- `make signoff` with release 1.1's stages up to date (run signoff-1.2):
+  3 h 49 min, after run signoff-1.2a had built the top's change synthesis,
+  patch and hold rounds and the partition's change stages (about 56 min).
 
 A top's detailed routing needs 21 to 23 GB of memory, so two cannot run
-side by side on a 47 GB machine with anything else.
+side by side on a 47 GB machine with anything else, nor one beside a top
+sign-off and a partition's routing (run signoff-1.2a).
 
 Hand-off: `make handoff` writes release 1.1's views for chip integration
 (GDS, netlists, SPEF, abstracts, timing models, the constraints of both
