@@ -133,7 +133,8 @@ Flow control. The link layer holds 16 rx credits per class after a cell
 reset and spends one for each cell it sends in that class. The MRU returns a
 credit when the cell's slot in the cell bank is freed, or when the cell is
 dropped. A cell with both ``rx_valid`` bits high is dropped and counted as a
-class error, and no credit is returned for it because none was spent.
+class error, or as a CRC error when its CRC is wrong too, and no credit is
+returned for it because none was spent.
 
 The MRU starts with no tx credit after a cell reset. Each cell clock with
 ``tx_credit`` high adds one, up to 15 outstanding; the link layer must not
@@ -201,7 +202,8 @@ Registers
 
 Addresses are byte addresses. An access to a word not listed gets SLVERR, a
 read of it returns 0 and a write does nothing. Writes to a read-only register
-are ignored with OKAY. Byte strobes are honoured on every register and on the
+are ignored with OKAY. Bits that the table does not name read 0, and writes
+to them are ignored. Byte strobes are honoured on every register and on the
 group table.
 
 .. list-table::
@@ -286,14 +288,13 @@ the resets, so it reads 0 after a core reset and is kept through the others.
 Descriptor error injection. While ``ECC_INJECT`` is armed, the next
 descriptor written for the selected input is stored with the selected bit (and
 with [9] also the next) inverted, and the armed bit then clears. A single
-inverted bit is corrected when the descriptor is read and counted in
-``ECC_COUNT[15:0]``; the cell leaves as usual. Two inverted bits are counted
-in ``ECC_COUNT[31:16]``, and the cell is dropped: its slot is freed and its
-class credit is returned, and it sends no copy. A cell that is dropped on
-arrival writes no descriptor and leaves the setting armed. To arm
-``ECC_INJECT`` again, a master first reads [31] back as 0, since a new arming
-written just before the previous one is used is lost with it (see
-Simultaneous requests).
+inverted bit is corrected and counted once in ``ECC_COUNT[15:0]``; the cell
+leaves as usual. Two inverted bits are counted in ``ECC_COUNT[31:16]``, and
+the cell is dropped: its slot is freed and its class credit is returned, and
+it sends no copy. A cell that is dropped on arrival writes no descriptor and
+leaves the setting armed. To arm ``ECC_INJECT`` again, a master first reads
+[31] back as 0, since a new arming written just before the previous one is
+used is lost with it (see Simultaneous requests).
 
 Group-table access. Each partition's table is a single-port memory that is
 read for link 0 in c0, for link 1 in c1, and for configuration in c2
@@ -341,8 +342,9 @@ The table gives the outcome of each kind of arriving cell.
      - ``ECC_COUNT[31:16]``
      - at once
 
-A CRC error takes precedence over a class error. A multicast cell is
-stored once and copied to each output in its fanout.
+A CRC error takes precedence over a class error, also for a cell with both
+valid bits, which returns no credit. A multicast cell is stored once and
+copied to each output in its fanout.
 
 Simultaneous requests
 ---------------------
@@ -370,8 +372,8 @@ are rising edges of ``clk_core``.
    * - a write clear of ``LINK_ERRORS[n]`` or ``ECC_COUNT`` and a ``STATUS`` read
      - The bridge executes one operation at a time, so they never meet in one core cycle, and waiting together the clear is executed first. A ``STATUS`` read executed after the clear sees the cleared bytes and every event counted in or after the cycle of the clear, so a bit can read 1 straight after a clear of all of its fields.
      - ``mru_axi_slave``, ``mru_cfg_bridge``
-   * - a write clear of ``LINK_ERRORS[n]`` or ``ECC_COUNT`` and an event for a cleared field in the same core cycle
-     - The strobed bytes are cleared first and the events of that cycle are then added, so no event is lost or counted twice.
+   * - a write clear of ``LINK_ERRORS[n]`` or ``ECC_COUNT`` and an event for a field with a strobed byte in the same core cycle
+     - Only the strobed bytes are cleared, and the events of that cycle are then added to the field, so no event is lost or counted twice.
      - ``mru_cfg_bridge``
    * - corrected or uncorrectable descriptors of several inputs in one core cycle
      - All are added to ``ECC_COUNT``, up to eight at once, and each field saturates at 0xFFFF.
@@ -473,9 +475,9 @@ leaves one cell clock for the two synchronizers to differ.
 While the dividers are in reset, ``clk_cell`` and ``clk_cfg`` have no edges
 and the phase outputs stay low. The neighbours must follow the phase outputs,
 and the AXI interconnect and the link layer therefore make no transfer in
-that time. The first ``clk_cell`` and ``clk_cfg`` edges after ``div_rst_n``
-rises come on the same core edge in all five dividers, which
-``cell_phase`` and ``cfg_phase`` mark.
+that time. If core edge a is the first to sample ``div_rst_n`` high, the
+first ``clk_cfg`` edge is a+3 and the first ``clk_cell`` edge a+5, the same
+in all four partitions, and the phase outputs mark them.
 
 Partition ``mru_port``
 ----------------------

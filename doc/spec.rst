@@ -414,9 +414,11 @@ Descriptor errors. Every descriptor read from the store is decoded with
 SECDED. A single-bit error is corrected and counted in ``ECC_COUNT[15:0]``. An
 uncorrectable descriptor is counted in ``ECC_COUNT[31:16]`` and dropped when it
 would become the head: its slot is freed and its class credit returned, and
-the cell sends no copy. A descriptor that bypasses the store is never read
-back, so an error injected into it is counted at commit as the decoder would
-find it, and a double error marks it dropped in the same way.
+the cell sends no copy. Each descriptor is counted once, when it is fetched,
+or at commit when it bypasses the store. A bypassed descriptor is not
+fetched, so an error injected into it is counted at commit as the decoder
+would find it, and a double error marks it dropped in the same way. The
+walker's reads use the corrected word and count nothing.
 
 Scheduler
 ---------
@@ -455,7 +457,8 @@ cycle.
 Only first-iteration accepts move state. An output whose c1 grant was
 accepted sets its pointer to one past the accepted candidate, and an input
 matched in c1 sets its class bit to the other class. Accepts made first in c3
-move neither.
+move neither. A data-path reset sets every output's pointer to candidate 0
+and every input's class bit to class 0.
 
 Each input's class preference (the weight compare and its class bit) is held
 in a register of the scheduler that is loaded on every core edge. Accepts are
@@ -571,8 +574,11 @@ count (credits that the link layer has spent and not had back) and the owed
 count (credits due to be returned). Both are 5 bits, cleared only by a cell
 reset. Every cell captured with a one-hot ``rx_valid`` outside a cell reset
 adds one to the outstanding count, also one sent without a credit, and every
-credit returned on ``rx_credit`` takes one. ``rx_credit`` returns at most one
-owed credit per class per cell clock.
+credit returned on ``rx_credit`` takes one. A class can have at most 31 cells
+outstanding, so a link layer that has sent 15 cells of a class beyond its
+credits must not send another cell of that class before a credit of that
+class is returned. ``rx_credit`` returns at most one owed credit per class
+per cell clock.
 
 .. list-table::
    :header-rows: 1
@@ -594,11 +600,11 @@ than the table gives when other credits of that class are waiting.
 
 While the partition's data path is in reset (core reset, divider reset or
 cell flush), and until the first ``clk_cell`` edge after that reset ends, the
-owed count follows the outstanding count. Cells captured in that time are not
-accepted but are counted, and every outstanding credit is returned once the
-reset has ended, since the cells that held them are gone. A cell that a full
-queue dropped keeps its count, so its credit comes back after the next core
-or divider reset.
+owed count follows the outstanding count. Cells captured in that time still
+add to the outstanding count, and every outstanding credit is returned once
+the reset has ended, since the cells that held them are gone. A cell that a
+full queue dropped keeps its count, so its credit comes back after the next
+core or divider reset.
 
 Resets
 ------
@@ -706,13 +712,13 @@ Acceptance after a reset
 A partition masks the rx register (the hold) while its data path is in reset
 and up to and including the first ``clk_cell`` edge after that reset ends,
 because ``clk_cell`` has no edges during a divider reset and the rx register
-may hold an old cell. A cell captured under the hold is not accepted, and its
-credit is returned. The table assumes that each synchronizer takes the
-release at the first edge of its clock after the input rises, and C1 is the
-first ``clk_cell`` edge after the rise. A synchronizer that resolves the
-release one edge later delays every entry by one edge of its clock, and after
-a cell reset the partition whose synchronizer releases last sets the time
-for all.
+may hold an old cell. A cell captured under the hold is not accepted or
+checked, is counted in no error field, and its credit is returned. The table
+assumes that each synchronizer takes the release at the first edge of its
+clock after the input rises, and C1 is the first ``clk_cell`` edge after the
+rise. A synchronizer that resolves the release one edge later delays every
+entry by one edge of its clock, and after a cell reset the partition whose
+synchronizer releases last sets the time for all.
 
 .. list-table::
    :header-rows: 1
@@ -753,9 +759,10 @@ Registers
 The register map is in the Interface manual. The following rules complete it.
 
 - ``SLOT`` counts the end of every c3 while the core reset is low.
-- A write to ``LINK_ERRORS[n]`` or ``ECC_COUNT`` clears the fields of the bytes
-  selected by its strobes and no others, whatever the data. An event in the
-  cycle of the clear is counted after it.
+- A write to ``LINK_ERRORS[n]`` or ``ECC_COUNT`` clears the bytes selected by
+  its strobes and no others, whatever the data, so a 16-bit field is cleared
+  whole only when both of its strobes are set. An event in the cycle of the
+  clear is counted after it.
 - ``ECC_INJECT`` positions 46 to 63 invert no bit. The armed bit is still used
   up by the next descriptor written for the selected input, and nothing is
   counted. With [9] set, position 45 pairs with position 0.
