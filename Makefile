@@ -70,15 +70,16 @@ early-top: mru_top-synth
 	$(SIGNOFF) signoff/mru_top.toml --early $(TOP_SYNTH_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/mru_top.early
 	$(CI_RECORD)
 
-# views for chip integration from both levels' final stages, generated into build/handoff and listed in its MANIFEST
+# views for chip integration from both levels' change stages (release 1.3), generated into build/handoff and listed
+# in its MANIFEST; release 1.1's own databases are the change's base and are not handed off
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
 handoff:
-	$(MAKE) mru_port-views
-	$(MAKE) mru_top-gds
-	HANDOFF_DIR=$(HANDOFF_DIR) TOP_BUILD=$(TOP_BUILD) PORT_BUILD=$(PORT_BUILD) FLOW_HOME=$(FLOW_HOME) \
-	  ASAP7_USE_VT="$(MRU_USE_VT)" flow/mru_top/handoff.sh
+	$(MAKE) mru_top-change-gds
+	HANDOFF_DIR=$(HANDOFF_DIR) TOP_BUILD=$(TOP_ECO_BUILD) PORT_BUILD=$(PORT_ECO_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  ASAP7_USE_VT="$(MRU_USE_VT)" HANDOFF_RELEASE="release 1.3, an ECO on release 1.1's databases" \
+	  flow/mru_top/handoff.sh
 
 # every level from its RTL to GDS, then sign-off of the partition and of the top in both modes and every corner;
 # the top's run goes on after a failing partition run, so that every miss of both is known
@@ -105,8 +106,8 @@ project-checks:
 	  else echo "FAIL $$check ($(CHECKS_DIR)/$$check.log)"; status=1; fi; \
 	done; exit $$status
 
-# Both releases from RTL: the top's stages, its change stages and the change's sign-off of the top run in front,
+# Both levels from RTL: the top's stages, its change stages and the change's sign-off of the top run in front,
 # and the partition's stages and sign-offs, the top's release 1.1 sign-off and the project's checks beside them at
-# a lower priority (scripts/make_signoff.sh). Release 1.2's change follows on release 1.1's databases (eco/eco.mk).
+# a lower priority (scripts/make_signoff.sh). Release 1.3's change follows on release 1.1's databases (eco/eco.mk).
 signoff:
 	MAKE="$(MAKE)" scripts/make_signoff.sh

@@ -12,9 +12,13 @@ slot-phase counters beside the scheduler and in each input, and the
 scheduler's registered class preference), made by a reviewer who had no
 part in the change, from the specification and the RTL. Rows G1 to G5 come
 from a review of the plan for release 1.2, a change made as an ECO on
-release 1.1's routed databases. The result of each covering test is in the
-runs table (runs/runs.rst), and for rows G1 to G5 in the release 1.2 record
-(runs/release_1.2.rst).
+release 1.1's routed databases. Rows H1 to H5 come from two reviews of the
+configuration bridge's change in release 1.3, each by a reviewer who had no
+part in it, from the specification, the RTL and simulations of the whole
+top. The result of each covering test is in the runs table
+(runs/runs.rst), for rows G1 to G5 in the release 1.2 record
+(runs/release_1.2.rst), and for rows H1 to H5 in the release 1.3 record
+(runs/release_1.3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +179,28 @@ runs table (runs/runs.rst), and for rows G1 to G5 in the release 1.2 record
      - serious
      - A single short round; the partition's spare stages and sign-off run beside the top's ECO stages (``make signoff-change``); a clean build resumes by the stages' content stamps.
      - the stage times of the ECO stages in the release 1.2 record, and run signoff-1.2 (``make signoff`` in a clean checkout, the change stages built again from release 1.1's databases)
+   * - H1
+     - A first version cleared the bridge's ``pending`` on any data-path reset. A divider reset only holds the slot phase, so an issued access stays pending in the group table. With ``div_rst_n`` pulsed low for 8 core cycles and high for 1, a configuration reset abandoned a write, the slave's next read was issued in a gap, and the write's late answer was taken as the read's (``quick read of word 0x30 answered 11000021 expected 33000030``), or the read overwrote the pending write in one partition (``write landed in 1 of 2 named partitions``).
+     - serious
+     - The bridge keeps ``pending`` through data-path resets, since only the core reset, which also resets the bridge, clears an issued access in a partition. In idle it counts the answers still due and takes no new request until all have come. It no longer issues an access again after a data-path reset.
+     - the second review's chopped divider-reset modes (768 and 255 cases a gap length, 0 failures); the bench's ``reset_cfg_div`` run (runs/verification.rst)
+   * - H2
+     - A first version used the asynchronously asserted ``cfg_sync_rst`` in the next-state logic of several flops. At an edge that the assertion meets, they can take different decisions: the state machine in idle with ``acknowledge`` left at 1, after which the slave never raises a request again until a core reset, or a write issued to some of its partitions only.
+     - serious
+     - The state machine ends an operation on the fall of the slave's request, a ``clk_cfg`` register timed into ``clk_core``, and does not read ``cfg_sync_rst``, which now reaches only ``ECC_INJECT`` and its offer, registers that it clears whole.
+     - the second review's split-outcome mode (0 failures); the bench's ``reset_cfg_div`` run
+   * - H3
+     - A first version's documents said that the bridge issues an abandoned write again after a data-path reset, which it did not, and kept ``ID`` at 0x4D525502.
+     - minor
+     - The specification (Resets, Minimum lengths) and the interface manual (Registers, Simultaneous requests) describe the bridge as it is, and ``ID`` reads 0x4D525503.
+     - the second review's reading of the documents against the RTL
+   * - H4
+     - The slave takes ``cfg_sync_rst_n`` as a synchronous reset on every register. Where its asynchronous assertion meets a ``clk_cfg`` edge, ``GT_SELECT`` can take the reset at that edge and ``request`` not, while the slave starts an operation there. If a divider reset then stops ``clk_cfg``, the request stays high, the bridge takes the operation with ``GT_SELECT`` at 0x0F and issues a write to every partition after the dividers restart (forced in simulation: 9 of 525 write cases, partitions 1 and 3 changed under ``GT_SELECT`` 0x25).
+     - serious
+     - None in release 1.3. The fix is to take ``GT_SELECT`` with the slave's request fields, on registers without reset, so that the bridge never reads it after the operation starts. That needs six new registers, and the ECO's patch moves changed cones onto registers that the base already has and cannot add one. It is a listed weakness for the next change that can add registers.
+     - the second review's uneven-reset mode (the 9 failing cases, and the same timing without the split passing)
+   * - H5
+     - A counter clear that the bridge takes at the ``clk_cfg`` edge at which the slave resets is executed one core edge later, with the request already low.
+     - none
+     - The clear lands within the reset that abandons it and never after, which the specification allows for an abandoned operation.
+     - the second review's abandoned-clear cases (16 and 256 cases)

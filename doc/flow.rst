@@ -338,9 +338,11 @@ not stop the run, because an asynchronous input is bounded by
 Hand-off views
 --------------
 
-``make handoff`` builds both levels through ``mru_port-views`` and
-``mru_top-gds`` and then runs ``flow/mru_top/handoff.sh``, which writes the
-views for chip integration to ``build/handoff``. They are generated and never
+``make handoff`` builds both levels through their change stages
+(``mru_top-change-gds``, release 1.3) and then runs
+``flow/mru_top/handoff.sh`` on the change's databases, which writes the
+views for chip integration to ``build/handoff``. Release 1.1's own
+databases are the change's base and are not handed off. They are generated and never
 committed. The file ``MANIFEST`` there lists each view with its mode and
 corner.
 
@@ -389,16 +391,19 @@ so the ``clk_cfg`` and ``clk_cell`` registers are reached through their
 dividers' gates. The shift view leaves ``scan_mode`` free, since OpenSTA
 passes no rising edge through a clock gate whose test enable is held at 1.
 
-Release 1.2: a change by ECO
+Release 1.3: a change by ECO
 ----------------------------
 
-Release 1.2 changes the top's function (``STATUS`` and the ``ID`` revision,
-Interface manual) as an ECO on release 1.1's final databases, the
-``8_final.odb`` of each level as its chain builds them. The released RTL,
-testbench, constraints, stage scripts and sign-off configurations stay as
-they are, so ``make signoff`` builds and signs off release 1.1 first and
-then runs the change (``signoff-change``). The next change follows the same
-procedure.
+Release 1.3 changes the top's function (``STATUS``, the ``ID`` revision, and
+the configuration bridge's end of an operation at a configuration reset,
+Specification and Interface manual) as an ECO on release 1.1's final
+databases, the ``8_final.odb`` of each level as its chain builds them. The
+released RTL, testbench, constraints, stage scripts and sign-off
+configurations stay as they are, so ``make signoff`` builds and signs off
+release 1.1 first and then runs the change (``signoff-change``). The next
+change follows the same procedure. Release 1.2, the same change without the
+bridge's, is superseded. Its patches are kept in ``eco/release_1.2``,
+outside the build and CI, and apply at commit ef715b6.
 
 Sources. The RTL change is ``eco/rtl.patch`` and the bench and model change
 ``eco/bench.patch``. ``make eco-sources`` copies ``rtl/``, ``tb/``,
@@ -505,14 +510,14 @@ partition keeps its logic too, with the spares under ``except``. Goals bound
 the cells moved (0) and added. ``make signoff-change`` runs the partition's
 stages and sign-off beside the top's stages, then the top's sign-off and
 ``project-checks-change``, the project's checks on the ECO databases.
-``make handoff-change`` writes the ECO's views to ``build/handoff_eco``.
+``make handoff`` writes the ECO's views to ``build/handoff``.
 
-The ECO stages' thread counts are ``TOP_ECO_THREADS`` (8) and
-``PORT_ECO_THREADS`` (6), apart from ``FLOW_THREADS``, so that the two
-levels' stages can run side by side without changing a released stage's
-command, which would rebuild it. Release 1.2 was built with these counts,
-and a stage's stamp holds its command, so the defaults rebuild none of its
-stages; ``ECO_THREADS`` on make's command line sets both.
+The ECO stages' thread counts are ``TOP_ECO_THREADS`` (14) and
+``PORT_ECO_THREADS`` (6), apart from ``FLOW_THREADS``, so that changing
+them changes no released stage's command, which would rebuild it. The
+partition's change stages run beside the top's release 1.1 stages, and
+the top's change stages have the machine to themselves. ``ECO_THREADS`` on
+make's command line sets both.
 
 ``make signoff`` (``scripts/make_signoff.sh``) runs the longest chain in
 front: the top's stages to GDS, the top's change stages, and the change's

@@ -612,7 +612,7 @@ configurations (``SIGNOFF PASS mru_port-eco``, run eco-1.2;
      - release 1.2
    * - ``ID`` (0x000)
      - 0x4D525501
-     - 0x4D525502; the revision bits [7:0] come from a kept tie-high and tie-low pair for each bit (``u_axi.gen_revision[n].u_tie``), so that the next revision needs metal only
+     - 0x4D525503; the revision bits [7:0] come from a kept tie-high and tie-low pair for each bit (``u_axi.gen_revision[n].u_tie``), so that the next revision needs metal only
    * - ``STATUS`` (0x008)
      - unmapped, SLVERR
      - read-only: bit n (0 to 7) is 1 while any field of ``LINK_ERRORS[n]`` is not 0, bit 8 while either field of ``ECC_COUNT`` is not 0; a write is ignored with OKAY (Interface manual, Registers)
@@ -632,11 +632,8 @@ scan-enable inputs on the tie-low and joins no scan chain. The seven
 clusters of the top along the south band of port buffers have no flop,
 because no ``clk_core`` register stands within 20 um of them.
 
-``make handoff-change`` writes release 1.2's views to ``build/handoff_eco``,
-with the same files as release 1.1 and a ``MANIFEST`` that names the
-release. Its views were written by ``flow/mru_top/handoff.sh`` with that
-target's settings on the ECO databases of runs eco-1.2 and eco-1.2c (28
-files).
+``make handoff`` writes release 1.3's views to ``build/handoff``, with the
+same files as release 1.1 and a ``MANIFEST`` that names the release.
 The partition's views change only by the spare cells (its timing models by
 the spare flops' clock pins), and the top's timing models by the patch.
 

@@ -217,8 +217,8 @@ group table.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D525502
-     - identification: [31:8] product 0x4D5255, [7:0] revision 0x02
+     - 0x4D525503
+     - identification: [31:8] product 0x4D5255, [7:0] revision 0x03
    * - 0x004
      - ``SLOT``
      - RO
@@ -264,8 +264,8 @@ The counters and ``SLOT`` are cleared by the core reset. ``AGE_SHIFT``,
 ``ECC_INJECT`` and ``GT_SELECT`` are cleared by ``cfg_rst_n``. The group
 table is a memory and keeps its contents through every reset.
 
-This manual describes release 1.2. Release 1.1 reads ``ID`` revision 0x01 and
-answers SLVERR at 0x008.
+This manual describes release 1.3. Release 1.2 reads ``ID`` revision 0x02,
+and release 1.1 reads revision 0x01 and answers SLVERR at 0x008.
 
 Error status. ``STATUS`` shows which counters to read. It holds no state of its
 own: each bit is the OR of every bit of the counters that it names, so it
@@ -388,10 +388,10 @@ are rising edges of ``clk_core``.
      - They never meet, since the single port serves link 0 in c0, link 1 in c1 and configuration in c2 and c3. A cell looked up in the slot of the write, or earlier, uses the old fanout, and a cell looked up in a later slot the new one. A cell in flight during the write can therefore use either.
      - ``mru_group_table``
    * - a group-table write to several partitions
-     - All named partitions write in the same core cycle, and the response follows. ``GT_SELECT`` is read when the bridge issues the access, which is after the last ``GT_SELECT`` write has been executed.
+     - All named partitions write in the same core cycle, and the response follows. The partitions are those that ``GT_SELECT`` names when the bridge takes the operation, which is after the last ``GT_SELECT`` write has been executed. A write that a configuration reset abandons gets no response and lands in all of them, or in none if the bridge had not yet issued it.
      - ``mru_cfg_bridge``
    * - a data-path reset (core, divider or cell flush) during a group-table access
-     - The bridge issues the access again to every named partition after the reset, so a write is repeated with the same word and strobes before its response is sent. A core reset clears the bridge, which then executes the whole operation again.
+     - A divider reset or a cell flush delays the access and does not cut it: the partitions keep it and execute it once their slot phase runs, and the response follows. A core reset clears the access and the bridge, which then executes the whole operation again. After an access that a configuration reset has abandoned, the next operation waits until every partition that the access reached has executed it.
      - ``mru_cfg_bridge``
    * - an ``AGE_SHIFT`` write and the scheduler's weights
      - A slot that begins four or more core cycles after the ``clk_cfg`` edge that raises ``s_axi_bvalid`` weighs every head with the new shift. A slot that begins two core cycles after that edge uses it only for heads loaded at its start, and earlier slots use the old shift.

@@ -690,11 +690,19 @@ of each reset and the handshakes that it cuts.
 - ``cfg_rst_n``. The synchronizer on ``clk_cfg`` holds the AXI slave for at
   least six ``clk_cfg`` edges, which is twelve core edges, and the slave needs
   four more ``clk_cfg`` edges to take a transfer and raise a new request. The
-  bridge is not reset by it, and an operation that it has started ends within
-  twelve core cycles (a group-table access waits up to four of them for c2),
-  so the bridge is idle, with its acknowledge low, before a new request can
-  come. The dividers must be running, since the synchronizer releases only on
-  ``clk_cfg`` edges.
+  bridge's state machine is not reset by it. The reset clears the slave's
+  request and ``GT_SELECT`` at the same ``clk_cfg`` edge, and the bridge ends
+  its operation in any state once it sees the request low, without an
+  acknowledge, so an abandoned operation never answers a later request. The
+  bridge takes the partitions that ``GT_SELECT`` names when it takes the
+  operation, and issues a group-table access at least two core edges later,
+  so an access is issued after the request has fallen only if it was taken
+  before the reset. An access that has been issued is kept by the
+  partitions until it is executed, and the bridge takes the next request
+  only once every partition that it issued to has answered. An abandoned
+  write therefore lands in every partition that ``GT_SELECT`` named when the
+  operation was taken, or in none. The dividers must be running, since the
+  synchronizer releases only on ``clk_cfg`` edges.
 - ``cell_rst_n``. The synchronizer on each partition's ``clk_cell`` holds the
   rx and tx registers and the credit counts for at least six ``clk_cell``
   edges. The flush reaches every data path within four core registers
@@ -748,8 +756,8 @@ AXI4-Lite transfers. A core reset lowers the ready outputs from the first
 ``clk_cfg`` edge after ``core_rst_n`` falls. A transfer taken at that edge is
 held and completed after the reset. A transfer taken at the first
 ``clk_cfg`` edge after ``div_rst_n`` falls completes after the dividers
-restart, and the bridge issues a group-table access again after any data-path
-reset. A configuration reset clears the slave's channel state at once, so a
+restart, and a group-table access that the bridge has issued is executed
+once the slot phase runs again. A configuration reset clears the slave's channel state at once, so a
 transfer in flight is abandoned, as AXI4-Lite requires of both sides under
 ``ARESETn``.
 

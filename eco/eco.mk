@@ -42,10 +42,10 @@ mru_top-change-synth: eco-sources
 
 # stages of both levels' ECO: each reads release 1.1's final database and writes into a build folder of its own
 ECO_FLOW := $(MRU_ROOT)/flow/eco
-# the ECO stages' own thread counts, so that the two levels' stages can run side by side without touching the
-# released stages' commands; release 1.2 was built with 8 at the top and 6 at the partition, and a stage's stamp
-# holds its command, so these defaults rebuild nothing of it (ECO_THREADS on the command line sets both)
-TOP_ECO_THREADS ?= 8
+# the ECO stages' own thread counts, kept apart from the released stages' commands (ECO_THREADS on the command
+# line sets both); the partition's stages run beside the top's release 1.1 stages, and the top's change stages
+# have the machine to themselves
+TOP_ECO_THREADS ?= 14
 PORT_ECO_THREADS ?= 6
 ECO_OPENROAD = nice openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_TCL := $(ECO_FLOW)/patch.tcl $(ECO_FLOW)/spares.tcl $(MRU_ROOT)/flow/common/eco.tcl
@@ -188,7 +188,7 @@ eco-mutants: eco-coverage
 
 # sign-off of both levels under the ECO configurations, and the project's checks on the ECO databases; the
 # partition's stages and sign-off run beside the top's stages, and the top's GDS takes the partition's
-.PHONY: signoff-change signoff-change-port signoff-change-top project-checks-change handoff-change
+.PHONY: signoff-change signoff-change-port signoff-change-top project-checks-change
 signoff-change-port: mru_port-change-views
 	$(SIGNOFF_FULL) signoff/mru_port_eco.toml --out $(SIGNOFF_OUT)/mru_port_eco > build/signoff_mru_port_eco.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff_mru_port_eco.log; exit $$status
@@ -201,7 +201,7 @@ CHANGE_CHECKS = CHECKS_DIR=build/checks_eco TIMING_OUT=$(MRU_ROOT)/build/timing_
   TIMING_PORT_BUILD=$(PORT_ECO_BUILD) TIMING_TOP_BUILD=$(TOP_ECO_BUILD) NETSIM_BUILD=$(MRU_ROOT)/build/netsim_eco \
   TIMING_PORT_PLACED_DB=$(PORT_BUILD)/5_3_place.odb \
   NETSIM_PORT_ODB=$(PORT_ECO_BUILD)/8_final.odb NETSIM_TOP_ODB=$(TOP_ECO_BUILD)/8_final.odb \
-  NETSIM_DESIGN=eco/design.json NETSIM_DESIGN_PREFIX=build/eco/src/ NETSIM_RTL_ROOT=$(ECO_SOURCES) NETSIM_ID=4D525502
+  NETSIM_DESIGN=eco/design.json NETSIM_DESIGN_PREFIX=build/eco/src/ NETSIM_RTL_ROOT=$(ECO_SOURCES) NETSIM_ID=4D525503
 project-checks-change: eco-sources
 	$(MAKE) project-checks $(CHANGE_CHECKS)
 
@@ -211,12 +211,6 @@ signoff-change:
 	  $(MAKE) project-checks-change; checks=$$?; \
 	  echo "signoff: mru_port-eco exit $$port, mru_top-eco exit $$top, project checks on the ECO exit $$checks"; \
 	  test $$port -eq 0 -a $$top -eq 0 -a $$checks -eq 0
-
-handoff-change:
-	$(MAKE) mru_top-change-gds
-	HANDOFF_DIR=build/handoff_eco TOP_BUILD=$(TOP_ECO_BUILD) PORT_BUILD=$(PORT_ECO_BUILD) FLOW_HOME=$(FLOW_HOME) \
-	  ASAP7_USE_VT="$(MRU_USE_VT)" HANDOFF_RELEASE="release 1.2, an ECO on release 1.1's databases" \
-	  flow/mru_top/handoff.sh
 
 # the spare cells' lists that the next change reads, copied from the spare stages into eco/ to be committed
 .PHONY: eco-spare-lists

@@ -34,7 +34,7 @@ diff -ruN a/rtl/mru_pkg.sv b/rtl/mru_pkg.sv
    // registers
 -  localparam logic [31:0] MRU_ID = 32'h4D52_5501;
 +  localparam logic [23:0] MRU_PRODUCT = 24'h4D_5255;
-+  localparam logic [7:0] MRU_REVISION = 8'h02;
++  localparam logic [7:0] MRU_REVISION = 8'h03;
    localparam int MAX_AGE_SHIFT = 8;
    localparam int AGED_THRESHOLD = 2048;
  
@@ -97,7 +97,98 @@ diff -ruN a/rtl/top/mru_cfg_bridge.sv b/rtl/top/mru_cfg_bridge.sv
    localparam logic [9:0] WORD_ECC_INJECT = 10'h005;
    localparam logic [9:0] WORD_ECC_COUNT = 10'h010;
  
-@@ -236,6 +237,12 @@
+@@ -60,7 +61,7 @@
+   logic [3:0] operation_wstrb;
+   logic [PORTS-1:0] pending;
+   logic [1:0] read_port;
+-  logic [PORTS-1:0] targets;
++  logic [PORTS-1:0] request_targets;
+   logic [PORTS-1:0] pending_left;
+   logic register_write;
+   logic [31:0] register_rdata;
+@@ -146,7 +147,7 @@
+ 
+   // requests from clk_cfg: level request, level acknowledge
+   always_comb begin
+-    targets = operation_write ? gt_select[3:0] : PORTS'(1) << gt_select[5:4];
++    request_targets = request_write ? gt_select[3:0] : PORTS'(1) << gt_select[5:4];
+     pending_left = pending & ~cfg_done_q;
+     register_write = (state == STATE_EXECUTE) && operation_write && !operation_word[9];
+   end
+@@ -157,10 +158,14 @@
+       operation_word <= request_word;
+       operation_wdata <= request_wdata;
+       operation_wstrb <= request_wstrb;
++      read_port <= gt_select[5:4];
+     end
+   end
+ 
+-  // a group-table access is issued again after any data path reset, since a partition may lose it there
++  // The partitions that GT_SELECT names are taken with the operation and held in pending until they answer.
++  // A configuration reset clears the slave's request at a clk_cfg edge, and the operation then ends in any state
++  // without an acknowledge. An access already issued still completes, since only the core reset clears it in a
++  // partition, so the next operation waits in idle until every issued partition has answered.
+   always_ff @(posedge clk) begin
+     if (core_rst) begin
+       state <= STATE_IDLE;
+@@ -171,24 +176,30 @@
+       cfg_request <= '0;
+       case (state)
+         STATE_IDLE: begin
+-          if (request && !acknowledge) begin
++          pending <= pending_left;
++          if (request && !acknowledge && (pending_left == '0)) begin
++            pending <= request_word[9] ? request_targets : '0;
+             state <= STATE_EXECUTE;
+           end
+         end
+         STATE_EXECUTE: begin
+           acknowledge_rdata <= register_rdata;
+-          if (operation_word[9]) begin
++          if (!request) begin
++            pending <= '0;
++            state <= STATE_IDLE;
++          end else if (operation_word[9]) begin
+             state <= STATE_ISSUE;
+           end else begin
+             state <= STATE_ACKNOWLEDGE;
+           end
+         end
+         STATE_ISSUE: begin
+-          if (!rst) begin
+-            cfg_request <= targets;
+-            pending <= targets;
+-            read_port <= gt_select[5:4];
+-            if (targets == '0) begin
++          if (!request) begin
++            pending <= '0;
++            state <= STATE_IDLE;
++          end else if (!rst) begin
++            cfg_request <= pending;
++            if (pending == '0) begin
+               state <= STATE_ACKNOWLEDGE;
+             end else begin
+               state <= STATE_WAIT;
+@@ -200,15 +211,15 @@
+             acknowledge_rdata <= cfg_rdata_q[read_port];
+           end
+           pending <= pending_left;
+-          if (rst) begin
+-            state <= STATE_ISSUE;
++          if (!request) begin
++            state <= STATE_IDLE;
+           end else if (pending_left == '0) begin
+             state <= STATE_ACKNOWLEDGE;
+           end
+         end
+         STATE_ACKNOWLEDGE: begin
+           acknowledge <= 1'b1;
+-          if (acknowledge && !request) begin
++          if (!request) begin
+             acknowledge <= 1'b0;
+             state <= STATE_IDLE;
+           end
+@@ -236,6 +247,12 @@
      if (operation_word == WORD_SLOT) begin
        register_rdata = {20'h0, slot};
      end

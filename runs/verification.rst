@@ -66,6 +66,40 @@ event, and it does not test the new shift on heads loaded at the start of the
 slot two core cycles after the write, nor an arming lost to a retarget that
 another input takes in its offer.
 
+Release 1.3's bench (eco/bench.patch) adds to ``reset_cfg_div`` the tests of
+the bridge at a configuration reset, 259 cases with no cell traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cases
+     - checks
+   * - ``cfg_rst_n`` alone
+     - 75
+     - falling 0 to 24 core cycles after a table write to some partitions started waiting, at both alignments to ``clk_cell``, with full and partial strobes; the partitions that the write did not name keep their word, and the named ones hold the old word in all or the new in all
+   * - within a cell reset
+     - 66
+     - ``cell_rst_n`` falls during a table write or read and ``cfg_rst_n`` inside it; the next operation, a table write, a table read or a register read offered as the slave's ready outputs rise, is answered with its own result
+   * - chopped divider reset
+     - 17
+     - ``div_rst_n`` in 8-cycle pulses with one-cycle gaps holds an issued access in the partitions while ``cfg_rst_n`` abandons it and the slave takes its next operation in the gaps; that operation's result, a read queued right behind its write, and the abandoned write in all or none
+   * - a second reset
+     - 9
+     - a second ``cfg_rst_n`` abandons the operation taken next, among them at the edge at which the bridge takes it
+   * - with ``div_rst_n`` or ``core_rst_n``
+     - 64
+     - every order and overlap that the minimum lengths allow, four offsets each
+   * - register writes
+     - 28
+     - an abandoned ``LINK_ERRORS`` clear (the counts read uncleared or cleared under the strobes, nothing else) and ``ECC_INJECT`` write (reads 0 and injects nothing)
+
+The checks of the AXI ready outputs during a configuration reset now start
+at the second ``clk_cfg`` edge with ``cfg_rst_n`` low, as the interface
+manual gives, rather than three core cycles after the fall, which was wrong
+once ``clk_cfg`` stops. Results and the tests' failures on release 1.2's
+bridge are in runs/release_1.3.rst.
+
 Every run also checks that link outputs change only after ``clk_cell`` edges
 and AXI outputs only after ``clk_cfg`` edges, which is the assertion behind
 the top's multicycle constraints on the link pins.
@@ -323,14 +357,13 @@ top bench does not show them:
   could show them at the top; the bench's contests do not.
 
 The bridge after two resets. When a configuration reset and a cell reset
-overlap a group-table access, the bridge waits to repeat the access until the
-data-path reset ends. The slave, out of its own reset, can start its next
-operation and raise the request before that. The bridge then acknowledges
-the repeated access, the slave takes that acknowledge as the new operation's
-response, and the new operation reaches no partition. A variant of
-``mru_cfg_bridge_tb`` (not kept) showed this in each of its four passes. The
-specification's argument for ``cfg_rst_n`` (Minimum lengths) covers that
-reset alone. This case is open.
+overlapped a group-table access, release 1.1's and 1.2's bridge repeated the
+access after the data-path reset and acknowledged it while the slave's next
+request was high, so that operation was answered without being executed. A
+variant of ``mru_cfg_bridge_tb`` (not kept) showed this in each of its four
+passes, and the top bench now shows it too (below). Release 1.3 mends it
+(runs/release_1.3.rst). The kept unit bench still runs on release 1.1's
+bridge, and its even passes expect the acknowledge that the fault gives.
 
 Checks seen to fail on a bad input
 ----------------------------------
@@ -341,7 +374,13 @@ Checks seen to fail on a bad input
    * - check
      - bad input
      - message
-   * - release 1.2 bench (eco/bench.patch)
+   * - release 1.3 bench (eco/bench.patch), ``reset_cfg_div``
+     - release 1.2's bridge, with the ``ID`` revision at 03
+     - ``BENCH FAIL cfg_rst_n alone 4 core cycles after a group-table write started waiting (alignment 0, strobe 1111, GT_SELECT 02): partition 0, which the write did not name, reads 24e5ae92, expected a63597a2``; the other groups one at a time in runs/release_1.3.rst
+   * - release 1.3 bench, ``reset_cfg_div``
+     - release 1.3's bridge taking a request before every issued partition has answered; without the exit from ``STATE_WAIT`` on a fallen request
+     - ``partition 1 reads 0f1e2d3c, expected 8696b5b4 as in partition 0, since the write lands in all of its partitions or none``; ``read of 934 ... returned 31d2e0f1, expected 1b2a3948``
+   * - release 1.2 bench (eco/release_1.2/bench.patch)
      - the patched bench on the released RTL
      - ``BENCH FAIL read of 008 (STATUS) answered 10, expected 00`` (errors run) and ``read of 000 (ID) returned 4d525501, expected 4d525502`` (axi run); 9 of the 12 runs fail
    * - release 1.2 bench
@@ -458,9 +497,10 @@ insertion limit of 20 ps, a crossing limit of 1 ps, a clock-path slew limit
 of 5 ps, an SLVT limit of 0.1%, a utilization target of 40% and a missing
 SPEF.
 
-Weaknesses found and not closed: the bridge reissues a group-table access
-after a data-path reset, which no port shows, since the table's access
-survives that reset; the bench never runs scan mode, since no run may toggle
+Weaknesses found and not closed: release 1.1's bridge reissues a
+group-table access after a data-path reset, which no port shows, since the
+table's access survives that reset (release 1.3's bridge no longer does);
+the bench never runs scan mode, since no run may toggle
 ``scan_clk``; the netlist four-state run drives a fixed pattern on idle data
 inputs, because the gates resolve no reconvergent unknown; the simulations
 have no delays.

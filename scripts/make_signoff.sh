@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# make signoff: release 1.1 from RTL to sign-off at both levels, the project's checks, then release 1.2's change
+# make signoff: release 1.1 from RTL to sign-off at both levels, the project's checks, then release 1.3's change
 # stages on release 1.1's databases, their sign-off and the checks on the ECO databases.
 #
 # The longest chain runs in front: the top's stages, the top's change stages, and the change's sign-off of the
@@ -46,7 +46,7 @@ status_of() {
 
 # 1. the partition to its views; the top's synthesis of both releases beside it
 if ! front synthesis -j 3 mru_port-views mru_top-synth mru_top-change-synth; then
-  echo "signoff: release 1.1 exit 1, release 1.2 exit 1 (the partition's views or a synthesis failed)"
+  echo "signoff: release 1.1 exit 1, release 1.3 exit 1 (the partition's views or a synthesis failed)"
   exit 1
 fi
 
@@ -100,6 +100,6 @@ checks_eco=$(status_of checks_eco)
 echo "signoff: mru_port exit $port, mru_top exit $top, project checks exit $checks"
 echo "signoff: mru_port-eco exit $port_eco, mru_top-eco exit $top_eco, project checks on the ECO exit $checks_eco"
 release_11=$((port | top | checks))
-release_12=$((port_eco | top_eco | checks_eco))
-echo "signoff: release 1.1 exit $release_11, release 1.2 exit $release_12"
-test "$release_11" -eq 0 -a "$release_12" -eq 0
+release_13=$((port_eco | top_eco | checks_eco))
+echo "signoff: release 1.1 exit $release_11, release 1.3 exit $release_13"
+test "$release_11" -eq 0 -a "$release_13" -eq 0

@@ -68,7 +68,7 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# release 1.2: spare cells on release 1.1's routed partition, whose function stays
+# release 1.3: spare cells on release 1.1's routed partition, whose function stays
 [frozen]
 start = "build/mru_port/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]

@@ -1,0 +1,178 @@
+Release 1.3
+===========
+
+Release 1.3 mends the configuration bridge's end of an operation at a
+configuration reset and keeps release 1.2's change (``STATUS`` at 0x008),
+with the ``ID`` revision moved to 03 (Interface manual, Registers). Like
+release 1.2 it is an ECO on release 1.1's routed databases: the released
+RTL, bench, constraints, stage scripts and configurations stay as they are,
+``eco/rtl.patch`` and ``eco/bench.patch`` hold both changes, and the change
+stages and ECO configurations are release 1.2's (Implementation flow,
+Release 1.3). Release 1.2 is superseded, and its patches are kept in
+``eco/release_1.2``.
+
+The fault
+---------
+
+Releases 1.1 and 1.2 have two faults with one cause in ``mru_cfg_bridge``.
+The bridge took an operation's word, data and strobes in ``STATE_IDLE`` but
+built its partition set in ``STATE_ISSUE``, several core cycles later, from
+the live ``GT_SELECT``, a ``clk_cfg`` register that ``cfg_rst_n`` sets to
+0x0F. Only ``core_rst`` resets the bridge, so it carried on with an
+operation that the configuration reset had abandoned in the slave.
+
+- A configuration reset alone, falling 4 or 5 core cycles after a table
+  write to partition 1 started waiting, made the write land in partitions
+  0, 2 and 3 as well, the strobed bytes merged into their word.
+- A data-path reset sent the bridge from ``STATE_WAIT`` back to
+  ``STATE_ISSUE`` to issue the access again. A configuration reset in that
+  time dropped the slave's request, and the slave, out of reset, raised the
+  request of its next operation. Once the data-path reset ended, the bridge
+  issued the abandoned access again, with the reset ``GT_SELECT``, and
+  acknowledged it while the new request was high. The slave took that
+  acknowledge as the new operation's completion: a write was answered OKAY
+  and never executed, and reads returned 0 or another word.
+
+The specification's argument for ``cfg_rst_n`` (an operation that the
+bridge has started ends within twelve core cycles, so it is idle before a
+new request can come) failed whenever a data-path reset held the bridge in
+``STATE_ISSUE``. A variant of the bridge's unit bench had shown the second
+case, and earlier records listed it as open.
+
+The mend
+--------
+
+The bridge now takes the partitions that ``GT_SELECT`` names (``pending``)
+and the read partition (``read_port``) when it takes the operation. It
+issues the access to ``pending``, and ``pending`` holds the partitions that
+have not yet answered. A fall of the slave's request, which the slave
+clears only at its own reset or after the acknowledge, ends the operation
+in ``STATE_EXECUTE``, ``STATE_ISSUE``, ``STATE_WAIT`` and
+``STATE_ACKNOWLEDGE`` without an acknowledge. The bridge no longer issues an
+access again after a data-path reset: only the core reset, which also
+resets the bridge, clears an issued access in a partition, and a divider
+reset only delays it. In ``STATE_IDLE`` the bridge keeps counting the
+answers of an abandoned access and takes no new request until every
+partition that it issued to has answered.
+
+The change keeps the bridge's five states and adds no register, so that the
+ECO's patch can make it. The patch finder moves changed cones onto
+registers that the base already has and cannot add one. A first version
+with two more states gave two more one-hot state registers in synthesis,
+and was dropped for that reason. A second version ended operations on the
+asynchronously asserted ``cfg_sync_rst`` and cleared ``pending`` on any
+data-path reset. Its review found two faults (design review, H1 and H2),
+which the version above does not have.
+
+Design review
+-------------
+
+Two reviews of the change, each by a reviewer with no part in it, worked
+cases through simulations of the whole top with a bench of their own
+(Verilator, two-state, every partition's table read back after each case).
+The rows are H1 to H5 of the design review.
+
+The first review ran cases of a configuration reset alone (80), with one
+core, divider or cell reset in each order and overlap (4,422), with long
+data-path resets and an immediate next operation (23,976), data-path resets
+alone (240), random mixes (12,000) and divider resets chopped into 8-cycle
+pulses with gaps of 1 to 4 cycles. On release 1.2's bridge its long-reset
+mode failed 4,410 of 23,976 cases. On the second version it found H1 (the
+chopped cases with one-cycle gaps) and H2 (by depositing the split outcome),
+and sentences of the documents that were not true (H3).
+
+The second review ran the first review's modes again on the version above
+(0 failures, H1's and H2's cases included) and added an uneven reset of the
+slave's registers (2,625 cases), a configuration reset at the edge at which
+the bridge takes the operation (1,280), random mixes with uneven resets
+(14,000), long chopped divider resets (480) and core resets over
+configuration resets (2,160). Its checkers hold every issue to the
+operation's own partitions and every completion to the operation that the
+bridge took. The only failures were H4's: with ``GT_SELECT`` forced to its
+reset value one ``clk_cfg`` edge before the slave's request, and a divider
+reset stopping ``clk_cfg`` after that edge, 9 of 525 table writes went to
+partitions that ``GT_SELECT`` had not named (and 9 reads to the wrong
+partition, whose answer is abandoned)::
+
+    MON split kind=0 sub=1 div=1 jj=3 chops=30: operation 1 issued to 1111 write=1, but GT_SELECT was 25 when the slave started it (write=1): expected 0101 (cycle 134)
+    FAIL ... partition 1 not named by GT_SELECT 0x25 but word 0x21 changed 11010021 -> de01beef (cycle 296)
+
+H4 is not mended in release 1.3 (design review, H4). H5 notes that a
+counter clear taken at the edge of the slave's reset is executed within
+that reset, which the specification allows.
+
+Bench
+-----
+
+The bench's ``reset_cfg_div`` run has the new tests (runs/verification.rst,
+Bench). They fail on release 1.2's bridge, with release 1.3's ``ID``
+revision so that only the bridge differs::
+
+    BENCH FAIL cfg_rst_n alone 4 core cycles after a group-table write started waiting (alignment 0, strobe 1111, GT_SELECT 02): partition 0, which the write did not name, reads 24e5ae92, expected a63597a2 (test reset_cfg_div, core cycle 5400, cell clock 1277, 6750000)
+
+Run one group at a time in a copy of the bench that does not stop at the
+first failure, every group but two fails on that bridge: 113 failing lines
+over 48 trials of the sweeps of a configuration reset alone and within cell
+resets (for example ``then a group-table write: partition 0 reads 11111111,
+expected e6ff4c51, since the write was answered``, ``then a register read of
+024: read 00000000, expected 00000003``), all 17 chopped divider-reset cases
+and the second-reset cases. The cases with divider and core resets and the
+abandoned register writes pass on it, since without a chopped divider reset
+the held access answers before the slave can raise its next request.
+
+On release 1.3's sources, ``signoff run signoff/mru_top_eco.toml --only
+bench`` passes all twelve runs (16 of 16 items, 5.6 s of simulation;
+``reset_cfg_div`` 65,559 core cycles, from 4,742). Coverage: lines 99.8%
+(989 of 991), branches 99.4% (340 of 342), with the bridge's default state
+and the counter saturation unreached. Mutants, one draw: 29 of 30 and 17 of
+20 caught, with survivors in the SECDED decoder, the group table's write
+data capture, the input's walker check and the egress; the draw put no
+mutant in the bridge's changed lines.
+
+Hand edits of release 1.3's bridge, each run with the whole bench: taking
+a new request in idle before every issued partition has answered, and
+leaving out the exit from ``STATE_WAIT`` on a fallen request, each fail
+(``partition 1 reads 0f1e2d3c, expected 8696b5b4 as in partition 0, since
+the write lands in all of its partitions or none``; ``read of 934 ...
+returned 31d2e0f1, expected 1b2a3948``). Two pass: leaving out the exit from
+``STATE_EXECUTE``, since the exits of ``STATE_ISSUE`` and
+``STATE_ACKNOWLEDGE`` end the operation on the same fallen request two core
+edges later with the same result at the ports; and issuing with the live
+``GT_SELECT``, which equals the one taken with the operation at every issue
+as long as the slave's registers take the reset at one edge (H4 is the case
+where they do not). These are arguments from the RTL, not proofs.
+
+The patch
+---------
+
+``make mru_top-change-synth`` on the patched RTL gives 5,425 registers, as
+release 1.1's netlist does. The patch finder (``eco/cone_patch.py``) on the
+two synthesized netlists, run by hand before the patch stage::
+
+    cone ends 17893: 3761 differ in structure, of which 110 differ in value over 32768 random patterns, 0 are new, 3650 are proved equal (registers, macro and port outputs free; SAT sweep) and 1 are not proved equal and are copied
+    patch cells 578 (16 kept by name), patch nets 570, gate outputs of the base read by the patch 89
+
+These are release 1.2's 95 ends and 16 of the bridge: ``acknowledge``,
+``cfg_request`` and ``pending`` (four bits each), ``read_port`` (two) and
+the five one-hot ``state`` registers. The placed patch, the cells that it
+removes and the spares come from the patch stage, which has not run.
+
+The run
+-------
+
+Run full-1.3 builds release 1.1's stages from an empty build folder; its state is given in the README.
+
+What failed or went unchecked
+-----------------------------
+
+- Not run: release 1.3's change stages at both levels, its sign-off under
+  the ECO configurations, the project checks on its databases, ``make
+  handoff``. The ``[frozen]`` table of signoff/mru_top_eco.toml lists
+  release 1.2's removed cells until the patch stage gives release 1.3's.
+- H4: an uneven reset of the slave's registers with a divider reset after
+  it can send an abandoned write to every partition (design review, H4).
+- The bridge's unit bench runs on release 1.1's bridge, whose behaviour it
+  expects, the fault's acknowledge included. Release 1.3's bridge is
+  checked by the top bench and the reviews' benches.
+- The reviews' and the bench's simulations are RTL, two-state and without
+  delays, with no link traffic during the bridge's cases and no scan mode.

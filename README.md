@@ -11,16 +11,62 @@ header and a new CRC. It is built in ASAP7 with an 800 MHz core clock, a
 
 ![mru_top routed](runs/mru_top_final.png)
 
-The routed top `mru_top`, M2 to M7 (run full-531c6c9, release 1.1): the four partitions in a
-row on the south edge, the 16 memories on the north edge, the PLL keep-out
-at the northeast corner. The routed partition is in
-runs/mru_port_final.png (run full-531c6c9, signed off), and release 1.2's
-routed top, after the ECO, in runs/mru_top_eco_final.png (run eco-1.2c,
-signed off).
+The routed top `mru_top`, M2 to M7 (run full-531c6c9, release 1.1, the
+base of every later release): the four partitions in a row on the south
+edge, the 16 memories on the north edge, the PLL keep-out at the northeast
+corner. The routed partition is in runs/mru_port_final.png (run
+full-531c6c9), and release 1.2's routed top, after the ECO, in
+runs/mru_top_eco_final.png (run eco-1.2c).
 
 ## Status
 
-**Release 1.1 is declared, built from commit 77008cd** (run full-531c6c9,
+**Release 1.3 is the current release. It is not yet built or signed off.**
+It mends a fault of the configuration bridge that releases 1.1 and 1.2
+have: an operation that `cfg_rst_n` abandoned could write partitions that
+`GT_SELECT` had not named, and could answer the AXI slave's next operation,
+which then was never executed (runs/release_1.3.rst). The bridge now takes
+the partitions that `GT_SELECT` names with the operation, ends an operation
+without an acknowledge once the slave's request falls, no longer issues an
+access again after a data-path reset, and takes its next request only once
+every partition that it issued to has answered (Specification, Resets,
+Minimum lengths). `ID` reads 0x4D525503. Like release 1.2, release 1.3 is
+an ECO on release 1.1's routed databases, with release 1.2's change stages
+and ECO configurations: eco/rtl.patch holds release 1.2's change and the
+bridge's, and eco/bench.patch the bench and model changes (Implementation
+flow, Release 1.3).
+
+What has been run for release 1.3:
+- the patched bench, coverage and mutants (`make eco-bench eco-coverage
+  eco-mutants`, in CI). The `reset_cfg_div` run now sweeps `cfg_rst_n` over
+  every core cycle of a group-table write, through cell resets, with divider
+  and core resets, through a divider reset chopped into 8-cycle pulses that
+  holds an access in the partitions, and during register writes. These
+  tests fail on release 1.2's bridge (runs/verification.rst);
+- two reviews of the bridge's change by reviewers with no part in it, rows
+  H1 to H5 of the design review (runs/release_1.3.rst);
+- synthesis of the patched RTL (`make mru_top-change-synth`), with the same
+  5,425 registers as release 1.1's, and the patch finder on the two
+  synthesized netlists: 110 register inputs differ in value and 1 more is
+  not proved equal, a patch of 578 cells (release 1.2: 95 inputs, 558
+  cells);
+- run full-1.3, release 1.1's stages from an empty build folder, which are
+  the base of the change (runs/release_1.3.rst, The run).
+
+Not yet run: the change stages of both levels, sign-off under the ECO
+configurations (signoff/mru_port_eco.toml, signoff/mru_top_eco.toml), the
+project checks on the ECO databases and the hand-off views. `make signoff`
+runs them all and resumes by the stages' content stamps.
+
+Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
+neither is offered as signed off, and `make handoff` writes release 1.3's
+views. Their records follow. Release 1.1's databases are the base of
+release 1.3, built by the same stages. Release 1.2's patches are kept in
+eco/release_1.2, outside the build and CI; they apply at commit ef715b6,
+where `make signoff` builds and signs off release 1.2.
+
+### Superseded releases
+
+**Release 1.1 was declared, built from commit 77008cd** (run full-531c6c9,
 runs/release_1.1.rst). Both levels are signed off and every project check
 passes:
 
@@ -30,8 +76,8 @@ passes:
 
 These lines came from `make signoff`, and the same verdicts from `signoff
 run --release` on each level, on the same databases
-(runs/mru_port_release_1.1.txt, runs/mru_top_release_1.1.txt). `make handoff` then
-wrote the 28 hand-off views (build/handoff/MANIFEST). Run full-531c6c9 is a
+(runs/mru_port_release_1.1.txt, runs/mru_top_release_1.1.txt). `make handoff`
+at that commit then wrote release 1.1's 28 hand-off views. Run full-531c6c9 is a
 `make signoff` in a clean checkout and build folder, brought forward commit
 by commit and resumed by the stages' content stamps. At 77008cd every stage
 of both levels is up to date, so its databases are what 77008cd's committed
@@ -40,10 +86,11 @@ files build. With the two bench checks added since (runs/verification.rst),
 function groups of `mru_top` (lock, design, bench, gatesim, coverage,
 mutants) pass on release 1.1's unchanged databases.
 
-**Release 1.2 is declared, built from commit 3e92587 and signed off at 61f480d** (runs/release_1.2.rst, run eco-1.2c), and `make signoff` at ae20b0b builds the same databases and signs off both releases (run signoff-1.2, below). It
+**Release 1.2 was declared, built from commit 3e92587 and signed off at 61f480d** (runs/release_1.2.rst, run eco-1.2c), and `make signoff` at ae20b0b builds the same databases and signs off both releases (run signoff-1.2, below). It
 adds the `STATUS` register at 0x008 and moves the `ID` revision to 02
-(doc/interface.rst), as an ECO on release 1.1's routed databases, and puts
-spare cells into both levels (Implementation flow, Release 1.2). The patch:
+(Interface manual), as an ECO on release 1.1's routed databases, and puts
+spare cells into both levels (Implementation flow, Release 1.3, whose
+procedure release 1.2 used). The patch:
 95 register inputs whose next state differs between release 1.1's
 synthesized netlist and the new one (the AXI slave's read data, responses,
 valid, busy and request fields, and bits 0 to 8 of the bridge's read data),
@@ -86,8 +133,9 @@ partition.
   The rebuilt ECO databases are byte for byte those of runs eco-1.2c and
   eco-1.2 (runs/release_1.2.rst, make signoff in a clean checkout; excerpt
   in runs/make_signoff_1.2.txt).
-- `make handoff-change`, called as a target after run signoff-1.2 (every
-  stage up to date): 28 files in build/handoff_eco with their MANIFEST,
+- `make handoff-change` (the target's name at ef715b6), called after run
+  signoff-1.2 (every stage up to date): 28 files in build/handoff_eco with
+  their MANIFEST,
   equal to those written by its script in run eco-1.2c apart from the dates
   in the GDS and SPEF headers, the logs, and the commit and build folders
   that the MANIFEST names.
@@ -107,23 +155,40 @@ every corner, no slew pin over, 0 router violations, DRC and LVS pass, IR
 since release 1.0: setup +15.3 ps at SS, hold +14.6 ps at worst, no slew
 pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
-Open (no sign-off group or project check of release 1.1 or release 1.2 fails):
-- Release 1.2: `make signoff` from an empty build folder has not been run
-  to its end (run clean-1.2, above); the top's ECO stages with sign-off took about 2 h
-  48 min against the plan's two hours (G5). The spacing given at
-  legalization in the repair rounds is not shown to be what let the top's
-  patch routing end (runs/release_1.2.rst).
-- The patch is 558 cells where the plan expected 100 to 300: the bridge's
-  nine read-data bits take the whole read multiplexer of their bit, and
-  each request field bit its own capture multiplexer.
+### Open
+
+- Release 1.3 is not built or signed off (above). The `[frozen]` table of
+  signoff/mru_top_eco.toml still lists the cells that release 1.2's patch
+  removed; release 1.3's patch stage gives its own list.
+- Listed weakness (design review, H4): the AXI slave takes
+  `cfg_sync_rst_n` as a synchronous reset on every register. Where the
+  asynchronous assertion of `cfg_rst_n` meets a `clk_cfg` edge, `GT_SELECT`
+  can take the reset at that edge and the slave's request not, while the
+  slave starts an operation there. If a divider reset then stops `clk_cfg`,
+  the bridge takes the operation with `GT_SELECT` at 0x0F and, after the
+  restart, issues a write to every partition. A review forced this split in
+  simulation. The fix, taking `GT_SELECT` with the request fields on
+  registers without reset, needs six new registers, which the ECO's patch
+  cannot add (it moves changed cones onto registers that the base has).
+- Listed weakness: the bridge's unit bench (tests/units/mru_cfg_bridge_tb.sv,
+  `make unit-tests`) runs on release 1.1's bridge and checks its behaviour,
+  including the repeated access after a data-path reset and, in its even
+  passes, the acknowledge that the fault gives. Release 1.3's bridge is
+  checked by the top bench alone.
+- G5 of the design review is not met: release 1.2's top change stages with
+  sign-off took about 2 h 48 min against the plan's two hours, and `make
+  signoff` from an empty build folder has not been run to its end for any
+  ECO release. The spacing given at legalization in the repair rounds is
+  not shown to be what let the top's patch routing end
+  (runs/release_1.2.rst).
+- The patch is larger than the plan's 100 to 300 cells: 578 cells from the
+  patch finder on release 1.3's synthesized netlists (558 placed in release
+  1.2). The bridge's nine read-data bits take the whole read multiplexer of
+  their bit, and each request field bit its own capture multiplexer.
 - Seven of the top's 21 spare clusters, in the band of port buffers along
   the south edge, have no spare flop, since no `clk_core` register stands
-  within 20 um of them.
-- An open fault of the RTL, found by a unit bench and not yet seen at the
-  top: when a configuration reset and a cell reset overlap a group-table
-  access, the bridge can acknowledge the repeated access as the slave's
-  next operation, which then reaches no partition (runs/verification.rst,
-  "The bridge after two resets"). It is in release 1.1 and 1.2.
+  within 20 um of them (release 1.2; release 1.3 places its spares by the
+  same stage).
 - Listed weakness: the shift constraints of both levels give the link
   outputs the environment's 10 fF, where the func constraints give them 3
   fF; a port's load does not change with the mode. The partition meets the
@@ -133,7 +198,7 @@ Open (no sign-off group or project check of release 1.1 or release 1.2 fails):
 - Listed weakness: release 1.1's trunk stage runs after the hold repair of
   the ECO rounds, which timed the trunk on its earlier, slower wires; the
   top's worst hold slack fell from +9.5 ps to +5.0 ps (shift mode, FF).
-  Release 1.2's hold round times hold on the final trunk. Setting the
+  The change's hold round times hold on the final trunk. Setting the
   clock range before the tree waits for a run from synthesis.
 - Mutant survivors: the sign-off draws still list four at the top and one
   at the partition (six more in a second draw of the top), since unit benches do not
@@ -143,7 +208,7 @@ Open (no sign-off group or project check of release 1.1 or release 1.2 fails):
 - What sign-off does not check, or only estimates: the memories' timing
   views are typical only and the memories have no layout; the kit has no
   LVS deck and no antenna rules; DRC runs on a sample of windows. The full
-  list is in runs/release_1.1.rst, and release 1.2's own in
+  list is in runs/release_1.1.rst, and the ECO's own in
   runs/release_1.2.rst.
 
 RTL freeze: the RTL is frozen from commit 6151e7a on, and an RTL change
@@ -155,7 +220,11 @@ needs a reason from a report, a review or a failing test. Since then:
   slot phase on their own counter, and the scheduler registers each
   input's class preference (commit 482409b). This was reviewed again as
   rows E1 to E6 of the design review; bench, mutants and four-state runs
-  pass.
+  pass;
+- release 1.2's `STATUS` register and `ID` revision, and release 1.3's end
+  of a bridge operation at a configuration reset, as patches in eco/ (the
+  latter for the fault above, shown by the bench's `reset_cfg_div` run and
+  reviewed as rows H1 to H5 of the design review).
 
 The outline was set at freeze from 52% of the measured areas. The top's
 core is now drawn with a repair growth of 1.165 (339.552 x 141.480 um,
@@ -282,7 +351,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference-model tests, the unit benches with their test
 mutants (`make unit-tests`), `signoff run --only lock,design,bench`,
-coverage and mutants on `mru_top`, the same on the release 1.2 sources
+coverage and mutants on `mru_top` (release 1.1, the base), the same on the release 1.3 sources
 (`eco-model-test`, `eco-bench`, `eco-coverage`, `eco-mutants` on
 signoff/mru_top_eco.toml), the patch finder's test on a hand-written
 netlist pair (`eco-patch-test`), the partition's flow through placement with its
@@ -295,8 +364,8 @@ reached.
 Sign-off: `make signoff` (scripts/make_signoff.sh) builds both levels from
 RTL to GDS, with the ECO rounds as the last stages of each level's chain
 (at the top followed by the trunk stage, `trunk-layers`), at 14 threads a
-tool, and then release 1.2's change stages on release 1.1's final
-databases (8 threads at the top, 6 at the partition). It runs `signoff
+tool, and then release 1.3's change stages on release 1.1's final
+databases (14 threads at the top, 6 at the partition). It runs `signoff
 run` on both levels under the released configurations (signoff/mru_port.toml,
 signoff/mru_top.toml) and under the ECO configurations
 (signoff/mru_port_eco.toml, signoff/mru_top_eco.toml), both modes and every
@@ -326,13 +395,13 @@ A top's detailed routing needs 21 to 23 GB of memory, so two cannot run
 side by side on a 47 GB machine with anything else, nor one beside a top
 sign-off and a partition's routing (run signoff-1.2a).
 
-Hand-off: `make handoff` writes release 1.1's views for chip integration
+Hand-off: `make handoff` writes release 1.3's views for chip integration
 (GDS, netlists, SPEF, abstracts, timing models, the constraints of both
 modes and the pin order files) to build/handoff, with a manifest of each
-file's mode and corner (Implementation flow, Hand-off views). `make
-handoff-change` writes release 1.2's to build/handoff_eco.
+file's mode and corner (Implementation flow, Hand-off views). Release
+1.1's own databases are the change's base and are not handed off.
 
-The next change by ECO follows Implementation flow, Release 1.2: RTL and
+The next change by ECO follows Implementation flow, Release 1.3: RTL and
 bench changes as patches in eco/, the change stages of eco/eco.mk, and the
 spare cells listed in eco/spares_mru_top.txt and eco/spares_mru_port.txt.
 
@@ -362,7 +431,7 @@ The installed `signoff` command is the project's sign-off; only its
 | tb/ | top-level testbench |
 | model/, tests/model/ | reference model and its tests; the bench and these tests make their inputs in code, so no test input file exists (no tests/cases/ or tests/fixtures/) |
 | tests/units/ | unit benches of six modules, and test mutants (`tests/units/mutants`) that each must fail its bench (`make unit-tests`, scripts/units/) |
-| eco/ | release 1.2: the RTL and bench patches, the patched sources' design file, the patch finder (`cone_patch.py`), the change stages (`eco.mk`), the spare cells' lists |
+| eco/ | release 1.3: the RTL and bench patches, the patched sources' design file, the patch finder (`cone_patch.py`), the change stages (`eco.mk`), the spare cells' lists; `release_1.2/` release 1.2's patches (superseded, outside the build and CI; they apply at commit ef715b6) |
 | constraints/ | SDC by level and mode (`func`, `shift`, flow, views) |
 | flow/ | synthesis settings and the project's OpenROAD stages for both levels; `flow/eco/` the change stages' scripts (patch, spare cells, repair round) |
 | scripts/ | floorplan and scan check; `timing/` (insertion, skew, crossings, SLVT, utilization, flat timing); `sim/` (scan flush, divider phase, four-state) |
