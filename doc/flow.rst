@@ -506,7 +506,11 @@ include the same locked limits as the released configurations. Their
 ``[frozen]`` table starts from release 1.1's ``8_final.odb``. The top keeps
 ports, pins, pin order, outline, placement and clock tree, with the patch's
 cells, the spares and the cells that the patch removes under ``except``; the
-partition keeps its logic too, with the spares under ``except``. Goals bound
+partition keeps its logic too, with the spares under ``except``. The removed
+cells are written into the top's list from the patch stage's report by
+``eco/frozen_except.py`` (``make eco-frozen-list``), which refuses a report
+whose count and list disagree, and the list is committed before the
+sign-off. Goals bound
 the cells moved (0) and added. ``make signoff-change`` runs the partition's
 stages and sign-off beside the top's stages, then the top's sign-off and
 ``project-checks-change``, the project's checks on the ECO databases.

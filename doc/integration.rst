@@ -10,14 +10,15 @@ north edge beside the fabric-core PLL. The behaviour at the pins and
 registers is specified in the Interface manual and the cycle-level reset
 rules in the Specification (Resets).
 
-This manual describes release 1.1 (commit 77008cd, run full-531c6c9) and
-the change of release 1.2 on it (Release 1.2 below). Both levels of release
-1.1 are signed off (``SIGNOFF PASS`` on ``mru_port`` and ``mru_top``), and
-every project check passes; the sign-off pending list (``signoff/pending``)
-is empty. Every measured figure below names the run that produced it; "run
-full-531c6c9" means release 1.1's databases and "run eco-1.2" release
-1.2's. A view or figure that has not been built or measured is stated as
-such.
+This manual describes release 1.3, a change made on release 1.1's
+databases (Release 1.3 below). Release 1.3 is not yet built or signed
+off. Release 1.1 (commit 77008cd, run full-531c6c9) was signed off at both
+levels, and its figures below are those of release 1.3's base; releases
+1.1 and 1.2 are superseded, since both keep a fault of the configuration
+bridge, and are not offered for integration. Every measured figure below
+names the run that produced it; "run full-531c6c9" means release 1.1's
+databases and "run eco-1.2" release 1.2's. A view or figure that has not
+been built or measured is stated as such.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +582,8 @@ SS, TT and FF are equal.
      - ``flow/mru_port/pin_order.txt`` and ``flow/mru_top/pin_order.txt``, which the floorplan stages read and the floorplan check holds the placed pins to
 
 ``make handoff`` ran on release 1.1's build (commit 77008cd, run
-full-531c6c9) and wrote 28 files.
+full-531c6c9) and wrote 28 files. Release 1.3's views have not been
+written yet.
 
 The SDC files are the block's sign-off constraints. They source the shared
 clock, environment and port files beside them and the sign-off command's
@@ -593,23 +595,27 @@ loads in them stand for the block's own sign-off. The partition's Liberty
 views carry the partition's own 5% derates in their arcs, and the top's
 derates apply to them again (Timing constraints, Project timing scripts).
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with one functional change at the top, made as
+Release 1.3 is release 1.1 with two functional changes at the top, made as
 an ECO on release 1.1's routed databases (Implementation flow, Release
-1.2), and spare cells at both levels. Ports, pins, pin order, outline,
+1.3), and spare cells at both levels. Ports, pins, pin order, outline,
 supplies and the clock structure are release 1.1's, and no cell of release
-1.1 moves. Release 1.2 is signed off at both levels under its ECO
-configurations (``SIGNOFF PASS mru_port-eco``, run eco-1.2;
-``SIGNOFF PASS mru_top-eco``, run eco-1.2c; runs/release_1.2.rst).
+1.1 moves. The configuration bridge ends an operation that ``cfg_rst_n``
+abandons without an acknowledge and writes only the partitions that
+``GT_SELECT`` named when it took the operation (Specification, Resets).
+Release 1.2 had the same change without the bridge's and was signed off
+under the same ECO configurations (runs eco-1.2 and eco-1.2c,
+runs/release_1.2.rst); the spare-cell figures below are its. Release 1.3's
+change stages have not run.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.1
-     - release 1.2
+     - release 1.3
    * - ``ID`` (0x000)
      - 0x4D525501
      - 0x4D525503; the revision bits [7:0] come from a kept tie-high and tie-low pair for each bit (``u_axi.gen_revision[n].u_tie``), so that the next revision needs metal only
@@ -618,10 +624,10 @@ configurations (``SIGNOFF PASS mru_port-eco``, run eco-1.2;
      - read-only: bit n (0 to 7) is 1 while any field of ``LINK_ERRORS[n]`` is not 0, bit 8 while either field of ``ECC_COUNT`` is not 0; a write is ignored with OKAY (Interface manual, Registers)
    * - spare cells, top
      - none
-     - 245 cells in 21 clusters, every logic cell within 36.5 um of one (eco/spares_mru_top.txt, runs eco-1.2 and eco-1.2c, which placed the same spares)
+     - release 1.2: 245 cells in 21 clusters, every logic cell within 36.5 um of one (eco/spares_mru_top.txt, runs eco-1.2 and eco-1.2c, which placed the same spares)
    * - spare cells, partition
      - none
-     - 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt, run eco-1.2)
+     - release 1.2: 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt, run eco-1.2)
 
 A cluster holds two NAND2x1, two NOR2x1, two INVx2, an AO22x1, an XOR2x1, a
 BUFx2, an SDFHx1, a TIEHIx1 and a TIELOx1, all LVT. Gate inputs are on the

@@ -212,6 +212,13 @@ signoff-change:
 	  echo "signoff: mru_port-eco exit $$port, mru_top-eco exit $$top, project checks on the ECO exit $$checks"; \
 	  test $$port -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 
+# the cells that the top's patch stage removed, written into the [frozen] except list of the top's ECO
+# configuration, to be committed before its sign-off
+.PHONY: eco-frozen-list
+eco-frozen-list: mru_top-change-patch
+	python3 $(MRU_ROOT)/eco/frozen_except.py $(TOP_ECO_BUILD)/reports/9_1_patch.patch.txt \
+	  $(MRU_ROOT)/signoff/mru_top_eco.toml
+
 # the spare cells' lists that the next change reads, copied from the spare stages into eco/ to be committed
 .PHONY: eco-spare-lists
 eco-spare-lists: mru_top-change-patch mru_port-change-spares

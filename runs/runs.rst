@@ -700,6 +700,9 @@ Records
   the ECO on release 1.1's databases, with release_1.2_patch.txt (the
   changed registers and the patch's cells), mru_port_eco_release_1.2.txt and
   mru_top_eco_release_1.2.txt.
+- release_1.3.rst: release 1.3, the configuration bridge's change on top of
+  release 1.2's as one ECO on release 1.1's databases: the fault, the mend,
+  its two reviews, the bench's tests and run full-1.3.
 
 Pictures: mru_port_place.png (run port-d4), mru_top_place.png (run
 top-r4), mru_top_final.png (run full-531c6c9, release 1.1, the routed GDS) and

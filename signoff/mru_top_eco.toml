@@ -89,7 +89,8 @@ start = "build/mru_top/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the spare flops, new sinks of the clock tree, and the cells that the patch removes, as the patch stage lists
 # them in build/mru_top_eco/reports/9_1_patch.patch.txt; added cells are no change to the kept items. The names
-# below are release 1.2's patch stage's; release 1.3's stage has not run yet, and its list replaces them
+# after "spare_*" are written by eco/frozen_except.py (make eco-frozen-list); those below are release 1.2's patch
+# stage's, and release 1.3's stage, which has not run yet, gives the list that replaces them
 except = [
   "spare_*",
   "_41435_", "_41436_", "_41437_", "_41438_", "_41439_", "_41440_", "_41441_", "_41442_", "_41443_", "_41444_",

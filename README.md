@@ -67,8 +67,8 @@ where `make signoff` builds and signs off release 1.2.
 ### Superseded releases
 
 **Release 1.1 was declared, built from commit 77008cd** (run full-531c6c9,
-runs/release_1.1.rst). Both levels are signed off and every project check
-passes:
+runs/release_1.1.rst). Both levels were signed off and every project check
+passed:
 
     SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -159,7 +159,8 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 - Release 1.3 is not built or signed off (above). The `[frozen]` table of
   signoff/mru_top_eco.toml still lists the cells that release 1.2's patch
-  removed; release 1.3's patch stage gives its own list.
+  removed; after release 1.3's patch stage, `make eco-frozen-list` writes
+  its own list, to be committed before the sign-off.
 - Listed weakness (design review, H4): the AXI slave takes
   `cfg_sync_rst_n` as a synchronous reset on every register. Where the
   asynchronous assertion of `cfg_rst_n` meets a `clk_cfg` edge, `GT_SELECT`
@@ -268,7 +269,21 @@ Closed in closure (runs/closure.rst, runs/runs.rst):
 
 ## Targets and results
 
-Every figure is from release 1.1: commit 77008cd, run full-531c6c9 (a
+Release 1.3 (runs/release_1.3.rst). Only its function checks and its
+patch finder have run; every layout figure is still to be measured.
+
+| target | specification | measured | commit, run |
+|---|---|---|---|
+| bench, release 1.3 sources | every run passes | all 12 runs pass (16 of 16 items), 4.6 s of simulation | 3143408, CI rehearsal, sign-off bench |
+| coverage, lines / branches, top | 90% / 90% | 99.8% / 99.4% | 3143408, CI rehearsal, sign-off |
+| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 3143408, CI rehearsal, sign-off |
+| patch at the top | 100 to 300 cells (plan) | 578 cells from the patch finder; 110 register inputs differ, 1 more not proved equal; no new register | 3143408, full-1.3, finder on the synthesized netlists |
+| every layout, timing, power and sign-off target of release 1.1 | as in the tables below | not yet measured | |
+
+The tables below are the superseded releases' records.
+
+Release 1.1 (superseded; its stages build release 1.3's base). Every
+figure is from release 1.1: commit 77008cd, run full-531c6c9 (a
 `make signoff` of a clean checkout, resumed by content stamps; the partition
 is unchanged since release 1.0 and measured again in this run). "sign-off"
 figures are from `signoff run` on both levels' routed databases, both
@@ -413,6 +428,7 @@ Other targets: the ECO rounds alone, `make mru_port-eco` and `make
 mru_top-eco` (doc/flow.rst), `make mru_port-gds`, `make mru_port-views`, `make
 mru_top-gds`, `make mru_port-check-floorplan`, `make mru_top-check-floorplan`,
 `make timing`, `make netsim`, `make eco-sources`, `make eco-spare-lists`,
+`make eco-frozen-list`,
 `python3 model/mru_model.py --scenario line-rate`.
 
 ## Tools
