@@ -124,10 +124,10 @@ diff -ruN a/rtl/top/mru_cfg_bridge.sv b/rtl/top/mru_cfg_bridge.sv
    end
  
 -  // a group-table access is issued again after any data path reset, since a partition may lose it there
-+  // The partitions that GT_SELECT names are taken with the operation and held in pending until they answer.
-+  // A configuration reset clears the slave's request at a clk_cfg edge, and the operation then ends in any state
-+  // without an acknowledge. An access already issued still completes, since only the core reset clears it in a
-+  // partition, so the next operation waits in idle until every issued partition has answered.
++  // the partitions that GT_SELECT names are taken with the operation and held in pending until they answer
++  // a configuration reset clears the slave's request at a clk_cfg edge, and the operation then ends in any state
++  // without an acknowledge; an access already issued still completes, since only the core reset clears it in a
++  // partition, so the next operation waits in idle until every issued partition has answered
    always_ff @(posedge clk) begin
      if (core_rst) begin
        state <= STATE_IDLE;
