@@ -142,6 +142,19 @@ edges later with the same result at the ports; and issuing with the live
 as long as the slave's registers take the reset at one edge (H4 is the case
 where they do not). These are arguments from the RTL, not proofs.
 
+Release 1.3's version of the bridge's unit bench (``make unit-tests`` runs
+it on the change's sources) drives the bridge's ports directly, so it can
+raise a request sooner after a drop and change ``GT_SELECT`` after the take,
+which the slave never does. It passes on release 1.3's bridge (668
+operations, 0 errors) and fails on release 1.2's (1,185 errors, first
+``divider reset after the issue, table write: partition 0 saw the access 2
+times, expected 1``). It catches all five hand edits, the two above
+included (50 and 89 errors; ``GT_SELECT changed after the take of a table
+write: partition 0 saw the access 0 times, expected 1``), and the access
+issued again after a data-path reset (109 errors). The released test mutant
+of the bridge's bench does not apply to release 1.3's bridge; a port of it
+by hand fails the new bench (30 errors).
+
 The patch
 ---------
 
@@ -171,8 +184,9 @@ What failed or went unchecked
   release 1.2's removed cells until the patch stage gives release 1.3's.
 - H4: an uneven reset of the slave's registers with a divider reset after
   it can send an abandoned write to every partition (design review, H4).
-- The bridge's unit bench runs on release 1.1's bridge, whose behaviour it
-  expects, the fault's acknowledge included. Release 1.3's bridge is
-  checked by the top bench and the reviews' benches.
+- The released unit bench of the bridge runs on release 1.1's bridge, whose
+  behaviour it expects, the fault's acknowledge included. Release 1.3's
+  version of it reaches some of the bridge's states only with a request
+  raised sooner after a drop than the real slave raises one.
 - The reviews' and the bench's simulations are RTL, two-state and without
   delays, with no link traffic during the bridge's cases and no scan mode.

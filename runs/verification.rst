@@ -362,8 +362,19 @@ access after the data-path reset and acknowledged it while the slave's next
 request was high, so that operation was answered without being executed. A
 variant of ``mru_cfg_bridge_tb`` (not kept) showed this in each of its four
 passes, and the top bench now shows it too (below). Release 1.3 mends it
-(runs/release_1.3.rst). The kept unit bench still runs on release 1.1's
+(runs/release_1.3.rst). The released unit bench still runs on release 1.1's
 bridge, and its even passes expect the acknowledge that the fault gives.
+Release 1.3's version of it (eco/bench.patch), which ``make unit-tests``
+runs on the change's sources, models the group table as it is (an issued
+access kept through data-path resets) and checks every operation for one
+acknowledge, given only once a write has landed in every named partition.
+It drops the request in each state of the bridge before a table write or
+read, changes ``GT_SELECT`` after the take, holds an abandoned access with a
+divider reset while the next operation comes, and resets the core in each
+step of an operation (668 operations). To reach the bridge's states it
+raises the next request 1 to 3 cycles after a drop and during a divider
+reset, which the real slave cannot, and pulses ``cfg_rst`` shorter than its
+minimum, which the bridge uses only for error injection.
 
 Checks seen to fail on a bad input
 ----------------------------------
@@ -377,6 +388,9 @@ Checks seen to fail on a bad input
    * - release 1.3 bench (eco/bench.patch), ``reset_cfg_div``
      - release 1.2's bridge, with the ``ID`` revision at 03
      - ``BENCH FAIL cfg_rst_n alone 4 core cycles after a group-table write started waiting (alignment 0, strobe 1111, GT_SELECT 02): partition 0, which the write did not name, reads 24e5ae92, expected a63597a2``; the other groups one at a time in runs/release_1.3.rst
+   * - release 1.3 unit bench of the bridge (``make unit-tests``, change's sources)
+     - release 1.2's bridge; and release 1.3's with each of five edits: a request taken while answers are due, no exit on a fallen request in ``STATE_WAIT`` or in ``STATE_EXECUTE``, issuing with the live ``GT_SELECT``, the access issued again after a data-path reset
+     - ``668 operations, 1185 errors`` (first ``divider reset after the issue, table write: partition 0 saw the access 2 times, expected 1``); the edits 118, 565, 50, 89 and 109 errors (for the live ``GT_SELECT``: ``GT_SELECT changed after the take of a table write: partition 0 saw the access 0 times, expected 1``)
    * - release 1.3 bench, ``reset_cfg_div``
      - release 1.3's bridge taking a request before every issued partition has answered; without the exit from ``STATE_WAIT`` on a fallen request
      - ``partition 1 reads 0f1e2d3c, expected 8696b5b4 as in partition 0, since the write lands in all of its partitions or none``; ``read of 934 ... returned 31d2e0f1, expected 1b2a3948``

@@ -1,10 +1,10 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 3} {
-  puts stderr "usage: units.tcl ROOT BUILD GROUP_TABLE_MODEL"
+if {[llength $argv] != 4} {
+  puts stderr "usage: units.tcl ROOT BUILD GROUP_TABLE_MODEL CHANGE_ROOT"
   exit 2
 }
-lassign $argv root build ram_model
+lassign $argv root build ram_model change_root
 cd $root
 
 set run_seconds 120
@@ -22,7 +22,7 @@ set benches [dict create \
   mru_cfg_bridge_tb [list icarus {rtl/mru_pkg.sv rtl/top/mru_cfg_bridge.sv}]]
 
 # a bench passes when it prints UNIT PASS and no UNIT FAIL and exits 0; a build error is never a verdict
-proc simulate {bench rtl_root folder} {
+proc simulate {bench rtl_root folder {bench_root ""}} {
   global benches root run_seconds threads
   lassign [dict get $benches $bench] simulator files
   set sources {}
@@ -33,7 +33,10 @@ proc simulate {bench rtl_root folder} {
       lappend sources $file
     }
   }
-  lappend sources [file join $root tests/units $bench.sv]
+  if {$bench_root eq ""} {
+    set bench_root $root
+  }
+  lappend sources [file join $bench_root tests/units $bench.sv]
   file delete -force $folder
   file mkdir $folder
   set build_log [file join $folder build.log]
@@ -78,6 +81,17 @@ dict for {bench setup} $benches {
     puts "FAIL $bench: $line"
     incr failed
   }
+}
+
+# the bridge's bench as the change patches it, on the change's sources
+set start [clock milliseconds]
+lassign [simulate mru_cfg_bridge_tb $change_root [file join $build change mru_cfg_bridge_tb] $change_root] verdict line
+set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+if {$verdict eq "pass"} {
+  puts "PASS mru_cfg_bridge_tb on the change's sources ($seconds s)"
+} else {
+  puts "FAIL mru_cfg_bridge_tb on the change's sources: $line"
+  incr failed
 }
 
 # every test mutant must fail its bench
@@ -128,7 +142,7 @@ foreach patch $patches {
 }
 
 if {$failed == 0} {
-  puts "UNIT TESTS PASS: [dict size $benches] benches, [llength $patches] mutants"
+  puts "UNIT TESTS PASS: [dict size $benches] benches, the bridge's on the change's sources, [llength $patches] mutants"
   exit 0
 }
 puts "UNIT TESTS FAIL: $failed failed"

@@ -42,6 +42,9 @@ What has been run for release 1.3:
   and core resets, through a divider reset chopped into 8-cycle pulses that
   holds an access in the partitions, and during register writes. These
   tests fail on release 1.2's bridge (runs/verification.rst);
+- release 1.3's version of the bridge's unit bench, which `make unit-tests`
+  runs on the change's sources (in CI): 668 operations pass, and it fails
+  on release 1.2's bridge and on five hand edits of release 1.3's;
 - two reviews of the bridge's change by reviewers with no part in it, rows
   H1 to H5 of the design review (runs/release_1.3.rst);
 - synthesis of the patched RTL (`make mru_top-change-synth`), with the same
@@ -171,11 +174,6 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
   simulation. The fix, taking `GT_SELECT` with the request fields on
   registers without reset, needs six new registers, which the ECO's patch
   cannot add (it moves changed cones onto registers that the base has).
-- Listed weakness: the bridge's unit bench (tests/units/mru_cfg_bridge_tb.sv,
-  `make unit-tests`) runs on release 1.1's bridge and checks its behaviour,
-  including the repeated access after a data-path reset and, in its even
-  passes, the acknowledge that the fault gives. Release 1.3's bridge is
-  checked by the top bench alone.
 - G5 of the design review is not met: release 1.2's top change stages with
   sign-off took about 2 h 48 min against the plan's two hours, and `make
   signoff` from an empty build folder has not been run to its end for any
@@ -365,7 +363,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference-model tests, the unit benches with their test
-mutants (`make unit-tests`), `signoff run --only lock,design,bench`,
+mutants and release 1.3's bridge bench on the change's sources (`make
+unit-tests`), `signoff run --only lock,design,bench`,
 coverage and mutants on `mru_top` (release 1.1, the base), the same on the release 1.3 sources
 (`eco-model-test`, `eco-bench`, `eco-coverage`, `eco-mutants` on
 signoff/mru_top_eco.toml), the patch finder's test on a hand-written
