@@ -183,7 +183,7 @@ top. The result of each covering test is in the runs table
      - A first version cleared the bridge's ``pending`` on any data-path reset. A divider reset only holds the slot phase, so an issued access stays pending in the group table. With ``div_rst_n`` pulsed low for 8 core cycles and high for 1, a configuration reset abandoned a write, the slave's next read was issued in a gap, and the write's late answer was taken as the read's (``quick read of word 0x30 answered 11000021 expected 33000030``), or the read overwrote the pending write in one partition (``write landed in 1 of 2 named partitions``).
      - serious
      - The bridge keeps ``pending`` through data-path resets, since only the core reset, which also resets the bridge, clears an issued access in a partition. In idle it counts the answers still due and takes no new request until all have come. It no longer issues an access again after a data-path reset.
-     - the second review's chopped divider-reset modes (768 and 255 cases a gap length, 0 failures); the bench's ``reset_cfg_div`` run (runs/verification.rst)
+     - the second review's chopped divider-reset modes (768 and 255 cases a gap length, 0 failures); the bench's ``reset_cfg_div`` run and release 1.3's unit bench of the bridge, whose late-answer passes fail on a bridge that takes a request while answers are due (runs/verification.rst)
    * - H2
      - A first version used the asynchronously asserted ``cfg_sync_rst`` in the next-state logic of several flops. At an edge that the assertion meets, they can take different decisions: the state machine in idle with ``acknowledge`` left at 1, after which the slave never raises a request again until a core reset, or a write issued to some of its partitions only.
      - serious
