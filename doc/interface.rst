@@ -391,7 +391,7 @@ are rising edges of ``clk_core``.
      - All named partitions write in the same core cycle, and the response follows. The partitions are those that ``GT_SELECT`` names when the bridge takes the operation, which is after the last ``GT_SELECT`` write has been executed. A write that a configuration reset abandons gets no response and lands in all of them, or in none if the bridge had not yet issued it.
      - ``mru_cfg_bridge``
    * - a data-path reset (core, divider or cell flush) during a group-table access
-     - A divider reset or a cell flush delays the access and does not cut it: the partitions keep it and execute it once their slot phase runs, and the response follows. A core reset clears the access and the bridge, which then executes the whole operation again. After an access that a configuration reset has abandoned, the next operation waits until every partition that the access reached has executed it.
+     - A divider reset or a cell flush does not cut an access that the bridge has issued: the partitions keep it and execute it in their next c2 and c3 once the slot phase runs, and the response follows. An access not yet issued waits until the data-path reset has ended. A core reset clears the access and the bridge, which then executes the whole operation again. After an access that a configuration reset has abandoned, the next operation waits until every partition that the access reached has executed it.
      - ``mru_cfg_bridge``
    * - an ``AGE_SHIFT`` write and the scheduler's weights
      - A slot that begins four or more core cycles after the ``clk_cfg`` edge that raises ``s_axi_bvalid`` weighs every head with the new shift. A slot that begins two core cycles after that edge uses it only for heads loaded at its start, and earlier slots use the old shift.

@@ -696,8 +696,8 @@ of each reset and the handshakes that it cuts.
   acknowledge, so an abandoned operation never answers a later request. The
   bridge takes the partitions that ``GT_SELECT`` names when it takes the
   operation, and issues a group-table access at least two core edges later,
-  so an access is issued after the request has fallen only if it was taken
-  before the reset. An access that has been issued is kept by the
+  so an access that it issues after the reset has begun was taken, with its
+  partitions, before it. An access that has been issued is kept by the
   partitions until it is executed, and the bridge takes the next request
   only once every partition that it issued to has answered. An abandoned
   write therefore lands in every partition that ``GT_SELECT`` named when the
