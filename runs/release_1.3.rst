@@ -173,7 +173,38 @@ removes and the spares come from the patch stage, which has not run.
 The run
 -------
 
-Run full-1.3 builds release 1.1's stages from an empty build folder; its state is given in the README.
+Run full-1.3 builds release 1.1's stages, the base of the change, with
+``make``'s own commands and thread counts (as ``make signoff`` gives them)
+from an empty build folder, in a checkout whose stage inputs are commit
+ef715b6's; no stage input changed in the commits of this record. It began
+at 19:55 UTC on 2026-12-27.
+
+The partition's chain reached its views at 23:54, in 4 h 0 min. Its
+longest steps: global route with its hold and slew rounds 26 min, detailed
+routing 58 min, and the ECO rounds 2 h 26 min (the func FF round with
+patch routing 54.5 min, the SS electrical round 20.9 min, the func SS round
+51.0 min, the shift SS round 13.4 min). The top's chain and the partition's
+change stages then began.
+
+The partition's change stages (its spare cells, their patch routing, final
+stage, GDS and views) ended at 00:36. Sign-off of both of the partition's
+configurations then ran in the same build (``make signoff-change-port``,
+``make signoff-port``)::
+
+    SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure of each equals the one that release 1.2's and release 1.1's
+record gives for it (setup +15.441 and +15.343 ps, hold +14.632 ps, 14.188
+and 14.175 mW, cell area 3,814.8 and 3,801.8 um2, wire length 242,840 and
+242,670 um), so the partition rebuilds as it was. The first output is in
+mru_port_eco_1.3.txt.
+
+The top's chain reached detailed routing (``7_2_route``) at 01:08: floorplan
+to placement 20 min, the clock tree 9 min, global route with its hold and
+slew rounds 26 min. Its detailed routing, ECO rounds and trunk stage, the
+top's change stages and every top sign-off had not run when this record was
+written; the build resumes by the stages' content stamps.
 
 What failed or went unchecked
 -----------------------------

@@ -674,6 +674,17 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - 0 router violations; deck and LVS pass
      - top 558 patch cells, 438 removed, 245 spares; partition 120 spares
      - n/a
+   * - full-1.3
+     - release 1.1's stage inputs (those of ef715b6, unchanged through 8ac4cf9), the working checkout, an empty build folder; release 1.3's patches from 3143408 on
+     - both
+     - the partition's chain to its views in 4 h 0 min, its change stages, sign-off of both of its configurations (SIGNOFF PASS mru_port-eco, 30 groups; SIGNOFF PASS mru_port, 28 groups; every figure equal to release 1.2's and 1.1's); the top's change synthesis; the top's chain to detailed routing, not ended (runs/release_1.3.rst)
+     - partition +15.4 (sign-off)
+     - +15.4
+     - partition +14.6 at FF (sign-off)
+     - n/a
+     - partition 0 router violations; deck and LVS pass
+     - partition 120 spares; top patch of 578 cells from the finder
+     - n/a
 
 Records
 -------

@@ -53,11 +53,20 @@ What has been run for release 1.3:
   not proved equal, a patch of 578 cells (release 1.2: 95 inputs, 558
   cells);
 - run full-1.3, release 1.1's stages from an empty build folder, which are
-  the base of the change (runs/release_1.3.rst, The run).
+  the base of the change, then the partition's change stages, whose
+  function is release 1.2's (runs/release_1.3.rst, The run). The
+  partition's sign-off under its ECO configuration passes, with every
+  figure equal to release 1.2's (runs/mru_port_eco_1.3.txt), and so does
+  its base under release 1.1's, with every figure equal to release 1.1's:
 
-Not yet run: the change stages of both levels, sign-off under the ECO
-configurations (signoff/mru_port_eco.toml, signoff/mru_top_eco.toml), the
-project checks on the ECO databases and the hand-off views. `make signoff`
+      SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+  The top's chain had reached detailed routing when this was written.
+
+Not yet run: the top's change stages, its sign-off under
+signoff/mru_top_eco.toml, the project checks on the ECO databases and the
+hand-off views. `make signoff`
 runs them all and resumes by the stages' content stamps.
 
 Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
@@ -267,16 +276,18 @@ Closed in closure (runs/closure.rst, runs/runs.rst):
 
 ## Targets and results
 
-Release 1.3 (runs/release_1.3.rst). Only its function checks and its
-patch finder have run; every layout figure is still to be measured.
+Release 1.3 (runs/release_1.3.rst). Its function checks, its patch finder
+and the partition's ECO sign-off have run; every figure of the top's
+layout is still to be measured.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, release 1.3 sources | every run passes | all 12 runs pass (16 of 16 items), 4.6 s of simulation | 3143408, CI rehearsal, sign-off bench |
 | coverage, lines / branches, top | 90% / 90% | 99.8% / 99.4% | 3143408, CI rehearsal, sign-off |
 | mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 3143408, CI rehearsal, sign-off |
+| partition ECO sign-off | SIGNOFF PASS | PASS, 30 groups; setup +15.4 ps, hold +14.6 ps, 14.19 mW, frozen and goals pass, every figure equal to release 1.2's | 8ac4cf9, full-1.3, sign-off |
 | patch at the top | 100 to 300 cells (plan) | 578 cells from the patch finder; 110 register inputs differ, 1 more not proved equal; no new register | 3143408, full-1.3, finder on the synthesized netlists |
-| every layout, timing, power and sign-off target of release 1.1 | as in the tables below | not yet measured | |
+| every layout, timing, power and sign-off target of the top, and the project checks | as in the tables below | not yet measured | |
 
 The tables below are the superseded releases' records.
 
