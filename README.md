@@ -20,7 +20,7 @@ runs/mru_top_eco_final.png (run eco-1.2c).
 
 ## Status
 
-**Release 1.3 is the current release. It is not yet built or signed off.**
+**Release 1.3 is the current release. Its top is not yet built or signed off.**
 It mends a fault of the configuration bridge that releases 1.1 and 1.2
 have: an operation that `cfg_rst_n` abandoned could write partitions that
 `GT_SELECT` had not named, and could answer the AXI slave's next operation,
@@ -66,8 +66,8 @@ What has been run for release 1.3:
 
 Not yet run: the top's change stages, its sign-off under
 signoff/mru_top_eco.toml, the project checks on the ECO databases and the
-hand-off views. `make signoff`
-runs them all and resumes by the stages' content stamps.
+hand-off views. `make signoff` runs them all and resumes by the stages'
+content stamps.
 
 Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
 neither is offered as signed off, and `make handoff` writes release 1.3's
@@ -169,7 +169,7 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 ### Open
 
-- Release 1.3 is not built or signed off (above). The `[frozen]` table of
+- Release 1.3's top is not built or signed off (above). The `[frozen]` table of
   signoff/mru_top_eco.toml still lists the cells that release 1.2's patch
   removed; after release 1.3's patch stage, `make eco-frozen-list` writes
   its own list, to be committed before the sign-off.
