@@ -492,7 +492,14 @@ and ``eco_round.sh``, with the retry after DRT-1231) through
 ``flow/eco/round.tcl``, which keeps electrical and setup repair to the
 patch's nets. While those run, every other net and every base cell but the
 registers is dont_touch, so that repair only adds cells or changes patch
-cells. Hold repair is not limited. Each round's legalization gives every
+cells. A base cell that meets the patch's nets only at its inputs stays
+free: ``repair_design`` cannot buffer a net in front of a dont_touch load
+(RSZ-3006), and release 1.3's patch gives the base net ``_15760_`` 32 patch
+loads beside its 5 base loads, so the repair round stopped there (run
+full-1.3b). Such a cell drives only held nets, and ``repair_design``
+changes only the drivers of the nets that it repairs, so it keeps its
+master and place; the ``[frozen]`` group of sign-off counts any base cell
+that is moved or resized. Hold repair is not limited. Each round's legalization gives every
 cell that moves, and every patch cell (``eco_*``, whose nets have no wires
 until the patch routing), one free site on each side, with the base locked:
 without it, the patch's cells packed at 57% of the sites in one window and

@@ -27,13 +27,37 @@ proc patch_nets {} {
   return $nets
 }
 
+# A base cell that meets the patch's nets only at its inputs stays free: repair_design cannot buffer a net in
+# front of a dont_touch load (RSZ-3006; release 1.3's patch gives the base net _15760_ 32 patch loads beside its
+# 5 held ones), and it changes only the drivers of the nets that it repairs, so a cell whose output nets are all
+# held keeps its master and place. The frozen group of sign-off counts any cell that is resized or moved.
+proc meets_patch_at_inputs_only {inst nets} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $nets [$net getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      return 0
+    }
+    set inputs 1
+  }
+  return $inputs
+}
+
 proc hold_base {hold} {
   set block [ord::get_db_block]
   set nets [patch_nets]
   set insts 0
+  set loads 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[patch_cell $inst] || [spare_name [$inst getName]] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    if {[meets_patch_at_inputs_only $inst $nets]} {
+      incr loads
       continue
     }
     $inst setDoNotTouch $hold
@@ -46,7 +70,7 @@ proc hold_base {hold} {
       incr held
     }
   }
-  utl::info FLW 1040 "[expr {$hold ? "held" : "released"}]: $insts cells and $held nets of the base; [dict size $nets] patch nets"
+  utl::info FLW 1040 "[expr {$hold ? "held" : "released"}]: $insts cells and $held nets of the base; [dict size $nets] patch nets; $loads base cells that meet them at inputs only left free"
 }
 
 foreach command {repair_design repair_timing} {
