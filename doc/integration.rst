@@ -624,10 +624,10 @@ change stages have not run.
      - read-only: bit n (0 to 7) is 1 while any field of ``LINK_ERRORS[n]`` is not 0, bit 8 while either field of ``ECC_COUNT`` is not 0; a write is ignored with OKAY (Interface manual, Registers)
    * - spare cells, top
      - none
-     - release 1.2: 245 cells in 21 clusters, every logic cell within 36.5 um of one (eco/spares_mru_top.txt, runs eco-1.2 and eco-1.2c, which placed the same spares)
+     - 257 cells in 22 clusters, 15 of them with a flop, every logic cell within 33.1 um of one (eco/spares_mru_top.txt, release 1.3's patch stage in run full-1.3b; release 1.2's stage placed 245 cells in 21 clusters, since the spares go into the sites that the patch leaves free)
    * - spare cells, partition
      - none
-     - release 1.2: 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt, run eco-1.2)
+     - 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt; runs eco-1.2 and full-1.3b placed the same spares)
 
 A cluster holds two NAND2x1, two NOR2x1, two INVx2, an AO22x1, an XOR2x1, a
 BUFx2, an SDFHx1, a TIEHIx1 and a TIELOx1, all LVT. Gate inputs are on the

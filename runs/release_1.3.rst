@@ -167,8 +167,14 @@ two synthesized netlists, run by hand before the patch stage::
 
 These are release 1.2's 95 ends and 16 of the bridge: ``acknowledge``,
 ``cfg_request`` and ``pending`` (four bits each), ``read_port`` (two) and
-the five one-hot ``state`` registers. The placed patch, the cells that it
-removes and the spares come from the patch stage, which has not run.
+the five one-hot ``state`` registers. The top's patch stage
+(``9_1_patch``, run full-1.3b) placed them: 111 ends, 578 cells added and
+455 removed (``reports/9_1_patch.patch.txt``; release 1.2: 558 and 438),
+and 257 spare cells in 22 clusters, 15 of them with a flop, every logic
+cell within 33.1 um of one (release 1.2: 245 in 21). ``make
+eco-frozen-list`` wrote the 455 removed cells into the ``[frozen]`` table
+of signoff/mru_top_eco.toml, and ``make eco-spare-lists`` the spares into
+eco/spares_mru_top.txt; the partition's spares are release 1.2's.
 
 The run
 -------
@@ -202,17 +208,57 @@ mru_port_eco_1.3.txt.
 
 The top's chain reached detailed routing (``7_2_route``) at 01:08: floorplan
 to placement 20 min, the clock tree 9 min, global route with its hold and
-slew rounds 26 min. Its detailed routing, ECO rounds and trunk stage, the
-top's change stages and every top sign-off had not run when this record was
-written; the build resumes by the stages' content stamps.
+slew rounds 26 min. Run full-1.3 ended there, in detailed routing, when
+its session ended.
+
+Run full-1.3b is ``make signoff`` in a checkout of commit 74cc52f, again
+from an empty build folder, since the machine was new. It began at 01:59
+UTC on 2026-12-28.
+
+- The partition's chain reached its views at 04:12 (2 h 12 min; detailed
+  routing 27 min, the ECO rounds 1 h 27 min), and its change stages ended
+  at 04:35. Both of the partition's sign-offs passed again with every
+  figure above (``make signoff-port`` 04:43, ``make signoff-change-port``
+  05:01).
+- The top's chain ran from 04:12 to its GDS at 06:40: detailed routing
+  ended at 05:22 (39 min), the ECO rounds at 06:25 and the trunk stage at
+  06:39. The top's release 1.1 sign-off on the rebuilt databases passed,
+  with every figure equal to release 1.1's record (setup +20.0 ps, hold
+  +5.0 ps, 177.46 mW, die 49,084 um2, cell area 5,685.2 um2, wire length
+  516,190 um)::
+
+      SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+- The top's patch stage and its two hold rounds ended at 06:42 to 06:44
+  (the patch above). The repair round (``9_4_repair``) then stopped in its
+  first step: ``repair_design`` could not buffer the base net ``_15760_``,
+  which the patch gives 32 loads beside its 5 base loads, because the round
+  held the base loads dont_touch (``[ERROR RSZ-3006] Failed to insert
+  buffer before loads for net _15760_``; ``place9617/A`` is dont_touch).
+  Release 1.2's patch has no such net. ``flow/eco/round.tcl`` now leaves a
+  base cell free where it meets the patch's nets only at its inputs (1,197
+  cells; Implementation flow, Release 1.3). Run again from the hold rounds,
+  which read the same script, the round's electrical repair passed: 41
+  buffers in 14 nets and 5 beside slow drivers, 7 estimated electrical
+  violations left to the patch routing, setup +23.4 ps at SS before the
+  routing. The patch routing was running when this record was written, and
+  it ends with the session; the stages after it, the top's change sign-off,
+  the project checks on both releases' databases and ``make handoff`` had
+  not run. The build resumes by the stages' content stamps.
 
 What failed or went unchecked
 -----------------------------
 
-- Not run: release 1.3's change stages at both levels, its sign-off under
-  the ECO configurations, the project checks on its databases, ``make
-  handoff``. The ``[frozen]`` table of signoff/mru_top_eco.toml lists
-  release 1.2's removed cells until the patch stage gives release 1.3's.
+- Not run to its end: the top's change stages (from the repair round's
+  patch routing on), the top's sign-off under signoff/mru_top_eco.toml, the
+  project checks on either release's databases, ``make handoff``. Whether
+  the added cells stay under the goal of 1,000 is not known before that
+  sign-off: the patch and the spares are 835 cells, and the rounds had
+  changed 940 cells before the patch routing.
+- The rule that a base cell left free keeps its master and place rests on
+  how ``repair_design`` works (it resizes the drivers of the nets that it
+  repairs); it is checked only by the ``[frozen]`` group of the top's
+  sign-off, which has not run.
 - H4: an uneven reset of the slave's registers with a divider reset after
   it can send an abandoned write to every partition (design review, H4).
 - The released unit bench of the bridge runs on release 1.1's bridge, whose

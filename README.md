@@ -20,7 +20,7 @@ runs/mru_top_eco_final.png (run eco-1.2c).
 
 ## Status
 
-**Release 1.3 is the current release. Its top is not yet built or signed off.**
+**Release 1.3 is the current release. Its top's change is not yet built to the end or signed off.**
 It mends a fault of the configuration bridge that releases 1.1 and 1.2
 have: an operation that `cfg_rst_n` abandoned could write partitions that
 `GT_SELECT` had not named, and could answer the AXI slave's next operation,
@@ -52,22 +52,34 @@ What has been run for release 1.3:
   synthesized netlists: 110 register inputs differ in value and 1 more is
   not proved equal, a patch of 578 cells (release 1.2: 95 inputs, 558
   cells);
-- run full-1.3, release 1.1's stages from an empty build folder, which are
-  the base of the change, then the partition's change stages, whose
-  function is release 1.2's (runs/release_1.3.rst, The run). The
-  partition's sign-off under its ECO configuration passes, with every
-  figure equal to release 1.2's (runs/mru_port_eco_1.3.txt), and so does
-  its base under release 1.1's, with every figure equal to release 1.1's:
+- runs full-1.3 and full-1.3b, `make signoff` from an empty build folder:
+  release 1.1's stages, which are the base of the change, then the
+  partition's change stages, whose function is release 1.2's
+  (runs/release_1.3.rst, The run). The partition's sign-off under its ECO
+  configuration passes, with every figure equal to release 1.2's
+  (runs/mru_port_eco_1.3.txt), and so does its base under release 1.1's,
+  with every figure equal to release 1.1's. Run full-1.3b built the top's
+  release 1.1 chain to GDS, and its sign-off gives every figure of release
+  1.1's record again:
 
       SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
       SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+      SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-  The top's chain had reached detailed routing when this was written.
+- the top's patch stage (run full-1.3b): 578 cells added, 455 removed,
+  257 spare cells in 22 clusters. `make eco-frozen-list` wrote the removed
+  cells into signoff/mru_top_eco.toml, and `make eco-spare-lists` the
+  spares into eco/spares_mru_top.txt. The repair round stopped on
+  RSZ-3006, since it held base cells that the patch's nets load
+  dont_touch, and `repair_design` cannot buffer in front of such a load.
+  flow/eco/round.tcl now leaves those cells free (Implementation flow,
+  Release 1.3), and the round's electrical repair then passed. Its patch
+  routing was running when this was written.
 
-Not yet run: the top's change stages, its sign-off under
-signoff/mru_top_eco.toml, the project checks on the ECO databases and the
-hand-off views. `make signoff` runs them all and resumes by the stages'
-content stamps.
+Not yet run: the top's change stages from the repair round's patch routing
+on, its sign-off under signoff/mru_top_eco.toml, the project checks on
+either release's databases and the hand-off views. `make signoff` runs them
+all and resumes by the stages' content stamps.
 
 Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
 neither is offered as signed off, and `make handoff` writes release 1.3's
@@ -169,10 +181,12 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 ### Open
 
-- Release 1.3's top is not built or signed off (above). The `[frozen]` table of
-  signoff/mru_top_eco.toml still lists the cells that release 1.2's patch
-  removed; after release 1.3's patch stage, `make eco-frozen-list` writes
-  its own list, to be committed before the sign-off.
+- Release 1.3's top is not built to the end or signed off (above). Whether
+  its added cells stay under the goal of 1,000 is not known before that
+  sign-off: the patch and the spares are 835 cells, and the rounds had
+  changed 940 before the patch routing. That the base cells left free by
+  the repair round keep their masters and places is checked only by the
+  `[frozen]` group of that sign-off.
 - Listed weakness (design review, H4): the AXI slave takes
   `cfg_sync_rst_n` as a synchronous reset on every register. Where the
   asynchronous assertion of `cfg_rst_n` meets a `clk_cfg` edge, `GT_SELECT`
@@ -193,10 +207,10 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
   patch finder on release 1.3's synthesized netlists (558 placed in release
   1.2). The bridge's nine read-data bits take the whole read multiplexer of
   their bit, and each request field bit its own capture multiplexer.
-- Seven of the top's 21 spare clusters, in the band of port buffers along
+- Seven of the top's 22 spare clusters, in the band of port buffers along
   the south edge, have no spare flop, since no `clk_core` register stands
-  within 20 um of them (release 1.2; release 1.3 places its spares by the
-  same stage).
+  within 20 um of them (release 1.3's patch stage; release 1.2's had 7 of
+  21).
 - Listed weakness: the shift constraints of both levels give the link
   outputs the environment's 10 fF, where the func constraints give them 3
   fF; a port's load does not change with the mode. The partition meets the
@@ -276,9 +290,9 @@ Closed in closure (runs/closure.rst, runs/runs.rst):
 
 ## Targets and results
 
-Release 1.3 (runs/release_1.3.rst). Its function checks, its patch finder
-and the partition's ECO sign-off have run; every figure of the top's
-layout is still to be measured.
+Release 1.3 (runs/release_1.3.rst). Its function checks, its patch finder,
+the partition's ECO sign-off and the top's patch stage have run; every
+figure of the top's finished layout is still to be measured.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -286,7 +300,10 @@ layout is still to be measured.
 | coverage, lines / branches, top | 90% / 90% | 99.8% / 99.4% | 3143408, CI rehearsal, sign-off |
 | mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 3143408, CI rehearsal, sign-off |
 | partition ECO sign-off | SIGNOFF PASS | PASS, 30 groups; setup +15.4 ps, hold +14.6 ps, 14.19 mW, frozen and goals pass, every figure equal to release 1.2's | 8ac4cf9, full-1.3, sign-off |
-| patch at the top | 100 to 300 cells (plan) | 578 cells from the patch finder; 110 register inputs differ, 1 more not proved equal; no new register | 3143408, full-1.3, finder on the synthesized netlists |
+| patch at the top | 100 to 300 cells (plan) | 578 added, 455 removed; 111 changed register inputs (110 by simulation, 1 not proved equal); no new register | 74cc52f, full-1.3b, stage report |
+| spares, top | about 0.5% / about 40 um | 0.60% / 33.1 um (257 cells in 22 clusters, 15 flops) | 74cc52f, full-1.3b, stage report |
+| partition ECO and base sign-off, rebuilt | SIGNOFF PASS | both pass again, every figure equal | 74cc52f, full-1.3b, sign-off |
+| top release 1.1 sign-off on the rebuilt base | SIGNOFF PASS | PASS, 30 groups; setup +20.0 ps, hold +5.0 ps, 177.46 mW, every figure equal to release 1.1's | 74cc52f, full-1.3b, sign-off |
 | every layout, timing, power and sign-off target of the top, and the project checks | as in the tables below | not yet measured | |
 
 The tables below are the superseded releases' records.
