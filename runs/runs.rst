@@ -688,7 +688,7 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - full-1.3b
      - 74cc52f (make signoff), an empty build folder; flow/eco/round.tcl of the next commit from the top's hold rounds on
      - both
-     - the partition as in full-1.3 (both sign-offs pass, every figure equal); the top's chain to GDS and its release 1.1 sign-off (SIGNOFF PASS mru_top, 30 groups, every figure equal to release 1.1's); the top's patch stage and hold rounds; the repair round stopped on RSZ-3006 (a base load held dont_touch), passed its electrical repair once such loads were left free, and was in patch routing when the session ended (runs/release_1.3.rst)
+     - the partition as in full-1.3 (both sign-offs pass, every figure equal); the top's chain to GDS and its release 1.1 sign-off (SIGNOFF PASS mru_top, 30 groups, every figure equal to release 1.1's); the top's patch stage and hold rounds; the repair round stopped on RSZ-3006 (a base load held dont_touch), passed once such loads were left free (patch routing of 1,419 nets, 0 violations), and the change's final stage ran; GDS and sign-off not run (runs/release_1.3.rst)
      - partition +15.4, top +20.0 (release 1.1, sign-off)
      - +15.4 / +20.0
      - partition +14.6, top +5.0 at FF (release 1.1, sign-off)

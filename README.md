@@ -73,11 +73,12 @@ What has been run for release 1.3:
   RSZ-3006, since it held base cells that the patch's nets load
   dont_touch, and `repair_design` cannot buffer in front of such a load.
   flow/eco/round.tcl now leaves those cells free (Implementation flow,
-  Release 1.3), and the round's electrical repair then passed. Its patch
-  routing was running when this was written.
+  Release 1.3), and the round then passed: its patch routing of 1,419 nets
+  ended with 0 violations in a 31-minute round, and the change's final
+  stage ran. The change's GDS and sign-off had not run when this was
+  written.
 
-Not yet run: the top's change stages from the repair round's patch routing
-on, its sign-off under signoff/mru_top_eco.toml, the project checks on
+Not yet run: the top's change GDS and views, its sign-off under signoff/mru_top_eco.toml, the project checks on
 either release's databases and the hand-off views. `make signoff` runs them
 all and resumes by the stages' content stamps.
 
