@@ -55,8 +55,8 @@ ECO_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$
   $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
   $(PORT_LEF)
 
-TOP_CHANGE_STAGES := mru_top-change-patch mru_top-change-hold-func mru_top-change-hold-shift mru_top-change-repair mru_top-change-final \
-  mru_top-change-gds
+TOP_CHANGE_STAGES := mru_top-change-patch mru_top-change-hold-func mru_top-change-hold-shift mru_top-change-repair mru_top-change-slew \
+  mru_top-change-final mru_top-change-gds
 $(TOP_CHANGE_STAGES): private export BUILD_DIR = $(TOP_ECO_BUILD)
 $(TOP_CHANGE_STAGES): private export SDC_FILE = $(TOP_SDC)
 $(TOP_CHANGE_STAGES): private export PORT_LIB := $(PORT_LIB)
@@ -101,10 +101,22 @@ mru_top-change-hold-shift: mru_top-change-hold-func
 mru_top-change-repair: mru_top-change-hold-shift
 	$(call TOP_ECO_ROUND,9_3_hold_shift,9_4_repair,func,SS,design setup patch)
 
-mru_top-change-final: mru_top-change-repair
+# A last electrical round on the routed patch, timed from the parasitics extracted from its wires: the repair
+# round times the patch's nets from placement estimates, and release 1.3's routed patch left three pins over
+# the slew limit at sign-off (eco_225/B 0.380 ns and eco_112/B 0.348 ns at SS, both on a base OA211x2 driving
+# one patch gate 137 um away; run full-1.3b). The nets still over the limit get a buffer beside their driver.
+mru_top-change-slew: mru_top-change-repair
+	$(RUN_STAGE) $(TOP_ECO_BUILD)/stamps/9_5_slew $(TOP_ECO_BUILD)/9_5_slew.odb $(TOP_ECO_BUILD)/logs/9_5_slew.log \
+	  $(TOP_ECO_BUILD)/stamps/9_4_repair $(TOP_FLOW)/eco_round.sh $(TOP_FLOW)/eco.tcl $(ECO_TCL) $(ECO_FLOW)/round.tcl \
+	  $(ECO_FLOW)/slew.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  env ECO_INPUT=9_4_repair ECO_OUTPUT=9_5_slew ECO_MODE=func ECO_SDC=$(MRU_ROOT)/constraints/mru_top.func.sdc \
+	  ECO_CORNER=SS ECO_ACTIONS="design patch" ECO_ACCESS_NETS=$(TOP_ECO_BUILD)/9_5_slew.access_nets \
+	  $(TOP_FLOW)/eco_round.sh $(ECO_OPENROAD) $(ECO_FLOW)/slew.tcl
+
+mru_top-change-final: mru_top-change-slew
 	$(RUN_STAGE) $(TOP_ECO_BUILD)/stamps/8_final $(TOP_ECO_BUILD)/8_final.odb $(TOP_ECO_BUILD)/logs/8_final.log \
-	  $(TOP_ECO_BUILD)/stamps/9_4_repair $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
-	  env FINAL_INPUT=9_4_repair $(ECO_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
+	  $(TOP_ECO_BUILD)/stamps/9_5_slew $(MRU_ROOT)/flow/common/final.tcl $(TOP_LEVEL_TCL) $(TOP_SDC_FILES) -- \
+	  env FINAL_INPUT=9_5_slew $(ECO_OPENROAD) $(MRU_ROOT)/flow/common/final.tcl
 
 TOP_ECO_GDS_MAKE = $(TOP_ECO_ORFS_MAKE) DESIGN_CONFIG=$(TOP_FLOW)/gds_config.mk GDS_ALLOW_EMPTY='fake.*' \
   ADDITIONAL_GDS=$(PORT_ECO_BUILD)/final.gds MRU_GDS_LEFS=$(PORT_ECO_BUILD)/mru_port.lef
