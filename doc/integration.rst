@@ -607,8 +607,12 @@ abandons without an acknowledge and writes only the partitions that
 ``GT_SELECT`` named when it took the operation (Specification, Resets).
 Release 1.2 had the same change without the bridge's and was signed off
 under the same ECO configurations (runs eco-1.2 and eco-1.2c,
-runs/release_1.2.rst); the spare-cell figures below are its. Release 1.3's
-change stages have not run.
+runs/release_1.2.rst). Release 1.3's first patch, without the copy of
+``GT_SELECT`` that the bridge now takes an operation's partitions from, was
+laid out and signed off in run full-1.3b (runs/release_1.3.rst), and the
+spare-cell figures below are its. That layout keeps the fault of design
+review H4 and is not offered for integration; the layout with the copy is
+not yet built.
 
 .. list-table::
    :header-rows: 1

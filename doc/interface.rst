@@ -388,7 +388,7 @@ are rising edges of ``clk_core``.
      - They never meet, since the single port serves link 0 in c0, link 1 in c1 and configuration in c2 and c3. A cell looked up in the slot of the write, or earlier, uses the old fanout, and a cell looked up in a later slot the new one. A cell in flight during the write can therefore use either.
      - ``mru_group_table``
    * - a group-table write to several partitions
-     - All named partitions write in the same core cycle, and the response follows. The partitions are those that ``GT_SELECT`` names when the bridge takes the operation, which is after the last ``GT_SELECT`` write has been executed. A write that a configuration reset abandons gets no response and lands in all of them, or in none if the bridge had not yet issued it.
+     - All named partitions write in the same core cycle, and the response follows. The partitions are those that ``GT_SELECT`` names when the slave raises its request for the operation, which is after the last ``GT_SELECT`` write has been executed; the bridge keeps that value for the operation, whatever a configuration reset does to ``GT_SELECT`` afterwards. A write that a configuration reset abandons gets no response and lands in all of them, or in none if the bridge had not yet issued it.
      - ``mru_cfg_bridge``
    * - a data-path reset (core, divider or cell flush) during a group-table access
      - A divider reset or a cell flush does not cut an access that the bridge has issued: the partitions keep it and execute it in their next c2 and c3 once the slot phase runs, and the response follows. An access not yet issued waits until the data-path reset has ended. A core reset clears the access and the bridge, which then executes the whole operation again. After an access that a configuration reset has abandoned, the next operation waits until every partition that the access reached has executed it.

@@ -690,12 +690,18 @@ of each reset and the handshakes that it cuts.
 - ``cfg_rst_n``. The synchronizer on ``clk_cfg`` holds the AXI slave for at
   least six ``clk_cfg`` edges, which is twelve core edges, and the slave needs
   four more ``clk_cfg`` edges to take a transfer and raise a new request. The
-  bridge's state machine is not reset by it. The reset clears the slave's
-  request and ``GT_SELECT`` at the same ``clk_cfg`` edge, and the bridge ends
-  its operation in any state once it sees the request low, without an
-  acknowledge, so an abandoned operation never answers a later request. The
-  bridge takes the partitions that ``GT_SELECT`` names when it takes the
-  operation, and issues a group-table access at least two core edges later,
+  bridge's state machine is not reset by it. The bridge ends its operation
+  in any state once it sees the slave's request low, without an acknowledge,
+  so an abandoned operation never answers a later request. The slave takes
+  the reset as a synchronous reset whose assertion is not timed against
+  ``clk_cfg``, so ``GT_SELECT`` can take it one ``clk_cfg`` edge before the
+  request does, and a divider reset can then stop ``clk_cfg`` with the
+  request still high. The bridge therefore keeps a copy of ``GT_SELECT`` on
+  ``clk_core`` registers without reset, loaded at every core edge while the
+  request is low and held while it is high, so that the copy holds
+  ``GT_SELECT`` as it stood before the request rose. The bridge takes the
+  partitions that the copy names when it takes the operation, and issues a
+  group-table access at least two core edges later,
   so an access that it issues after the reset has begun was taken, with its
   partitions, before it. An access that has been issued is kept by the
   partitions until it is executed, and the bridge takes the next request

@@ -97,29 +97,41 @@ diff -ruN a/rtl/top/mru_cfg_bridge.sv b/rtl/top/mru_cfg_bridge.sv
    localparam logic [9:0] WORD_ECC_INJECT = 10'h005;
    localparam logic [9:0] WORD_ECC_COUNT = 10'h010;
  
-@@ -60,7 +61,7 @@
+@@ -60,7 +61,8 @@
    logic [3:0] operation_wstrb;
    logic [PORTS-1:0] pending;
    logic [1:0] read_port;
 -  logic [PORTS-1:0] targets;
++  logic [5:0] request_select;
 +  logic [PORTS-1:0] request_targets;
    logic [PORTS-1:0] pending_left;
    logic register_write;
    logic [31:0] register_rdata;
-@@ -146,7 +147,7 @@
+@@ -144,9 +146,18 @@
+     end
+   end
  
++  // GT_SELECT as it stood before the slave raised its request, on registers without reset: loaded at each core
++  // edge while the request is low and held while it is high, so that the operation's partitions never come from
++  // a GT_SELECT that a configuration reset has reached at another clk_cfg edge from the request
++  always_ff @(posedge clk) begin
++    if (!request) begin
++      request_select <= gt_select;
++    end
++  end
++
    // requests from clk_cfg: level request, level acknowledge
    always_comb begin
 -    targets = operation_write ? gt_select[3:0] : PORTS'(1) << gt_select[5:4];
-+    request_targets = request_write ? gt_select[3:0] : PORTS'(1) << gt_select[5:4];
++    request_targets = request_write ? request_select[3:0] : PORTS'(1) << request_select[5:4];
      pending_left = pending & ~cfg_done_q;
      register_write = (state == STATE_EXECUTE) && operation_write && !operation_word[9];
    end
-@@ -157,10 +158,14 @@
+@@ -157,10 +168,14 @@
        operation_word <= request_word;
        operation_wdata <= request_wdata;
        operation_wstrb <= request_wstrb;
-+      read_port <= gt_select[5:4];
++      read_port <= request_select[5:4];
      end
    end
  
@@ -131,7 +143,7 @@ diff -ruN a/rtl/top/mru_cfg_bridge.sv b/rtl/top/mru_cfg_bridge.sv
    always_ff @(posedge clk) begin
      if (core_rst) begin
        state <= STATE_IDLE;
-@@ -171,24 +176,30 @@
+@@ -171,24 +186,30 @@
        cfg_request <= '0;
        case (state)
          STATE_IDLE: begin
@@ -169,7 +181,7 @@ diff -ruN a/rtl/top/mru_cfg_bridge.sv b/rtl/top/mru_cfg_bridge.sv
                state <= STATE_ACKNOWLEDGE;
              end else begin
                state <= STATE_WAIT;
-@@ -200,15 +211,15 @@
+@@ -200,15 +221,15 @@
              acknowledge_rdata <= cfg_rdata_q[read_port];
            end
            pending <= pending_left;
@@ -188,7 +200,7 @@ diff -ruN a/rtl/top/mru_cfg_bridge.sv b/rtl/top/mru_cfg_bridge.sv
              acknowledge <= 1'b0;
              state <= STATE_IDLE;
            end
-@@ -236,6 +247,12 @@
+@@ -236,6 +257,12 @@
      if (operation_word == WORD_SLOT) begin
        register_rdata = {20'h0, slot};
      end

@@ -246,21 +246,55 @@ UTC on 2026-12-28.
   top's change GDS, its sign-off,
   the project checks on both releases' databases and ``make handoff`` had
   not run. The build resumes by the stages' content stamps.
+- The next session found the build folder kept. The change's GDS was
+  written, and the top's ECO sign-off failed one group, electrical: three
+  pins over the slew limit at SS in both modes (``eco_225/B`` 0.380 ns,
+  ``eco_112/B`` 0.348 ns against 0.32). Each is a patch gate 137 um from
+  its base OA211x2 driver, whose old loads the patch removed; the repair
+  round had timed the patch's nets from placement estimates. Every other
+  group passed, frozen and goals included (cells added 910, moved 0,
+  resized 0). The slew round ``9_5_slew`` (commit 3de51a1, Implementation
+  flow) reads the extracted wires of the routed patch and found the same
+  three nets; its first run stopped on RSZ-3006 in ``repair_design`` (the
+  held load ``_40949_/A`` of ``_05258_``), so the round leaves
+  ``repair_design`` out and puts one BUFx4f beside each driver. The patch
+  routing of the 6 changed nets ended with 0 violations (the round took
+  14.6 min), and the sign-off then passed
+  (runs/mru_top_eco_1.3.txt)::
+
+      SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+  Setup +16.7 ps at SS, hold +9.2 ps at worst, worst slew 0.302 ns, power
+  177.54 mW, cell area 5,733.3 um2, cells added 913 against the goal of
+  1,000, removed 455, moved 0 and resized 0. This layout holds release
+  1.3's first patch, without the copy of ``GT_SELECT`` below, so it keeps
+  design review H4's fault and is not offered for hand-off.
+- The copy of ``GT_SELECT`` (design review, H4) was added to the RTL patch
+  after this sign-off. The top bench's ``reset_split`` run forces the
+  split of H4 on the RTL (``MRU_TB_RESET_SPLIT``) over 96 cases: it passes
+  on the mended bridge (7 cases met a request raised at the reset's first
+  ``clk_cfg`` edge and 50 a request held high there) and fails on the
+  bridge that reads the live ``GT_SELECT``::
+
+      BENCH FAIL cfg_rst_n -1 core cycles after div_rst_n, which falls 3 core cycles after a group-table write to partitions 1000 started waiting, with the request taking the reset one clk_cfg edge late: partition 0, which the write did not name, reads a5fffffd, expected 5a000002
+
+  The bridge's unit bench raised a request in the same cycle as it changed
+  ``GT_SELECT`` at two places, which the slave never does; it now changes
+  ``GT_SELECT`` one cycle before. With the mended RTL, the patched bench
+  (16 of 16 items), coverage, mutants (the same survivors, none in the
+  bridge) and the model tests pass, in a separate checkout.
 
 What failed or went unchecked
 -----------------------------
 
-- Not run to its end: the top's change GDS, the top's sign-off under signoff/mru_top_eco.toml, the
-  project checks on either release's databases, ``make handoff``. Whether
-  the added cells stay under the goal of 1,000 is not known before that
-  sign-off: the patch and the spares are 835 cells, and the rounds had
-  changed 940 cells before the patch routing.
-- The rule that a base cell left free keeps its master and place rests on
-  how ``repair_design`` works (it resizes the drivers of the nets that it
-  repairs); it is checked only by the ``[frozen]`` group of the top's
-  sign-off, which has not run.
-- H4: an uneven reset of the slave's registers with a divider reset after
-  it can send an abandoned write to every partition (design review, H4).
+- The layout with the copy of ``GT_SELECT`` is not built: the patch stage
+  moves changed cones onto registers that the base has and cannot add the
+  six new registers yet, so at the commit that adds them ``make signoff``
+  stops in the top's patch stage. Its sign-off, the project checks on
+  either release's databases and ``make handoff`` have not run.
+- The first sign-off of release 1.3's first patch failed electrical (above);
+  the slew round mended it. The freed base cells kept their masters and
+  places (``[frozen]``: 0 moved, 0 resized).
 - The released unit bench of the bridge runs on release 1.1's bridge, whose
   behaviour it expects, the fault's acknowledge included. Release 1.3's
   version of it reaches some of the bridge's states only with a request

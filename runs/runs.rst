@@ -688,11 +688,11 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - full-1.3b
      - 74cc52f (make signoff), an empty build folder; flow/eco/round.tcl of the next commit from the top's hold rounds on
      - both
-     - the partition as in full-1.3 (both sign-offs pass, every figure equal); the top's chain to GDS and its release 1.1 sign-off (SIGNOFF PASS mru_top, 30 groups, every figure equal to release 1.1's); the top's patch stage and hold rounds; the repair round stopped on RSZ-3006 (a base load held dont_touch), passed once such loads were left free (patch routing of 1,419 nets, 0 violations), and the change's final stage ran; GDS and sign-off not run (runs/release_1.3.rst)
-     - partition +15.4, top +20.0 (release 1.1, sign-off)
-     - +15.4 / +20.0
-     - partition +14.6, top +5.0 at FF (release 1.1, sign-off)
-     - n/a
+     - the partition as in full-1.3 (both sign-offs pass, every figure equal); the top's chain to GDS and its release 1.1 sign-off (SIGNOFF PASS mru_top, 30 groups, every figure equal to release 1.1's); the top's patch stage and hold rounds; the repair round stopped on RSZ-3006 (a base load held dont_touch), passed once such loads were left free (patch routing of 1,419 nets, 0 violations), and the change's final stage ran; in the next session the top's ECO sign-off failed electrical (3 slew pins over), the slew round of commit 3de51a1 added 3 buffers (6 nets routed, 0 violations), and the sign-off of release 1.3's first patch passed (SIGNOFF PASS mru_top-eco, 31 groups; runs/mru_top_eco_1.3.txt, runs/release_1.3.rst)
+     - partition +15.4, top +20.0 (release 1.1, sign-off); top ECO +16.7
+     - +15.4 / +20.0; top ECO +16.7
+     - partition +14.6, top +5.0 at FF (release 1.1, sign-off); top ECO +9.2
+     - top ECO 0.302 ns at SS, 0 pins over
      - 0 router violations at both levels' release 1.1 stages; deck and LVS pass
      - top 578 patch cells, 455 removed, 257 spares in 22 clusters; partition 120 spares
      - n/a

@@ -391,6 +391,9 @@ Checks seen to fail on a bad input
    * - release 1.3 unit bench of the bridge (``make unit-tests``, change's sources)
      - release 1.2's bridge; and release 1.3's with each of five edits: a request taken while answers are due, no exit on a fallen request in ``STATE_WAIT`` or in ``STATE_EXECUTE``, issuing with the live ``GT_SELECT``, the access issued again after a data-path reset
      - ``668 operations, 1185 errors`` (first ``divider reset after the issue, table write: partition 0 saw the access 2 times, expected 1``); the edits 118, 565, 50, 89 and 109 errors (for the live ``GT_SELECT``: ``GT_SELECT changed after the take of a table write: partition 0 saw the access 0 times, expected 1``)
+   * - top bench ``reset_split`` with ``MRU_TB_RESET_SPLIT`` (``make unit-tests``, change's sources)
+     - the bridge forming an operation's partitions from the live ``GT_SELECT`` (tests/units/split/live_select.patch)
+     - ``partition 0, which the write did not name, reads a5fffffd, expected 5a000002``
    * - release 1.3 bench, ``reset_cfg_div``
      - release 1.3's bridge taking a request before every issued partition has answered; without the exit from ``STATE_WAIT`` on a fallen request
      - ``partition 1 reads 0f1e2d3c, expected 8696b5b4 as in partition 0, since the write lands in all of its partitions or none``; ``read of 934 ... returned 31d2e0f1, expected 1b2a3948``

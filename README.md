@@ -20,7 +20,7 @@ runs/mru_top_eco_final.png (run eco-1.2c).
 
 ## Status
 
-**Release 1.3 is the current release. Its top's change is not yet built to the end or signed off.**
+**Release 1.3 is the current release. Its layout with the whole change is not yet built, and it is not offered as signed off.**
 It mends a fault of the configuration bridge that releases 1.1 and 1.2
 have: an operation that `cfg_rst_n` abandoned could write partitions that
 `GT_SELECT` had not named, and could answer the AXI slave's next operation,
@@ -78,9 +78,29 @@ What has been run for release 1.3:
   stage ran. The change's GDS and sign-off had not run when this was
   written.
 
-Not yet run: the top's change GDS and views, its sign-off under signoff/mru_top_eco.toml, the project checks on
-either release's databases and the hand-off views. `make signoff` runs them
-all and resumes by the stages' content stamps.
+- the change's GDS, then the top's ECO sign-off of this first patch: it
+  failed electrical on three pins over the slew limit, the slew round
+  `9_5_slew` (commit 3de51a1) put a buffer beside each driver, and the
+  sign-off then passed (runs/mru_top_eco_1.3.txt, runs/release_1.3.rst):
+
+      SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+  This layout holds release 1.3's first patch, without the copy of
+  `GT_SELECT` below, so it keeps design review H4's fault and is not
+  offered for hand-off. `make signoff` at commit 3de51a1 builds it.
+- the copy of `GT_SELECT` (design review, H4), added to eco/rtl.patch after
+  that sign-off: the bridge keeps `GT_SELECT` on six `clk_core` registers
+  without reset, loaded while the slave's request is low, and takes an
+  operation's partitions from the copy. The top bench's `reset_split` run
+  (`make unit-tests`, in CI) forces H4's reset split on the RTL over 96
+  cases; it passes on the mended bridge and fails on the bridge that reads
+  the live `GT_SELECT` (tests/units/split/live_select.patch).
+
+Not yet run: the layout with the copy. The patch stage moves changed cones
+onto registers that the base has and cannot yet add the six new registers,
+so at this commit `make signoff` stops in the top's patch stage. Its
+sign-off, the project checks on either release's databases and the hand-off
+views have not run.
 
 Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
 neither is offered as signed off, and `make handoff` writes release 1.3's
@@ -182,22 +202,10 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 ### Open
 
-- Release 1.3's top is not built to the end or signed off (above). Whether
-  its added cells stay under the goal of 1,000 is not known before that
-  sign-off: the patch and the spares are 835 cells, and the rounds had
-  changed 940 before the patch routing. That the base cells left free by
-  the repair round keep their masters and places is checked only by the
-  `[frozen]` group of that sign-off.
-- Listed weakness (design review, H4): the AXI slave takes
-  `cfg_sync_rst_n` as a synchronous reset on every register. Where the
-  asynchronous assertion of `cfg_rst_n` meets a `clk_cfg` edge, `GT_SELECT`
-  can take the reset at that edge and the slave's request not, while the
-  slave starts an operation there. If a divider reset then stops `clk_cfg`,
-  the bridge takes the operation with `GT_SELECT` at 0x0F and, after the
-  restart, issues a write to every partition. A review forced this split in
-  simulation. The fix, taking `GT_SELECT` with the request fields on
-  registers without reset, needs six new registers, which the ECO's patch
-  cannot add (it moves changed cones onto registers that the base has).
+- Release 1.3's layout with the copy of `GT_SELECT` is not built (above):
+  the ECO's patch stage must first learn to add registers, clocked from a
+  `clk_core` leaf. Until then design review H4's fault stands in every
+  layout, and no release is offered as signed off.
 - G5 of the design review is not met: release 1.2's top change stages with
   sign-off took about 2 h 48 min against the plan's two hours, and `make
   signoff` from an empty build folder has not been run to its end for any
@@ -305,7 +313,9 @@ figure of the top's finished layout is still to be measured.
 | spares, top | about 0.5% / about 40 um | 0.60% / 33.1 um (257 cells in 22 clusters, 15 flops) | 74cc52f, full-1.3b, stage report |
 | partition ECO and base sign-off, rebuilt | SIGNOFF PASS | both pass again, every figure equal | 74cc52f, full-1.3b, sign-off |
 | top release 1.1 sign-off on the rebuilt base | SIGNOFF PASS | PASS, 30 groups; setup +20.0 ps, hold +5.0 ps, 177.46 mW, every figure equal to release 1.1's | 74cc52f, full-1.3b, sign-off |
-| every layout, timing, power and sign-off target of the top, and the project checks | as in the tables below | not yet measured | |
+| top ECO sign-off, release 1.3's first patch (without the copy of `GT_SELECT`) | SIGNOFF PASS | PASS, 31 groups; setup +16.7 ps, hold +9.2 ps, worst slew 0.302 ns, 177.54 mW; cells added 913 (goal at most 1,000), removed 455, moved 0, resized 0 | 3de51a1, full-1.3b, sign-off |
+| reset_split, top bench with H4's reset split forced | passes on the mended RTL, fails on the live `GT_SELECT` | pass (96 cases); fails on live_select | the commit after 3de51a1, unit-tests |
+| layout with the copy of `GT_SELECT`, its sign-off, the project checks | as in the tables below | not yet built | |
 
 The tables below are the superseded releases' records.
 
