@@ -604,7 +604,8 @@ an ECO on release 1.1's routed databases (Implementation flow, Release
 supplies and the clock structure are release 1.1's, and no cell of release
 1.1 moves. The configuration bridge ends an operation that ``cfg_rst_n``
 abandons without an acknowledge and writes only the partitions that
-``GT_SELECT`` named when it took the operation (Specification, Resets).
+``GT_SELECT`` named when the slave raised its request (Specification,
+Resets).
 Release 1.2 had the same change without the bridge's and was signed off
 under the same ECO configurations (runs eco-1.2 and eco-1.2c,
 runs/release_1.2.rst). Release 1.3's first patch, without the copy of

@@ -702,12 +702,12 @@ of each reset and the handshakes that it cuts.
   ``GT_SELECT`` as it stood before the request rose. The bridge takes the
   partitions that the copy names when it takes the operation, and issues a
   group-table access at least two core edges later,
-  so an access that it issues after the reset has begun was taken, with its
-  partitions, before it. An access that has been issued is kept by the
+  so the partitions of an access that it issues after the reset has begun
+  were fixed before it. An access that has been issued is kept by the
   partitions until it is executed, and the bridge takes the next request
   only once every partition that it issued to has answered. An abandoned
   write therefore lands in every partition that ``GT_SELECT`` named when the
-  operation was taken, or in none. The dividers must be running, since the
+  slave raised its request, or in none. The dividers must be running, since the
   synchronizer releases only on ``clk_cfg`` edges.
 - ``cell_rst_n``. The synchronizer on each partition's ``clk_cell`` holds the
   rx and tx registers and the credit counts for at least six ``clk_cell``
