@@ -459,11 +459,20 @@ so is every other end of those whose next state a SAT sweep does not prove
 equal: the script writes both cones of each such end, with every register,
 macro and port output a free input, as one miter with an output for each
 end, and ``yosys-abc`` sweeps it (``strash; dc2; fraig``). An output that the
-sweep reduces to constant 0 is proved equal; any other, a difference or an
-undecided proof, is copied. Random patterns alone missed
-``u_axi.s_axi_bresp[0]``, whose next state differs only where the register
-is 1 (run eco-1.2), and sign-off's ``equiv`` failed on it.
-``make eco-patch-test`` runs the finder on a hand-written pair of small
+sweep reduces to constant 0 is proved equal. The outputs left are swept
+again in a miter of their own, as long as that proves more of them, since
+a sweep of thousands of outputs leaves some undecided that a smaller one
+decides. Any output left, a difference or an undecided proof, is copied.
+Random patterns alone missed ``u_axi.s_axi_bresp[0]``, whose next state
+differs only where the register is 1 (run eco-1.2), and sign-off's
+``equiv`` failed on it. A plain flip-flop of the new netlist that the old
+one lacks is made by the patch under its synthesized name, before the
+patch's cells, which read its output. Its data input is a new end. Its
+clock pin is not copied: the finder requires a register of both netlists
+on the same clock net, and the patch stage connects the new register,
+once placed, to the nearest leaf of that register's ``clk_core`` tree, as
+it does the spare flops. The new registers join no scan chain.
+``make eco-patch-test`` runs the finder on hand-written pairs of small
 netlists. The changed cones are copied from the new netlist as ``eco_*`` cells,
 passing through buffers and reading a gate output of the base wherever the
 new structure equals the old one, since the database keeps the synthesized

@@ -4,7 +4,9 @@
 Every cone end (a register, clock gate or macro input, or an output port) whose driving logic differs in
 structure between the old and the new netlist is listed, and the combinational cells of its cone in the new
 netlist are written as a Tcl patch for a routed database of the old one. Register, macro and port names are
-the same in both netlists and in the database; the patch finds its sources there by name.
+the same in both netlists and in the database; the patch finds its sources there by name. A plain register of
+the new netlist that the old lacks is listed for the patch to make, with a register of both netlists on the
+same clock net, from whose clock tree the patch clocks it.
 
 An end that differs in structure is copied when random patterns find a difference in value, and also when
 its next-state function, with every register, macro and port output a free input, is not proved equal by a
@@ -501,10 +503,46 @@ def main():
     # random patterns miss (a rare decode, or one that needs a register at 1) still changes the function
     candidates = {end: pair for end, pair in both.items() if end not in set(functional)}
     proved, unproved = combinational_proof(old, new, directions, functions, candidates)
+    # The sweep of one miter over thousands of ends leaves some undecided that a miter of those ends alone
+    # decides (with release 1.3's copy of GT_SELECT, 112 ends of the input units were left undecided in the
+    # miter of 3,710 ends, and a miter of those 112 alone proved all of them), so the ends left are swept again
+    # by themselves while that proves more of them.
+    while unproved:
+        again, unproved_again = combinational_proof(old, new, directions, functions,
+                                                    {end: candidates[end] for end in unproved})
+        if not again:
+            break
+        proved += again
+        unproved = unproved_again
     changed += [(end, "not proved equal") for end in unproved]
     removed = sorted(end for end in old_ends if end not in new_ends)
     if removed:
         sys.exit(f"cone ends of the old netlist missing from the new one: {removed[:10]}")
+
+    # Registers of the new netlist that the old lacks are made by the patch under their synthesized names,
+    # before its cells, since the patch reads their outputs. Their data ends are new ends like any other. A
+    # clock pin is not copied as a cone: the register must share its clock net with a register of both
+    # netlists, whose clock tree in the database is the one that the patch connects it to.
+    registers = []
+    clock_ends = set()
+    for name in sorted(set(new.cells) - set(old.cells)):
+        if not new.is_boundary(name):
+            continue
+        master, pins = new.cells[name]
+        if not re.match(r"^DFF", master):
+            sys.exit(f"new boundary cell {name} ({master}): only plain flip-flops can be added by the patch")
+        inputs = sorted(pin for pin in pins if directions[master][pin] != "OUTPUT")
+        if inputs != ["CLK", "D"]:
+            sys.exit(f"new register {name} ({master}) has inputs {inputs}; only D and CLK are handled")
+        clock = pins["CLK"]
+        like = sorted(other for other, (other_master, other_pins) in new.cells.items()
+                      if other in old.cells and SEQUENTIAL.match(other_master) and other_pins.get("CLK") == clock
+                      and old.cells[other][1].get("CLK") == clock)
+        if not like:
+            sys.exit(f"new register {name} is clocked by {clock}, which clocks no register of both netlists")
+        registers.append((name, master, like[0]))
+        clock_ends.add(f"{name}/CLK")
+    changed = [(end, kind) for end, kind in changed if end not in clock_ends]
 
     # The new cones' combinational cells, less what the database already has: buffers are passed through,
     # and a net whose structure equals a net of the old netlist that a gate (not a buffer) drives is taken
@@ -594,6 +632,9 @@ def main():
         out.write("set eco_patch_nets {\n")
         for net, name in sorted(internal.items(), key=lambda item: int(item[1].rsplit("_", 1)[1])):
             out.write(f"  {tcl_word(name)}\n")
+        out.write("}\nset eco_patch_registers {\n")
+        for name, master, like in registers:
+            out.write(f"  {{{tcl_word(database_name(name))} {master} {tcl_word(database_name(like))}}}\n")
         out.write("}\nset eco_patch_cells {\n")
         for name in sorted(cone_cells, key=lambda item: cell_names[item]):
             master, pins = new.cells[name]
@@ -625,6 +666,9 @@ def main():
                   f"equal and are copied\n")
         out.write(f"patch cells {len(cone_cells)} ({len(kept)} kept by name), patch nets {len(internal)}, "
                   f"gate outputs of the base read by the patch {len(reused)}\n")
+        out.write(f"new registers {len(registers)}, each clocked from the tree of a register of both netlists\n")
+        for name, master, like in registers:
+            out.write(f"  {name} {master} clocked like {like}\n")
         out.write("changed cone ends:\n")
         for end, kind in changed:
             out.write(f"  {end} {kind}\n")

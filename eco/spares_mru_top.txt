@@ -46,18 +46,18 @@ spare_4_buf1 BUFx2_ASAP7_75t_L 284.364 124.470 4
 spare_4_flop1 SDFHx1_ASAP7_75t_L 284.634 124.200 4
 spare_4_tiehi1 TIEHIx1_ASAP7_75t_L 285.984 124.200 4
 spare_4_tielo1 TIELOx1_ASAP7_75t_L 286.146 124.200 4
-spare_5_nand1 NAND2x1_ASAP7_75t_L 61.614 91.800 5
-spare_5_nand2 NAND2x1_ASAP7_75t_L 61.992 91.530 5
-spare_5_nor1 NOR2x1_ASAP7_75t_L 62.316 91.800 5
-spare_5_nor2 NOR2x1_ASAP7_75t_L 62.640 91.800 5
-spare_5_inv1 INVx2_ASAP7_75t_L 62.964 91.800 5
-spare_5_inv2 INVx2_ASAP7_75t_L 63.180 91.800 5
-spare_5_ao1 AO22x1_ASAP7_75t_L 63.396 91.800 5
-spare_5_xor1 XOR2x1_ASAP7_75t_L 63.882 92.070 5
-spare_5_buf1 BUFx2_ASAP7_75t_L 64.530 91.800 5
-spare_5_flop1 SDFHx1_ASAP7_75t_L 64.800 91.800 5
-spare_5_tiehi1 TIEHIx1_ASAP7_75t_L 66.150 91.530 5
-spare_5_tielo1 TIELOx1_ASAP7_75t_L 66.204 91.800 5
+spare_5_nand1 NAND2x1_ASAP7_75t_L 61.506 91.260 5
+spare_5_nand2 NAND2x1_ASAP7_75t_L 61.830 91.260 5
+spare_5_nor1 NOR2x1_ASAP7_75t_L 62.154 91.260 5
+spare_5_nor2 NOR2x1_ASAP7_75t_L 62.478 91.260 5
+spare_5_inv1 INVx2_ASAP7_75t_L 62.802 91.260 5
+spare_5_inv2 INVx2_ASAP7_75t_L 63.018 91.260 5
+spare_5_ao1 AO22x1_ASAP7_75t_L 63.234 91.260 5
+spare_5_xor1 XOR2x1_ASAP7_75t_L 63.720 91.800 5
+spare_5_buf1 BUFx2_ASAP7_75t_L 64.368 91.260 5
+spare_5_flop1 SDFHx1_ASAP7_75t_L 64.638 91.260 5
+spare_5_tiehi1 TIEHIx1_ASAP7_75t_L 65.988 91.260 5
+spare_5_tielo1 TIELOx1_ASAP7_75t_L 66.150 91.260 5
 spare_6_nand1 NAND2x1_ASAP7_75t_L 217.566 2.160 6
 spare_6_nand2 NAND2x1_ASAP7_75t_L 217.890 2.160 6
 spare_6_nor1 NOR2x1_ASAP7_75t_L 218.322 1.890 6

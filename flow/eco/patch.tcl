@@ -205,8 +205,12 @@ proc place_patch_cells {insts} {
   }
 }
 
-# the functional patch: new cells and nets, the changed ends moved onto them, and the dead cells swept
+# the clock port whose tree clocks the patch's new registers at their nearest leaf, as the spare flops are
+set eco_clock_port clk_core
+
+# the functional patch: new registers, cells and nets, the changed ends moved onto them, and the dead cells swept
 proc apply_patch {file report} {
+  set ::eco_patch_registers {}
   uplevel #0 [list source $file]
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -215,6 +219,32 @@ proc apply_patch {file report} {
   }
   utl::info FLW 1033 "[llength $::eco_patch_nets] patch nets made"
   set insts {}
+  # new registers first, since the patch cells read their outputs; each is clocked once placed
+  set registers {}
+  if {[llength $::eco_patch_registers] > 0} {
+    set leaves [clock_leaf_sinks $::eco_clock_port]
+  }
+  foreach register $::eco_patch_registers {
+    lassign $register name master_name like
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || ![$master isSequential]} {
+      error "no register master $master_name for the new register $name"
+    }
+    set like_inst [$block findInst $like]
+    if {$like_inst eq "NULL"} {
+      error "new register $name is clocked like $like, which the database lacks"
+    }
+    set like_net [[$like_inst findITerm CLK] getNet]
+    if {$like_net eq "NULL" || ![dict exists $leaves $like_net]} {
+      error "new register $name is clocked like $like, whose clock pin is on no leaf of $::eco_clock_port"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+      error "new register $name could not be made; is the name taken?"
+    }
+    lappend registers $inst
+    lappend insts $inst
+  }
   foreach cell $::eco_patch_cells {
     lassign $cell name master_name connections
     set master [$db findMaster $master_name]
@@ -253,15 +283,30 @@ proc apply_patch {file report} {
   utl::info FLW 1035 "[llength $::eco_patch_ends] ends moved onto the patch"
   set removed [sweep_dead_cells $old_nets]
   place_patch_cells $insts
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clocked {}
+  foreach inst $registers {
+    set box [$inst getBBox]
+    lassign [nearest_clock_leaf $leaves [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] leaf distance
+    [$inst findITerm CLK] connect $leaf
+    lappend clocked [format "register %s clocked by %s, %.1f um from its nearest register" [$inst getName] \
+      [$leaf getName] $distance]
+    utl::info FLW 1036 [lindex $clocked end]
+  }
   set out [open $report w]
   puts $out "ends [llength $::eco_patch_ends]"
   puts $out "cells_added [llength $insts]"
+  puts $out "registers_added [llength $registers]"
+  foreach line $clocked {
+    puts $out $line
+  }
   puts $out "cells_removed [llength $removed]"
   foreach name [lsort $removed] {
     puts $out "removed $name"
   }
   close $out
-  utl::info FLW 1030 "patch: [llength $insts] cells added, [llength $removed] removed, [llength $::eco_patch_ends] ends moved"
+  utl::info FLW 1030 "patch: [llength $insts] cells added ([llength $registers] registers), [llength $removed] removed, [llength $::eco_patch_ends] ends moved"
   return $insts
 }
 
