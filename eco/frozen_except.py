@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Writes the cells that the top's patch stage removed into the except list of an ECO configuration's [frozen]
-table, after the "spare_*" pattern, in the order of the stage's report.
+"""Writes the registers that the top's patch stage added, new sinks of the clock tree, and the cells that it
+removed into the except list of an ECO configuration's [frozen] table, after the "spare_*" pattern, in the order
+of the stage's report. A register is written as a pattern with "*" for each bracket of its bit index, which
+matches its name with the brackets escaped or not.
 
 usage: frozen_except.py PATCH_REPORT CONFIG
 """
@@ -15,11 +17,14 @@ def main():
     report, config = sys.argv[1:]
 
     removed = []
+    registers = []
     count = None
     for line in open(report):
         words = line.split()
         if len(words) == 2 and words[0] == "removed":
             removed.append(words[1])
+        elif len(words) > 2 and words[0] == "register" and words[2] == "clocked":
+            registers.append(re.sub(r"\\?[\[\]]", "*", words[1]))
         elif len(words) == 2 and words[0] == "cells_removed":
             count = int(words[1])
     if count is None:
@@ -37,12 +42,17 @@ def main():
         sys.exit(f'{config}: the [frozen] table has no except list that starts with "spare_*"')
 
     names = [f'"{name}"' for name in removed]
-    rows = [", ".join(names[index:index + 10]) for index in range(0, len(names), 10)]
+    rows = [f'"{name}"' for name in registers]
+    rows += [", ".join(names[index:index + 10]) for index in range(0, len(names), 10)]
     lines = "\n".join(f"  {row}," for row in rows).rstrip(",")
     new_body = body[:listed.start(1)] + lines + body[listed.end(1):]
+    new_body, counted = re.subn(r"\(\d+ new registers? and \d+ removed cells\)",
+                                f"({len(registers)} new registers and {len(removed)} removed cells)", new_body)
+    if counted != 1:
+        sys.exit(f'{config}: the [frozen] comment gives no "(N new registers and M removed cells)" to update')
     text = text[:frozen.start(1)] + new_body + text[frozen.end(1):]
     open(config, "w").write(text)
-    print(f"frozen_except.py: {len(removed)} removed cells written to {config}")
+    print(f"frozen_except.py: {len(registers)} new registers and {len(removed)} removed cells written to {config}")
 
 
 if __name__ == "__main__":

@@ -1,17 +1,17 @@
 # spare cells of mru_top (name, master, x and y of the origin in um, cluster), written by
 # flow/eco/spares.tcl in the stage mru_top-change-patch and copied by make eco-spare-lists
-spare_1_nand1 NAND2x1_ASAP7_75t_L 155.682 93.690 1
-spare_1_nand2 NAND2x1_ASAP7_75t_L 156.006 93.690 1
-spare_1_nor1 NOR2x1_ASAP7_75t_L 156.330 93.690 1
-spare_1_nor2 NOR2x1_ASAP7_75t_L 156.600 93.420 1
-spare_1_inv1 INVx2_ASAP7_75t_L 156.978 93.150 1
-spare_1_inv2 INVx2_ASAP7_75t_L 157.572 93.690 1
-spare_1_ao1 AO22x1_ASAP7_75t_L 157.464 93.420 1
-spare_1_xor1 XOR2x1_ASAP7_75t_L 157.626 93.960 1
-spare_1_buf1 BUFx2_ASAP7_75t_L 158.868 93.690 1
-spare_1_flop1 SDFHx1_ASAP7_75t_L 158.814 94.230 1
-spare_1_tiehi1 TIEHIx1_ASAP7_75t_L 159.678 93.690 1
-spare_1_tielo1 TIELOx1_ASAP7_75t_L 160.380 93.420 1
+spare_1_nand1 NAND2x1_ASAP7_75t_L 155.790 91.530 1
+spare_1_nand2 NAND2x1_ASAP7_75t_L 156.114 92.070 1
+spare_1_nor1 NOR2x1_ASAP7_75t_L 156.114 91.800 1
+spare_1_nor2 NOR2x1_ASAP7_75t_L 156.600 92.070 1
+spare_1_inv1 INVx2_ASAP7_75t_L 157.302 92.070 1
+spare_1_inv2 INVx2_ASAP7_75t_L 157.302 91.530 1
+spare_1_ao1 AO22x1_ASAP7_75t_L 157.410 91.800 1
+spare_1_xor1 XOR2x1_ASAP7_75t_L 158.436 91.800 1
+spare_1_buf1 BUFx2_ASAP7_75t_L 158.652 92.070 1
+spare_1_flop1 SDFHx1_ASAP7_75t_L 157.896 90.990 1
+spare_1_tiehi1 TIEHIx1_ASAP7_75t_L 160.272 91.800 1
+spare_1_tielo1 TIELOx1_ASAP7_75t_L 160.434 91.800 1
 spare_2_nand1 NAND2x1_ASAP7_75t_L 313.632 2.160 2
 spare_2_nand2 NAND2x1_ASAP7_75t_L 313.956 2.160 2
 spare_2_nor1 NOR2x1_ASAP7_75t_L 314.280 2.160 2
@@ -46,18 +46,18 @@ spare_4_buf1 BUFx2_ASAP7_75t_L 284.364 124.470 4
 spare_4_flop1 SDFHx1_ASAP7_75t_L 284.634 124.200 4
 spare_4_tiehi1 TIEHIx1_ASAP7_75t_L 285.984 124.200 4
 spare_4_tielo1 TIELOx1_ASAP7_75t_L 286.146 124.200 4
-spare_5_nand1 NAND2x1_ASAP7_75t_L 61.506 91.260 5
-spare_5_nand2 NAND2x1_ASAP7_75t_L 61.830 91.260 5
-spare_5_nor1 NOR2x1_ASAP7_75t_L 62.154 91.260 5
-spare_5_nor2 NOR2x1_ASAP7_75t_L 62.478 91.260 5
-spare_5_inv1 INVx2_ASAP7_75t_L 62.802 91.260 5
-spare_5_inv2 INVx2_ASAP7_75t_L 63.018 91.260 5
-spare_5_ao1 AO22x1_ASAP7_75t_L 63.234 91.260 5
-spare_5_xor1 XOR2x1_ASAP7_75t_L 63.720 91.800 5
-spare_5_buf1 BUFx2_ASAP7_75t_L 64.368 91.260 5
-spare_5_flop1 SDFHx1_ASAP7_75t_L 64.638 91.260 5
-spare_5_tiehi1 TIEHIx1_ASAP7_75t_L 65.988 91.260 5
-spare_5_tielo1 TIELOx1_ASAP7_75t_L 66.150 91.260 5
+spare_5_nand1 NAND2x1_ASAP7_75t_L 34.128 95.580 5
+spare_5_nand2 NAND2x1_ASAP7_75t_L 34.452 95.580 5
+spare_5_nor1 NOR2x1_ASAP7_75t_L 34.776 95.580 5
+spare_5_nor2 NOR2x1_ASAP7_75t_L 35.100 95.580 5
+spare_5_inv1 INVx2_ASAP7_75t_L 35.424 95.580 5
+spare_5_inv2 INVx2_ASAP7_75t_L 35.640 95.580 5
+spare_5_ao1 AO22x1_ASAP7_75t_L 35.856 95.310 5
+spare_5_xor1 XOR2x1_ASAP7_75t_L 36.342 95.850 5
+spare_5_buf1 BUFx2_ASAP7_75t_L 36.990 95.310 5
+spare_5_flop1 SDFHx1_ASAP7_75t_L 37.260 95.580 5
+spare_5_tiehi1 TIEHIx1_ASAP7_75t_L 38.610 95.580 5
+spare_5_tielo1 TIELOx1_ASAP7_75t_L 38.772 95.580 5
 spare_6_nand1 NAND2x1_ASAP7_75t_L 217.566 2.160 6
 spare_6_nand2 NAND2x1_ASAP7_75t_L 217.890 2.160 6
 spare_6_nor1 NOR2x1_ASAP7_75t_L 218.322 1.890 6
@@ -80,18 +80,18 @@ spare_7_xor1 XOR2x1_ASAP7_75t_L 120.906 2.160 7
 spare_7_buf1 BUFx2_ASAP7_75t_L 121.554 2.160 7
 spare_7_tiehi1 TIEHIx1_ASAP7_75t_L 121.824 2.160 7
 spare_7_tielo1 TIELOx1_ASAP7_75t_L 122.040 1.890 7
-spare_8_nand1 NAND2x1_ASAP7_75t_L 103.572 94.230 8
-spare_8_nand2 NAND2x1_ASAP7_75t_L 103.896 93.960 8
-spare_8_nor1 NOR2x1_ASAP7_75t_L 104.220 93.960 8
-spare_8_nor2 NOR2x1_ASAP7_75t_L 104.544 93.960 8
-spare_8_inv1 INVx2_ASAP7_75t_L 104.868 93.960 8
-spare_8_inv2 INVx2_ASAP7_75t_L 105.084 93.960 8
-spare_8_ao1 AO22x1_ASAP7_75t_L 105.300 93.960 8
-spare_8_xor1 XOR2x1_ASAP7_75t_L 105.786 93.960 8
-spare_8_buf1 BUFx2_ASAP7_75t_L 106.650 94.230 8
-spare_8_flop1 SDFHx1_ASAP7_75t_L 106.704 94.500 8
-spare_8_tiehi1 TIEHIx1_ASAP7_75t_L 108.054 94.500 8
-spare_8_tielo1 TIELOx1_ASAP7_75t_L 108.216 94.500 8
+spare_8_nand1 NAND2x1_ASAP7_75t_L 71.658 91.800 8
+spare_8_nand2 NAND2x1_ASAP7_75t_L 71.982 91.800 8
+spare_8_nor1 NOR2x1_ASAP7_75t_L 72.306 91.800 8
+spare_8_nor2 NOR2x1_ASAP7_75t_L 72.900 91.530 8
+spare_8_inv1 INVx2_ASAP7_75t_L 73.008 92.340 8
+spare_8_inv2 INVx2_ASAP7_75t_L 73.980 91.800 8
+spare_8_ao1 AO22x1_ASAP7_75t_L 73.656 91.530 8
+spare_8_xor1 XOR2x1_ASAP7_75t_L 74.304 90.990 8
+spare_8_buf1 BUFx2_ASAP7_75t_L 74.844 91.800 8
+spare_8_flop1 SDFHx1_ASAP7_75t_L 75.006 93.150 8
+spare_8_tiehi1 TIEHIx1_ASAP7_75t_L 76.572 91.800 8
+spare_8_tielo1 TIELOx1_ASAP7_75t_L 76.734 91.800 8
 spare_9_nand1 NAND2x1_ASAP7_75t_L 188.460 100.440 9
 spare_9_nand2 NAND2x1_ASAP7_75t_L 188.784 100.440 9
 spare_9_nor1 NOR2x1_ASAP7_75t_L 188.676 99.630 9
@@ -128,18 +128,18 @@ spare_11_buf1 BUFx2_ASAP7_75t_L 215.460 99.630 11
 spare_11_flop1 SDFHx1_ASAP7_75t_L 216.432 100.170 11
 spare_11_tiehi1 TIEHIx1_ASAP7_75t_L 216.864 99.630 11
 spare_11_tielo1 TIELOx1_ASAP7_75t_L 217.026 99.630 11
-spare_12_nand1 NAND2x1_ASAP7_75t_L 127.548 124.200 12
-spare_12_nand2 NAND2x1_ASAP7_75t_L 127.764 123.660 12
-spare_12_nor1 NOR2x1_ASAP7_75t_L 127.656 123.930 12
-spare_12_nor2 NOR2x1_ASAP7_75t_L 128.520 123.930 12
-spare_12_inv1 INVx2_ASAP7_75t_L 128.304 123.930 12
-spare_12_inv2 INVx2_ASAP7_75t_L 128.790 123.660 12
-spare_12_ao1 AO22x1_ASAP7_75t_L 129.006 123.660 12
-spare_12_xor1 XOR2x1_ASAP7_75t_L 129.762 123.660 12
-spare_12_buf1 BUFx2_ASAP7_75t_L 130.410 124.470 12
-spare_12_flop1 SDFHx1_ASAP7_75t_L 130.464 123.660 12
-spare_12_tiehi1 TIEHIx1_ASAP7_75t_L 132.030 123.930 12
-spare_12_tielo1 TIELOx1_ASAP7_75t_L 132.192 123.930 12
+spare_12_nand1 NAND2x1_ASAP7_75t_L 127.602 112.320 12
+spare_12_nand2 NAND2x1_ASAP7_75t_L 127.926 112.320 12
+spare_12_nor1 NOR2x1_ASAP7_75t_L 128.520 112.590 12
+spare_12_nor2 NOR2x1_ASAP7_75t_L 129.060 112.320 12
+spare_12_inv1 INVx2_ASAP7_75t_L 128.952 112.050 12
+spare_12_inv2 INVx2_ASAP7_75t_L 129.384 112.320 12
+spare_12_ao1 AO22x1_ASAP7_75t_L 129.600 112.050 12
+spare_12_xor1 XOR2x1_ASAP7_75t_L 130.086 113.130 12
+spare_12_buf1 BUFx2_ASAP7_75t_L 130.734 112.320 12
+spare_12_flop1 SDFHx1_ASAP7_75t_L 130.680 112.050 12
+spare_12_tiehi1 TIEHIx1_ASAP7_75t_L 132.354 112.590 12
+spare_12_tielo1 TIELOx1_ASAP7_75t_L 132.678 112.320 12
 spare_13_nand1 NAND2x1_ASAP7_75t_L 50.922 123.660 13
 spare_13_nand2 NAND2x1_ASAP7_75t_L 50.868 123.930 13
 spare_13_nor1 NOR2x1_ASAP7_75t_L 51.570 124.200 13
@@ -152,18 +152,18 @@ spare_13_buf1 BUFx2_ASAP7_75t_L 54.756 123.930 13
 spare_13_flop1 SDFHx1_ASAP7_75t_L 54.054 122.580 13
 spare_13_tiehi1 TIEHIx1_ASAP7_75t_L 55.134 123.930 13
 spare_13_tielo1 TIELOx1_ASAP7_75t_L 55.566 124.200 13
-spare_14_nand1 NAND2x1_ASAP7_75t_L 81.540 122.850 14
-spare_14_nand2 NAND2x1_ASAP7_75t_L 81.864 122.850 14
-spare_14_nor1 NOR2x1_ASAP7_75t_L 82.188 122.850 14
-spare_14_nor2 NOR2x1_ASAP7_75t_L 82.512 122.580 14
-spare_14_inv1 INVx2_ASAP7_75t_L 82.566 122.310 14
-spare_14_inv2 INVx2_ASAP7_75t_L 83.322 122.580 14
-spare_14_ao1 AO22x1_ASAP7_75t_L 83.268 122.310 14
-spare_14_xor1 XOR2x1_ASAP7_75t_L 84.024 122.850 14
-spare_14_buf1 BUFx2_ASAP7_75t_L 84.402 122.580 14
-spare_14_flop1 SDFHx1_ASAP7_75t_L 85.212 122.310 14
-spare_14_tiehi1 TIEHIx1_ASAP7_75t_L 85.968 122.580 14
-spare_14_tielo1 TIELOx1_ASAP7_75t_L 86.616 122.850 14
+spare_14_nand1 NAND2x1_ASAP7_75t_L 88.722 115.560 14
+spare_14_nand2 NAND2x1_ASAP7_75t_L 89.046 115.560 14
+spare_14_nor1 NOR2x1_ASAP7_75t_L 89.478 115.290 14
+spare_14_nor2 NOR2x1_ASAP7_75t_L 89.802 115.290 14
+spare_14_inv1 INVx2_ASAP7_75t_L 90.126 115.290 14
+spare_14_inv2 INVx2_ASAP7_75t_L 90.342 115.830 14
+spare_14_ao1 AO22x1_ASAP7_75t_L 90.558 115.830 14
+spare_14_xor1 XOR2x1_ASAP7_75t_L 91.044 115.560 14
+spare_14_buf1 BUFx2_ASAP7_75t_L 91.692 115.830 14
+spare_14_flop1 SDFHx1_ASAP7_75t_L 91.962 115.830 14
+spare_14_tiehi1 TIEHIx1_ASAP7_75t_L 93.312 115.830 14
+spare_14_tielo1 TIELOx1_ASAP7_75t_L 93.474 115.830 14
 spare_15_nand1 NAND2x1_ASAP7_75t_L 275.778 2.160 15
 spare_15_nand2 NAND2x1_ASAP7_75t_L 276.102 2.430 15
 spare_15_nor1 NOR2x1_ASAP7_75t_L 276.426 2.160 15
@@ -233,27 +233,15 @@ spare_20_buf1 BUFx2_ASAP7_75t_L 294.030 89.370 20
 spare_20_flop1 SDFHx1_ASAP7_75t_L 294.300 89.370 20
 spare_20_tiehi1 TIEHIx1_ASAP7_75t_L 295.650 89.370 20
 spare_20_tielo1 TIELOx1_ASAP7_75t_L 295.812 89.370 20
-spare_21_nand1 NAND2x1_ASAP7_75t_L 29.160 97.740 21
-spare_21_nand2 NAND2x1_ASAP7_75t_L 29.484 97.740 21
-spare_21_nor1 NOR2x1_ASAP7_75t_L 29.808 97.740 21
-spare_21_nor2 NOR2x1_ASAP7_75t_L 30.132 97.740 21
-spare_21_inv1 INVx2_ASAP7_75t_L 30.456 97.740 21
-spare_21_inv2 INVx2_ASAP7_75t_L 30.672 97.740 21
-spare_21_ao1 AO22x1_ASAP7_75t_L 30.888 97.740 21
-spare_21_xor1 XOR2x1_ASAP7_75t_L 31.374 97.470 21
-spare_21_buf1 BUFx2_ASAP7_75t_L 32.022 97.740 21
-spare_21_flop1 SDFHx1_ASAP7_75t_L 32.292 97.740 21
-spare_21_tiehi1 TIEHIx1_ASAP7_75t_L 33.642 97.740 21
-spare_21_tielo1 TIELOx1_ASAP7_75t_L 33.804 97.740 21
-spare_22_nand1 NAND2x1_ASAP7_75t_L 3.834 115.020 22
-spare_22_nand2 NAND2x1_ASAP7_75t_L 4.158 115.020 22
-spare_22_nor1 NOR2x1_ASAP7_75t_L 4.482 115.020 22
-spare_22_nor2 NOR2x1_ASAP7_75t_L 4.806 115.560 22
-spare_22_inv1 INVx2_ASAP7_75t_L 5.130 115.020 22
-spare_22_inv2 INVx2_ASAP7_75t_L 5.346 115.020 22
-spare_22_ao1 AO22x1_ASAP7_75t_L 5.778 115.560 22
-spare_22_xor1 XOR2x1_ASAP7_75t_L 6.048 115.020 22
-spare_22_buf1 BUFx2_ASAP7_75t_L 6.696 115.020 22
-spare_22_flop1 SDFHx1_ASAP7_75t_L 6.966 115.290 22
-spare_22_tiehi1 TIEHIx1_ASAP7_75t_L 8.316 115.290 22
-spare_22_tielo1 TIELOx1_ASAP7_75t_L 8.478 115.290 22
+spare_21_nand1 NAND2x1_ASAP7_75t_L 1.782 113.130 21
+spare_21_nand2 NAND2x1_ASAP7_75t_L 1.458 112.860 21
+spare_21_nor1 NOR2x1_ASAP7_75t_L 1.458 114.750 21
+spare_21_nor2 NOR2x1_ASAP7_75t_L 1.458 113.130 21
+spare_21_inv1 INVx2_ASAP7_75t_L 1.188 115.290 21
+spare_21_inv2 INVx2_ASAP7_75t_L 1.458 113.400 21
+spare_21_ao1 AO22x1_ASAP7_75t_L 1.458 114.480 21
+spare_21_xor1 XOR2x1_ASAP7_75t_L 1.782 114.210 21
+spare_21_buf1 BUFx2_ASAP7_75t_L 2.430 113.670 21
+spare_21_flop1 SDFHx1_ASAP7_75t_L 4.374 113.940 21
+spare_21_tiehi1 TIEHIx1_ASAP7_75t_L 3.888 113.940 21
+spare_21_tielo1 TIELOx1_ASAP7_75t_L 4.050 113.940 21

@@ -87,12 +87,18 @@ output_ns = [0.0, 4.0]
 [frozen]
 start = "build/mru_top/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the spare flops, new sinks of the clock tree, and the cells that the patch removes, as the patch stage lists
-# them in build/mru_top_eco/reports/9_1_patch.patch.txt; added cells are no change to the kept items. The names
-# after "spare_*" are written by eco/frozen_except.py (make eco-frozen-list) from release 1.3's patch stage
-# (455 removed cells)
+# the spare flops and the patch's new registers, new sinks of the clock tree, and the cells that the patch
+# removes, as the patch stage lists them in build/mru_top_eco/reports/9_1_patch.patch.txt; added cells are no
+# change to the kept items. The names after "spare_*" are written by eco/frozen_except.py (make eco-frozen-list)
+# from release 1.3's patch stage (6 new registers and 506 removed cells)
 except = [
   "spare_*",
+  "u_bridge.request_select*0*$_DFFE_PN_",
+  "u_bridge.request_select*1*$_DFFE_PN_",
+  "u_bridge.request_select*2*$_DFFE_PN_",
+  "u_bridge.request_select*3*$_DFFE_PN_",
+  "u_bridge.request_select*4*$_DFFE_PN_",
+  "u_bridge.request_select*5*$_DFFE_PN_",
   "_40939_", "_40941_", "_40942_", "_40946_", "_40947_", "_40948_", "_40951_", "_40952_", "_40953_", "_40954_",
   "_40956_", "_40957_", "_40958_", "_40959_", "_40960_", "_40961_", "_40963_", "_40964_", "_40965_", "_40966_",
   "_40967_", "_40968_", "_40969_", "_40970_", "_41435_", "_41436_", "_41437_", "_41438_", "_41439_", "_41440_",
@@ -145,7 +151,7 @@ except = [
   "place9136", "place9137", "place9365", "place9366", "place9367", "place9368", "place9369", "place9370", "place9371", "place9372",
   "place9373", "place9389", "place9428", "place9497", "place9616", "wire17904"
 ]
-reason = "the changed registers' old cones are replaced by the patch's cells; the spares are new cells in free sites, and each spare flop is a new sink of a clk_core leaf"
+reason = "the changed registers' old cones are replaced by the patch's cells; the spares are new cells in free sites, and each spare flop and each new register of the patch is a new sink of a clk_core leaf"
 
 [[goal]]
 figure = "cells_moved"

@@ -21,6 +21,22 @@ proc source_procedures {file} {
 }
 source_procedures [file join $flow_common_dir eco.tcl]
 
+# the output net of a buffer that an input port's net drives, the port buffer or a hold buffer in front of it
+proc port_buffer_output {net name} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+  }
+  error "the patch reads input port $name, whose net drives no buffer"
+}
+
 # the database's net behind a reference of the patch: {net NAME}, {port NAME} or {pin INSTANCE PIN}
 proc patch_net {reference} {
   set block [ord::get_db_block]
@@ -35,6 +51,12 @@ proc patch_net {reference} {
         error "the patch reads port $name, which the database lacks"
       }
       set net [$bterm getNet]
+      # an input port is read behind the base's buffer on it, since every port meets its logic through one
+      # (the synthesized netlists have no port buffers); the first run with the copy of GT_SELECT read
+      # s_axi_bready straight from the port and failed sign-off's port_buffers
+      if {$net ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+        set net [port_buffer_output $net $name]
+      }
     }
     pin {
       set inst [$block findInst $name]
@@ -130,10 +152,13 @@ proc sweep_dead_cells {nets} {
   return $removed
 }
 
-# New cells stand at the mean of the pins that their nets reach in the base, and cells whose nets reach only
-# other new cells at the mean of those cells, over a few passes.
+# New cells stand at the mean of their nets' centres, each net's centre being the mean of its other placed pins
+# (new cells count once placed), over a few passes. Each net weighs the same, as in the clique model, so a wide
+# select net does not pull a gate away from its data: in release 1.3's first layout with the copy of
+# GT_SELECT, where each pin weighed the same, the read multiplexer's AND gates stood among the 32 loads of their
+# select net, 128 um from the partition read data that they gate, and the repair round put 55 wire buffers and
+# 15 buffers beside slow drivers on those wires.
 proc place_patch_cells {insts} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set new [dict create]
   foreach inst $insts {
     dict set new [$inst getName] 1
@@ -149,6 +174,9 @@ proc place_patch_cells {insts} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
           continue
         }
+        set net_x 0.0
+        set net_y 0.0
+        set pins 0
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
           set other_name [$other_inst getName]
@@ -158,21 +186,26 @@ proc place_patch_cells {insts} {
           if {[dict exists $new $other_name]} {
             if {[dict exists $positions $other_name]} {
               lassign [dict get $positions $other_name] x y
-              set sum_x [expr {$sum_x + $x}]
-              set sum_y [expr {$sum_y + $y}]
-              incr count
+              set net_x [expr {$net_x + $x}]
+              set net_y [expr {$net_y + $y}]
+              incr pins
             }
           } else {
             lassign [$other_inst getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+            set net_x [expr {$net_x + $x}]
+            set net_y [expr {$net_y + $y}]
+            incr pins
           }
         }
         foreach bterm [$net getBTerms] {
           set box [$bterm getBBox]
-          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+          set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2}]
+          set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2}]
+          incr pins
+        }
+        if {$pins > 0} {
+          set sum_x [expr {$sum_x + $net_x / $pins}]
+          set sum_y [expr {$sum_y + $net_y / $pins}]
           incr count
         }
       }
