@@ -479,7 +479,17 @@ new structure equals the old one, since the database keeps the synthesized
 cell names. Cells named by ``--keep`` (the revision's tie pairs) are copied
 whole. ``flow/eco/patch.tcl`` makes the cells and nets, moves each changed
 end onto its new cone, and removes the old cone's cells that then drive
-nothing, hold and repair buffers included. The finder's proof only selects
+nothing, hold and repair buffers included. An input port that the patch
+reads is read behind the base's buffer on it, since the synthesized
+netlists have no port buffers; read from the port itself, ``s_axi_bready``
+met a patch gate with no buffer between and failed sign-off's
+``port_buffers`` item (the first layout with the copy of ``GT_SELECT``).
+Each new cell stands at the mean of its nets' centres, each net's centre
+being the mean of its other pins, so that every net weighs the same: with
+every pin weighing the same, the read multiplexer's gates in that layout
+stood among the 32 loads of their select net, 128 um from the partition
+read data that they gate, and the repair round put 70 buffers on those
+wires. The finder's proof only selects
 the ends. The proof of the result is sign-off's ``equiv`` of the final netlist
 against the new synthesis and ``rtl`` against the patched RTL.
 
@@ -511,7 +521,12 @@ loads beside its 5 base loads, so the repair round stopped there (run
 full-1.3b). Such a cell drives only held nets, and ``repair_design``
 changes only the drivers of the nets that it repairs, so it keeps its
 master and place; the ``[frozen]`` group of sign-off counts any base cell
-that is moved or resized. Hold repair is not limited. Each round's legalization gives every
+that is moved or resized. A patch net that has a held load (a base gate
+that the patch also reads) is held too, since ``repair_design`` stops where
+it would buffer in front of that load (RSZ-3006 at the base register
+``read_port[1]``, second layout with the copy of ``GT_SELECT``); after the
+repair, such a net that is still over a limit gets a buffer beside its
+driver. Hold repair is not limited. Each round's legalization gives every
 cell that moves, and every patch cell (``eco_*``, whose nets have no wires
 until the patch routing), one free site on each side, with the base locked:
 without it, the patch's cells packed at 57% of the sites in one window and
@@ -523,10 +538,11 @@ views.
 Sign-off. ``signoff/mru_top_eco.toml`` and ``signoff/mru_port_eco.toml``
 include the same locked limits as the released configurations. Their
 ``[frozen]`` table starts from release 1.1's ``8_final.odb``. The top keeps
-ports, pins, pin order, outline, placement and clock tree, with the patch's
-cells, the spares and the cells that the patch removes under ``except``; the
-partition keeps its logic too, with the spares under ``except``. The removed
-cells are written into the top's list from the patch stage's report by
+ports, pins, pin order, outline, placement and clock tree, with the
+spares, the patch's new registers (new sinks of the clock tree) and the
+cells that the patch removes under ``except``; the partition keeps its
+logic too, with the spares under ``except``. The new registers and the
+removed cells are written into the top's list from the patch stage's report by
 ``eco/frozen_except.py`` (``make eco-frozen-list``), which refuses a report
 whose count and list disagree, and the list is committed before the
 sign-off. Goals bound

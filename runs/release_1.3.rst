@@ -55,9 +55,9 @@ reset only delays it. In ``STATE_IDLE`` the bridge keeps counting the
 answers of an abandoned access and takes no new request until every
 partition that it issued to has answered.
 
-The change keeps the bridge's five states and adds no register, so that the
-ECO's patch can make it. The patch finder moves changed cones onto
-registers that the base already has and cannot add one. A first version
+The change keeps the bridge's five states. When it was written, the ECO's
+patch stage moved changed cones onto registers that the base already had
+and could not add one, so the change added no register. A first version
 with two more states gave two more one-hot state registers in synthesis,
 and was dropped for that reason. A second version ended operations on the
 asynchronously asserted ``cfg_sync_rst`` and cleared ``pending`` on any
@@ -97,7 +97,8 @@ partition, whose answer is abandoned)::
     MON split kind=0 sub=1 div=1 jj=3 chops=30: operation 1 issued to 1111 write=1, but GT_SELECT was 25 when the slave started it (write=1): expected 0101 (cycle 134)
     FAIL ... partition 1 not named by GT_SELECT 0x25 but word 0x21 changed 11010021 -> de01beef (cycle 296)
 
-H4 is not mended in release 1.3 (design review, H4). H5 notes that a
+H4 was mended after these reviews by a copy of ``GT_SELECT`` in the bridge,
+on six new registers (The copy of GT_SELECT, below). H5 notes that a
 counter clear taken at the edge of the slave's reset is executed within
 that reset, which the specification allows.
 

@@ -70,7 +70,24 @@ proc hold_base {hold} {
       incr held
     }
   }
-  utl::info FLW 1040 "[expr {$hold ? "held" : "released"}]: $insts cells and $held nets of the base; [dict size $nets] patch nets; $loads base cells that meet them at inputs only left free"
+  # A patch net with a held load is held too, since repair_design stops where it would buffer in front of that
+  # load (RSZ-3006: the base register read_port[1] drives patch gates and the base gate _40974_, which the patch
+  # also reads, in the second layout with the copy of GT_SELECT). eco_buffer_slow_drivers, after the repair,
+  # puts a buffer beside such a net's driver if the net is still over a limit.
+  set held_loads 0
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch] && ![spare_name [[$iterm getInst] getName]]} {
+        $net setDoNotTouch $hold
+        incr held_loads
+        break
+      }
+    }
+    if {!$hold} {
+      $net setDoNotTouch 0
+    }
+  }
+  utl::info FLW 1040 "[expr {$hold ? "held" : "released"}]: $insts cells and $held nets of the base; [dict size $nets] patch nets, $held_loads of them with a held load; $loads base cells that meet them at inputs only left free"
 }
 
 foreach command {repair_design repair_timing} {
