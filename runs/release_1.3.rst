@@ -285,14 +285,87 @@ UTC on 2026-12-28.
   (16 of 16 items), coverage, mutants (the same survivors, none in the
   bridge) and the model tests pass, in a separate checkout.
 
+The layout with the copy of GT_SELECT
+-------------------------------------
+
+Run eco-1.3c continues run full-1.3b's build folder: release 1.1's stages
+and the partition's base are full-1.3b's, and the change's synthesis and
+stages run again on the RTL patch with the copy. It began at 16:41 UTC on
+2026-12-28.
+
+``make mru_top-change-synth`` gives the six new registers
+(``u_bridge.request_select[0..5]``, DFFHQNx1) beside release 1.1's
+5,425. The patch stage could not add a register, so it was taught to
+(commit 26d82f0, Implementation flow, Release 1.3): the finder lists each
+new plain register with a register of both netlists on its clock net, and
+the stage makes it under its synthesized name before the patch's cells and
+connects its clock pin, once placed, to the nearest ``clk_core`` leaf (0.1
+to 1.2 um from a register there). The finder's first result copied 112
+ends of the input units that its SAT sweep of 3,710 ends left undecided
+and a sweep of those 112 alone proved equal; the ends left are now swept
+again by themselves::
+
+    cone ends 17905: 3833 differ in structure, of which 111 differ in value over 32768 random patterns, 6 are new, 3710 are proved equal (registers, macro and port outputs free; SAT sweep) and 0 are not proved equal and are copied
+    patch cells 631 (16 kept by name), patch nets 623, gate outputs of the base read by the patch 75
+    new registers 6, each clocked from the tree of a register of both netlists
+
+The patch stage then placed 117 ends, 637 cells added with the registers
+and 506 removed.
+
+First layout (patch at commit 26d82f0). The hold rounds added 29 and 47
+buffers and the repair round 78 buffers in 23 nets and 15 beside slow
+drivers; its patch routing of 1,564 nets ended with 0 violations after a
+round of 94 min. The slew round changed nothing. The top's ECO sign-off
+then failed four groups::
+
+    SIGNOFF FAIL mru_top-eco (not signed off): 27 passed; failed: electrical, levels, goals, record; not applicable: antenna, rebuilt, faults
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axi_bready
+    fail cells_added: 1033 (at most 1000)
+    fail mru_port: no run of its own has judged this GDS; see 'signoff help levels'
+    fail power_mw: 120.86, recorded as 177.59 (within 3.55)
+
+- ``port_buffers``: the finder passes through buffers, and synthesis has no
+  port buffers, so the patch read ``s_axi_bready`` from the port itself.
+  The patch stage now reads an input port behind the base's buffer on it.
+- ``cells_added``: the repair round's buffers stood on long wires. The read
+  multiplexer's AND gates, placed at the mean of their pins, stood among
+  the 32 loads of their select net, 128 um from the partition read data
+  (``u_bridge.cfg_rdata_q[64..72]`` and ``[96..104]``, SDFHx1 outputs) that
+  they gate: 55 of the 78 buffers were wire buffers on those nets, and the
+  15 slow-driver buffers were beside those registers. The patch stage now
+  places a new cell at the mean of its nets' centres, each net weighing the
+  same.
+- ``levels`` and ``record``: the partition's change stages had been built
+  again (their stage script, flow/eco/patch.tcl, had changed), and no
+  sign-off of the partition had judged the new GDS, so the top's power left
+  out the partitions' 56.7 mW. The partition's ECO sign-off on that GDS then
+  passed with every figure as before.
+
+Second layout (commit 2918b8e). The patch has the same 637 cells, 117 ends
+and 506 removed cells; the spares are 245 cells in 21 clusters, 14 of them
+with a flop, every logic cell within 35.7 um of one. The hold rounds added
+29 buffers (func, worst -23.8 ps before) and 46 (shift, worst +5.0 ps before,
+padded to the 10 ps margin). The repair round stopped in
+``repair_design`` on RSZ-3006 at the base register ``read_port[1]``, whose
+net is a patch net that also loads ``_40974_``, a base gate that the patch
+reads and the round held. flow/eco/round.tcl now holds a patch net with a
+held load during the repair (commit 72e5e72).
+
+Third layout (commit 72e5e72), from the hold rounds. The repair round's
+electrical repair inserted 51 buffers in 18 nets and 3 beside slow
+drivers (93 in the first layout), with 1,011 cells changed by the patch
+and the rounds together (1,063 in the first layout).
+Its patch routing was running when this was written.
+
 What failed or went unchecked
 -----------------------------
 
-- The layout with the copy of ``GT_SELECT`` is not built: the patch stage
-  moves changed cones onto registers that the base has and cannot add the
-  six new registers yet, so at the commit that adds them ``make signoff``
-  stops in the top's patch stage. Its sign-off, the project checks on
-  either release's databases and ``make handoff`` have not run.
+- The layout with the copy of ``GT_SELECT`` is not yet signed off: the first
+  layout failed its sign-off (above), and the third was in its patch routing
+  when this was written. The project checks passed on the first layout
+  (``make project-checks-change``, 8 of 8) and have not run on the third;
+  ``make handoff`` has not run.
+- The six new registers are plain flip-flops on no scan chain.
 - The first sign-off of release 1.3's first patch failed electrical (above);
   the slew round mended it. The freed base cells kept their masters and
   places (``[frozen]``: 0 moved, 0 resized).

@@ -20,7 +20,7 @@ runs/mru_top_eco_final.png (run eco-1.2c).
 
 ## Status
 
-**Release 1.3 is the current release. Its layout with the whole change is not yet built, and it is not offered as signed off.**
+**Release 1.3 is the current release. Its layout with the whole change is not yet signed off, and it is not offered as signed off.**
 It mends a fault of the configuration bridge that releases 1.1 and 1.2
 have: an operation that `cfg_rst_n` abandoned could write partitions that
 `GT_SELECT` had not named, and could answer the AXI slave's next operation,
@@ -96,11 +96,27 @@ What has been run for release 1.3:
   cases; it passes on the mended bridge and fails on the bridge that reads
   the live `GT_SELECT` (tests/units/split/live_select.patch).
 
-Not yet run: the layout with the copy. The patch stage moves changed cones
-onto registers that the base has and cannot yet add the six new registers,
-so at this commit `make signoff` stops in the top's patch stage. Its
-sign-off, the project checks on either release's databases and the hand-off
-views have not run.
+- the layout with the copy (run eco-1.3c, runs/release_1.3.rst, The
+  layout with the copy of GT_SELECT). The patch stage now makes the six
+  new registers and clocks each from the nearest `clk_core` leaf; the
+  patch is 637 cells with them, 506 removed. The first layout failed its
+  sign-off on a port that met a patch gate without its port buffer
+  (`s_axi_bready`) and on the goal of at most 1,000 cells added (1,033),
+  with a figure that left out the partitions, whose change stages had been
+  rebuilt and not yet signed off:
+
+      SIGNOFF FAIL mru_top-eco (not signed off): 27 passed; failed: electrical, levels, goals, record; not applicable: antenna, rebuilt, faults
+
+  The partition's ECO sign-off on its rebuilt databases then passed with
+  every figure as before. The patch stage now reads input ports behind
+  their buffers and places each new cell at the mean of its nets' centres,
+  which took the repair round's buffers from 93 to 54; the repair round
+  holds a patch net with a held load, on which it stopped (RSZ-3006) in the
+  second layout. The third layout (commit 72e5e72) was in its patch
+  routing when this was written.
+
+Not yet run: the third layout's final stages and sign-off, the project
+checks on it and the hand-off views.
 
 Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
 neither is offered as signed off, and `make handoff` writes release 1.3's
@@ -202,10 +218,14 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 ### Open
 
-- Release 1.3's layout with the copy of `GT_SELECT` is not built (above):
-  the ECO's patch stage must first learn to add registers, clocked from a
-  `clk_core` leaf. Until then design review H4's fault stands in every
-  layout, and no release is offered as signed off.
+- Release 1.3's layout with the copy of `GT_SELECT` is not signed off
+  (above), so design review H4's fault stands in every signed-off layout,
+  and no release is offered as signed off.
+- Listed weakness: the patch's six new registers (`u_bridge.request_select`)
+  are plain flip-flops on no scan chain, against the plan's rule that every
+  functional flop is a scan flop on a chain; scan test does not reach them.
+- The cells added at the top come close to the goal of 1,000 that the ECO
+  configuration sets, which the first layout with the copy missed (1,033).
 - G5 of the design review is not met: release 1.2's top change stages with
   sign-off took about 2 h 48 min against the plan's two hours, and `make
   signoff` from an empty build folder has not been run to its end for any
@@ -315,7 +335,10 @@ figure of the top's finished layout is still to be measured.
 | top release 1.1 sign-off on the rebuilt base | SIGNOFF PASS | PASS, 30 groups; setup +20.0 ps, hold +5.0 ps, 177.46 mW, every figure equal to release 1.1's | 74cc52f, full-1.3b, sign-off |
 | top ECO sign-off, release 1.3's first patch (without the copy of `GT_SELECT`) | SIGNOFF PASS | PASS, 31 groups; setup +16.7 ps, hold +9.2 ps, worst slew 0.302 ns, 177.54 mW; cells added 913 (goal at most 1,000), removed 455, moved 0, resized 0 | 3de51a1, full-1.3b, sign-off |
 | reset_split, top bench with H4's reset split forced | passes on the mended RTL, fails on the live `GT_SELECT` | pass (96 cases); fails on live_select | the commit after 3de51a1, unit-tests |
-| layout with the copy of `GT_SELECT`, its sign-off, the project checks | as in the tables below | not yet built | |
+| patch finder and patch stage with the copy of `GT_SELECT` | 100 to 300 cells (plan) | 117 ends (111 by simulation, 6 new registers, 0 left unproved), 637 cells added with the registers, 506 removed; spares 245 in 21 clusters, 35.7 um | 2918b8e, eco-1.3c, stage report |
+| top ECO sign-off, first layout with the copy | SIGNOFF PASS | FAIL: electrical (`s_axi_bready` without a port buffer), goals (cells added 1,033, at most 1,000), levels and record (the partition's rebuilt GDS not yet judged) | 26d82f0, eco-1.3c, sign-off |
+| partition ECO sign-off on its rebuilt databases | SIGNOFF PASS | PASS, 30 groups, every figure equal to the earlier run's | 2918b8e, eco-1.3c, sign-off |
+| third layout with the copy, its sign-off, the project checks | as in the tables below | in patch routing when this was written | 72e5e72, eco-1.3c |
 
 The tables below are the superseded releases' records.
 
