@@ -7,4 +7,22 @@ rename repair_design repair_design_unused
 proc repair_design {args} {
   utl::info FLW 1042 "repair_design is not run in the slew round; the nets over a limit get a buffer beside their driver"
 }
+# The buffer beside a driver is a BUFx16f here, not the released rounds' BUFx4f: in release 1.3's layout
+# with the copy of GT_SELECT, the round put a BUFx4f beside the base register read_port[0], whose net drives
+# 33 patch gates over about 100 um, and sign-off measured 0.400 ns of slew at those gates, while the round,
+# timing the buffer's new net without wires, had seen none. The released procedure is wrapped once
+# flow/common/eco.tcl defines it, since that file also runs the round.
+proc wrap_slow_driver_buffer {command code result op} {
+  if {[lindex $command 1] ne "eco_buffer_slow_drivers"} {
+    return
+  }
+  trace remove execution proc leave wrap_slow_driver_buffer
+  rename eco_buffer_slow_drivers eco_buffer_slow_drivers_released
+  proc eco_buffer_slow_drivers {buffer_master round} {
+    set strong [string map {BUFx4f_ BUFx16f_} $buffer_master]
+    utl::info FLW 1043 "slew round: $strong beside each slow driver, in place of $buffer_master"
+    eco_buffer_slow_drivers_released $strong $round
+  }
+}
+trace add execution proc leave wrap_slow_driver_buffer
 source [file join [file dirname [file normalize [info script]]] round.tcl]
