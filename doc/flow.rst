@@ -435,7 +435,7 @@ model's tests.
      - electrical and setup repair at SS on the patch's nets, then one patch routing and the fillers
    * - ``mru_top-change-slew``
      - ``9_5_slew``
-     - on the routed patch, timed from the parasitics extracted from its wires: a buffer beside the driver of each net still over the slew or capacitance limit at SS, without ``repair_design``, then the patch routing of the changed nets (``flow/eco/slew.tcl``)
+     - on the routed patch, timed from the parasitics extracted from its wires: a BUFx16f in front of the loads of each net still over the slew or capacitance limit at SS, without ``repair_design``, beside the driver, or halfway from it to the mean of the loads where there are more than two; then the patch routing of the changed nets (``flow/eco/slew.tcl``)
    * - ``mru_top-change-final``, ``-gds``
      - ``8_final``, ``final.gds``
      - the final stage and GDS of the released chain, in ``build/mru_top_eco``

@@ -355,16 +355,45 @@ Third layout (commit 72e5e72), from the hold rounds. The repair round's
 electrical repair inserted 51 buffers in 18 nets and 3 beside slow
 drivers (93 in the first layout), with 1,011 cells changed by the patch
 and the rounds together (1,063 in the first layout).
-Its patch routing was running when this was written.
+Its patch routing of 1,522 nets ended with 0 violations (the round took
+86 min). The slew round put a BUFx4f beside four drivers and routed 8
+nets. The top's ECO sign-off then failed electrical. The 22 other groups
+that had ended passed (frozen, equiv, rtl, gatesim and lvs among them);
+the run was stopped before clocks, constraints, drc, mutants, levels,
+goals and record had ended::
+
+    fail slew/func/SS: 11 pins over; worst eco_112/A 0.4004 ns (at most 0.32), eco_268/A 0.4 ns (at most 0.32)
+
+The pins are the 33 patch gates on the net of the base register
+``read_port[0]``, which the repair round had held, since it also loads a
+held base gate. The slew round had buffered it with one BUFx4f beside the
+register and, timing the buffer's new net without wires, seen no
+violation. The slew round now puts a BUFx16f beside each such driver
+(commit a2d4e66).
+
+Fourth layout (commit a2d4e66), from the slew round of the third.
+The round put a BUFx16f beside the same four drivers and routed 8 nets
+with 0 violations (32 min). The top's ECO sign-off failed electrical again,
+now at FF only; every other group that had ended when this was written
+passed (frozen, equiv, slack, power, routing and lvs among them)::
+
+    fail slew/func/FF: 9 pins over; worst eco_112/A 0.3261 ns (at most 0.32), eco_268/A 0.3257 ns (at most 0.32)
+
+The far gates of ``read_port[0]``'s net still see its wire. The slew
+round now moves a buffer in front of more than two loads halfway from the
+driver to the mean of its loads (commit 6eb74e0). That fifth layout's slew
+round was running when this was written; its final stages, sign-off, the
+project checks on it and ``make handoff`` are still to run.
 
 What failed or went unchecked
 -----------------------------
 
-- The layout with the copy of ``GT_SELECT`` is not yet signed off: the first
-  layout failed its sign-off (above), and the third was in its patch routing
-  when this was written. The project checks passed on the first layout
-  (``make project-checks-change``, 8 of 8) and have not run on the third;
-  ``make handoff`` has not run.
+- The layout with the copy of ``GT_SELECT`` is not yet signed off: the
+  first, third and fourth layouts failed their sign-offs (above), and the
+  fifth was in its slew round when this was written. The project checks
+  passed on the first layout (``make project-checks-change``, 8 of 8) and
+  were stopped on the later ones; ``make handoff`` wrote 28 files from the
+  third layout, which is not offered.
 - The six new registers are plain flip-flops on no scan chain.
 - The first sign-off of release 1.3's first patch failed electrical (above);
   the slew round mended it. The freed base cells kept their masters and

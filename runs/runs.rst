@@ -699,7 +699,7 @@ timing rests on typical-only views with a 10% derate and is an estimate.
    * - eco-1.3c
      - 26d82f0, 2918b8e, 72e5e72 (the change's stages on full-1.3b's build folder)
      - top (change), partition (change stages rebuilt)
-     - the change's synthesis with the copy of ``GT_SELECT`` (6 new registers) and patch stage (637 cells added, 506 removed); first layout: top ECO sign-off FAIL (electrical: ``s_axi_bready`` without a port buffer; goals: cells added 1,033 against 1,000; levels and record: the partition's rebuilt GDS not yet judged), project checks 8 of 8 pass; partition ECO sign-off on its rebuilt databases PASS, every figure equal; second layout: the repair round stopped on RSZ-3006 at ``read_port[1]``; third layout: repair round passed its electrical repair (54 buffers), patch routing running (runs/release_1.3.rst)
+     - the change's synthesis with the copy of ``GT_SELECT`` (6 new registers) and patch stage (637 cells added, 506 removed); first layout: top ECO sign-off FAIL (electrical: ``s_axi_bready`` without a port buffer; goals: cells added 1,033 against 1,000; levels and record: the partition's rebuilt GDS not yet judged), project checks 8 of 8 pass; partition ECO sign-off on its rebuilt databases PASS, every figure equal; second layout: the repair round stopped on RSZ-3006 at ``read_port[1]``; third layout (72e5e72): repair round 54 buffers, patch routing 0 violations, top ECO sign-off FAIL on slew at SS (0.400 ns at ``read_port[0]``'s patch gates); fourth (a2d4e66, BUFx16f in the slew round): FAIL on slew at FF (0.326 ns); fifth (6eb74e0) in its slew round (runs/release_1.3.rst)
      - first layout: top ECO +20.0 at SS before sign-off
      - n/a
      - first layout: FF +10.0 after the hold rounds

@@ -112,11 +112,15 @@ What has been run for release 1.3:
   their buffers and places each new cell at the mean of its nets' centres,
   which took the repair round's buffers from 93 to 54; the repair round
   holds a patch net with a held load, on which it stopped (RSZ-3006) in the
-  second layout. The third layout (commit 72e5e72) was in its patch
-  routing when this was written.
+  second layout. The third and fourth layouts failed sign-off on slew
+  alone at the 33 patch gates of that held net, `read_port[0]`'s: 0.400 ns
+  at SS with a BUFx4f beside the register, then 0.326 ns at FF with a
+  BUFx16f, against 0.32. The slew round now moves such a buffer halfway to
+  its loads (commit 6eb74e0).
 
-Not yet run: the third layout's final stages and sign-off, the project
-checks on it and the hand-off views.
+Not yet run to its end: the fifth layout, whose slew round was running when
+this was written, its sign-off, the project checks on it and the hand-off
+views.
 
 Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
 neither is offered as signed off, and `make handoff` writes release 1.3's
@@ -225,7 +229,8 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
   are plain flip-flops on no scan chain, against the plan's rule that every
   functional flop is a scan flop on a chain; scan test does not reach them.
 - The cells added at the top come close to the goal of 1,000 that the ECO
-  configuration sets, which the first layout with the copy missed (1,033).
+  configuration sets, which the first layout with the copy missed (1,033);
+  the goals group has not yet judged a later layout.
 - G5 of the design review is not met: release 1.2's top change stages with
   sign-off took about 2 h 48 min against the plan's two hours, and `make
   signoff` from an empty build folder has not been run to its end for any
@@ -338,7 +343,8 @@ figure of the top's finished layout is still to be measured.
 | patch finder and patch stage with the copy of `GT_SELECT` | 100 to 300 cells (plan) | 117 ends (111 by simulation, 6 new registers, 0 left unproved), 637 cells added with the registers, 506 removed; spares 245 in 21 clusters, 35.7 um | 2918b8e, eco-1.3c, stage report |
 | top ECO sign-off, first layout with the copy | SIGNOFF PASS | FAIL: electrical (`s_axi_bready` without a port buffer), goals (cells added 1,033, at most 1,000), levels and record (the partition's rebuilt GDS not yet judged) | 26d82f0, eco-1.3c, sign-off |
 | partition ECO sign-off on its rebuilt databases | SIGNOFF PASS | PASS, 30 groups, every figure equal to the earlier run's | 2918b8e, eco-1.3c, sign-off |
-| third layout with the copy, its sign-off, the project checks | as in the tables below | in patch routing when this was written | 72e5e72, eco-1.3c |
+| top ECO sign-off, third and fourth layouts with the copy | SIGNOFF PASS | FAIL, electrical: slew at `read_port[0]`'s patch gates, 0.400 ns at SS (third), 0.326 ns at FF (fourth), against 0.32; the other groups that had ended pass | 72e5e72 and a2d4e66, eco-1.3c, sign-off |
+| fifth layout with the copy, its sign-off, the project checks | as in the tables below | slew round running when this was written | 6eb74e0, eco-1.3c |
 
 The tables below are the superseded releases' records.
 
