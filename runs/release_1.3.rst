@@ -373,11 +373,16 @@ violation. The slew round now puts a BUFx16f beside each such driver
 
 Fourth layout (commit a2d4e66), from the slew round of the third.
 The round put a BUFx16f beside the same four drivers and routed 8 nets
-with 0 violations (32 min). The top's ECO sign-off failed electrical again,
-now at FF only; every other group that had ended when this was written
-passed (frozen, equiv, slack, power, routing and lvs among them)::
+with 0 violations (32 min). The top's ECO sign-off failed electrical
+alone, now at FF only::
 
+    SIGNOFF FAIL mru_top-eco (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
     fail slew/func/FF: 9 pins over; worst eco_112/A 0.3261 ns (at most 0.32), eco_268/A 0.3257 ns (at most 0.32)
+
+Its figures: setup +21.0 ps at SS, hold +8.6 ps at worst, 177.57 mW, cell
+area 5,737.8 um2; cells added 986 (goal at most 1,000), removed 506,
+resized 0, moved 0, nets rerouted 3,938. Frozen, equiv, rtl, gatesim,
+goals, levels and record pass.
 
 The far gates of ``read_port[0]``'s net still see its wire. The slew
 round now moves a buffer in front of more than two loads halfway from the

@@ -229,8 +229,8 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
   are plain flip-flops on no scan chain, against the plan's rule that every
   functional flop is a scan flop on a chain; scan test does not reach them.
 - The cells added at the top come close to the goal of 1,000 that the ECO
-  configuration sets, which the first layout with the copy missed (1,033);
-  the goals group has not yet judged a later layout.
+  configuration sets: the first layout with the copy missed it (1,033),
+  the fourth met it (986).
 - G5 of the design review is not met: release 1.2's top change stages with
   sign-off took about 2 h 48 min against the plan's two hours, and `make
   signoff` from an empty build folder has not been run to its end for any
@@ -343,7 +343,8 @@ figure of the top's finished layout is still to be measured.
 | patch finder and patch stage with the copy of `GT_SELECT` | 100 to 300 cells (plan) | 117 ends (111 by simulation, 6 new registers, 0 left unproved), 637 cells added with the registers, 506 removed; spares 245 in 21 clusters, 35.7 um | 2918b8e, eco-1.3c, stage report |
 | top ECO sign-off, first layout with the copy | SIGNOFF PASS | FAIL: electrical (`s_axi_bready` without a port buffer), goals (cells added 1,033, at most 1,000), levels and record (the partition's rebuilt GDS not yet judged) | 26d82f0, eco-1.3c, sign-off |
 | partition ECO sign-off on its rebuilt databases | SIGNOFF PASS | PASS, 30 groups, every figure equal to the earlier run's | 2918b8e, eco-1.3c, sign-off |
-| top ECO sign-off, third and fourth layouts with the copy | SIGNOFF PASS | FAIL, electrical: slew at `read_port[0]`'s patch gates, 0.400 ns at SS (third), 0.326 ns at FF (fourth), against 0.32; the other groups that had ended pass | 72e5e72 and a2d4e66, eco-1.3c, sign-off |
+| top ECO sign-off, third layout with the copy | SIGNOFF PASS | FAIL, electrical: slew 0.400 ns at SS at `read_port[0]`'s patch gates, against 0.32 (stopped after the groups that had ended passed) | 72e5e72, eco-1.3c, sign-off |
+| top ECO sign-off, fourth layout with the copy | SIGNOFF PASS | FAIL, electrical alone (30 passed): 9 pins over at FF, worst 0.326 ns; setup +21.0 ps, hold +8.6 ps, 177.57 mW; cells added 986 (goal at most 1,000), removed 506, moved 0, resized 0 | a2d4e66, eco-1.3c, sign-off |
 | fifth layout with the copy, its sign-off, the project checks | as in the tables below | slew round running when this was written | 6eb74e0, eco-1.3c |
 
 The tables below are the superseded releases' records.
