@@ -197,7 +197,7 @@ top. The result of each covering test is in the runs table
    * - H4
      - The slave takes ``cfg_sync_rst_n`` as a synchronous reset on every register. Where its asynchronous assertion meets a ``clk_cfg`` edge, ``GT_SELECT`` can take the reset at that edge and ``request`` not, while the slave starts an operation there. If a divider reset then stops ``clk_cfg``, the request stays high, the bridge takes the operation with ``GT_SELECT`` at 0x0F and issues a write to every partition after the dividers restart (forced in simulation: 9 of 525 write cases, partitions 1 and 3 changed under ``GT_SELECT`` 0x25).
      - serious
-     - The bridge keeps a copy of ``GT_SELECT`` on six ``clk_core`` registers without reset, loaded at every core edge while the slave's request is low and held while it is high, and takes an operation's partitions and read partition from the copy (release 1.3's RTL patch; Specification, Resets, Minimum lengths). The layout does not hold it yet: the ECO's patch stage moves changed cones onto registers that the base has and cannot yet add one.
+     - The bridge keeps a copy of ``GT_SELECT`` on six ``clk_core`` registers without reset, loaded at every core edge while the slave's request is low and held while it is high, and takes an operation's partitions and read partition from the copy (release 1.3's RTL patch; Specification, Resets, Minimum lengths). The ECO's patch stage makes the six registers and clocks each from the nearest ``clk_core`` leaf (run eco-1.3c); they join no scan chain.
      - the second review's uneven-reset mode (the 9 failing cases, and the same timing without the split passing); the top bench's ``reset_split`` run, which forces the split on the RTL and fails on the bridge that reads the live ``GT_SELECT`` (``make unit-tests``)
    * - H5
      - A counter clear that the bridge takes at the ``clk_cfg`` edge at which the slave resets is executed one core edge later, with the request already low.

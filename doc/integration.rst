@@ -11,8 +11,8 @@ registers is specified in the Interface manual and the cycle-level reset
 rules in the Specification (Resets).
 
 This manual describes release 1.3, a change made on release 1.1's
-databases (Release 1.3 below). Release 1.3 is not yet built or signed
-off. Release 1.1 (commit 77008cd, run full-531c6c9) was signed off at both
+databases (Release 1.3 below), signed off at both levels in run eco-1.3c.
+Release 1.1 (commit 77008cd, run full-531c6c9) was signed off at both
 levels, and its figures below are those of release 1.3's base; releases
 1.1 and 1.2 are superseded, since both keep a fault of the configuration
 bridge, and are not offered for integration. Every measured figure below
@@ -581,9 +581,8 @@ SS, TT and FF are equal.
      - all
      - ``flow/mru_port/pin_order.txt`` and ``flow/mru_top/pin_order.txt``, which the floorplan stages read and the floorplan check holds the placed pins to
 
-``make handoff`` ran on release 1.1's build (commit 77008cd, run
-full-531c6c9) and wrote 28 files. Release 1.3's views have not been
-written yet.
+``make handoff`` wrote release 1.3's views from run eco-1.3c's databases
+(commit 14c9ca3, 28 files and their MANIFEST).
 
 The SDC files are the block's sign-off constraints. They source the shared
 clock, environment and port files beside them and the sign-off command's
@@ -608,12 +607,10 @@ abandons without an acknowledge and writes only the partitions that
 Resets).
 Release 1.2 had the same change without the bridge's and was signed off
 under the same ECO configurations (runs eco-1.2 and eco-1.2c,
-runs/release_1.2.rst). Release 1.3's first patch, without the copy of
-``GT_SELECT`` that the bridge now takes an operation's partitions from, was
-laid out and signed off in run full-1.3b (runs/release_1.3.rst), and the
-spare-cell figures below are its. That layout keeps the fault of design
-review H4 and is not offered for integration; the layout with the copy is
-not yet built.
+runs/release_1.2.rst). The bridge takes an operation's partitions from a
+copy of ``GT_SELECT`` on six new ``clk_core`` registers
+(``u_bridge.request_select``), which join no scan chain. The figures below
+are those of release 1.3's layout, run eco-1.3c (runs/release_1.3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +626,10 @@ not yet built.
      - read-only: bit n (0 to 7) is 1 while any field of ``LINK_ERRORS[n]`` is not 0, bit 8 while either field of ``ECC_COUNT`` is not 0; a write is ignored with OKAY (Interface manual, Registers)
    * - spare cells, top
      - none
-     - 257 cells in 22 clusters, 15 of them with a flop, every logic cell within 33.1 um of one (eco/spares_mru_top.txt, release 1.3's patch stage in run full-1.3b; release 1.2's stage placed 245 cells in 21 clusters, since the spares go into the sites that the patch leaves free)
+     - 245 cells in 21 clusters, 14 of them with a flop, every logic cell within 35.7 um of one (eco/spares_mru_top.txt, release 1.3's patch stage in run eco-1.3c; the spares go into the sites that the patch leaves free)
    * - spare cells, partition
      - none
-     - 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt; runs eco-1.2 and full-1.3b placed the same spares)
+     - 120 cells in 10 clusters, every logic cell within 21.2 um of one (eco/spares_mru_port.txt; runs eco-1.2, full-1.3b and eco-1.3c placed the same spares)
 
 A cluster holds two NAND2x1, two NOR2x1, two INVx2, an AO22x1, an XOR2x1, a
 BUFx2, an SDFHx1, a TIEHIx1 and a TIELOx1, all LVT. Gate inputs are on the

@@ -7,7 +7,8 @@ with the ``ID`` revision moved to 03 (Interface manual, Registers). Like
 release 1.2 it is an ECO on release 1.1's routed databases: the released
 RTL, bench, constraints, stage scripts and configurations stay as they are,
 ``eco/rtl.patch`` and ``eco/bench.patch`` hold both changes, and the change
-stages and ECO configurations are release 1.2's (Implementation flow,
+stages and ECO configurations are release 1.2's, with the stages taught to add
+registers and to mend slew at a patch (Implementation flow,
 Release 1.3). Release 1.2 is superseded, and its patches are kept in
 ``eco/release_1.2``.
 
@@ -386,19 +387,45 @@ goals, levels and record pass.
 
 The far gates of ``read_port[0]``'s net still see its wire. The slew
 round now moves a buffer in front of more than two loads halfway from the
-driver to the mean of its loads (commit 6eb74e0). That fifth layout's slew
-round was running when this was written; its final stages, sign-off, the
-project checks on it and ``make handoff`` are still to run.
+driver to the mean of its loads (commit 6eb74e0).
+
+Fifth layout (commit 6eb74e0), from the repair round of the third. The slew
+round began in one session, which ended during it, and ran again from its
+input in the next (31 min). It found 16 electrical violations at SS before
+it, put a BUFx16f beside the same four drivers, moved the one in front of
+``read_port[0]``'s 31 loads halfway to them, and routed 8 nets with 0
+violations. With every stage up to date by its content stamps at commit
+14c9ca3 (whose changes since 6eb74e0 are records only), the top's ECO
+sign-off passed, and so did both levels' sign-offs with ``--release``
+(runs/mru_top_eco_release_1.3.txt, runs/mru_port_eco_release_1.3.txt)::
+
+    SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup +21.0 ps at SS, hold +8.6 ps at FF in both modes, worst
+slew 0.3188 ns at SS (``eco_141/B``, the input of a patch gate driven by
+the patch's AO21x1 ``eco_140``; limit 0.32), 177.57 mW, cell area 5,737.8
+um2; cells added 986 (goal at most 1,000), removed 506, resized 0, moved
+0, nets rerouted 3,943; 5,431 registers proved equal to the synthesized
+netlist. ``make project-checks-change`` passed 8 of 8 on the same
+databases (flat func SS setup +21.0 ps and hold +21.2 ps, func FF hold
++8.6 ps; ``clk_cfg`` insertion 412.7 ps; chip skew 64.1 / 44.8 ps;
+utilization 53.49%; the routed netlists' four-state run with ``ID``
+0x4D525503), and ``make handoff`` wrote 28 files and their MANIFEST. This
+fifth layout is release 1.3. ``signoff run --record`` then wrote the
+top's ECO figures into runs/signoff.csv.
 
 What failed or went unchecked
 -----------------------------
 
-- The layout with the copy of ``GT_SELECT`` is not yet signed off: the
-  first, third and fourth layouts failed their sign-offs (above), and the
-  fifth was in its slew round when this was written. The project checks
-  passed on the first layout (``make project-checks-change``, 8 of 8) and
-  were stopped on the later ones; ``make handoff`` wrote 28 files from the
-  third layout, which is not offered.
+- The first, third and fourth layouts with the copy of ``GT_SELECT``
+  failed their sign-offs, and the second stopped in its repair round
+  (above). The fifth passed.
+- The fifth layout's worst slew, 0.3188 ns at SS, is 1.2 ps under the
+  limit.
+- ``make signoff`` from an empty build folder has not been run to its end
+  at commit 14c9ca3: run full-1.3b built release 1.1's stages from empty,
+  and run eco-1.3c continued its build folder by the content stamps.
 - The six new registers are plain flip-flops on no scan chain.
 - The first sign-off of release 1.3's first patch failed electrical (above);
   the slew round mended it. The freed base cells kept their masters and

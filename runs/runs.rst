@@ -697,16 +697,16 @@ timing rests on typical-only views with a 10% derate and is an estimate.
      - top 578 patch cells, 455 removed, 257 spares in 22 clusters; partition 120 spares
      - n/a
    * - eco-1.3c
-     - 26d82f0, 2918b8e, 72e5e72 (the change's stages on full-1.3b's build folder)
+     - 26d82f0, 2918b8e, 72e5e72, a2d4e66, 6eb74e0; sign-offs, project checks and hand-off of the fifth layout at 14c9ca3 (the change's stages on full-1.3b's build folder)
      - top (change), partition (change stages rebuilt)
-     - the change's synthesis with the copy of ``GT_SELECT`` (6 new registers) and patch stage (637 cells added, 506 removed); first layout: top ECO sign-off FAIL (electrical: ``s_axi_bready`` without a port buffer; goals: cells added 1,033 against 1,000; levels and record: the partition's rebuilt GDS not yet judged), project checks 8 of 8 pass; partition ECO sign-off on its rebuilt databases PASS, every figure equal; second layout: the repair round stopped on RSZ-3006 at ``read_port[1]``; third layout (72e5e72): repair round 54 buffers, patch routing 0 violations, top ECO sign-off FAIL on slew at SS (0.400 ns at ``read_port[0]``'s patch gates); fourth (a2d4e66, BUFx16f in the slew round): FAIL on slew at FF (0.326 ns); fifth (6eb74e0) in its slew round (runs/release_1.3.rst)
-     - first layout: top ECO +20.0 at SS before sign-off
+     - the change's synthesis with the copy of ``GT_SELECT`` (6 new registers) and patch stage (637 cells added, 506 removed); first layout: top ECO sign-off FAIL (electrical: ``s_axi_bready`` without a port buffer; goals: cells added 1,033 against 1,000; levels and record: the partition's rebuilt GDS not yet judged), project checks 8 of 8 pass; partition ECO sign-off on its rebuilt databases PASS, every figure equal; second layout: the repair round stopped on RSZ-3006 at ``read_port[1]``; third layout (72e5e72): repair round 54 buffers, patch routing 0 violations, top ECO sign-off FAIL on slew at SS (0.400 ns at ``read_port[0]``'s patch gates); fourth (a2d4e66, BUFx16f in the slew round): FAIL on slew at FF (0.326 ns); fifth (6eb74e0, the slew round's buffer moved halfway to its 31 loads): SIGNOFF PASS mru_top-eco, 31 groups, and mru_port-eco, 30 groups, each the same with ``--release``; project checks 8 of 8; make handoff, 28 files; the fifth layout is release 1.3 (runs/release_1.3.rst)
+     - fifth layout: top ECO +21.0 at SS (sign-off)
+     - fifth layout: flat func SS +21.0
+     - fifth layout: +8.6 at FF, both modes (sign-off)
      - n/a
-     - first layout: FF +10.0 after the hold rounds
-     - first layout: 1 port without a buffer
-     - first layout: 0 router violations (1,564 nets)
-     - 637 patch cells with 6 registers, 506 removed, 245 spares in 21 clusters
-     - n/a
+     - fifth layout: 0 router violations; deck and LVS pass; slew 0 pins over (worst 0.3188 ns at SS)
+     - 637 patch cells with 6 registers, 506 removed, 245 spares in 21 clusters; fifth layout 986 added
+     - fifth layout: 5,737.8 (top, sign-off)
 
 Records
 -------

@@ -59,17 +59,17 @@ mru_top-eco,bench_latency_cell_clocks,7
 mru_top-eco,bench_link_rate_permille,1000
 mru_top-eco,bench_sustained_from_ns,1866
 mru_top-eco,bench_sustained_until_ns,11746
-mru_top-eco,cell_area_um2,5736.21
+mru_top-eco,cell_area_um2,5737.83
 mru_top-eco,core_area_um2,48039.8
 mru_top-eco,die_area_um2,49083.5
 mru_top-eco,excepted_endpoints,8358
 mru_top-eco,exceptions,22
-mru_top-eco,hold_slack_ns,0.009224
+mru_top-eco,hold_slack_ns,0.008613
 mru_top-eco,max_delays_ns,6.735
 mru_top-eco,multicycles,7
 mru_top-eco,period_ns,1.25
-mru_top-eco,power_mw,177.587
-mru_top-eco,setup_slack_ns,0.017929
-mru_top-eco,synth_cells,35064
-mru_top-eco,timed_endpoints,33806
-mru_top-eco,wire_length_um,526826
+mru_top-eco,power_mw,177.569
+mru_top-eco,setup_slack_ns,0.02096
+mru_top-eco,synth_cells,34619
+mru_top-eco,timed_endpoints,33818
+mru_top-eco,wire_length_um,524173

@@ -331,7 +331,8 @@ since the bridge holds the request fields until its next access and every
 read carries zero strobes. Both decoder survivors need three or more
 inverted bits, and ``ECC_INJECT`` inverts at most two. The bridge's survivor
 shows only when a configuration reset meets a data-path reset during a
-group-table access (below). The other four are visible at the ports, and the
+group-table access, in release 1.1's bridge, which release 1.3 replaces
+(runs/release_1.3.rst). The other four are visible at the ports, and the
 top bench does not show them:
 
 - ``mru_reset_sync``: port 3's ``tx_valid`` can stay high for one cell clock
@@ -356,25 +357,20 @@ top bench does not show them:
   survivors change weights that the scheduler compares, so a weight contest
   could show them at the top; the bench's contests do not.
 
-The bridge after two resets. When a configuration reset and a cell reset
-overlapped a group-table access, release 1.1's and 1.2's bridge repeated the
-access after the data-path reset and acknowledged it while the slave's next
-request was high, so that operation was answered without being executed. A
-variant of ``mru_cfg_bridge_tb`` (not kept) showed this in each of its four
-passes, and the top bench now shows it too (below). Release 1.3 mends it
-(runs/release_1.3.rst). The released unit bench still runs on release 1.1's
-bridge, and its even passes expect the acknowledge that the fault gives.
-Release 1.3's version of it (eco/bench.patch), which ``make unit-tests``
-runs on the change's sources, models the group table as it is (an issued
-access kept through data-path resets) and checks every operation for one
-acknowledge, given only once a write has landed in every named partition.
-It drops the request in each state of the bridge before a table write or
-read, changes ``GT_SELECT`` after the take, holds an abandoned access with a
-divider reset while the next operation comes, and resets the core in each
-step of an operation (668 operations). To reach the bridge's states it
-raises the next request 1 to 3 cycles after a drop and during a divider
-reset, which the real slave cannot, and pulses ``cfg_rst`` shorter than its
-minimum, which the bridge uses only for error injection.
+Release 1.3's unit bench of the bridge. The released unit bench runs on
+release 1.1's bridge, and its even passes expect the acknowledge that
+release 1.1's fault gives (runs/release_1.3.rst). Release 1.3's version of
+it (eco/bench.patch), which ``make unit-tests`` runs on the change's
+sources, models the group table as it is (an issued access kept through
+data-path resets) and checks every operation for one acknowledge, given only
+once a write has landed in every named partition. It drops the request in
+each state of the bridge before a table write or read, changes
+``GT_SELECT`` after the take, holds an abandoned access with a divider reset
+while the next operation comes, and resets the core in each step of an
+operation (668 operations). To reach the bridge's states it raises the next
+request 1 to 3 cycles after a drop and during a divider reset, which the
+real slave cannot, and pulses ``cfg_rst`` shorter than its minimum, which
+the bridge uses only for error injection.
 
 Checks seen to fail on a bad input
 ----------------------------------

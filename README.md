@@ -15,112 +15,74 @@ The routed top `mru_top`, M2 to M7 (run full-531c6c9, release 1.1, the
 base of every later release): the four partitions in a row on the south
 edge, the 16 memories on the north edge, the PLL keep-out at the northeast
 corner. The routed partition is in runs/mru_port_final.png (run
-full-531c6c9), and release 1.2's routed top, after the ECO, in
-runs/mru_top_eco_final.png (run eco-1.2c).
+full-531c6c9), and release 1.3's routed top, after the ECO, in
+runs/mru_top_eco_final.png (run eco-1.3c, fifth layout, commit 14c9ca3).
 
 ## Status
 
-**Release 1.3 is the current release. Its layout with the whole change is not yet signed off, and it is not offered as signed off.**
+**Release 1.3 is the current release, signed off at both levels: its layout was built at commit 14c9ca3 in run eco-1.3c and signed off at that commit.**
 It mends a fault of the configuration bridge that releases 1.1 and 1.2
 have: an operation that `cfg_rst_n` abandoned could write partitions that
 `GT_SELECT` had not named, and could answer the AXI slave's next operation,
-which then was never executed (runs/release_1.3.rst). The bridge now takes
-the partitions that `GT_SELECT` names with the operation, ends an operation
-without an acknowledge once the slave's request falls, no longer issues an
-access again after a data-path reset, and takes its next request only once
-every partition that it issued to has answered (Specification, Resets,
-Minimum lengths). `ID` reads 0x4D525503. Like release 1.2, release 1.3 is
-an ECO on release 1.1's routed databases, with release 1.2's change stages
-and ECO configurations: eco/rtl.patch holds release 1.2's change and the
-bridge's, and eco/bench.patch the bench and model changes (Implementation
-flow, Release 1.3).
+which then was never executed (runs/release_1.3.rst). The bridge ends an
+operation without an acknowledge once the slave's request falls, no longer
+issues an access again after a data-path reset, and takes its next request
+only once every partition that it issued to has answered. It takes an
+operation's partitions and read partition from a copy of `GT_SELECT` on
+six `clk_core` registers without reset, loaded while the slave's request is
+low, so a configuration reset that reaches `GT_SELECT` and the request at
+different `clk_cfg` edges cannot change them (design review, H4;
+Specification, Resets, Minimum lengths). `ID` reads 0x4D525503. Like
+release 1.2, release 1.3 is an ECO on release 1.1's routed databases:
+eco/rtl.patch holds release 1.2's change and the bridge's, eco/bench.patch
+the bench and model changes, and the change stages of eco/eco.mk lay them
+out (Implementation flow, Release 1.3). The patch stage makes the six new
+registers, which join no scan chain (Open, below).
+
+Run eco-1.3c (runs/release_1.3.rst, The layout with the copy of
+GT_SELECT) built the change's stages on run full-1.3b's release 1.1
+databases. Its fifth layout is the release. Both levels' ECO sign-offs
+pass, and pass again with `--release` (runs/mru_top_eco_release_1.3.txt,
+runs/mru_port_eco_release_1.3.txt):
+
+    SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks on the same databases (`make project-checks-change`)
+pass 8 of 8, and `make handoff` wrote release 1.3's 28 views and their
+MANIFEST from them (commit 14c9ca3).
 
 What has been run for release 1.3:
 - the patched bench, coverage and mutants (`make eco-bench eco-coverage
-  eco-mutants`, in CI). The `reset_cfg_div` run now sweeps `cfg_rst_n` over
-  every core cycle of a group-table write, through cell resets, with divider
-  and core resets, through a divider reset chopped into 8-cycle pulses that
-  holds an access in the partitions, and during register writes. These
-  tests fail on release 1.2's bridge (runs/verification.rst);
-- release 1.3's version of the bridge's unit bench, which `make unit-tests`
-  runs on the change's sources (in CI): 668 operations pass, and it fails
-  on release 1.2's bridge and on five hand edits of release 1.3's;
+  eco-mutants`, in CI). The `reset_cfg_div` run sweeps `cfg_rst_n` over
+  every core cycle of a group-table write, through cell resets, with
+  divider and core resets, through a divider reset chopped into 8-cycle
+  pulses that holds an access in the partitions, and during register
+  writes. These tests fail on release 1.2's bridge (runs/verification.rst);
+- release 1.3's version of the bridge's unit bench, which `make
+  unit-tests` runs on the change's sources (in CI): 668 operations pass,
+  and it fails on release 1.2's bridge and on five hand edits of release
+  1.3's; and the top bench's `reset_split` run, which forces design review
+  H4's reset split on the RTL over 96 cases, passes on the mended bridge
+  and fails on one that reads the live `GT_SELECT`
+  (tests/units/split/live_select.patch);
 - two reviews of the bridge's change by reviewers with no part in it, rows
-  H1 to H5 of the design review (runs/release_1.3.rst);
-- synthesis of the patched RTL (`make mru_top-change-synth`), with the same
-  5,425 registers as release 1.1's, and the patch finder on the two
-  synthesized netlists: 110 register inputs differ in value and 1 more is
-  not proved equal, a patch of 578 cells (release 1.2: 95 inputs, 558
-  cells);
-- runs full-1.3 and full-1.3b, `make signoff` from an empty build folder:
-  release 1.1's stages, which are the base of the change, then the
-  partition's change stages, whose function is release 1.2's
-  (runs/release_1.3.rst, The run). The partition's sign-off under its ECO
-  configuration passes, with every figure equal to release 1.2's
-  (runs/mru_port_eco_1.3.txt), and so does its base under release 1.1's,
-  with every figure equal to release 1.1's. Run full-1.3b built the top's
-  release 1.1 chain to GDS, and its sign-off gives every figure of release
-  1.1's record again:
+  H1 to H5 of the design review;
+- release 1.1's stages from an empty build folder (run full-1.3b), whose
+  sign-offs give every figure of release 1.1's record again, and the
+  partition's change stages, whose function is release 1.2's;
+- the change's synthesis, the patch finder (111 register inputs differ in
+  value, 6 are new, none is left unproved), the patch stage (637 cells
+  added with the 6 registers, 506 removed; 245 spare cells in 21
+  clusters), the hold, repair and slew rounds, and the sign-offs above
+  (run eco-1.3c).
 
-      SIGNOFF PASS mru_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-      SIGNOFF PASS mru_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-      SIGNOFF PASS mru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-- the top's patch stage (run full-1.3b): 578 cells added, 455 removed,
-  257 spare cells in 22 clusters. `make eco-frozen-list` wrote the removed
-  cells into signoff/mru_top_eco.toml, and `make eco-spare-lists` the
-  spares into eco/spares_mru_top.txt. The repair round stopped on
-  RSZ-3006, since it held base cells that the patch's nets load
-  dont_touch, and `repair_design` cannot buffer in front of such a load.
-  flow/eco/round.tcl now leaves those cells free (Implementation flow,
-  Release 1.3), and the round then passed: its patch routing of 1,419 nets
-  ended with 0 violations in a 31-minute round, and the change's final
-  stage ran. The change's GDS and sign-off had not run when this was
-  written.
-
-- the change's GDS, then the top's ECO sign-off of this first patch: it
-  failed electrical on three pins over the slew limit, the slew round
-  `9_5_slew` (commit 3de51a1) put a buffer beside each driver, and the
-  sign-off then passed (runs/mru_top_eco_1.3.txt, runs/release_1.3.rst):
-
-      SIGNOFF PASS mru_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
-
-  This layout holds release 1.3's first patch, without the copy of
-  `GT_SELECT` below, so it keeps design review H4's fault and is not
-  offered for hand-off. `make signoff` at commit 3de51a1 builds it.
-- the copy of `GT_SELECT` (design review, H4), added to eco/rtl.patch after
-  that sign-off: the bridge keeps `GT_SELECT` on six `clk_core` registers
-  without reset, loaded while the slave's request is low, and takes an
-  operation's partitions from the copy. The top bench's `reset_split` run
-  (`make unit-tests`, in CI) forces H4's reset split on the RTL over 96
-  cases; it passes on the mended bridge and fails on the bridge that reads
-  the live `GT_SELECT` (tests/units/split/live_select.patch).
-
-- the layout with the copy (run eco-1.3c, runs/release_1.3.rst, The
-  layout with the copy of GT_SELECT). The patch stage now makes the six
-  new registers and clocks each from the nearest `clk_core` leaf; the
-  patch is 637 cells with them, 506 removed. The first layout failed its
-  sign-off on a port that met a patch gate without its port buffer
-  (`s_axi_bready`) and on the goal of at most 1,000 cells added (1,033),
-  with a figure that left out the partitions, whose change stages had been
-  rebuilt and not yet signed off:
-
-      SIGNOFF FAIL mru_top-eco (not signed off): 27 passed; failed: electrical, levels, goals, record; not applicable: antenna, rebuilt, faults
-
-  The partition's ECO sign-off on its rebuilt databases then passed with
-  every figure as before. The patch stage now reads input ports behind
-  their buffers and places each new cell at the mean of its nets' centres,
-  which took the repair round's buffers from 93 to 54; the repair round
-  holds a patch net with a held load, on which it stopped (RSZ-3006) in the
-  second layout. The third and fourth layouts failed sign-off on slew
-  alone at the 33 patch gates of that held net, `read_port[0]`'s: 0.400 ns
-  at SS with a BUFx4f beside the register, then 0.326 ns at FF with a
-  BUFx16f, against 0.32. The slew round now moves such a buffer halfway to
-  its loads (commit 6eb74e0).
-
-Not yet run to its end: the fifth layout, whose slew round was running when
-this was written, its sign-off, the project checks on it and the hand-off
-views.
+Earlier layouts of release 1.3 are not offered: run full-1.3b's, of the
+first patch without the copy, which passed its sign-off but keeps design
+review H4's fault (`make signoff` at commit 3de51a1 builds it), and run
+eco-1.3c's first four layouts with the copy, of which three failed
+sign-off and one stopped in its repair round (runs/release_1.3.rst).
+`make signoff` at the present commit builds the fifth.
 
 Releases 1.1 and 1.2 are superseded. Both keep the bridge's fault, so
 neither is offered as signed off, and `make handoff` writes release 1.3's
@@ -222,29 +184,31 @@ pin over, DRC and LVS pass, IR 0.43%, 14.17 mW.
 
 ### Open
 
-- Release 1.3's layout with the copy of `GT_SELECT` is not signed off
-  (above), so design review H4's fault stands in every signed-off layout,
-  and no release is offered as signed off.
 - Listed weakness: the patch's six new registers (`u_bridge.request_select`)
   are plain flip-flops on no scan chain, against the plan's rule that every
   functional flop is a scan flop on a chain; scan test does not reach them.
 - The cells added at the top come close to the goal of 1,000 that the ECO
-  configuration sets: the first layout with the copy missed it (1,033),
-  the fourth met it (986).
+  configuration sets: release 1.3's layout adds 986 (its first layout
+  with the copy of `GT_SELECT` added 1,033).
+- The top's worst slew is 0.3188 ns at SS, 1.2 ps under the limit of
+  0.32 ns, at `eco_141/B`, a patch gate's input driven by the patch's AO21x1
+  `eco_140`.
 - G5 of the design review is not met: release 1.2's top change stages with
-  sign-off took about 2 h 48 min against the plan's two hours, and `make
-  signoff` from an empty build folder has not been run to its end for any
-  ECO release. The spacing given at legalization in the repair rounds is
+  sign-off took about 2 h 48 min against the plan's two hours, and release
+  1.3's longer (its repair round alone 86 to 94 min, its slew round 31
+  min, its sign-off 24 min). `make signoff` from an empty build folder has
+  not been run to its end for release 1.3's layout: run full-1.3b built
+  release 1.1's stages from empty, and run eco-1.3c continued that build
+  folder by the stages' content stamps. The spacing given at legalization in the repair rounds is
   not shown to be what let the top's patch routing end
   (runs/release_1.2.rst).
-- The patch is larger than the plan's 100 to 300 cells: 578 cells from the
-  patch finder on release 1.3's synthesized netlists (558 placed in release
-  1.2). The bridge's nine read-data bits take the whole read multiplexer of
+- The patch is larger than the plan's 100 to 300 cells: 631 cells and 6
+  registers from the patch finder on release 1.3's synthesized netlists
+  (558 cells in release 1.2). The bridge's nine read-data bits take the whole read multiplexer of
   their bit, and each request field bit its own capture multiplexer.
-- Seven of the top's 22 spare clusters, in the band of port buffers along
+- Seven of the top's 21 spare clusters, in the band of port buffers along
   the south edge, have no spare flop, since no `clk_core` register stands
-  within 20 um of them (release 1.3's patch stage; release 1.2's had 7 of
-  21).
+  within 20 um of them (release 1.3's patch stage, as in release 1.2).
 - Listed weakness: the shift constraints of both levels give the link
   outputs the environment's 10 fF, where the func constraints give them 3
   fF; a port's load does not change with the mode. The partition meets the
@@ -324,28 +288,48 @@ Closed in closure (runs/closure.rst, runs/runs.rst):
 
 ## Targets and results
 
-Release 1.3 (runs/release_1.3.rst). Its function checks, its patch finder,
-the partition's ECO sign-off and the top's patch stage have run; every
-figure of the top's finished layout is still to be measured.
+Release 1.3 (runs/release_1.3.rst). Its layout is run eco-1.3c's fifth:
+the change stages of both levels on run full-1.3b's release 1.1
+databases, up to date by their content stamps at commit 14c9ca3, where
+both ECO sign-offs, the project checks (`make project-checks-change`) and
+`make handoff` ran. "sign-off" figures are from `signoff run` on
+signoff/mru_top_eco.toml and signoff/mru_port_eco.toml, both modes, SS, TT
+and FF; "script" figures from the project checks; "stage report" figures
+from the change stages' reports.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, release 1.3 sources | every run passes | all 12 runs pass (16 of 16 items), 4.6 s of simulation | 3143408, CI rehearsal, sign-off bench |
-| coverage, lines / branches, top | 90% / 90% | 99.8% / 99.4% | 3143408, CI rehearsal, sign-off |
-| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 3143408, CI rehearsal, sign-off |
-| partition ECO sign-off | SIGNOFF PASS | PASS, 30 groups; setup +15.4 ps, hold +14.6 ps, 14.19 mW, frozen and goals pass, every figure equal to release 1.2's | 8ac4cf9, full-1.3, sign-off |
-| patch at the top | 100 to 300 cells (plan) | 578 added, 455 removed; 111 changed register inputs (110 by simulation, 1 not proved equal); no new register | 74cc52f, full-1.3b, stage report |
-| spares, top | about 0.5% / about 40 um | 0.60% / 33.1 um (257 cells in 22 clusters, 15 flops) | 74cc52f, full-1.3b, stage report |
-| partition ECO and base sign-off, rebuilt | SIGNOFF PASS | both pass again, every figure equal | 74cc52f, full-1.3b, sign-off |
-| top release 1.1 sign-off on the rebuilt base | SIGNOFF PASS | PASS, 30 groups; setup +20.0 ps, hold +5.0 ps, 177.46 mW, every figure equal to release 1.1's | 74cc52f, full-1.3b, sign-off |
-| top ECO sign-off, release 1.3's first patch (without the copy of `GT_SELECT`) | SIGNOFF PASS | PASS, 31 groups; setup +16.7 ps, hold +9.2 ps, worst slew 0.302 ns, 177.54 mW; cells added 913 (goal at most 1,000), removed 455, moved 0, resized 0 | 3de51a1, full-1.3b, sign-off |
-| reset_split, top bench with H4's reset split forced | passes on the mended RTL, fails on the live `GT_SELECT` | pass (96 cases); fails on live_select | the commit after 3de51a1, unit-tests |
-| patch finder and patch stage with the copy of `GT_SELECT` | 100 to 300 cells (plan) | 117 ends (111 by simulation, 6 new registers, 0 left unproved), 637 cells added with the registers, 506 removed; spares 245 in 21 clusters, 35.7 um | 2918b8e, eco-1.3c, stage report |
-| top ECO sign-off, first layout with the copy | SIGNOFF PASS | FAIL: electrical (`s_axi_bready` without a port buffer), goals (cells added 1,033, at most 1,000), levels and record (the partition's rebuilt GDS not yet judged) | 26d82f0, eco-1.3c, sign-off |
-| partition ECO sign-off on its rebuilt databases | SIGNOFF PASS | PASS, 30 groups, every figure equal to the earlier run's | 2918b8e, eco-1.3c, sign-off |
-| top ECO sign-off, third layout with the copy | SIGNOFF PASS | FAIL, electrical: slew 0.400 ns at SS at `read_port[0]`'s patch gates, against 0.32 (stopped after the groups that had ended passed) | 72e5e72, eco-1.3c, sign-off |
-| top ECO sign-off, fourth layout with the copy | SIGNOFF PASS | FAIL, electrical alone (30 passed): 9 pins over at FF, worst 0.326 ns; setup +21.0 ps, hold +8.6 ps, 177.57 mW; cells added 986 (goal at most 1,000), removed 506, moved 0, resized 0 | a2d4e66, eco-1.3c, sign-off |
-| fifth layout with the copy, its sign-off, the project checks | as in the tables below | slew round running when this was written | 6eb74e0, eco-1.3c |
+| top ECO sign-off | SIGNOFF PASS | PASS, 31 groups; the same with `--release` | 14c9ca3, eco-1.3c, sign-off |
+| partition ECO sign-off | SIGNOFF PASS | PASS, 30 groups; the same with `--release`; every figure equal to release 1.2's | 14c9ca3, eco-1.3c, sign-off |
+| bench, release 1.3 sources | every run passes | all 12 runs pass (16 of 16 items) | 14c9ca3, eco-1.3c, sign-off bench |
+| link rate / latency | at least 1000 per mille / at most 9 cell clocks | 1000 / 7 | 14c9ca3, eco-1.3c, sign-off bench |
+| coverage, lines / branches, top | 90% / 90% | 99.8% / 99.4% | 14c9ca3, eco-1.3c, sign-off |
+| mutants caught, top: whole draw / control logic | 26 of 30 / 14 of 20 | 29 / 17 | 14c9ca3, eco-1.3c, sign-off |
+| reset_split, top bench with H4's reset split forced | passes on the mended RTL, fails on the live `GT_SELECT` | pass (96 cases); fails on live_select | 14c9ca3, CI (`make unit-tests`) |
+| patch at the top | 100 to 300 cells (plan) | 631 cells and 6 new registers for 117 ends (111 differ in value over random patterns, 6 new, none left unproved), 506 removed | 2918b8e, eco-1.3c, stage report |
+| spares, top: share / worst distance to a cluster | about 0.5% / about 40 um | 245 cells in 21 clusters (14 with a flop), 35.7 um | 2918b8e, eco-1.3c, stage report |
+| top ECO: cells moved / removed / resized | 0 moved; removed only the patch's dead cells | 0 / 506 / 0 (986 added against the goal of at most 1,000, 3,943 nets rerouted) | 14c9ca3, eco-1.3c, sign-off frozen |
+| top equivalence to the synthesized netlist | every register, output and macro input | 5,431 registers, 2,118 outputs, 4,900 macro inputs proved equal | 14c9ca3, eco-1.3c, sign-off equiv |
+| top setup, func, SS / TT / FF | no violation | +21.0 / +309.0 / +386.7 ps | 14c9ca3, eco-1.3c, sign-off |
+| top hold, func and shift, SS / TT / FF | no violation | +26.0 / +17.3 / +8.6 ps | 14c9ca3, eco-1.3c, sign-off |
+| top slew, SS / TT / FF, both modes | at most 0.32 ns | 0.319 / 0.295 / 0.289 ns, 0 pins over | 14c9ca3, eco-1.3c, sign-off |
+| top routing, DRC and LVS | no violation | 0 router violations, deck (258 rules, 105 of 525 windows) and LVS pass | 14c9ca3, eco-1.3c, sign-off |
+| top static IR drop | at most 1.7% | 0.65% VDD, 0.73% VSS | 14c9ca3, eco-1.3c, sign-off |
+| top clock slew at register pins, TT | at most 60 ps | 30.9 ps, 0 of 5,445 pins over | 14c9ca3, eco-1.3c, sign-off |
+| top die area | at most 49,500 um2 | 49,084 um2 | 14c9ca3, eco-1.3c, sign-off |
+| top power (workload) | no limit | 177.57 mW, each partition at its own 14.19 mW | 14c9ca3, eco-1.3c, sign-off |
+| flat timing, both levels | no violation | func SS setup +21.0, hold +21.2; func FF hold +8.6; shift SS hold +20.2, shift FF hold +8.6 ps | 14c9ca3, eco-1.3c, script |
+| top insertion `clk_core` / `clk_cfg`, SS | 600 / 420 ps | 496.0 / 412.7 ps; bridge registers 487.9 ps against 520 | 14c9ca3, eco-1.3c, script |
+| chip skew / insertion `clk_core`, `clk_cell`, SS | 100 ps / 600, 700 ps | 64.1, 44.8 ps / 517.1, 557.4 ps | 14c9ca3, eco-1.3c, script |
+| crossing arrival difference, top, SS / FF | at most 100 ps | 81.2 / 54.7 ps | 14c9ca3, eco-1.3c, script |
+| utilization, SLVT share, placed instances | 52% within 2 points, at most 28%, about 121,000 | 53.49% (1.5 points), 0.4% (547 of 140,053), 140,053 | 14c9ca3, eco-1.3c, script |
+| scan flush, divider phase, four-state | shown | pass: 22 chains, 20,374 flops (the 6 new registers and 54 spare flops off the chains); 7 divider resets and 6 shifts; RTL and routed netlists with `ID` 0x4D525503 | 14c9ca3, eco-1.3c, netsim |
+| hand-off views | every view of the integration manual | 28 files and their MANIFEST (`make handoff`) | 14c9ca3, eco-1.3c, handoff |
+
+The layouts of release 1.3 that are not offered, run full-1.3b's first
+patch without the copy of `GT_SELECT` (SIGNOFF PASS mru_top-eco, 31 groups,
+commit 3de51a1) and run eco-1.3c's first four layouts with the copy (each
+failed the top's ECO sign-off), are recorded in runs/release_1.3.rst.
 
 The tables below are the superseded releases' records.
 
